@@ -537,8 +537,12 @@ with ``clk`` running.
        response
      - everything in the core
 
-While either reset is in effect, no port takes a transfer: ``pkt_ready``
-is low during a core reset, and ``awready``, ``wready`` and ``arready`` are
+Each reset passes a synchronizer of three flip-flops on its own domain's
+clock (``clk`` for the core, the control clock for the control domain). It
+acts on the fourth rising edge of that clock after its input falls, and stops
+acting on the fourth after its input rises. While either reset is in effect,
+no port takes a transfer: ``pkt_ready`` is low from the third rising edge of
+``clk`` after ``core_rst_n`` falls until the core reset ends, and ``awready``, ``wready`` and ``arready`` are
 low during a reset of either domain. ``hv_valid`` can fall without a
 transfer only when the core enters reset. A transfer in flight to the
 registers when the core enters reset completes with the response SLVERR
