@@ -1,0 +1,758 @@
+Maturin-PRS plan
+================
+
+Maturin-PRS parses the packet headers of one 200GbE ingress port. Packets
+arrive as 32-byte beats on the north edge, and the first eight beats of each
+packet are kept in a header buffer. Two packet contexts take turns on one
+parse engine, which reads one 512-bit row of a 256-state table for every
+state. Each context copies fields from a window of two beats into its own
+header vector, and the vectors leave on the south edge in packet order.
+Software writes the table and reads the registers over AXI4-Lite on the west
+edge. The block is built in ASAP7 as one flat level of about 50,000 cells and
+eight macros, and is closed at 1.06 GHz (0.943 ns) at the slow corner.
+
+This is the specification of the block's design. What you can see at the
+ports and registers, the row fields and the parse rules are given in the
+interface specification. Where this document gives a cycle count, a size or a
+budget, the interface specification does not repeat it.
+
+The block is built flat. It has one clock root, and the parse loop and both
+crossbars run through almost every unit, so any partition boundary would cut
+the widest buses in the design.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``maturin_prs``
+     - top level, wires the units below, the clock gate and the
+       synchronizers
+   * - ``prs_ingress``
+     - input register, stream checks (start, end, empty bytes), beat count,
+       header-buffer slot of each packet, packet byte length, drop of beats
+       after the eighth
+   * - ``prs_header_buffer``
+     - four 64x64 register files used as one buffer of 64 beats of 256 bits,
+       one write and one read per cycle
+   * - ``prs_context`` (two)
+     - window of two beats, staged beat, lead beat, header base, stack
+       counts, state count, key and length select, descriptor resolution,
+       its own header vector of 928 bits
+   * - ``prs_crossbar`` (one in each context)
+     - ``EXTRACTORS`` extractors on the context's window, their output
+       register, and the container write logic
+   * - ``prs_extractor``
+     - one field: byte select, bit shift, width mask, constant
+   * - ``prs_engine``
+     - the parse loop shared by both contexts: row fields, key shift,
+       masked compares, priority, next-state address, table command slot
+   * - ``prs_state_table``
+     - four 256x128 SRAMs used as one table of 256 rows of 512 bits
+   * - ``prs_egress``
+     - order queue and the two finished-vector registers that drive the
+       ``hv_`` ports
+   * - ``prs_regs``
+     - registers in the core domain, row staging register, table commands,
+       counters
+   * - ``prs_axil_slave``
+     - AXI4-Lite protocol in the control domain
+   * - ``prs_sram_256x128``, ``prs_rf_64x64``
+     - wrappers of the two macros
+   * - ``prs_clock_gate``, ``prs_ctl_clock``
+     - clock gate cell wrapper, and the control clock with its tick
+   * - ``prs_sync``, ``prs_reset_sync``
+     - synchronizer and reset synchronizer
+
+``EXTRACTORS`` is the number of extractors in each context. It is 6 in this
+build, and the design allows 4 to 6. A state extracts ``2*EXTRACTORS``
+fields over two cycles.
+
+The macros are found by master name in the layout and carry these instance
+names:
+
+=================================  ======================  ======================
+instance                           macro                   wrapper
+=================================  ======================  ======================
+``u_state_table/u_bank[0..3]``     ``fakeram_256x128``     ``prs_sram_256x128``
+``u_header_buffer/u_bank[0..3]``   ``fakeregfile_64x64``   ``prs_rf_64x64``
+=================================  ======================  ======================
+
+Both macros give their read data registered on the rising edge of their
+clock. Bank ``b`` of the table holds row bits ``[128*b+127:128*b]``, and bank
+``b`` of the header buffer holds bytes ``8*b`` to ``8*b+7`` of each beat.
+
+Packet flow
+-----------
+
+A beat is taken into the input register of ``prs_ingress``, next to the north
+pins. In the next cycle the ingress checks it against the open packet, writes
+it into the packet's header-buffer slot if it is one of the first eight beats,
+and counts it towards the packet's byte length. A first beat is also copied
+to the lead beat of the context that will parse the packet.
+
+The engine then runs the packet's states in that context, one state every
+second cycle, starting at ``CONTROL.START_STATE`` with header base 0. Every
+state reads its row from the table, takes its key and header length from the
+packet, chooses the next state, and extracts its fields into the context's
+header vector. When a state ends the parse, the context hands the finished
+vector to the egress, which sends the vectors in the order in which the
+packets arrived.
+
+Parse loop
+----------
+
+A state takes two cycles in its context, L1 and L2. The two contexts run half
+a turn apart, so in every cycle one context is in L1 and the other in L2, and
+the table is read once a cycle. The next-state address that one context
+forms in its L2 is the table address of its own next L1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - context 0
+     - context 1
+     - table
+   * - n
+     - L1 of state k
+     - L2 of state j
+     - reads row k, takes address of context 1's next state
+   * - n+1
+     - L2 of state k
+     - L1 of state j+1
+     - reads row j+1, takes address of context 0's next state
+   * - n+2
+     - L1 of state k+1
+     - L2 of state j+1
+     - reads row k+1
+
+The work in each cycle is:
+
+L1 (read)
+   The table macros read the row, whose address was registered at the start
+   of the cycle. While they do, the context aligns its 96 bytes (window and
+   staged beat) so that the state's header base comes first, and keeps 34
+   bytes from the base onward. When the row arrives, ``key_offset`` picks
+   the three bytes that hold the key and ``len_offset`` picks the length
+   byte. Every descriptor of the row is resolved with the base and stack
+   counts of this state: its absolute byte address (base plus ``offset``),
+   its container (``dest`` plus the stack count), and the flags for a full
+   stack, a field beyond byte 255 and a disabled descriptor. The key bytes,
+   the compare fields and the resolved descriptors are registered at the end
+   of the cycle. So is ``key_past_end_q``, set when the key's first byte lies
+   at or past the packet's length.
+
+L2 (decide)
+   The engine shifts the key into place by ``key_shift``, compares it with
+   the four masked values, and takes the next state of the lowest entry that
+   hits, or ``default_next``. It checks the end conditions (END, the state
+   limit, a base or key beyond the buffer) and drives the next-state address
+   to the table, or the start state when the parse ends and the context has
+   its next packet. A table command from software has priority on this
+   address. The context adds the header length to its base, ORs
+   ``valid_set`` into its validity bits and advances the stack that the row
+   names. The first ``EXTRACTORS`` descriptors are extracted in this cycle.
+
+The four entry hits and the default select are the nets ``key_hit[3:0]`` and
+``take_default`` in ``prs_engine``. They are kept through synthesis for the B0
+stepping.
+
+A table command takes the place of one next-state address. The context whose
+address is displaced holds it and issues it in its next turn, so it loses two
+cycles. A write stores the staging register in the row, and a read returns
+the row to the staging register on ``tbl_rdata`` in the cycle that
+``tbl_done`` is pulsed.
+
+Window and staged beat
+----------------------
+
+The window of a context holds two beats of its packet, starting with the beat
+that holds the header base (byte ``32*(B/32)`` for base ``B``). The staged
+beat holds the beat after the window. Beats are loaded from the header
+buffer, or from the input register when the beat is being written in the same
+cycle.
+
+The window advances one cycle late. A state's fields are taken from the
+window as it stood for that state, in the state's L2 and in the cycle after,
+which is the next state's L1. The window moves to the next state's beats only
+at the end of that L1. The key and length of the next state are selected in
+that same L1, so they read the old window together with the staged beat. A
+state that advances the base by at most 32 bytes moves the window by at most
+one beat, and its next key and length then always lie within those 96 bytes.
+
+A state that advances the base by more than 32 bytes (IPv4 with options, a
+long extension header) needs more than one beat of movement. The context then
+gives up its turns while the window moves one beat a turn, and issues the
+next state's address once the new base lies within the window. Such packets
+are not held to line rate.
+
+A packet's beats arrive at one a cycle, which is faster than the states use
+them, but the parse of a packet can start before its later beats have
+arrived. A context that needs a beat that has not arrived waits for it in the
+same way. If the packet ends first, the missing bytes read as 0.
+
+A field or key whose first byte is 256 or more (past the eighth beat) ends
+the parse or is dropped as the interface specification states, and sets
+``hv_error``.
+
+Extraction
+----------
+
+The descriptors of a state are split over two cycles. Descriptors 0 to
+``EXTRACTORS-1`` are extracted in the state's L2, and descriptors
+``EXTRACTORS`` to ``2*EXTRACTORS-1`` in the next cycle. All of them use the
+byte address and container resolved in L1, so a base or stack count that L2
+updates never reaches a field of the same state.
+
+Each extractor takes the five bytes from its byte address onward from the
+64-byte window, shifts them by ``shift`` bits, masks them to ``width_m1+1``
+bits, or takes ``offset`` as the value for a constant. The value and its
+container are registered in the crossbar's extraction register at the end of
+the selection cycle, and written into the context's vector one cycle later.
+Within one write cycle the highest descriptor wins a container, and the
+later cycle wins over the earlier, which gives the order of writes that the
+interface specification requires. A vector is complete two cycles after the
+L2 of its last state.
+
+A descriptor with a full stack, a disabled ``dest`` or a byte address of 256
+or more writes nothing. The first two flag ``hv_error`` through the context,
+and the stack overflow also gives the pulse ``ev_stack_overflow`` for the
+B0 stepping.
+
+Packet switch and lead beat
+---------------------------
+
+A context starts its next packet in the turn after its last state, without a
+gap. The next packet's first beat waits in the context's lead beat. It is
+loaded straight from the input register when the context is free at the time
+the beat arrives, and from the header buffer otherwise. In the L2 that ends
+a parse, the engine drives ``CONTROL.START_STATE`` to the table for the
+context's next L1, provided that the lead beat is loaded.
+
+In that first L1 the key and length of the new packet are selected from the
+lead beat at base 0, while the crossbar still extracts the second half of the
+old packet's last state from the old window. The window loads the new
+packet's first two beats at the end of that L1. A gap of one turn at every
+packet would cost two cycles a packet in each context, and the 64-byte line
+rate would be lost (see Throughput).
+
+Header buffer and packet order
+------------------------------
+
+The header buffer has eight slots of eight beats. Beat ``b`` of slot ``s`` is
+at address ``8*s+b`` in all four banks. The ingress gives each new packet the
+lowest-numbered free slot and writes its first eight beats there, one a
+cycle. A slot is freed when its packet's parse has ended. When no slot is
+free, ``pkt_ready`` stays low at the next first beat until one is. The read
+port serves the two contexts in turn, in step with their parse turns. A bank
+is never read at the address that is written in the same cycle, because the
+context takes such a beat from the input register.
+
+Each packet goes to the first context that is free, and the order queue of
+eight entries in the egress records which context took it. A context that
+finishes a packet hands its vector to the egress and starts its next packet
+at once. The egress has two finished-vector registers. The head register
+drives ``hv_valid``, ``hv_data``, ``hv_hdr_valid`` and ``hv_error``, and is
+loaded in the cycle in which ``hv_ready`` takes the vector before it. The
+second register holds a vector that is finished ahead of its turn. The order
+queue's head names the context whose vector goes out next, so vectors leave
+in packet order whatever the order in which the contexts finish.
+
+Strict alternation between the contexts was not chosen. On a stream that
+alternates short and long packets it puts every long packet on one context,
+and the block then runs at 82% of line rate.
+
+Row format
+----------
+
+The row fields and their bit positions are given in the interface
+specification. They do not move with ``EXTRACTORS``: the key and control
+fields take bits 0 to 235, and the twelve descriptors of 23 bits take bits
+236 to 511. A state uses descriptors 0 to ``2*EXTRACTORS-1``, and the rest are
+reserved and ignored by the hardware.
+
+===============  ==================  ==========================
+``EXTRACTORS``   descriptors used    reserved row bits
+===============  ==================  ==========================
+4                0 to 7              420 to 511 (descriptors 8 to 11)
+5                0 to 9              466 to 511 (descriptors 10 and 11)
+6                0 to 11             none
+===============  ==================  ==========================
+
+Twelve descriptors are all that fit in a row, so the row bounds
+``EXTRACTORS`` at 6, though four to eight extractors per cycle were
+acceptable.
+
+Header vector
+-------------
+
+Each context builds its vector in its own register of 928 bits: 16 containers
+of 8 bits, 16 of 16 bits and 16 of 32 bits (896 bits, laid out as
+``hv_data``) and 32 validity bits. The register is cleared when the context
+starts a packet. Every container has its own write enable, so the containers
+are clock-gated separately.
+
+Stacked headers use the three stack counts of the context, which start at 0
+for every packet. The workload uses stack 1 for the two VLAN tags, stack 2
+for the two MPLS labels and stack 3 for the two IPv6 extension headers. A
+descriptor that names a stack writes ``dest`` plus that stack's count, so
+the second header of a stack lands in the container after the first.
+
+Throughput
+----------
+
+At 200 Gb/s a packet of ``N`` bytes occupies ``N + 20`` bytes of the wire,
+with the preamble, start delimiter and inter-packet gap. At 1.06 GHz the
+block must finish one packet in the cycles below.
+
+=================  =============  ===========  =========  ================
+packets            wire bytes     time (ns)    cycles     states allowed
+=================  =============  ===========  =========  ================
+64 bytes           84             3.36         3.56       3
+128 bytes          148            5.92         6.27       6
+64 and 128 mixed   116 (mean)     4.64         4.91       3 and 6
+=================  =============  ===========  =========  ================
+
+The engine completes one state a cycle across both contexts, so a packet of
+``H`` states costs ``H`` cycles. Three states at 64 bytes take 3 cycles, six
+states at 128 bytes take 6, and the mixed stream takes 4.5 a packet on
+average, all within the figures above. Beats take 2 and 4 cycles at the
+input, which is never the limit. One table command from software costs one
+cycle of this budget.
+
+These margins rest on a packet switch without a gap. Each context runs a
+packet in ``2H`` cycles, and one lost turn a packet would make it ``2H+2``,
+or 4 cycles a packet at 64 bytes against 3.56.
+
+Latency
+-------
+
+The vector of a packet of ``H`` states, none of which advances the base by
+more than 32 bytes, is transferred at most ``2H+7`` cycles after the transfer
+of its first beat, when no other packet or table command is in the way and
+``hv_ready`` is high. Count the cycles from the rising edge that takes the
+first beat, edge 0.
+
+=============  ==============================================================
+edge           event
+=============  ==============================================================
+0              first beat into the input register
+1              beat into the header buffer and, the context being free, into
+               its lead beat
+1 or 2         start-state address into the table, at the first edge of the
+               context's turn (``w`` = 0 or 1 cycle of wait)
+``2k+w``       end of L1 of state ``k``
+``2k+1+w``     end of L2 of state ``k``, next address into the table
+``2H+1+w``     end of the last L2, first half of its fields registered
+``2H+2+w``     second half registered, first half written
+``2H+3+w``     vector complete
+``2H+4+w``     vector into the egress head register, ``hv_valid`` high
+``2H+5+w``     transfer
+=============  ==============================================================
+
+The worst case is ``2H+6`` cycles, one cycle inside the bound. The bound
+holds only because the first beat reaches the lead beat straight from the
+input register. Taking it from the header buffer would cost two more
+cycles.
+
+Clocks
+------
+
+================  ==========================  ===============  ======================
+clock             source                      period           domain
+================  ==========================  ===============  ======================
+``clk``           port                        0.943 ns         everything but the
+                                                               AXI4-Lite protocol
+``ctl_clk``       ``clk`` through the ICG     1.886 ns         ``prs_axil_slave``
+                  of ``u_ctl_clock``
+``clk`` (shift)   port                        10 ns            every flip-flop
+================  ==========================  ===============  ======================
+
+The chip's clock controller drives ``ctl_clk_en`` high in every other core
+cycle. ``u_ctl_clock`` gates ``clk`` with it in one ICG cell, whose test
+enable is ``scan_en``, and so passes every second rising edge of ``clk``. The
+SDC defines ``ctl_clk`` on the ICG's output as a clock generated from ``clk``
+with the edges 1, 2 and 5. Both clocks hang on one tree, so paths between
+them are ordinary single-cycle paths at the core period, and no exception is
+needed.
+
+``ctl_tick`` is high in the core cycle that ends on a control edge. It comes
+from a flip-flop on ``ctl_clk_en`` (the inverse of its last value), which is
+right because the enable alternates. ``prs_regs`` takes a request from the
+AXI4-Lite slave only in a cycle with ``ctl_tick``, so it takes each request
+once, and its response is held until the control edge samples it. An
+assertion in ``prs_ctl_clock`` reports an enable that fails to alternate.
+
+In the shift mode ``scan_en`` opens the ICG, only ``clk`` is defined, and
+every flip-flop shifts at 100 MHz.
+
+Resets
+------
+
+``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low. Each passes
+a synchronizer of three flip-flops on its own domain's clock
+(``u_core_reset`` and ``u_ctl_reset``). Every flip-flop behind them has a
+synchronous reset or none, since no ASAP7 scan flip-flop has an asynchronous
+reset. Each synchronizer gives ``rst``, the reset in effect, and
+``rst_early``, one clock earlier. The readies are closed from ``rst_early``,
+so that no port takes a transfer in the cycle in which the reset takes effect.
+The AXI4-Lite readies close for a reset of either domain.
+
+A core reset alone clears the ingress, both contexts, the egress and the
+registers, and drops every packet and vector in flight. The table macros have
+no reset and keep their rows. A table command whose slot has not come is
+dropped with the staging register. Once the reset ends, the ingress drops
+beats until the next ``pkt_sop``. An AXI4-Lite transfer to the registers that
+is in flight when the core enters reset is answered with SLVERR.
+
+A control reset alone clears the AXI4-Lite slave and abandons the transfer in
+flight. Nothing in the core changes, and packets keep flowing.
+
+The interface specification gives the edges at which each reset acts and what
+each port does meanwhile.
+
+Timing budgets
+--------------
+
+Every path is budgeted at the slow corner in LVT cells, with 30 ps of setup
+uncertainty and 5% on-chip variation. The macros have a typical view only,
+so their arcs carry 10%. The figures below were worked out from the kit's
+Liberty tables (a multiplexer level of about 35 to 40 ps, a flip-flop's clock
+to output of about 65 ps) and are estimates until placed timing replaces
+them.
+
+The table macros are clocked about 60 ps ahead of the flip-flops. L1 gains
+those 60 ps at the read, and L2 gives them up at the address setup.
+
+L1, from the table's clock to the L1/L2 register:
+
+==========================================================  ======
+step                                                        ps
+==========================================================  ======
+macro clock to read data, 218 ps with 10% derate            240
+less the early clock                                        -60
+``key_offset`` buffered from the macro pins to the 24
+select trees                                                100
+in parallel: base register, base fan-out and six levels
+of alignment (350 ps), which arrive last                    (+70)
+five levels of byte select                                  175
+wire from the table edge into the context, about 80 um      60
+setup, uncertainty and variation                            85
+total                                                       670
+==========================================================  ======
+
+L2, from the L1/L2 register to the table's address pins:
+
+==========================================================  ======
+step                                                        ps
+==========================================================  ======
+register clock to output, wire to the engine                90
+key bit shift, three levels                                 125
+four masked compares and their 16-bit reductions            110
+priority, default, end checks, next-state and command
+multiplexers, wire to the table pins                        170
+macro setup with derate, uncertainty, variation             110
+early clock of the table                                    60
+total                                                       665
+reserve for the B0 change on the next-state select          60
+total with reserve                                          725
+==========================================================  ======
+
+L1 keeps about 270 ps and L2 about 220 ps of slack in this estimate. The loop
+cannot take a third cycle, so if placed timing shows either short, the early
+clock of the table is moved first, within 40 to 80 ps.
+
+The extraction path is split the same way. Its select cycle (descriptor
+register, address fan-out to 40 byte selects, 64-to-1 byte select, bit
+shift, width mask) is about 760 ps. Its write cycle (fan-out of each value to
+the containers, destination decode, six-way AND-OR, clock-gate enable) is
+about 370 ps. Done in one cycle, the path would take about 1,000 ps, which
+would need SLVT on a fifth to a third of all cells.
+
+The ports are budgeted from the mean clock arrival at the registers, and
+every packet and vector port has a flip-flop next to its pin.
+
+=====================  ===============  ===============  ============================
+port                   outside (ps)     inside (ps)      path inside
+=====================  ===============  ===============  ============================
+``pkt_*`` inputs       425              488              pin to input register
+``pkt_ready``          425              488              flip-flop to pin
+``hv_*`` outputs       375              538              head register to pin
+``hv_ready``           375              538              pin to the load enable of
+                                                         the 929-bit head register
+``ctl_clk_en``         375              about 300        pin to the ICG enable, whose
+                                                         clock is early at the root
+``s_axil_*``           1,040            816              on ``ctl_clk``, 1.886 ns
+``core_rst_n``,        bounded          943              pin to the first
+``ctl_rst_n``                                            synchronizer stage
+``scan_*`` (shift)     4,000            about 6,000      at 10 ns
+=====================  ===============  ===============  ============================
+
+The inside figure is the period less the outside delay and the 30 ps of
+uncertainty. ``hv_ready`` and ``ctl_clk_en`` are the only ports without a
+flip-flop at the pin. ``hv_ready`` fans out to the load enables of the head
+register through a buffer tree of about four levels along the egress strip.
+
+Floorplan
+---------
+
+The core is sized so that the standard cells of the scan netlist, with the
+taps, fill 48% of the core area less the macros. That is the starting
+utilization. The clock tree, timing repair and hold buffers come on top.
+
+============================================  ================
+item                                          area (um2)
+============================================  ================
+8,700 scan flip-flops at 0.365 um2            3,170
+41,300 other cells at about 0.08 um2          3,300
+taps and end caps                             150
+cells and taps (estimate)                     6,620
+at 48%, the core less the macros              13,800
+four ``fakeram_256x128``, 16.72 x 84.0 um     5,618
+four ``fakeregfile_64x64``, 8.36 x 28.0 um    936
+core                                          20,360
+============================================  ================
+
+The outline (the die) is twice as wide as it is tall, and the core is inset
+by 1 um on each side for the pins. The core height is then 100.4 um (372 rows
+of 0.27 um) and its width 202.9 um, and the die is 204.9 x 102.4 um. The
+height must stay above 98 um, because the strip of rows above the 84 um
+SRAMs gets taps only if it is at least 14 um tall. These figures rest on the
+estimated cell area and are recomputed from the first scan netlist.
+
+Macro places
+~~~~~~~~~~~~
+
+The four table SRAMs stand side by side against the east edge of the core,
+flush with its south edge, each in N orientation with its pins facing west.
+They are 6 um apart. A channel that narrow has no taps, so it is blocked for
+cells and only carries the wires of the bank to its east up to M5 and M6. The
+table then spans 84.9 um of the width, and a halo of 2 um on its west side
+leaves 116 um for the logic.
+
+The farther three banks reach the engine over the nearer ones on M6, since
+the macros block M1 to M4. Over the westmost bank that is about 800 wires on
+1,312 M6 tracks. M6 power straps are therefore kept off the table, and M6
+congestion over the table is the first thing to look at after global
+routing.
+
+The four header-buffer register files stand in a row at the north edge,
+centred over the boundary between the two contexts, with their pins facing
+south towards the contexts.
+
+The engine sits against the pin edge of the table, with the staging register
+of ``prs_regs`` beside it. Context 1 lies west of the engine and context 0
+west of context 1. Each context has its window at the centre of its
+crossbar, with the header buffer above it and the egress strip below. The
+egress strip runs along the south edge under the vector pins. The AXI4-Lite
+slave, the rest of ``prs_regs``, the clock gate and the synchronizers sit at
+the west edge.
+
+Pins
+~~~~
+
+========================  ======  ======  ====================================
+group                     pins    edge    layers
+========================  ======  ======  ====================================
+packet input              265     north   M5, M7
+header vector             931     south   M5, M7
+AXI4-Lite                 120     west    M4, M6
+clock, resets, test       37      west    M4, M6
+========================  ======  ======  ====================================
+
+The vector pins (930 outputs and ``hv_ready``) are the tight group. They sit
+along the 116 um of the south edge that the egress strip occupies, about
+0.125 um apart on average. Alternating between M5 (0.048 um tracks) and M7
+(0.064 um tracks), each layer carries about 466 pins, 0.25 um apart, against
+1,208 and 906 places at two tracks a pin. The packet pins take about 60 um of
+the north edge over the ingress, and the west pins are 0.64 um apart.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M1 to M7, and pins are on M4 to M7. M8 and M9 carry only
+the power grid.
+
+Spare cells
+~~~~~~~~~~~
+
+About 2% of the instances are spare cells, in clusters on a grid of 10
+columns by 5 rows over the core (20.3 x 20.1 um). A cluster at the centre of
+each grid cell is at most 14.3 um from any point of that cell, within the
+15 um required, and any pitch up to 21 um would do. The rule is applied to
+every point where a standard cell can be placed. Grid sites that fall on the
+table (16 of them) are dropped, and sites on a register file move to its
+edge. Two more clusters sit beside the engine's next-state logic and beside
+the ERROR register, where the B0 changes need them. That makes about 36
+clusters.
+
+Each cluster has 28 cells: six NAND2, six NOR2, four inverters, three AOI22,
+three OAI22, two XOR2, two buffers and two scan flip-flops. Their inputs are
+tied. Every spare flip-flop is clocked from the ungated core clock, never
+from ``ctl_clk`` or a gated clock, so that the tree puts it on an ungated
+leaf, and it is on a scan chain. A check in CI confirms each spare
+flip-flop's clock source.
+
+Power grid
+~~~~~~~~~~
+
+==============  ===========  ==================================================
+layer           direction    use
+==============  ===========  ==================================================
+M1, M2          horizontal   rails along the rows
+M5              vertical     straps down to the rails, and across the SRAMs'
+                             M4 supply pins
+M6              horizontal   straps, kept off the table
+M7              vertical     straps between M6 and M8
+M8              horizontal   grid
+M9              vertical     grid, and the landing of the chip's bumps
+==============  ===========  ==================================================
+
+The chip feeds each rail from a bump array of 40 um pitch, with the VSS bumps
+offset from the VDD bumps by 20 um in both directions. Each bump lands on a
+16 um pad on the M9 straps under it. The M9 straps of each net must therefore
+repeat at 8 um or less, so that every pad covers at least two straps of its
+own net. With the array aligned to the die's lower left corner, the die holds
+10 whole VDD pads and 8 whole VSS pads, with parts of more along its edges.
+Each pad is given to sign-off as feed points on the straps under it.
+
+The static drop must stay within 3% of the supply on each rail, with every
+256x128 SRAM taken at 3 mW and every 64x64 register file at 2 mW. The macros
+then draw 20 mW. The logic is estimated at about 30 mW at the typical corner,
+so each rail carries about 70 mA, or about 6 mA a pad. The workload run gives
+the measured power, which replaces this estimate.
+
+Clock tree
+----------
+
+The tree has one root, the ``clk`` pin at the middle of the west edge. The ICG
+of ``u_ctl_clock`` is placed at the root, next to the ``ctl_clk_en`` pin, and
+its branch is balanced with the rest so that ``ctl_clk`` reaches the AXI4-Lite
+slave at the same time as ``clk`` reaches its neighbours. Clock gates from
+synthesis sit at the head of their branches.
+
+The table SRAMs' clock pins are on a branch of their own, about 60 ps ahead of
+the mean arrival at the flip-flops, which the L1 and L2 budgets count on. The
+early clock also covers the 50 ps hold time of their inputs. The register
+files are clocked with the flip-flops, and their inputs need about 50 ps of
+hold margin (55 ps with the derate). Hold repair pads those paths, and the
+rows beside the register-file pins are kept free for a few delay buffers on
+each input. If that takes more than about 1,000 buffers, an early branch like
+the table's is the fallback, since the register files' setup paths have
+several hundred picoseconds to spare.
+
+The registers on port paths must lie within 30 ps of the mean clock arrival,
+and the clock slew at the typical corner within 60 ps.
+
+Scan
+----
+
+Every flip-flop is a mux-D scan flip-flop on one of 16 chains, spare
+flip-flops included, which makes about 550 flip-flops a chain. The
+flip-flops are swapped for scan flip-flops after the floorplan, and the
+chains are stitched by location after the first global placement, from
+``scan_in[i]`` to ``scan_out[i]``. No chain ends on the first stage of a
+synchronizer. Clock gates from synthesis have ``scan_en`` on their test
+enable, as has the ICG of the control clock, so every flip-flop is clocked in
+shift. The chains shift at 100 MHz, about 5.5 us a load.
+
+Threshold voltages
+------------------
+
+LVT and RVT cells are used freely. SLVT cells may make up at most 32% of all
+cells. Synthesis maps with LVT and RVT, and SLVT is left to timing repair on
+the loop and the extraction paths. The share is counted on the routed
+netlist.
+
+The B0 stepping
+---------------
+
+The A0 database is built without two changes. They go into B0, a stepping in
+the metal layers only, and both revisions are delivered.
+
+1. A key whose first byte lies at or past the packet's length (and below 256)
+   forces the state's default branch. In A0 this only sets
+   ``ERROR.KEY_PAST_END``.
+2. A sticky bit records a header-stack overflow, and reads as bit 7 of
+   ``ERROR`` (``STACK_OVERFLOW``), which is reserved and reads 0 in A0. It is
+   cleared by writing 1, an overflow in the same cycle wins over the clear,
+   and a core reset clears it.
+
+A0 carries these hooks, so that each change needs only a few spare cells:
+
+* ``key_past_end_q`` is computed in L1 and registered at the L1/L2 boundary.
+  The nets ``key_hit[3:0]`` and ``take_default`` are kept, and L2 keeps 60 ps
+  of setup slack on the next-state paths. Change 1 gates the four hits with
+  the flag and forces the default, in about six gates.
+* Each context gives the overflow pulse ``ev_stack_overflow``. The ERROR
+  register's clear strobe is one named net per bit (``error_clear``), and bit
+  7 already passes through the read-data flip-flops. Change 2 uses one spare
+  flip-flop on the ungated core clock and a few gates.
+
+Each change is a script on the routed A0 database. It connects spare cells of
+the nearby clusters, reroutes only the nets that it touches, and moves no
+placed instance and no part of the clock tree. Each change must use at most
+30 gates. The RTL change is a patch in ``eco/``, which make applies to a copy
+of the RTL, so that A0 still rebuilds from the unchanged sources. The B0
+netlist is proved equivalent to the patched RTL and signed off to the same
+limits as A0, with the A0 database as its frozen start.
+
+A layer XOR of the A0 and B0 GDS may show differences on M1 and the layers
+above it only. The wells, implants, active, gate and contact layers must be
+identical. The XOR result and the list of spare cells used are delivered
+with B0.
+
+Verification
+------------
+
+A reference model in SystemVerilog (``model/prs_model.sv``) computes the
+vector of each packet from the parse rules of the interface specification.
+The testbench is written from the specifications independently of the RTL.
+It drives the ports, checks every vector against the model and
+every port against the valid and ready rules, and runs with at most 12
+plusargs sets in under 40 s in total.
+
+The workload run offers the testbench stack (Ethernet, two VLAN tags, two
+MPLS labels, IPv4 or IPv6 with two extension headers, then TCP, UDP or ICMP)
+back to back and prints these figures:
+
+=============================  ==========  ========================================
+figure                         limit       measured on
+=============================  ==========  ========================================
+``cycles_per_packet_64b``      3.56        64-byte packets of three states
+``cycles_per_packet_128b``     6.27        128-byte packets of six states
+``cycles_per_packet_mixed``    4.91        the two alternating
+``latency_over_bound``         0           widely spaced packets, cycles from first
+                                           beat to vector transfer less ``2H+7``
+=============================  ==========  ========================================
+
+Other runs cover each reset alone in mid-traffic, an access in the first
+cycle after each reset, backpressure on ``hv_ready``, the stream faults,
+stack overflow, the state limit, long header advances and table writes during
+traffic. Sign-off repeats the runs on the netlists, and measures line and
+branch coverage (90%) and the share of mutants caught. The project's own
+scripts add a shift simulation through every chain and a four-state
+simulation in which no control output is unknown after reset.
+
+Estimates
+---------
+
+These figures are the plan's estimates, and runs will replace them.
+
+=============================  ================  =================
+figure                         estimate          replaced by
+=============================  ================  =================
+cells                          50,000            first synthesis
+scan flip-flops                8,700             first synthesis
+cell area with taps            6,620 um2         first scan netlist
+core                           202.9 x 100.4 um  first floorplan
+L1 / L2 path                   670 / 725 ps      placed timing
+power at typical               50 mW             workload run
+=============================  ================  =================
+
+If the first synthesis at ``EXTRACTORS`` = 6 gives a cell count far from
+50,000, the planned size is corrected here.
