@@ -1,0 +1,140 @@
+Maturin-PRS design review
+=========================
+
+The plan of Maturin-PRS was reviewed before design work began. The review
+worked concrete packets, budgets and mode changes through the plan step by
+step, and kept only faults that it could show with a failing case. The plan
+was then fixed, and the specification describes the fixed design. The table
+below gives each finding, how it was fixed, and the test or run that shows the
+fix holds.
+
+Bench runs are named by their plusargs, as in ``+test=workload``. Layout runs
+are named by their stage, and their records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Ethernet, IPv4, TCP with six extractors. IPv4 starts at base 14 and
+       has ten fields, so fields 7 to 10 were taken after L2 had moved the
+       base to 34, and the source address came from bytes 46 to 49 instead
+       of 26 to 29. A second VLAN tag with more than six fields found its
+       stack already advanced, and a legal packet got ``hv_error``.
+     - serious
+     - Every descriptor is resolved in L1 to an absolute byte address and a
+       container, with the base and stack counts of its own state, and
+       registered. The window advances one cycle late, and the key and
+       length of the next state are read from the window and the staged
+       beat (96 bytes).
+     - ``+test=workload`` checks every field against the model. Directed
+       cases: a state of more than six fields that crosses a beat boundary,
+       and a stacked header whose later descriptors use the stack.
+   * - R2
+     - Back-to-back 128-byte packets of six states. One staged beat had to
+       hold both the current packet's next beat and the next packet's first
+       beat, which gave 7.0 cycles a packet against 6.27.
+     - serious
+     - Each context has a lead beat for the next packet's first beat.
+     - ``cycles_per_packet_128b`` from ``+test=workload``, at most 6.27
+       (sign-off goal).
+   * - R3
+     - A stream that alternates 64-byte packets of three states with
+       128-byte packets of six. With strict alternation and one vector
+       register per context, every long packet went to one context, the
+       header buffer filled, and the block ran at 82% of line rate.
+     - serious
+     - The first free context takes each packet, an order queue in the
+       egress records which, and the egress holds two finished vectors.
+     - ``cycles_per_packet_mixed`` from ``+test=workload``, at most 4.91
+       (sign-off goal).
+   * - R4
+     - The L1 budget left out the fan-out of the key offset and the key's
+       bit shift, and undercounted the byte select from 96 bytes. Counted
+       with the kit's slow-corner delays, L1 came to about 1,040 ps in LVT.
+     - serious
+     - The context aligns its bytes to the base while the table is read,
+       the key's bit shift moves to L2, and the table is clocked about
+       60 ps early. The plan estimates L1 at 670 ps and L2 at 725 ps.
+     - Placed timing at SS, with the worst L1 and L2 paths in the run
+       record. Routed timing at sign-off confirms it.
+   * - R5
+     - The extraction path from descriptor to container in one cycle came to
+       about 1,000 ps in LVT, and closing it with SLVT would have taken a
+       fifth to a third of all cells.
+     - serious
+     - Extractor outputs are registered and written into the containers
+       in the next cycle. Byte addresses are formed in L1.
+     - Placed timing at SS on the crossbar paths, and the SLVT share of the
+       routed netlist.
+   * - R6
+     - A core reset in mid-traffic dropped packets already taken and
+       vectors already finished without a trace, so the match-action stage
+       could no longer pair vectors with packets.
+     - serious
+     - One vector is promised only for packets taken after the last core
+       reset. ``hv_valid`` may fall without a transfer only as the core
+       enters reset, the ingress drops beats until the next ``pkt_sop``,
+       and the stage downstream is reset with this block's core (an
+       integration rule).
+     - A bench run with a core reset in mid-traffic that checks the pairing
+       after the reset.
+   * - R7
+     - A port took a transfer into logic that was already in reset, because
+       each ready followed the reset synchronizer's output a cycle late (two
+       core cycles for AXI4-Lite). A control reset could also be missed if
+       ``ctl_clk_en`` stopped during the reset, or if the reset was shorter
+       than a control period.
+     - serious
+     - Readies close from the synchronizer stage before the last. The
+       AXI4-Lite readies close for a reset of either domain. ``ctl_clk_en``
+       runs whenever ``clk`` runs, and each reset is held for at least four
+       control periods.
+     - Testbench assertions on every port during each reset alone, and the
+       four-state simulation after reset.
+   * - R8
+     - B0 change 1 did not fit. A compare placed in a spare flip-flop lands
+       in the other context's L2, an unregistered compare takes more than 30
+       gates and about 200 ps, and synthesis removes A0 position registers
+       that nothing reads.
+     - serious
+     - A0 computes the key-past-end condition in L1, registers it
+       (``key_past_end_q``) and reports it as an ERROR bit. The nets
+       ``key_hit[3:0]`` and ``take_default`` are kept, and L2 keeps 60 ps of
+       slack. B0 then needs about six gates.
+     - A0: the nets in the routed netlist, and at least 60 ps of slack on
+       the L2 next-state paths at routed timing. B0: the ECO script, its own
+       sign-off and its bench case.
+   * - R9
+     - B0 change 2 needs a spare flip-flop. One on a ``ctl_clk`` leaf or a
+       gated leaf would miss overflow pulses, and moving it to another
+       leaf would touch the clock tree.
+     - serious
+     - Every spare flip-flop is clocked from the ungated core clock.
+     - The CI check of floorplan and scan, which checks each spare
+       flip-flop's clock source. B0: a bench case with overflows in both
+       contexts.
+   * - R10
+     - IPv4 with an IHL of 12 to 15 gives a header of 48 to 60 bytes, which
+       moves the window by two beats. Later fields were taken from the wrong
+       bytes, without ``hv_error``.
+     - serious
+     - A longer advance makes the context skip turns while its window moves
+       one beat a turn. A field or key past the eighth beat sets
+       ``hv_error``.
+     - Bench cases with IPv4 options (IHL 15) and a long IPv6 extension
+       header.
+   * - R11
+     - The ``2H+7`` latency bound had no spare cycle, so one more register
+       anywhere on the path would have broken it.
+     - minor
+     - The first beat reaches a free context's lead beat straight from the
+       input register. The specification counts the latency cycle by cycle,
+       and the worst case is ``2H+6``.
+     - ``latency_over_bound`` from ``+test=workload``, at most 0 (sign-off
+       goal).
