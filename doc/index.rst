@@ -1,0 +1,10 @@
+Maturin-PRS documents
+=====================
+
+.. toctree::
+   :maxdepth: 2
+
+   interface
+   plan
+   integration
+   design_review
