@@ -3,7 +3,7 @@ Maturin-PRS integration notes
 
 Maturin-PRS is the header parser of one 200GbE ingress port, and the switch
 carries 64 copies of it, one for each port. It is delivered as a hardened
-block in ASAP7 of 204.9 x 102.4 um (plan estimate) with its own power grid up
+block in ASAP7 of 205.2 x 102.6 um (plan estimate) with its own power grid up
 to M9. This page tells you what the chip must provide around each copy and
 what you get with it. The ports, registers and parse rules are given in the
 interface specification, and the design in the specification.
@@ -120,11 +120,12 @@ model:
 * a bump array of 40 um pitch for each rail, with the VSS bumps offset from
   the VDD bumps by 20 um in both directions;
 * each bump on a 16 um pad over the block's M9 straps;
-* the array aligned to the lower left corner of the block.
+* the arrays centred on the block's core, VDD 10 um below and left of the
+  centre and VSS 10 um above and right of it.
 
-If your bump array lands on the block at another offset, each rail still has
-about ten whole pads over the block, but you should check the drop again at
-your offset.
+The block's M9 straps run under the bump columns of this model, so place each
+copy where your bumps fall on those columns. At another offset the pads miss
+the straps, and the grid must be laid again for it.
 
 The static drop limit of 3% of the supply on each rail is the block's share.
 It counts from the pads on M9 to the cells' rails, with each 256x128 SRAM at

@@ -518,31 +518,37 @@ core                                          20,360
 ============================================  ================
 
 The outline (the die) is twice as wide as it is tall, and the core is inset
-by 1 um on each side for the pins. The core height is then 100.4 um (372 rows
-of 0.27 um) and its width 202.9 um, and the die is 204.9 x 102.4 um. The
-height must stay above 98 um, because the strip of rows above the 84 um
-SRAMs gets taps only if it is at least 14 um tall. These figures rest on the
-estimated cell area and are recomputed from the first scan netlist.
+by 1.08 um (four rows) on each side for the pins. The core is therefore
+``2*H + 2.16`` um wide for a height ``H``, and ``H`` is rounded to an even
+number of rows. With the area above, the core is 203.0 x 100.4 um (372 rows
+of 0.27 um) and the die 205.2 x 102.6 um, which gives 47.8%. The height must
+stay above 98 um, because the strip of rows above the 84 um SRAMs gets taps
+only if it is at least 14 um tall. The floorplan script repeats this sum on
+the netlist that it reads, so the figures here are replaced by those of the
+first scan netlist.
 
 Macro places
 ~~~~~~~~~~~~
 
 The four table SRAMs stand side by side against the east edge of the core,
 flush with its south edge, each in N orientation with its pins facing west.
-They are 6 um apart. A channel that narrow has no taps, so it is blocked for
-cells and only carries the wires of the bank to its east up to M5 and M6. The
-table then spans 84.9 um of the width, and a halo of 2 um on its west side
-leaves 116 um for the logic.
+They are 4.32 um apart. A channel that narrow has no taps, so it is blocked
+for cells and only carries the wires of the bank to its east up to M5 and M6.
+The table then spans 79.8 um of the width, and with a halo of 1.08 um on its
+west side 122.1 um are left for the logic.
 
 The farther three banks reach the engine over the nearer ones on M6, since
-the macros block M1 to M4. Over the westmost bank that is about 800 wires on
-1,312 M6 tracks. M6 power straps are therefore kept off the table, and M6
-congestion over the table is the first thing to look at after global
-routing.
+the macros block M1 to M4. Over the westmost bank that is about 800 wires
+(267 signal pins a bank) on 1,312 M6 tracks, and the M6 power straps take
+about a seventh of the tracks as well. M6 over the table is therefore the
+first place to look after global routing, and the M6 straps over the table
+are the first to thin if it is crowded.
 
-The four header-buffer register files stand in a row at the north edge,
-centred over the boundary between the two contexts, with their pins facing
-south towards the contexts.
+The four header-buffer register files stand in a row under the north edge,
+centred over the boundary between the two contexts. The western two are in N
+orientation with their pins facing west, towards context 0, and the eastern
+two are mirrored (MY) with their pins facing east, towards context 1. A
+channel of 4.32 um lies in front of the pins of each inner bank.
 
 The engine sits against the pin edge of the table, with the staging register
 of ``prs_regs`` beside it. Context 1 lies west of the engine and context 0
@@ -565,33 +571,34 @@ clock, resets, test       37      west    M4, M6
 ========================  ======  ======  ====================================
 
 The vector pins (930 outputs and ``hv_ready``) are the tight group. They sit
-along the 116 um of the south edge that the egress strip occupies, about
-0.125 um apart on average. Alternating between M5 (0.048 um tracks) and M7
-(0.064 um tracks), each layer carries about 466 pins, 0.25 um apart, against
-1,208 and 906 places at two tracks a pin. The packet pins take about 60 um of
-the north edge over the ingress, and the west pins are 0.64 um apart.
+along the 122 um of the south edge west of the table, over the egress strip,
+about 0.13 um apart on average. Alternating between M5 (0.048 um tracks) and
+M7 (0.064 um tracks), each layer carries about 466 pins, 0.26 um apart,
+against 1,272 and 954 places at two tracks a pin. The packet pins spread
+along the north edge, and the west pins are about 0.6 um apart.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals are routed on M1 to M7, and pins are on M4 to M7. M8 and M9 carry only
-the power grid.
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 holds only the
+cell pins and rails, and M8 and M9 carry only the power grid. Pins are on M4
+to M7.
 
 Spare cells
 ~~~~~~~~~~~
 
-About 2% of the instances are spare cells, in clusters on a grid of 10
-columns by 5 rows over the core (20.3 x 20.1 um). A cluster at the centre of
-each grid cell is at most 14.3 um from any point of that cell, within the
-15 um required, and any pitch up to 21 um would do. The rule is applied to
-every point where a standard cell can be placed. Grid sites that fall on the
-table (16 of them) are dropped, and sites on a register file move to its
-edge. Two more clusters sit beside the engine's next-state logic and beside
-the ERROR register, where the B0 changes need them. That makes about 36
-clusters.
+About 2% of the instances are spare cells, in clusters on a grid over the
+core. A cluster at the centre of a square grid cell of pitch ``p`` is at most
+``p/sqrt(2)`` from any point of the cell, so a pitch of at most 21 um keeps
+every point within 15 um. On the estimated core that is a grid of 10 columns
+by 5 rows (20.3 x 20.1 um), and no point is more than 14.3 um from a cluster.
+The rule is applied to every point where a standard cell can be placed. A
+grid site that falls on a macro or a blocked channel moves to the nearest
+rows that can hold it. The clusters beside the engine's next-state logic and
+beside the ERROR register are the ones that the B0 changes use.
 
-Each cluster has 28 cells: six NAND2, six NOR2, four inverters, three AOI22,
-three OAI22, two XOR2, two buffers and two scan flip-flops. Their inputs are
+Each cluster has 19 cells: two NAND2, two NOR2, three inverters, two AOI22,
+two OAI22, two XOR2, two buffers and four scan flip-flops. Their inputs are
 tied. Every spare flip-flop is clocked from the ungated core clock, never
 from ``ctl_clk`` or a gated clock, so that the tree puts it on an ungated
 leaf, and it is on a scan chain. A check in CI confirms each spare
@@ -606,7 +613,7 @@ layer           direction    use
 M1, M2          horizontal   rails along the rows
 M5              vertical     straps down to the rails, and across the SRAMs'
                              M4 supply pins
-M6              horizontal   straps, kept off the table
+M6              horizontal   straps
 M7              vertical     straps between M6 and M8
 M8              horizontal   grid
 M9              vertical     grid, and the landing of the chip's bumps
@@ -614,11 +621,13 @@ M9              vertical     grid, and the landing of the chip's bumps
 
 The chip feeds each rail from a bump array of 40 um pitch, with the VSS bumps
 offset from the VDD bumps by 20 um in both directions. Each bump lands on a
-16 um pad on the M9 straps under it. The M9 straps of each net must therefore
-repeat at 8 um or less, so that every pad covers at least two straps of its
-own net. With the array aligned to the die's lower left corner, the die holds
-10 whole VDD pads and 8 whole VSS pads, with parts of more along its edges.
-Each pad is given to sign-off as feed points on the straps under it.
+16 um pad on the M9 straps under it. The model centres the two arrays on the
+core, with VDD 10 um below and left of the centre and VSS 10 um above and
+right of it. On the estimated core that puts five columns and three rows of
+bumps of each rail over the block, ten of them whole and five cut by the
+edge. An M9 strap of each net runs under every bump column of that net, and
+M8 straps of 1.6 um every 10 um spread the current across. Each pad is given
+to sign-off as five feed points, 4 um apart, on the strap under it.
 
 The static drop must stay within 3% of the supply on each rail, with every
 256x128 SRAM taken at 3 mW and every 64x64 register file at 2 mW. The macros
@@ -749,7 +758,7 @@ figure                         estimate          replaced by
 cells                          50,000            first synthesis
 scan flip-flops                8,700             first synthesis
 cell area with taps            6,620 um2         first scan netlist
-core                           202.9 x 100.4 um  first floorplan
+core                           203.0 x 100.4 um  first floorplan
 L1 / L2 path                   670 / 725 ps      placed timing
 power at typical               50 mW             workload run
 =============================  ================  =================
