@@ -1,0 +1,55 @@
+# Synthesis of maturin_prs
+
+# Arguments: output folder, constraints, then the RTL files in order
+lassign $argv out sdc
+set sources [lrange $argv 2 end]
+set top maturin_prs
+file mkdir $out
+
+set_thread_count 3
+
+# Read slow-corner libraries, LVT first for the time unit, macros last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# Bar cells
+# DFFHQx4 has no scan twin and scan flops are swapped in by the layout. Flip-flops and clock gates come from LVT
+# alone, and the fractional drive strengths stay out as in the platform's own flow.
+set_dont_use {
+    DFFHQx4_* SDF* DFFL* DFFASR* DHL* DLL*
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+    ICG*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+unset_dont_use ICGx1_ASAP7_75t_L
+
+# Keep stored values and register names for the equivalence check and sign-off
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Gate clocks of enabled registers
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+# Read design and constraints
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+# Build netlist
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist -flat $out/$top.v
+
+# Report
+report_results
+report_cell_usage -flat
+report_design_area
+report_checks -path_count 20

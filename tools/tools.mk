@@ -1,0 +1,17 @@
+# Tool commands
+
+# Synthesis: OUT SDC RTL..., then the clock gate test pins: IN OUT
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_POST = python3 tools/gate_test_pins.py
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+
+# Place and route
+PNR_CMD = laypnr
+PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
+
+# Simulation
+SIM_CMD = poppy
+
+# Equivalence: WORK NETLIST HINTS RTL...
+EQUIVALENCE = tools/equivalence.sh
+EQ_VERSION := $(shell eqcheck --version 2>&1 | head -1)
