@@ -1,0 +1,91 @@
+# Maturin-PRS build
+
+TOP := maturin_prs
+BUILD := build
+THREADS := 3
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS
+export BUILD
+
+include tools/tools.mk
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all synth eq early ci signoff clean FORCE
+all: synth
+FORCE:
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when their hashes change, so that a new date
+# alone redoes nothing. Each stamp lists its files in STAMP_<name> and may add a line in STAMP_<name>_NOTE.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_$*); echo "$(STAMP_$*_NOTE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_HINTS := $(SYNTH_DIR)/out/hints
+STAMP_synth := design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/gate_test_pins.py scripts/cell_mix.py
+STAMP_synth_NOTE := $(SYNTH_VERSION)
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@echo "synth: $(words $(RTL)) RTL files, log in $(SYNTH_DIR)/synth.log"
+	@mkdir -p $(SYNTH_DIR)
+	@$(SYNTH) $(SYNTH_DIR)/out constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; echo "synth: FAIL"; exit 1; }
+	@$(SYNTH_POST) $(SYNTH_DIR)/out/$(TOP).v $@.tmp
+	@python3 scripts/cell_mix.py $@.tmp | tee $(SYNTH_DIR)/cells.txt
+	@mv $@.tmp $@
+
+# The layout times the scan paths in functional mode too, so that they get hold repair.
+STAMP_sdc := constraints/func.sdc
+
+$(SYNTH_SDC): $(STAMPS)/sdc.sha
+	@mkdir -p $(@D)
+	@{ echo "set flow_scan_free 1"; cat constraints/func.sdc; } > $@
+
+# Layout stages
+export LAYOUT_DIR := $(BUILD)/layout
+-include flow/layout.mk
+
+# Equivalence of the last netlist of the flow with the RTL
+EQ_NETLIST ?= $(PLACED_NETLIST)
+EQ_DIR := $(BUILD)/eq
+STAMP_eq := design.json $(RTL) $(EQ_NETLIST) $(SYNTH_HINTS)/hints.lec tools/equivalence.sh scripts/remove_port.py
+STAMP_eq_NOTE := $(EQ_VERSION)
+
+eq: $(EQ_DIR)/pass
+
+$(STAMPS)/eq.sha: $(EQ_NETLIST) $(SYNTH_NETLIST)
+
+$(EQ_DIR)/pass: $(STAMPS)/eq.sha
+	@rm -f $@
+	@$(EQUIVALENCE) $(EQ_DIR)/work $(EQ_NETLIST) $(SYNTH_HINTS) $(RTL)
+	@touch $@
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Continuous integration
+ci:
+	@scripts/ci.sh
+
+# Full sign-off
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff
