@@ -15,3 +15,11 @@ SIM_CMD = poppy
 # Equivalence: WORK NETLIST HINTS RTL...
 EQUIVALENCE = tools/equivalence.sh
 EQ_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+
+# Check that every tool is installed
+.PHONY: tools
+tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	    echo "tools: $$($$tool --version 2>&1 | head -1)"; \
+	done
