@@ -33,8 +33,9 @@ step() {
     echo "ci: $name ${result[$name]} in $(( $(date +%s) - begin )) s, log $log_dir/$name.log"
 }
 
+step tools "" make tools
 step signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench --out build/signoff/ci -j "$threads"
-step synth "" make synth
+step synth "tools" make synth
 step place "synth" make place
 step equivalence "place" make eq
 step early "place" make early
