@@ -4,11 +4,9 @@
 create_clock -name clk -period 943 [get_ports clk]
 
 # Control clock
-set ctl_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_ctl_clock*]
-# ctl_clk starts at the output pin of the ICG cell in u_ctl_clock. The layout is read flat, so the cell is found by
-# its library cell and instance path rather than through a module pin.
-create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} \
-    [get_pins -of_objects $ctl_gate -filter "direction == output"]
+# ctl_clk starts at the output of the ICG cell in u_ctl_clock. The layout is read flat, so the clock is put on the
+# leaf pin, which only a clock gate has, rather than on a module pin.
+create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_ctl_clock*/GCLK]
 
 # Clock uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
