@@ -29,7 +29,7 @@ set_dont_use {
     ICG*
     *x1p*_ASAP7* *xp*_ASAP7*
 }
-unset_dont_use ICGx1_ASAP7_75t_L
+unset_dont_use {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R}
 
 # Keep stored values and register names for the equivalence check and sign-off
 set_design_rules -same_polarity
