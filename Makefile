@@ -28,7 +28,8 @@ FORCE:
 # alone redoes nothing. Each stamp lists its files in STAMP_<name> and may add a line in STAMP_<name>_NOTE.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*); echo "$(STAMP_$*_NOTE)"; } > $@.new
+	@sha256sum $(STAMP_$*) > $@.new
+	@echo "$(STAMP_$*_NOTE)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
 
 # Synthesis
