@@ -52,4 +52,5 @@ write_netlist -flat $out/$top.v
 report_results
 report_cell_usage -flat
 report_design_area
+report_estimate -path_count 20
 report_checks -path_count 20
