@@ -305,12 +305,13 @@ Fields
    container; a value wider than its container keeps its low bits. A
    descriptor whose container would be 48 or more writes nothing.
 
-Field window
-   A state extracts from a window of 64 bytes that starts at the beginning of
-   the 32-byte beat that holds ``B`` (``32*(B/32)``). Bits of a field past the
-   end of that window read as 0. Fields that you need must therefore end
-   within ``32*(B/32) + 63``. A header longer than that is parsed as two
-   states.
+Window
+   A state reads its key, its length field and its fields from a window of 64
+   bytes that starts at the beginning of the 32-byte beat that holds ``B``
+   (``32*(B/32)``). Bits past the end of that window read as 0, so what you
+   need must end within byte ``32*(B/32) + 63``. A header longer than that is
+   parsed as two states. The first state of a packet takes its key from the
+   first beat alone, so its key bits past byte 31 read as 0.
 
 Header stacks
    There are three header stacks (1 to 3), each with a count that starts at 0
@@ -541,9 +542,12 @@ Each reset passes a synchronizer of three flip-flops on its own domain's
 clock (``clk`` for the core, the control clock for the control domain). It
 acts on the fourth rising edge of that clock after its input falls, and stops
 acting on the fourth after its input rises. While either reset is in effect,
-no port takes a transfer: ``pkt_ready`` is low from the third rising edge of
-``clk`` after ``core_rst_n`` falls until the core reset ends, and ``awready``, ``wready`` and ``arready`` are
-low during a reset of either domain. ``hv_valid`` can fall without a
+no port takes a transfer. ``pkt_ready`` is low from the third rising edge of
+``clk`` after ``core_rst_n`` falls until the core reset ends. ``awready``,
+``wready`` and ``arready`` are low from the first control edge at or after
+the third rising edge of ``clk`` after ``core_rst_n`` falls until the core
+reset ends, and from the third control edge after ``ctl_rst_n`` falls until
+the control reset ends. ``hv_valid`` can fall without a
 transfer only when the core enters reset. A transfer in flight to the
 registers when the core enters reset completes with the response SLVERR
 (``rdata`` 0). After a core reset, the block drops beats until the next
