@@ -1,0 +1,640 @@
+// Packet context
+
+module prs_context
+  import prs_pkg::*;
+#(
+  parameter int EXTRACTORS = 6
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      context_id,
+  input  logic                      phase,
+  input  logic [7:0]                cfg_start_state,
+  input  logic [4:0]                cfg_state_limit,
+  input  logic [5:0]                cfg_stack_limit,
+
+  output logic                      take_ready,
+  output logic                      idle,
+  input  logic                      take,
+  input  logic [2:0]                take_slot,
+  input  logic [2:0]                take_index,
+
+  input  logic [7:0][3:0]           slot_count,
+  input  logic [7:0]                slot_closed,
+  input  logic [7:0][8:0]           slot_length,
+  input  logic [7:0]                slot_cut,
+
+  input  logic                      beat_valid,
+  input  logic [2:0]                beat_slot,
+  input  logic [2:0]                beat_index,
+  input  logic [255:0]              beat_data,
+
+  output logic                      read_request,
+  output logic [2:0]                read_slot,
+  output logic [2:0]                read_beat,
+  input  logic                      read_valid,
+  input  logic [2:0]                read_slot_q,
+  input  logic [2:0]                read_beat_q,
+  input  logic [255:0]              read_data,
+
+  output logic [ALIGN_BYTES*8-1:0]  aligned,
+  output logic [6:0]                avail,
+  output logic [7:0]                base,
+  output logic                      closed,
+  output logic [8:0]                length,
+  output logic                      limit_hit,
+  input  logic [2*EXTRACTORS*DESCRIPTOR_BITS-1:0] descriptors,
+
+  output logic                      l2_ok,
+  output logic                      issue_request,
+  output logic [7:0]                alternate_address,
+  input  logic                      steal,
+  input  logic                      commit,
+  input  logic                      ending,
+  input  logic [7:0]                issue_address,
+  input  logic [7:0]                base_next,
+  input  logic [31:0]               valid_set,
+  input  logic [1:0]                stack_advance,
+  input  logic                      key_past_end,
+  input  logic                      error_state_limit,
+  input  logic                      error_beyond,
+
+  output logic                      vector_offer,
+  output logic [2:0]                vector_index,
+  output logic [2:0]                vector_slot,
+  output logic [VECTOR_BITS-1:0]    vector_data,
+  output logic [VALID_BITS-1:0]     vector_valid,
+  output logic                      vector_error,
+  input  logic                      vector_taken,
+  input  logic [2:0]                head_index,
+
+  output logic                      ev_key_past_end,
+  output logic                      ev_state_limit,
+  output logic                      ev_beyond_buffer,
+  output logic                      ev_stack_overflow,
+  output logic                      busy
+);
+
+  localparam int FIELDS = 2 * EXTRACTORS;
+
+  // Beat registers that fill from the buffer: lead 0, lead 1, window 1, staged
+  localparam int LEAD0 = 0;
+  localparam int LEAD1 = 1;
+  localparam int WIN1 = 2;
+  localparam int STAGED = 3;
+
+  logic                       l1_slot;
+  logic                       issue_slot;
+
+  logic                       lead_has_q;
+  logic [2:0]                 lead_slot_q;
+  logic [2:0]                 lead_index_q;
+  logic [2:0]                 cur_slot_q;
+  logic [2:0]                 cur_index_q;
+
+  logic [255:0]               win0_q;
+  logic                       win0_valid_q;
+  logic [3:0][255:0]          beat_q;
+  logic [3:0]                 beat_valid_q;
+  logic [3:0]                 window_beat_q;
+  logic [7:0]                 base_q;
+  logic [7:0]                 pos_q;
+  logic [3:1][1:0]            count_q;
+  logic [3:0][1:0]            counts;
+  logic [3:0][1:0]            stack_limits;
+  logic [4:0]                 states_q;
+
+  logic                       busy_q;
+  logic                       l1_q;
+  logic                       first_q;
+  logic                       l2_q;
+  logic                       fresh_q;
+  logic                       resume_q;
+  logic                       resume_first_q;
+  logic [7:0]                 resume_address_q;
+  logic [7:0]                 current_address_q;
+  logic                       second_q;
+  logic                       ending_q;
+
+  field_t [FIELDS-1:0]        fields_q;
+  field_t [FIELDS-1:0]        resolved;
+
+  logic                       stage_valid_q;
+  logic                       stage_fresh_q;
+  logic                       stage_last_q;
+  logic [VALID_BITS-1:0]      stage_valid_set_q;
+  logic                       stage_error_q;
+
+  logic [VECTOR_BITS-1:0]     containers_q;
+  logic [VALID_BITS-1:0]      valid_bits_q;
+  logic                       error_q;
+  logic                       vector_written_q;
+  logic [2:0]                 vector_slot_q;
+  logic [2:0]                 vector_index_q;
+
+  logic [2:0]                 lead_slot;
+  logic                       lead_live;
+  logic [3:0][2:0]            want_slot;
+  logic [3:0][3:0]            want_beat;
+  logic [3:0]                 want_live;
+  logic [3:0]                 fill_valid;
+  logic [3:0][255:0]          fill_data;
+  logic                       lead_ready;
+  logic                       switch_now;
+  logic                       shift_now;
+  logic                       my_commit;
+  logic                       would_issue;
+  logic                       would_first;
+
+  logic [2:0]                 next_win1_slot;
+  logic [3:0]                 next_win1_beat;
+  logic                       next_win1_valid;
+  logic [2:0]                 next_staged_slot;
+  logic [3:0]                 next_staged_beat;
+  logic                       next_staged_valid;
+  logic                       next_window_live;
+  logic                       next_lead_live;
+  logic [3:0]                 need_read;
+  logic [3:0][2:0]            need_slot;
+  logic [3:0][3:0]            need_beat;
+
+  logic [767:0]               header_bytes;
+  logic [6:0]                 top;
+  logic [4:0]                 limit;
+  logic [2:0]                 pkt_slot;
+  logic                       vector_pending;
+  logic [2:0]                 vector_distance;
+  logic                       vector_clear;
+
+  logic                       select;
+  logic [CONTAINERS-1:0]      write_enable;
+  logic [VECTOR_BITS-1:0]     write_data;
+  logic                       select_overflow;
+  logic                       select_beyond;
+
+  assign l1_slot = (phase == context_id);
+  assign issue_slot = ~l1_slot;
+  assign my_commit = commit & issue_slot;
+
+  // Name what each beat register waits for
+  assign lead_slot = lead_has_q ? lead_slot_q : take_slot;
+  assign lead_live = lead_has_q | take;
+
+  always_comb begin
+    want_slot[LEAD0] = lead_slot;
+    want_beat[LEAD0] = 4'd0;
+    want_live[LEAD0] = lead_live;
+    want_slot[LEAD1] = lead_slot;
+    want_beat[LEAD1] = 4'd1;
+    want_live[LEAD1] = lead_live;
+    want_slot[WIN1] = cur_slot_q;
+    want_beat[WIN1] = window_beat_q + 4'd1;
+    want_live[WIN1] = busy_q;
+    want_slot[STAGED] = cur_slot_q;
+    want_beat[STAGED] = window_beat_q + 4'd2;
+    want_live[STAGED] = busy_q;
+  end
+
+  // Fill from the buffer, the input register or zeros past the end
+  for (genvar r = 0; r < 4; r++) begin : g_fill
+    logic read_hit;
+    logic bypass_hit;
+    logic zero;
+
+    assign read_hit = read_valid & (read_slot_q == want_slot[r]) & ({1'b0, read_beat_q} == want_beat[r]);
+    assign bypass_hit = beat_valid & (beat_slot == want_slot[r]) & ({1'b0, beat_index} == want_beat[r]);
+    assign zero = want_beat[r][3] | (slot_closed[want_slot[r]] & (want_beat[r] >= slot_count[want_slot[r]]));
+    assign fill_valid[r] = beat_valid_q[r] | (want_live[r] & (read_hit | bypass_hit | zero));
+
+    always_comb begin
+      if (beat_valid_q[r]) begin
+        fill_data[r] = beat_q[r];
+      end else if (read_hit) begin
+        fill_data[r] = read_data;
+      end else if (bypass_hit) begin
+        fill_data[r] = beat_data;
+      end else begin
+        fill_data[r] = '0;
+      end
+    end
+  end
+
+  assign lead_ready = lead_live & fill_valid[LEAD0];
+
+  // Start a packet at the end of its first L1, or move the window one beat
+  assign switch_now = l1_slot & l1_q & first_q;
+  assign shift_now = l1_slot & ~switch_now & busy_q & (pos_q >= 8'd32) & fill_valid[WIN1] & fill_valid[STAGED];
+
+  always_ff @(posedge clk) begin
+    if (switch_now) begin
+      win0_q <= beat_q[LEAD0];
+    end else if (shift_now) begin
+      win0_q <= fill_data[WIN1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_q[LEAD0] <= fill_data[LEAD0];
+    beat_q[LEAD1] <= fill_data[LEAD1];
+    if (switch_now) begin
+      beat_q[WIN1] <= fill_data[LEAD1];
+    end else if (shift_now) begin
+      beat_q[WIN1] <= fill_data[STAGED];
+    end else begin
+      beat_q[WIN1] <= fill_data[WIN1];
+    end
+    beat_q[STAGED] <= fill_data[STAGED];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win0_valid_q <= 1'b0;
+      beat_valid_q <= '0;
+    end else if (switch_now) begin
+      win0_valid_q <= beat_valid_q[LEAD0];
+      beat_valid_q[LEAD0] <= 1'b0;
+      beat_valid_q[LEAD1] <= 1'b0;
+      beat_valid_q[WIN1] <= fill_valid[LEAD1];
+      beat_valid_q[STAGED] <= 1'b0;
+    end else if (shift_now) begin
+      win0_valid_q <= 1'b1;
+      beat_valid_q[LEAD0] <= fill_valid[LEAD0];
+      beat_valid_q[LEAD1] <= fill_valid[LEAD1];
+      beat_valid_q[WIN1] <= 1'b1;
+      beat_valid_q[STAGED] <= 1'b0;
+    end else begin
+      beat_valid_q <= fill_valid;
+    end
+  end
+
+  // Hold the next packet
+  assign take_ready = ~lead_has_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead_has_q <= 1'b0;
+    end else if (switch_now) begin
+      lead_has_q <= 1'b0;
+    end else if (take) begin
+      lead_has_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      lead_slot_q <= take_slot;
+      lead_index_q <= take_index;
+    end
+    if (switch_now) begin
+      cur_slot_q <= lead_slot_q;
+      cur_index_q <= lead_index_q;
+    end
+  end
+
+  // Track the window and the header base
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_beat_q <= 4'd0;
+      pos_q <= 8'd0;
+      base_q <= 8'd0;
+      count_q <= '0;
+      states_q <= 5'd0;
+    end else begin
+      if (switch_now) begin
+        window_beat_q <= 4'd0;
+        pos_q <= 8'd0;
+      end else if (shift_now) begin
+        window_beat_q <= window_beat_q + 4'd1;
+        pos_q <= pos_q - 8'd32;
+      end else if (my_commit && !ending) begin
+        pos_q <= base_next - {window_beat_q[2:0], 5'd0};
+      end
+      if (my_commit) begin
+        if (ending) begin
+          base_q <= 8'd0;
+          count_q <= '0;
+          states_q <= 5'd0;
+        end else begin
+          base_q <= base_next;
+          states_q <= states_q + 5'd1;
+          for (int k = 1; k < 4; k++) begin
+            if (stack_advance == 2'(k) && count_q[k] != 2'd3) begin
+              count_q[k] <= count_q[k] + 2'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Issue the next row read in this context's slot
+  always_comb begin
+    if (l2_q) begin
+      would_issue = ~my_commit | ~ending | lead_ready;
+      would_first = my_commit & ending;
+    end else begin
+      would_issue = resume_q | (~busy_q & lead_ready);
+      would_first = ~resume_q | resume_first_q;
+    end
+  end
+
+  assign issue_request = l2_q | resume_q | (~busy_q & lead_ready);
+
+  always_comb begin
+    if (l2_q) begin
+      alternate_address = current_address_q;
+    end else if (resume_q) begin
+      alternate_address = resume_address_q;
+    end else begin
+      alternate_address = cfg_start_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_q <= 1'b0;
+      first_q <= 1'b0;
+      l2_q <= 1'b0;
+      resume_q <= 1'b0;
+      busy_q <= 1'b0;
+      fresh_q <= 1'b0;
+      second_q <= 1'b0;
+    end else begin
+      l2_q <= l1_q & l1_slot;
+      second_q <= my_commit;
+      if (issue_slot) begin
+        l1_q <= would_issue & ~steal;
+        first_q <= would_issue & would_first & ~steal;
+        resume_q <= would_issue & steal;
+      end else begin
+        l1_q <= 1'b0;
+        first_q <= 1'b0;
+      end
+      if (switch_now) begin
+        busy_q <= 1'b1;
+        fresh_q <= 1'b1;
+      end else if (my_commit) begin
+        fresh_q <= 1'b0;
+        if (ending) begin
+          busy_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_slot && would_issue) begin
+      if (steal) begin
+        resume_address_q <= issue_address;
+        resume_first_q <= would_first;
+      end else begin
+        current_address_q <= issue_address;
+      end
+    end
+    if (my_commit) begin
+      ending_q <= ending;
+    end
+  end
+
+  assign idle = ~busy_q & ~l1_q & ~l2_q & ~resume_q;
+
+  // Choose the one buffer read of this slot
+  // The read returns in the next cycle, so it names what the registers wait for after this
+  // cycle's switch or shift.
+  always_comb begin
+    if (switch_now) begin
+      next_win1_slot = lead_slot_q;
+      next_win1_beat = 4'd1;
+      next_win1_valid = fill_valid[LEAD1];
+      next_staged_slot = lead_slot_q;
+      next_staged_beat = 4'd2;
+      next_staged_valid = 1'b0;
+    end else if (shift_now) begin
+      next_win1_slot = cur_slot_q;
+      next_win1_beat = window_beat_q + 4'd2;
+      next_win1_valid = 1'b1;
+      next_staged_slot = cur_slot_q;
+      next_staged_beat = window_beat_q + 4'd3;
+      next_staged_valid = 1'b0;
+    end else begin
+      next_win1_slot = cur_slot_q;
+      next_win1_beat = want_beat[WIN1];
+      next_win1_valid = fill_valid[WIN1];
+      next_staged_slot = cur_slot_q;
+      next_staged_beat = want_beat[STAGED];
+      next_staged_valid = fill_valid[STAGED];
+    end
+  end
+
+  assign next_window_live = busy_q | switch_now;
+  assign next_lead_live = lead_live & ~switch_now;
+
+  always_comb begin
+    need_slot[0] = next_win1_slot;
+    need_beat[0] = next_win1_beat;
+    need_read[0] = next_window_live & ~next_win1_valid;
+    need_slot[1] = next_staged_slot;
+    need_beat[1] = next_staged_beat;
+    need_read[1] = next_window_live & ~next_staged_valid;
+    need_slot[2] = lead_slot;
+    need_beat[2] = 4'd0;
+    need_read[2] = next_lead_live & ~fill_valid[LEAD0];
+    need_slot[3] = lead_slot;
+    need_beat[3] = 4'd1;
+    need_read[3] = next_lead_live & ~fill_valid[LEAD1];
+    for (int r = 0; r < 4; r++) begin
+      need_read[r] = need_read[r] & ~need_beat[r][3] & (need_beat[r] < slot_count[need_slot[r]]);
+    end
+  end
+
+  always_comb begin
+    read_request = 1'b0;
+    read_slot = need_slot[3];
+    read_beat = need_beat[3][2:0];
+    for (int r = 3; r >= 0; r--) begin
+      if (need_read[r]) begin
+        read_request = l1_slot;
+        read_slot = need_slot[r];
+        read_beat = need_beat[r][2:0];
+      end
+    end
+  end
+
+  // Align the header to the base for the key and length selects
+  // A base in the second window beat is taken only when the staged beat is in, because the window
+  // must move at the end of this L1 for the state's fields.
+  assign header_bytes = {beat_q[STAGED], beat_q[WIN1], win0_q};
+  assign top = beat_valid_q[WIN1] ? (beat_valid_q[STAGED] ? 7'd96 : 7'd64) : 7'd32;
+
+  always_comb begin
+    if (first_q) begin
+      aligned = {beat_q[LEAD1][15:0], beat_q[LEAD0]};
+      avail = beat_valid_q[LEAD1] ? 7'd34 : 7'd32;
+    end else begin
+      aligned = (ALIGN_BYTES*8)'(header_bytes >> {pos_q[5:0], 3'd0});
+      if (win0_valid_q && pos_q < 8'd64 && (!pos_q[5] || top == 7'd96) && pos_q[6:0] < top) begin
+        avail = top - pos_q[6:0];
+      end else begin
+        avail = 7'd0;
+      end
+    end
+  end
+
+  assign base = base_q;
+  assign pkt_slot = first_q ? lead_slot_q : cur_slot_q;
+  assign closed = slot_closed[pkt_slot];
+  assign length = slot_length[pkt_slot];
+  assign limit = (cfg_state_limit == 5'd0) ? 5'd1 : cfg_state_limit;
+  assign limit_hit = (states_q + 5'd1 == limit);
+
+  // Resolve the descriptors with this state's base and stack counts
+  // Stack 0 stands for no stack, with a count of 0 that never overflows.
+  assign counts = {count_q, 2'd0};
+  assign stack_limits = {cfg_stack_limit, 2'd0};
+
+  for (genvar j = 0; j < FIELDS; j++) begin : g_resolve
+    descriptor_t descriptor;
+    logic        enabled;
+    logic [1:0]  count;
+    logic [1:0]  stack_limit;
+    logic        beyond;
+    logic [6:0]  container;
+    logic [6:0]  window_byte;
+    logic [9:0]  last_bit;
+
+    assign descriptor = descriptor_t'(descriptors[DESCRIPTOR_BITS * j +: DESCRIPTOR_BITS]);
+    assign enabled = (descriptor.dest < 6'd48);
+    assign count = counts[descriptor.stack_index];
+    assign stack_limit = stack_limits[descriptor.stack_index];
+    assign beyond = ({1'b0, base_q} + {3'd0, descriptor.offset}) >= 9'd256;
+    assign container = {1'b0, descriptor.dest} + {5'd0, count};
+    assign window_byte = {2'd0, base_q[4:0]} + {1'b0, descriptor.offset};
+    assign last_bit = {window_byte[5:0], descriptor.shift} + {5'd0, descriptor.width_m1};
+
+    assign resolved[j].overflow = enabled & (descriptor.stack_index != 2'd0) & (count >= stack_limit);
+    assign resolved[j].beyond = enabled & ~descriptor.constant & beyond;
+    assign resolved[j].write = enabled & ~resolved[j].overflow & ~resolved[j].beyond & (container < 7'd48);
+    assign resolved[j].container = container[5:0];
+    assign resolved[j].select.constant = descriptor.constant;
+    assign resolved[j].select.constant_value = descriptor.offset;
+    assign resolved[j].select.outside = window_byte[6];
+    assign resolved[j].select.right_shift = 10'd543 - last_bit;
+    assign resolved[j].select.width_m1 = descriptor.width_m1;
+  end
+
+  // Register the descriptors in L1 and bring up the second half after L2
+  always_ff @(posedge clk) begin
+    if (l1_slot && l1_q) begin
+      fields_q <= resolved;
+    end else if (my_commit) begin
+      fields_q[EXTRACTORS-1:0] <= fields_q[FIELDS-1:EXTRACTORS];
+    end
+  end
+
+  // Extract
+  assign select = my_commit | second_q;
+
+  prs_crossbar #(
+    .EXTRACTORS (EXTRACTORS)
+  ) u_crossbar (
+    .clk          (clk),
+    .rst          (rst),
+    .window       ({beat_q[WIN1], win0_q}),
+    .fields       (fields_q[EXTRACTORS-1:0]),
+    .select       (select),
+    .write_enable (write_enable),
+    .write_data   (write_data)
+  );
+
+  always_comb begin
+    select_overflow = 1'b0;
+    select_beyond = 1'b0;
+    for (int j = 0; j < EXTRACTORS; j++) begin
+      select_overflow = select_overflow | fields_q[j].overflow;
+      select_beyond = select_beyond | fields_q[j].beyond;
+    end
+  end
+
+  // Stage the state's validity bits and errors with its fields
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+      stage_fresh_q <= 1'b0;
+      stage_last_q <= 1'b0;
+    end else begin
+      stage_valid_q <= select;
+      stage_fresh_q <= my_commit & fresh_q;
+      stage_last_q <= second_q & ending_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_valid_set_q <= my_commit ? valid_set : '0;
+    stage_error_q <= (my_commit & (error_state_limit | error_beyond)) | (select & (select_overflow | select_beyond));
+  end
+
+  // Write the vector
+  for (genvar c = 0; c < CONTAINERS; c++) begin : g_container
+    localparam int LSB = container_lsb(c);
+    localparam int WIDTH = container_width(c);
+
+    always_ff @(posedge clk) begin
+      if (write_enable[c]) begin
+        containers_q[LSB +: WIDTH] <= write_data[LSB +: WIDTH];
+      end else if (stage_fresh_q) begin
+        containers_q[LSB +: WIDTH] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q) begin
+      valid_bits_q <= (stage_fresh_q ? '0 : valid_bits_q) | stage_valid_set_q;
+      error_q <= (stage_fresh_q ? 1'b0 : error_q) | stage_error_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vector_written_q <= 1'b0;
+    end else begin
+      if (stage_valid_q && stage_last_q) begin
+        vector_written_q <= 1'b1;
+      end else if (vector_taken || (stage_valid_q && stage_fresh_q)) begin
+        vector_written_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q && stage_fresh_q) begin
+      vector_slot_q <= cur_slot_q;
+      vector_index_q <= cur_index_q;
+    end
+  end
+
+  // Offer the vector once its packet has closed
+  assign vector_offer = vector_written_q & slot_closed[vector_slot_q];
+  assign vector_index = vector_index_q;
+  assign vector_slot = vector_slot_q;
+  assign vector_data = containers_q;
+  assign vector_valid = valid_bits_q;
+  assign vector_error = error_q | slot_cut[vector_slot_q];
+
+  // Let a new packet write only when the old vector surely leaves by then
+  // Egress holds the two oldest vectors, so a closed vector within two of the head is taken
+  // in the cycle after this one at the latest.
+  assign vector_pending = vector_written_q | (stage_valid_q & stage_last_q);
+  assign vector_distance = vector_index_q - head_index;
+  assign vector_clear = ~vector_pending | (slot_closed[vector_slot_q] & (vector_distance <= 3'd1));
+  assign l2_ok = l2_q & win0_valid_q & beat_valid_q[WIN1] & (~fresh_q | vector_clear);
+
+  // Report events
+  assign ev_key_past_end = key_past_end & issue_slot;
+  assign ev_state_limit = error_state_limit & issue_slot;
+  assign ev_beyond_buffer = (error_beyond & issue_slot) | (select & select_beyond);
+  assign ev_stack_overflow = select & select_overflow;
+
+  assign busy = busy_q | lead_has_q | vector_written_q | l1_q | l2_q | resume_q;
+
+endmodule

@@ -1,0 +1,282 @@
+// Packet ingress
+
+module prs_ingress
+  import prs_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                rst_early,
+  input  logic                cfg_enable,
+
+  input  logic                pkt_valid,
+  output logic                pkt_ready,
+  input  logic [255:0]        pkt_data,
+  input  logic                pkt_sop,
+  input  logic                pkt_eop,
+  input  logic [4:0]          pkt_empty,
+
+  output logic                beat_valid,
+  output logic [2:0]          beat_slot,
+  output logic [2:0]          beat_index,
+  output logic [255:0]        beat_data,
+
+  output logic [7:0][3:0]     slot_count,
+  output logic [7:0]          slot_closed,
+  output logic [7:0][8:0]     slot_length,
+  output logic [7:0]          slot_cut,
+
+  output logic                next_valid,
+  output logic [2:0]          next_slot,
+  input  logic                next_take,
+
+  input  logic [7:0]          release_slots,
+
+  output logic                ev_pkt_in,
+  output logic                ev_sop_in_packet,
+  output logic                ev_stray_beat,
+  output logic                ev_drop,
+  output logic [3:0]          slots_used
+);
+
+  logic         valid_q;
+  logic         ready_q;
+  logic         ready_at_capture_q;
+  logic [255:0] data_q;
+  logic         sop_q;
+  logic         eop_q;
+  logic [4:0]   empty_q;
+
+  logic         open_q;
+  logic [2:0]   open_slot_q;
+  logic [3:0]   open_beats_q;
+
+  logic [7:0]      live_q;
+  logic [7:0][3:0] count_q;
+  logic [7:0]      closed_q;
+  logic [7:0][8:0] length_q;
+  logic [7:0]      cut_q;
+
+  logic [7:0][2:0] wait_q;
+  logic [2:0]      wait_read_q;
+  logic [2:0]      wait_write_q;
+  logic [3:0]      wait_level_q;
+
+  logic         taken;
+  logic         start;
+  logic         stray;
+  logic         cut;
+  logic [2:0]   free_slot;
+  logic [2:0]   slot;
+  logic [3:0]   beats_before;
+  logic [3:0]   beats_after;
+  logic         write;
+  logic [8:0]   length;
+  logic [255:0] masked;
+  logic [7:0]   live_next;
+  logic [3:0]   used_next;
+  logic         ready_next;
+  logic         wait_empty;
+  logic         push;
+  logic         pop;
+
+  // Register the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+      ready_at_capture_q <= 1'b0;
+    end else begin
+      valid_q <= pkt_valid;
+      ready_at_capture_q <= ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      data_q <= pkt_data;
+      sop_q <= pkt_sop;
+      eop_q <= pkt_eop;
+      empty_q <= pkt_empty;
+    end
+  end
+
+  assign pkt_ready = ready_q;
+
+  // Classify the beat
+  assign taken = valid_q & ready_at_capture_q;
+  assign start = taken & sop_q;
+  assign cut = start & open_q;
+  assign stray = taken & ~sop_q & ~open_q;
+
+  // Find the lowest free slot
+  always_comb begin
+    free_slot = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (!live_q[s]) begin
+        free_slot = 3'(s);
+      end
+    end
+  end
+
+  assign slot = start ? free_slot : open_slot_q;
+  assign beats_before = start ? 4'd0 : open_beats_q;
+  assign beats_after = (beats_before == 4'd9) ? 4'd9 : beats_before + 4'd1;
+  assign write = taken & (start | open_q) & (beats_before < 4'd8);
+
+  // Count the bytes, saturating at the buffer size
+  always_comb begin
+    if (beats_after > 4'd8) begin
+      length = 9'd256;
+    end else if (eop_q) begin
+      length = {beats_after, 5'd0} - {4'd0, empty_q};
+    end else begin
+      length = {beats_after, 5'd0};
+    end
+  end
+
+  // Zero the bytes past the end
+  for (genvar i = 0; i < 32; i++) begin : g_mask
+    assign masked[8*i +: 8] = (eop_q && (6'(i) + {1'b0, empty_q}) >= 6'd32) ? 8'd0 : data_q[8*i +: 8];
+  end
+
+  assign beat_valid = write;
+  assign beat_slot = slot;
+  assign beat_index = beats_before[2:0];
+  assign beat_data = masked;
+
+  // Track the open packet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q <= 1'b0;
+    end else if (taken && (start || open_q)) begin
+      open_q <= ~eop_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken && (start || open_q)) begin
+      open_slot_q <= slot;
+      open_beats_q <= beats_after;
+    end
+  end
+
+  // Keep the slot table
+  // A released slot is cleared at once, so a packet that takes it never sees the old counts.
+  always_comb begin
+    live_next = live_q & ~release_slots;
+    if (start) begin
+      live_next[free_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q <= '0;
+    end else begin
+      live_q <= live_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= '0;
+      closed_q <= '0;
+      length_q <= '0;
+      cut_q <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (release_slots[s]) begin
+          count_q[s] <= 4'd0;
+          closed_q[s] <= 1'b0;
+        end
+      end
+      if (cut) begin
+        closed_q[open_slot_q] <= 1'b1;
+        cut_q[open_slot_q] <= 1'b1;
+      end
+      if (taken && (start || open_q)) begin
+        length_q[slot] <= length;
+        closed_q[slot] <= eop_q;
+        if (write) begin
+          count_q[slot] <= beats_after;
+        end
+        if (start) begin
+          cut_q[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign slot_count = count_q;
+  assign slot_closed = closed_q;
+  assign slot_length = length_q;
+  assign slot_cut = cut_q;
+
+  // Queue packets for the contexts
+  assign wait_empty = (wait_level_q == 4'd0);
+  assign next_valid = ~wait_empty | start;
+  assign next_slot = wait_empty ? free_slot : wait_q[wait_read_q];
+  assign pop = next_take & ~wait_empty;
+  assign push = start & ~(next_take & wait_empty);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_read_q <= 3'd0;
+      wait_write_q <= 3'd0;
+      wait_level_q <= 4'd0;
+    end else begin
+      if (pop) begin
+        wait_read_q <= wait_read_q + 3'd1;
+      end
+      if (push) begin
+        wait_write_q <= wait_write_q + 3'd1;
+      end
+      wait_level_q <= wait_level_q + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      wait_q[wait_write_q] <= free_slot;
+    end
+  end
+
+  // Close the port a cycle ahead
+  // A beat may be on the pins while this is computed, so one more slot is kept in reserve when the
+  // port is open.
+  always_comb begin
+    used_next = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      used_next = used_next + {3'd0, live_next[s]};
+    end
+  end
+
+  assign ready_next = ~rst_early & cfg_enable & (used_next <= (ready_q ? 4'd6 : 4'd7));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  // Report events
+  assign ev_pkt_in = start;
+  assign ev_sop_in_packet = cut;
+  assign ev_stray_beat = stray;
+  assign ev_drop = stray;
+
+  always_comb begin
+    slots_used = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      slots_used = slots_used + {3'd0, live_q[s]};
+    end
+  end
+
+  // Check the slot reserve
+  slot_available: assert property (
+    @(posedge clk) disable iff (rst)
+    start |-> !live_q[free_slot]
+  ) else $error("packet start with no free slot");
+
+endmodule
