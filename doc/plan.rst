@@ -34,14 +34,15 @@ Units
    * - ``prs_ingress``
      - input register, stream checks (start, end, empty bytes), beat count,
        header-buffer slot of each packet, packet byte length, drop of beats
-       after the eighth
+       after the eighth, queue of packets waiting for a context
    * - ``prs_header_buffer``
      - four 64x64 register files used as one buffer of 64 beats of 256 bits,
        one write and one read per cycle
    * - ``prs_context`` (two)
-     - window of two beats, staged beat, lead beat, header base, stack
-       counts, state count, key and length select, descriptor resolution,
-       its own header vector of 928 bits
+     - window of two beats, staged beat, lead of two beats for the next
+       packet, header base, stack counts, state count, alignment for the key
+       and length select, descriptor resolution, its own header vector of
+       928 bits
    * - ``prs_crossbar`` (one in each context)
      - ``EXTRACTORS`` extractors on the context's window, their output
        register, and the container write logic
@@ -53,8 +54,8 @@ Units
    * - ``prs_state_table``
      - four 256x128 SRAMs used as one table of 256 rows of 512 bits
    * - ``prs_egress``
-     - order queue and the two finished-vector registers that drive the
-       ``hv_`` ports
+     - packet numbers in arrival order (the order queue) and the two
+       finished-vector registers that drive the ``hv_`` ports
    * - ``prs_regs``
      - registers in the core domain, row staging register, table commands,
        counters
@@ -89,26 +90,28 @@ Packet flow
 -----------
 
 A beat is taken into the input register of ``prs_ingress``, next to the north
-pins. In the next cycle the ingress checks it against the open packet, writes
-it into the packet's header-buffer slot if it is one of the first eight beats,
-and counts it towards the packet's byte length. A first beat is also copied
-to the lead beat of the context that will parse the packet.
+pins. In the next cycle the ingress checks it against the open packet, zeroes
+the bytes past the end of a last beat, writes it into the packet's
+header-buffer slot if it is one of the first eight beats, and counts it
+towards the packet's byte length. A first beat also gives the packet a slot
+and puts it in line for a context.
 
-The engine then runs the packet's states in that context, one state every
-second cycle, starting at ``CONTROL.START_STATE`` with header base 0. Every
-state reads its row from the table, takes its key and header length from the
-packet, chooses the next state, and extracts its fields into the context's
-header vector. When a state ends the parse, the context hands the finished
-vector to the egress, which sends the vectors in the order in which the
-packets arrived.
+A context takes the packet into its lead, numbers it for the egress, and
+runs its states one every second cycle, starting at ``CONTROL.START_STATE``
+with header base 0. Every state reads its row from the table, takes its key
+and header length from the packet, chooses the next state, and extracts its
+fields into the context's header vector. When a state ends the parse, the
+context offers the finished vector to the egress, which sends the vectors in
+packet order and frees each packet's slot as it takes the vector.
 
 Parse loop
 ----------
 
 A state takes two cycles in its context, L1 and L2. The two contexts run half
 a turn apart, so in every cycle one context is in L1 and the other in L2, and
-the table is read once a cycle. The next-state address that one context
-forms in its L2 is the table address of its own next L1.
+the table is read once a cycle. The engine's ``phase`` flip-flop names the
+context in L1. The next-state address that one context forms in its L2 is the
+table address of its own next L1.
 
 .. list-table::
    :header-rows: 1
@@ -134,38 +137,45 @@ The work in each cycle is:
 
 L1 (read)
    The table macros read the row, whose address was registered at the start
-   of the cycle. While they do, the context aligns its 96 bytes (window and
-   staged beat) so that the state's header base comes first, and keeps 34
-   bytes from the base onward. When the row arrives, ``key_offset`` picks
-   the three bytes that hold the key and ``len_offset`` picks the length
-   byte. Every descriptor of the row is resolved with the base and stack
-   counts of this state: its absolute byte address (base plus ``offset``),
-   its container (``dest`` plus the stack count), and the flags for a full
-   stack, a field beyond byte 255 and a disabled descriptor. The key bytes,
-   the compare fields and the resolved descriptors are registered at the end
-   of the cycle. So is ``key_past_end_q``, set when the key's first byte lies
-   at or past the packet's length.
+   of the cycle. Meanwhile the context aligns its bytes so that the state's
+   header base comes first and passes 34 bytes from the base onward to the
+   engine. When the row arrives, ``key_offset`` picks the three bytes that
+   hold the key and ``len_offset`` picks the length byte, which is masked at
+   once. A next state of 255 (END) among the four entries and the default is
+   replaced by the start state already here, with a flag that it ends the
+   parse. Every descriptor of the row is resolved with the base and stack
+   counts of this state (see Extraction). The key bytes, the compare fields,
+   the candidates, the resolved descriptors and the flags are registered at
+   the end of the cycle. One of the flags is ``key_past_end_q``, set when the
+   packet has ended and the key's first byte lies at or past its length and
+   below 256.
 
 L2 (decide)
    The engine shifts the key into place by ``key_shift``, compares it with
-   the four masked values, and takes the next state of the lowest entry that
-   hits, or ``default_next``. It checks the end conditions (END, the state
-   limit, a base or key beyond the buffer) and drives the next-state address
-   to the table, or the start state when the parse ends and the context has
-   its next packet. A table command from software has priority on this
-   address. The context adds the header length to its base, ORs
-   ``valid_set`` into its validity bits and advances the stack that the row
-   names. The first ``EXTRACTORS`` descriptors are extracted in this cycle.
+   the four masked values, and takes the candidate of the lowest entry that
+   hits, or the default. The state ends the parse if that candidate was END,
+   if it is the packet's last allowed state, or if the key or the next base
+   lies at 256 or beyond. The next-state address goes to the table through
+   one multiplexer. It is the chosen candidate, or, when the parse ends, the
+   start state for the context's next packet. A table command from software
+   has priority on the address. The context adds the header length to its
+   base, ORs ``valid_set`` into its validity bits and advances the stack that
+   the row names. The first ``EXTRACTORS`` descriptors are extracted in this
+   cycle.
 
 The four entry hits and the default select are the nets ``key_hit[3:0]`` and
 ``take_default`` in ``prs_engine``. They are kept through synthesis for the B0
 stepping.
 
-A table command takes the place of one next-state address. The context whose
-address is displaced holds it and issues it in its next turn, so it loses two
-cycles. A write stores the staging register in the row, and a read returns
-the row to the staging register on ``tbl_rdata`` in the cycle that
-``tbl_done`` is pulsed.
+A state whose bytes are not yet in the window is not committed in its L2.
+The context then issues the same state again, and the table reads the row
+once more in the context's next turn.
+
+A table command takes the place of one address. The context whose address
+is displaced keeps it and issues it in its next turn, so it loses two cycles.
+A write stores the staging register in the row. A read delivers the row on
+``tbl_rdata`` in the cycle after the command takes its slot, with the
+``tbl_done`` pulse.
 
 Window and staged beat
 ----------------------
@@ -173,72 +183,86 @@ Window and staged beat
 The window of a context holds two beats of its packet, starting with the beat
 that holds the header base (byte ``32*(B/32)`` for base ``B``). The staged
 beat holds the beat after the window. Beats are loaded from the header
-buffer, or from the input register when the beat is being written in the same
-cycle.
+buffer, or from the ingress when the beat is being written in the same
+cycle. A beat past the end of a packet that has ended is taken as zeros
+without a read.
 
 The window advances one cycle late. A state's fields are taken from the
 window as it stood for that state, in the state's L2 and in the cycle after,
-which is the next state's L1. The window moves to the next state's beats only
-at the end of that L1. The key and length of the next state are selected in
-that same L1, so they read the old window together with the staged beat. A
-state that advances the base by at most 32 bytes moves the window by at most
-one beat, and its next key and length then always lie within those 96 bytes.
+which is the next state's L1. The window moves to the next state's beats
+only at the end of that L1. The key and length of the next state are
+selected in that same L1, so they read from the window and the staged beat
+together. If the new base lies in the window's second beat, the context
+aligns the second beat and the staged beat, and otherwise the two window
+beats, which gives each state its own 64 bytes. A state that advances the
+base by at most 32 bytes moves the window by at most one beat, and its next
+key and length then always lie within those 96 bytes.
 
 A state that advances the base by more than 32 bytes (IPv4 with options, a
-long extension header) needs more than one beat of movement. The context then
-gives up its turns while the window moves one beat a turn, and issues the
-next state's address once the new base lies within the window. Such packets
-are not held to line rate.
+long extension header) needs more than one beat of movement. Its next state
+is then not ready in its L1, and the context issues it again in every turn
+while the window moves one beat a turn. Such packets are not held to line
+rate.
 
-A packet's beats arrive at one a cycle, which is faster than the states use
-them, but the parse of a packet can start before its later beats have
-arrived. A context that needs a beat that has not arrived waits for it in the
-same way. If the packet ends first, the missing bytes read as 0.
-
-A field or key whose first byte is 256 or more (past the eighth beat) ends
-the parse or is dropped as the interface specification states, and sets
-``hv_error``.
+The parse of a packet can start before its later beats have arrived. A
+context that needs a beat that has not arrived waits for it in the same way.
+If the packet ends first, the missing bytes read as 0.
 
 Extraction
 ----------
 
-The descriptors of a state are split over two cycles. Descriptors 0 to
-``EXTRACTORS-1`` are extracted in the state's L2, and descriptors
-``EXTRACTORS`` to ``2*EXTRACTORS-1`` in the next cycle. All of them use the
-byte address and container resolved in L1, so a base or stack count that L2
-updates never reaches a field of the same state.
+In L1 each descriptor of the row is resolved with the base and stack counts
+of its own state. The context computes the descriptor's byte position in the
+state's window, the bit shift that right-aligns the field, its container
+(``dest`` plus the stack count) and three flags: the stack is full, the
+field's first byte lies at 256 or beyond, and the descriptor writes nothing.
+All ``2*EXTRACTORS`` results are registered at the end of L1.
 
-Each extractor takes the five bytes from its byte address onward from the
-64-byte window, shifts them by ``shift`` bits, masks them to ``width_m1+1``
-bits, or takes ``offset`` as the value for a constant. The value and its
-container are registered in the crossbar's extraction register at the end of
-the selection cycle, and written into the context's vector one cycle later.
-Within one write cycle the highest descriptor wins a container, and the
-later cycle wins over the earlier, which gives the order of writes that the
-interface specification requires. A vector is complete two cycles after the
-L2 of its last state.
+The descriptors are then extracted over two cycles. Descriptors 0 to
+``EXTRACTORS-1`` are extracted in the state's L2, and the other half moves
+into their place in the same register and is extracted in the next cycle.
+Because every address and container was resolved in L1, a base or stack
+count that L2 updates never reaches a field of the same state.
 
-A descriptor with a full stack, a disabled ``dest`` or a byte address of 256
-or more writes nothing. The first two flag ``hv_error`` through the context,
-and the stack overflow also gives the pulse ``ev_stack_overflow`` for the
-B0 stepping.
+Each extractor right-aligns its field from the 64-byte window, masks it to
+``width_m1+1`` bits, or takes ``offset`` as the value for a constant. The
+value, its container and its write flag are registered in the crossbar's
+extraction register at the end of the selection cycle, and written into the
+context's vector one cycle later. Within one write cycle the highest
+extractor wins a container, and the later cycle wins over the earlier, which
+gives the order of writes that the interface specification requires. The
+validity bits and error flags of the state are staged alongside and land in
+the same write cycle. A vector is complete two cycles after the L2 of its
+last state.
 
-Packet switch and lead beat
----------------------------
+A descriptor with a full stack, a disabled ``dest`` or a first byte at 256 or
+more writes nothing. The first two set ``hv_error``, and a full stack also
+gives the pulse ``ev_stack_overflow`` for the B0 stepping.
 
-A context starts its next packet in the turn after its last state, without a
-gap. The next packet's first beat waits in the context's lead beat. It is
-loaded straight from the input register when the context is free at the time
-the beat arrives, and from the header buffer otherwise. In the L2 that ends
-a parse, the engine drives ``CONTROL.START_STATE`` to the table for the
-context's next L1, provided that the lead beat is loaded.
+Packet switch and lead
+----------------------
 
-In that first L1 the key and length of the new packet are selected from the
-lead beat at base 0, while the crossbar still extracts the second half of the
-old packet's last state from the old window. The window loads the new
-packet's first two beats at the end of that L1. A gap of one turn at every
-packet would cost two cycles a packet in each context, and the 64-byte line
-rate would be lost (see Throughput).
+A context starts its next packet in the turn after the last state of the old
+one, without a gap. The next packet's first two beats wait in the context's
+lead. A context takes a new packet as soon as its lead is empty, even while
+it parses the packet before. Each lead beat is loaded from the ingress in
+the cycle that the beat is written to the header buffer, or read from the
+header buffer later.
+
+In the L2 that ends a parse, the table address is the start state, provided
+that the first lead beat is loaded. The first L1 of the new packet selects
+its key and length from the first lead beat alone at base 0, while the
+crossbar still extracts the second half of the old packet's last state from
+the old window. The window takes the two lead beats at the end of that L1.
+
+A gap of one turn at every packet would cost two cycles a packet in each
+context, and the 64-byte line rate would be lost (see Throughput).
+
+Each context has one vector register. The first L2 of a new packet, whose
+fields clear the register, therefore waits until the old vector has left or
+is sure to leave in time. That is the case when the egress will take it
+within a cycle, which holds for a vector that is next or second in packet
+order once its packet has ended.
 
 Header buffer and packet order
 ------------------------------
@@ -246,21 +270,32 @@ Header buffer and packet order
 The header buffer has eight slots of eight beats. Beat ``b`` of slot ``s`` is
 at address ``8*s+b`` in all four banks. The ingress gives each new packet the
 lowest-numbered free slot and writes its first eight beats there, one a
-cycle. A slot is freed when its packet's parse has ended. When no slot is
-free, ``pkt_ready`` stays low at the next first beat until one is. The read
-port serves the two contexts in turn, in step with their parse turns. A bank
-is never read at the address that is written in the same cycle, because the
-context takes such a beat from the input register.
+cycle. A slot is freed when the egress takes the packet's vector. The
+ingress closes ``pkt_ready`` when seven slots are in use, one cycle ahead,
+because a first beat may already be on the pins and needs the eighth.
 
-Each packet goes to the first context that is free, and the order queue of
-eight entries in the egress records which context took it. A context that
-finishes a packet hands its vector to the egress and starts its next packet
-at once. The egress has two finished-vector registers. The head register
-drives ``hv_valid``, ``hv_data``, ``hv_hdr_valid`` and ``hv_error``, and is
-loaded in the cycle in which ``hv_ready`` takes the vector before it. The
-second register holds a vector that is finished ahead of its turn. The order
-queue's head names the context whose vector goes out next, so vectors leave
-in packet order whatever the order in which the contexts finish.
+The read port serves the context in L1, so the two contexts read in turn.
+Each context asks for one beat a turn, in the order window, staged beat,
+lead. A bank is never read at the address that is written in the same cycle,
+since the context takes such a beat from the ingress instead, and an
+assertion in ``prs_header_buffer`` checks this.
+
+Packets wait for a context in arrival order, in a queue of slot numbers in
+the ingress. A context can take the next packet when its lead is empty. An
+idle context is preferred to one that is parsing, and of two idle contexts,
+the one whose turn to issue an address comes first. As a context takes a
+packet, the egress gives it the next of eight packet numbers. These numbers
+are the order queue: they record the arrival order, and the egress sends the
+vector whose number is next.
+
+A context offers its finished vector to the egress once the packet's last
+beat has arrived, because a ``pkt_sop`` inside the packet would still set its
+``hv_error``. The egress has two finished-vector registers. The head register
+drives ``hv_valid``, ``hv_data``, ``hv_hdr_valid`` and ``hv_error``. It loads
+whenever it is empty or ``hv_ready`` is high, taking the vector that is next
+in order. The second register takes a vector that is finished ahead of its
+turn, so that its context can go on. Vectors thus leave in packet order
+whatever order the contexts finish in.
 
 Strict alternation between the contexts was not chosen. On a stream that
 alternates short and long packets it puts every long packet on one context,
@@ -335,29 +370,34 @@ The vector of a packet of ``H`` states, none of which advances the base by
 more than 32 bytes, is transferred at most ``2H+7`` cycles after the transfer
 of its first beat, when no other packet or table command is in the way and
 ``hv_ready`` is high. Count the cycles from the rising edge that takes the
-first beat, edge 0.
+first beat, edge 0. An idle context takes the packet in the next cycle, and
+the start-state address goes to the table at the end of that cycle if it is
+the context's turn to issue, or one cycle later (``w`` = 0 or 1).
 
 =============  ==============================================================
 edge           event
 =============  ==============================================================
 0              first beat into the input register
-1              beat into the header buffer and, the context being free, into
-               its lead beat
-1 or 2         start-state address into the table, at the first edge of the
-               context's turn (``w`` = 0 or 1 cycle of wait)
+1              beat into the header buffer and into the context's lead,
+               start-state address into the table if ``w`` = 0
 ``2k+w``       end of L1 of state ``k``
 ``2k+1+w``     end of L2 of state ``k``, next address into the table
 ``2H+1+w``     end of the last L2, first half of its fields registered
 ``2H+2+w``     second half registered, first half written
-``2H+3+w``     vector complete
+``2H+3+w``     second half written, vector complete
 ``2H+4+w``     vector into the egress head register, ``hv_valid`` high
 ``2H+5+w``     transfer
 =============  ==============================================================
 
-The worst case is ``2H+6`` cycles, one cycle inside the bound. The bound
-holds only because the first beat reaches the lead beat straight from the
-input register. Taking it from the header buffer would cost two more
-cycles.
+The worst case is ``2H+6`` cycles, one cycle inside the bound. It holds only
+because the first beat reaches the lead straight from the ingress. Reading it
+back from the header buffer would cost two more cycles.
+
+The vector is also held until the packet's last beat has arrived (see Header
+buffer and packet order). It is offered in the cycle after that beat is
+written, so the transfer comes no earlier than three cycles after the
+transfer of the last beat. For a packet of more than ``2H+5`` beats at full
+rate, that is the later of the two.
 
 Clocks
 ------
