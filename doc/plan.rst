@@ -72,15 +72,14 @@ Units
 build, and the design allows 4 to 6. A state extracts ``2*EXTRACTORS``
 fields over two cycles.
 
-The macros are found by master name in the layout and carry these instance
-names:
+The layout finds the macros by master name. Their instances are:
 
-=================================  ======================  ======================
-instance                           macro                   wrapper
-=================================  ======================  ======================
-``u_state_table/u_bank[0..3]``     ``fakeram_256x128``     ``prs_sram_256x128``
-``u_header_buffer/u_bank[0..3]``   ``fakeregfile_64x64``   ``prs_rf_64x64``
-=================================  ======================  ======================
+===========================================  ======================  ======================
+instance                                     macro                   wrapper
+===========================================  ======================  ======================
+``u_state_table/u_bank[0..3]/u_macro``       ``fakeram_256x128``     ``prs_sram_256x128``
+``u_header_buffer/u_bank[0..3]/u_macro``     ``fakeregfile_64x64``   ``prs_rf_64x64``
+===========================================  ======================  ======================
 
 Both macros give their read data registered on the rising edge of their
 clock. Bank ``b`` of the table holds row bits ``[128*b+127:128*b]``, and bank
