@@ -40,7 +40,8 @@ are named by their stage, and their records are in ``runs/``.
        hold both the current packet's next beat and the next packet's first
        beat, which gave 7.0 cycles a packet against 6.27.
      - serious
-     - Each context has a lead beat for the next packet's first beat.
+     - Each context has a lead that holds the next packet's first two beats,
+       apart from its window and staged beat.
      - ``cycles_per_packet_128b`` from ``+test=workload``, at most 6.27
        (sign-off goal).
    * - R3
@@ -49,8 +50,9 @@ are named by their stage, and their records are in ``runs/``.
        register per context, every long packet went to one context, the
        header buffer filled, and the block ran at 82% of line rate.
      - serious
-     - The first free context takes each packet, an order queue in the
-       egress records which, and the egress holds two finished vectors.
+     - The first free context takes each packet. The egress numbers the
+       packets in arrival order, sends the vectors by number, and holds two
+       finished vectors.
      - ``cycles_per_packet_mixed`` from ``+test=workload``, at most 4.91
        (sign-off goal).
    * - R4
@@ -138,3 +140,15 @@ are named by their stage, and their records are in ``runs/``.
        and the worst case is ``2H+6``.
      - ``latency_over_bound`` from ``+test=workload``, at most 0 (sign-off
        goal).
+   * - R12
+     - A key at ``key_offset`` 31 with a nonzero ``key_shift`` in a state whose
+       base lies at byte 31 of a beat needs byte ``32*(B/32)+64``. That is
+       outside the state's own 64-byte window, and after a 32-byte advance
+       it is one byte past the 96 bytes that L1 selects from. Likewise the
+       first key of a packet at offset 30 or 31 needs bytes 32 and 33, which
+       the first lead beat does not hold.
+     - minor
+     - The interface specification bounds the key and the length field to
+       the state's window, and the first key to the packet's first beat.
+       Key bits past them read as 0, in the model and in the RTL.
+     - A directed bench case with both key positions.
