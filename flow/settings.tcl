@@ -1,0 +1,71 @@
+# Layout settings
+
+# Floorplan
+set core_utilization 0.48
+set die_aspect 2.0
+set core_margin 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Table SRAMs and header-buffer register files
+set sram_master fakeram_256x128
+set sram_orient R0
+set sram_channel 4.32
+set regfile_master fakeregfile_64x64
+set regfile_orients {R0 R0 MY MY}
+set regfile_channel 4.32
+set macro_halo 1.08
+
+# Row pieces narrower than this get no tap and stay empty
+set short_row_width 14.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_groups {
+  top    {pkt_*}
+  bottom {hv_*}
+  left   {s_axil_* clk core_rst_n ctl_rst_n ctl_clk_en scan_*}
+}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# Power grid
+set bump_pitch 40.0
+set bump_offset 20.0
+set bump_pad 16.0
+set strap_width_m5 0.12
+set strap_pitch_m5 5.4
+set strap_width_m6 0.288
+set strap_pitch_m6 5.4
+set strap_width_m7 0.544
+set strap_pitch_m7 10.8
+set strap_width_m8 1.6
+set strap_pitch_m8 10.0
+set strap_width_m9 1.6
+
+# Placement
+set place_density 0.60
+set scan_chains 16
+set asynchronous_inputs {core_rst_n ctl_rst_n}
+
+# Reports
+set report_groups {
+  L1 {-from u_state_table*}
+  L2 {-to u_state_table*}
+  crossbar {-through *u_crossbar*}
+}
+set slvt_share_limit 0.32
+
+# Spare cells
+set spare_share 0.02
+set spare_pitch 21.0
+set spare_reach 15.0
+set spare_vt L
+set spare_mix {NAND2x1 2 NOR2x1 2 INVx1 3 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 2 SDFHx1 4}
+set spare_tie TIELOx1
+set spare_anchors {u_engine u_regs}
+set clock_port clk
