@@ -40,13 +40,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set tap [$db findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 
-# Size the core: width = 2 * height + 2 * margin keeps the die at 2:1
+# Size the core so that the die, one margin wider on each side, keeps the aspect ratio
+set stretch [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
 set tap_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set need [expr {($cell_area + $tap_estimate) / $core_utilization + $macro_area}]
-  set height [expr {(-$core_margin + sqrt($core_margin * $core_margin + 2.0 * $need)) / 2.0}]
+  set height [expr {(-$stretch + sqrt($stretch * $stretch + 4.0 * $die_aspect * $need)) / (2.0 * $die_aspect)}]
   set rows [expr {int(round($height / $row_height / 2.0)) * 2}]
-  set width [expr {2.0 * $rows * $row_height + 2.0 * $core_margin}]
+  set width [expr {$die_aspect * $rows * $row_height + $stretch}]
   set row_length [expr {($width * $rows * $row_height - $macro_area) / $row_height}]
   set tap_estimate [expr {(2.0 * $rows + $row_length / (2.0 * $tap_distance)) * $tap_area}]
 }
