@@ -1,0 +1,28 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $layout_dir/6_scan_stitch.odb
+read_constraints $::env(SYNTH_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair slew and load, the scan enable among them
+estimate_parasitics -placement
+repair_design
+
+# Legalize, then improve wire length and timing in place
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_constrained
+check_macros
+check_supplies
+write_db $layout_dir/7_placed.odb
+write_def $layout_dir/placed.def
+
+# Leave the taps out of the netlist, since they have no timing view
+write_verilog -remove_cells [list $tap_master] $layout_dir/placed.v

@@ -1,0 +1,169 @@
+# Spare cells
+
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $layout_dir/4_global_place.odb
+read_constraints $::env(SYNTH_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# Collect the row pieces, where clusters may stand
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Move a point to the nearest row, a little inside its ends
+proc nearest_row_point {x y} {
+  global row_boxes
+  set best {}
+  set best_distance 1e9
+  foreach box $row_boxes {
+    lassign $box lx ly ux uy
+    set px [expr {min(max($x, $lx + 2.0), $ux - 2.0)}]
+    set py [expr {min(max($y, $ly), $uy)}]
+    set distance [expr {hypot($px - $x, $py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
+# Lay the cluster grid over the core
+set columns [expr {int(ceil(($core_ux - $core_lx) / $spare_pitch))}]
+set grid_rows [expr {int(ceil(($core_uy - $core_ly) / $spare_pitch))}]
+set pitch_x [expr {($core_ux - $core_lx) / $columns}]
+set pitch_y [expr {($core_uy - $core_ly) / $grid_rows}]
+set sites {}
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $grid_rows} {incr j} {
+    set x [expr {$core_lx + ($i + 0.5) * $pitch_x}]
+    set y [expr {$core_ly + ($j + 0.5) * $pitch_y}]
+    set point [nearest_row_point $x $y]
+    set duplicate 0
+    foreach site $sites {
+      if {hypot([lindex $site 0] - [lindex $point 0], [lindex $site 1] - [lindex $point 1]) < $pitch_x / 3.0} {
+        set duplicate 1
+      }
+    }
+    if {!$duplicate} { lappend sites $point }
+  }
+}
+puts [format "spare cells: grid of %d x %d at %.2f x %.2f um, %d clusters after moving off macros" \
+  $columns $grid_rows $pitch_x $pitch_y [llength $sites]]
+
+# Add a cluster beside the engine and one beside the register file
+foreach anchor $spare_anchors {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "${anchor}*" [$inst getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} { error "spare cells: no cell of $anchor to stand beside" }
+  set point [nearest_row_point [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  lappend sites $point
+  puts [format "spare cells: cluster beside %s (%d cells) at %.2f %.2f" $anchor $count {*}$point]
+}
+
+# Check the reach of the clusters over every row
+set farthest 0.0
+foreach box $row_boxes {
+  lassign $box lx ly ux uy
+  for {set x $lx} {$x <= $ux} {set x [expr {$x + 1.0}]} {
+    set nearest 1e9
+    foreach site $sites {
+      set nearest [expr {min($nearest, hypot([lindex $site 0] - $x, [lindex $site 1] - $ly))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+puts [format "spare cells: every row point within %.2f um of a cluster" $farthest]
+if {$farthest > $spare_reach} { error "spare cells: a row point lies $farthest um from the nearest cluster" }
+
+# Size each cluster for the share of instances
+set instances 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_master} { incr instances }
+}
+set weight 0
+foreach {cell count} $spare_mix { incr weight $count }
+set per_cluster [expr {int(round($spare_share * $instances / [llength $sites]))}]
+
+# Share the cells out by weight, largest remainders first
+set mix {}
+set remainders {}
+set given 0
+foreach {cell count} $spare_mix {
+  set exact [expr {double($count) * $per_cluster / $weight}]
+  dict set mix $cell [expr {int($exact)}]
+  lappend remainders [list $cell [expr {$exact - int($exact)}]]
+  incr given [expr {int($exact)}]
+}
+foreach pair [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $per_cluster} { break }
+  dict incr mix [lindex $pair 0]
+  incr given
+}
+puts "spare cells: $instances instances, each cluster holds $mix"
+
+# Find the nets that spare flops hang on
+set clock_net [[$block findBTerm $clock_port] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Make the clusters with their inputs tied low
+set spares 0
+set index 0
+foreach site $sites {
+  lassign $site x y
+  set tie [odb::dbInst_create $block [$db findMaster ${spare_tie}_ASAP7_75t_$spare_vt] spare_${index}_tie]
+  set tie_net [odb::dbNet_create $block spare_${index}_low]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  foreach {cell count} $mix {
+    set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master spare_${index}_${cell}_$k]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} { continue }
+        switch [$mterm getName] {
+          CLK { $iterm connect $clock_net }
+          SE { $iterm connect $scan_enable }
+          SI { }
+          default { $iterm connect $tie_net }
+        }
+      }
+      lappend cells $inst
+      incr spares
+    }
+  }
+  foreach inst $cells {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    if {![string match SDF* [[$inst getMaster] getName]]} { set_dont_touch [$inst getName] }
+  }
+  incr index
+}
+global_connect
+puts [format "spare cells: %d cells in %d clusters, %.2f %% of %d instances" \
+  $spares [llength $sites] [expr {100.0 * $spares / $instances}] $instances]
+
+write_db $layout_dir/5_spare_cells.odb
