@@ -144,7 +144,7 @@ module maturin_prs
   logic [1:0][2:0]               ctx_read_slot;
   logic [1:0][2:0]               ctx_read_beat;
   logic [1:0][ALIGN_BYTES*8-1:0] ctx_aligned;
-  logic [1:0][6:0]               ctx_avail;
+  logic [1:0]                    ctx_ready;
   logic [1:0][7:0]               ctx_base;
   logic [1:0]                    ctx_closed;
   logic [1:0][8:0]               ctx_length;
@@ -331,7 +331,7 @@ module maturin_prs
     .table_write_data      (table_write_data),
     .table_read_data       (table_read_data),
     .ctx_aligned           (ctx_aligned),
-    .ctx_avail             (ctx_avail),
+    .ctx_ready             (ctx_ready),
     .ctx_base              (ctx_base),
     .ctx_closed            (ctx_closed),
     .ctx_length            (ctx_length),
@@ -398,7 +398,7 @@ module maturin_prs
     .read_beat_q       (read_beat_q),
     .read_data         (read_data),
     .aligned           (ctx_aligned),
-    .avail             (ctx_avail),
+    .ready             (ctx_ready),
     .base              (ctx_base),
     .closed            (ctx_closed),
     .length            (ctx_length),

@@ -38,7 +38,7 @@ module prs_context
   input  logic [255:0]              read_data,
 
   output logic [ALIGN_BYTES*8-1:0]  aligned,
-  output logic [6:0]                avail,
+  output logic                      ready,
   output logic [7:0]                base,
   output logic                      closed,
   output logic [8:0]                length,
@@ -158,8 +158,7 @@ module prs_context
   logic [3:0][2:0]            need_slot;
   logic [3:0][3:0]            need_beat;
 
-  logic [767:0]               header_bytes;
-  logic [6:0]                 top;
+  logic [511:0]               state_window;
   logic [4:0]                 limit;
   logic [2:0]                 pkt_slot;
   logic                       vector_pending;
@@ -460,23 +459,18 @@ module prs_context
     end
   end
 
-  // Align the header to the base for the key and length selects
-  // A base in the second window beat is taken only when the staged beat is in, because the window
-  // must move at the end of this L1 for the state's fields.
-  assign header_bytes = {beat_q[STAGED], beat_q[WIN1], win0_q};
-  assign top = beat_valid_q[WIN1] ? (beat_valid_q[STAGED] ? 7'd96 : 7'd64) : 7'd32;
+  // Align the state's window to the base for the key and length selects
+  // The window moves at the end of L1, so a base in its second beat reads the second beat and the
+  // staged beat, and needs the staged beat to be in.
+  assign state_window = pos_q[5] ? {beat_q[STAGED], beat_q[WIN1]} : {beat_q[WIN1], win0_q};
 
   always_comb begin
     if (first_q) begin
-      aligned = {beat_q[LEAD1][15:0], beat_q[LEAD0]};
-      avail = beat_valid_q[LEAD1] ? 7'd34 : 7'd32;
+      aligned = {16'd0, beat_q[LEAD0]};
+      ready = 1'b1;
     end else begin
-      aligned = (ALIGN_BYTES*8)'(header_bytes >> {pos_q[5:0], 3'd0});
-      if (win0_valid_q && pos_q < 8'd64 && (!pos_q[5] || top == 7'd96) && pos_q[6:0] < top) begin
-        avail = top - pos_q[6:0];
-      end else begin
-        avail = 7'd0;
-      end
+      aligned = (ALIGN_BYTES*8)'(state_window >> {pos_q[4:0], 3'd0});
+      ready = win0_valid_q & beat_valid_q[WIN1] & (pos_q < 8'd64) & (~pos_q[5] | beat_valid_q[STAGED]);
     end
   end
 

@@ -22,7 +22,7 @@ module prs_engine
   input  logic [511:0]                  table_read_data,
 
   input  logic [1:0][ALIGN_BYTES*8-1:0] ctx_aligned,
-  input  logic [1:0][6:0]               ctx_avail,
+  input  logic [1:0]                    ctx_ready,
   input  logic [1:0][7:0]               ctx_base,
   input  logic [1:0]                    ctx_closed,
   input  logic [1:0][8:0]               ctx_length,
@@ -50,7 +50,6 @@ module prs_engine
   logic [4:0]                    key_offset;
   logic [2:0]                    key_shift;
   logic [4:0]                    length_offset;
-  logic [5:0]                    key_last;
   logic [8:0]                    key_address;
   logic                          ready;
   logic [4:0][7:0]               candidate;
@@ -110,9 +109,7 @@ module prs_engine
   assign key_window = 24'(aligned >> {key_offset, 3'd0});
   assign length_window = 8'(aligned >> {length_offset, 3'd0});
 
-  // L1: check that the bytes are in the context
-  assign key_last = {1'b0, key_offset} + 6'd1 + {5'd0, key_shift != 3'd0};
-  assign ready = ({1'b0, key_last} < ctx_avail[phase]) & ({2'b0, length_offset} < ctx_avail[phase]);
+  assign ready = ctx_ready[phase];
 
   // L1: find keys past the packet or the buffer
   assign key_address = {1'b0, ctx_base[phase]} + {4'd0, key_offset};
