@@ -32,9 +32,10 @@ are named by their stage, and their records are in ``runs/``.
        registered. The window advances one cycle late, and the key and
        length of the next state are read from the window and the staged
        beat (96 bytes).
-     - ``+test=workload`` checks every field against the model. Directed
-       cases: a state of more than six fields that crosses a beat boundary,
-       and a stacked header whose later descriptors use the stack.
+     - ``+test=workload`` and ``+test=random`` check every field of every
+       vector against the model. The workload's IPv4 and IPv6 states have
+       more than six fields and cross beat boundaries, and its VLAN and MPLS
+       states use the stacks.
    * - R2
      - Back-to-back 128-byte packets of six states. One staged beat had to
        hold both the current packet's next beat and the next packet's first
@@ -84,8 +85,8 @@ are named by their stage, and their records are in ``runs/``.
        enters reset, the ingress drops beats until the next ``pkt_sop``,
        and the stage downstream is reset with this block's core (an
        integration rule).
-     - A bench run with a core reset in mid-traffic that checks the pairing
-       after the reset.
+     - ``+test=core_reset`` resets the core three times in mid-traffic and
+       checks the pairing after each reset.
    * - R7
      - A port took a transfer into logic that was already in reset, because
        each ready followed the reset synchronizer's output a cycle late (two
@@ -97,7 +98,9 @@ are named by their stage, and their records are in ``runs/``.
        AXI4-Lite readies close for a reset of either domain. ``ctl_clk_en``
        runs whenever ``clk`` runs, and each reset is held for at least four
        control periods.
-     - Testbench assertions on every port during each reset alone, and the
+     - The testbench's port assertions, which hold in every run and are
+       driven hard by ``+test=core_reset`` and ``+test=control_reset``,
+       including an access in the first cycle after each reset. The
        four-state simulation after reset.
    * - R8
      - B0 change 1 did not fit. A compare placed in a spare flip-flop lands
@@ -129,8 +132,8 @@ are named by their stage, and their records are in ``runs/``.
      - A longer advance makes the context skip turns while its window moves
        one beat a turn. A field or key past the eighth beat sets
        ``hv_error``.
-     - Bench cases with IPv4 options (IHL 15) and a long IPv6 extension
-       header.
+     - ``+test=limits`` runs long headers (IPv4 with IHL 15, a long IPv6
+       extension header) and fields and keys at the end of the buffer.
    * - R11
      - The ``2H+7`` latency bound had no spare cycle, so one more register
        anywhere on the path would have broken it.
@@ -138,7 +141,7 @@ are named by their stage, and their records are in ``runs/``.
      - The first beat reaches a free context's lead beat straight from the
        input register. The specification counts the latency cycle by cycle,
        and the worst case is ``2H+6``.
-     - ``latency_over_bound`` from ``+test=workload``, at most 0 (sign-off
+     - ``latency_over_bound`` from ``+test=latency``, at most 0 (sign-off
        goal).
    * - R12
      - A key at ``key_offset`` 31 with a nonzero ``key_shift`` in a state whose
