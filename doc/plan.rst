@@ -633,15 +633,16 @@ every point within 15 um. On the estimated core that is a grid of 10 columns
 by 5 rows (20.3 x 20.1 um), and no point is more than 14.3 um from a cluster.
 The rule is applied to every point where a standard cell can be placed. A
 grid site that falls on a macro or a blocked channel moves to the nearest
-rows that can hold it. The clusters beside the engine's next-state logic and
-beside the ERROR register are the ones that the B0 changes use.
+row. Two more clusters stand beside the engine and beside ``prs_regs``, where
+the B0 changes need them, which makes about 52 clusters.
 
-Each cluster has 19 cells: two NAND2, two NOR2, three inverters, two AOI22,
-two OAI22, two XOR2, two buffers and four scan flip-flops. Their inputs are
-tied. Every spare flip-flop is clocked from the ungated core clock, never
-from ``ctl_clk`` or a gated clock, so that the tree puts it on an ungated
-leaf, and it is on a scan chain. A check in CI confirms each spare
-flip-flop's clock source.
+The spare cells are shared out evenly between the clusters, about 19 in
+each, in the proportions of two NAND2, two NOR2, three inverters, two AOI22,
+two OAI22, two XOR2, two buffers and four scan flip-flops. Each cluster has a
+tie cell that holds the inputs low. Every spare flip-flop is clocked from the
+ungated core clock, never from ``ctl_clk`` or a gated clock, so that the tree
+puts it on an ungated leaf, and it is on a scan chain. The floorplan check in
+CI confirms each spare flip-flop's clock source and the 15 um reach.
 
 Power grid
 ~~~~~~~~~~
