@@ -42,3 +42,9 @@ scheme = "other"
 from = ["core_rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the synchronizer flip-flops shift on clk like all others, and the tester holds both resets"
+
+# inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, and the protection bits are ignored"
