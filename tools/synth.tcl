@@ -54,3 +54,13 @@ report_cell_usage -flat
 report_design_area
 report_estimate -path_count 20
 report_checks -path_count 20
+
+# Report the parse loop and the crossbar
+puts "paths: L1, table read to the engine"
+report_checks -from [get_cells u_state_table.u_bank*] -to [get_cells u_engine.*] -path_count 2
+puts "paths: L1, context window to the engine"
+report_checks -from [get_cells u_context*] -to [get_cells u_engine.*] -path_count 2
+puts "paths: L2, engine to the table address"
+report_checks -to [get_pins u_state_table.u_bank*/addr_in*] -path_count 2
+puts "paths: crossbar select"
+report_checks -to [get_cells u_context*.u_crossbar.value_q*] -path_count 2
