@@ -10,11 +10,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the scan flops and the first stages of synchronizers, whose D comes straight from an asynchronous input
+# Follow the asynchronous inputs through buffers and inverters to the first stages of their synchronizers
 set asynchronous_nets {}
+set pending {}
 foreach port $asynchronous_inputs {
-  lappend asynchronous_nets [[$block findBTerm $port] getNet]
+  lappend pending [[$block findBTerm $port] getNet]
 }
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend asynchronous_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+
+# Find the scan flops
 set flops {}
 set first_stages {}
 foreach inst [$block getInsts] {

@@ -249,8 +249,21 @@ proc clock_source {iterm} {
 
 # Scan chains: each from scan_in[i] to scan_out[i], balanced, every scan flop on one
 set asynchronous_nets {}
+set pending {}
 foreach port $asynchronous_inputs {
-  lappend asynchronous_nets [[$block findBTerm $port] getNet]
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend asynchronous_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
 }
 set scan_flops 0
 foreach inst [concat $cells $spares] {
