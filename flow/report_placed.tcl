@@ -8,6 +8,9 @@ read_constraints $::env(SYNTH_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Hold scan_en low as the functional mode does at sign-off, since the flow's constraints leave it free
+set_case_analysis 0 [get_ports scan_en]
+
 set reports $layout_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
