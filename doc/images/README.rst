@@ -1,0 +1,6 @@
+Images
+======
+
+``placed.png`` is the placed layout with the supply wiring left out. It is
+generated, not drawn: ``make picture`` renders the placed DEF with
+``flow/picture.tcl`` and reduces the result to 800 pixels.
