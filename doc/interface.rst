@@ -129,9 +129,9 @@ The block handles these stream faults:
    * - case
      - outcome
    * - a beat with ``pkt_sop`` while a packet is open
-     - the open packet ends at its previous beat, its vector has
-       ``hv_error`` set, ``ERROR.SOP_IN_PACKET`` is set, and the new packet
-       starts with this beat
+     - the open packet ends at its previous beat, with a length of 32 bytes
+       for each beat it has, ``ERROR.SOP_IN_PACKET`` is set, and the new
+       packet starts with this beat
    * - a beat without ``pkt_sop`` while no packet is open
      - the beat is dropped, ``ERROR.STRAY_BEAT`` is set and ``DROP_COUNT``
        is incremented
@@ -361,8 +361,7 @@ Each of these also sets ``hv_error``, without ending the parse:
 * a descriptor whose first byte ``B + offset`` is 256 or more (the descriptor
   writes nothing, ``ERROR.BEYOND_BUFFER`` is set);
 * a descriptor whose stack is full (``ERROR`` has no bit for this in this
-  revision);
-* the packet was cut short by a ``pkt_sop`` (``ERROR.SOP_IN_PACKET``).
+  revision).
 
 A key whose first byte lies at or past the packet's length (and below 256)
 sets ``ERROR.KEY_PAST_END``. In this revision the state still branches on the
@@ -376,7 +375,9 @@ The engine completes one state per cycle across the two contexts. A packet of
 ``H`` cycles of the engine, so a stream of such packets runs at ``H`` cycles a
 packet, plus one engine slot for each table access by software. Without
 contention, the vector's transfer comes at most ``2H + 7`` cycles after the
-transfer of the packet's first beat, when ``hv_ready`` is high. A state that
+transfer of the packet's first beat, when ``hv_ready`` is high, however long
+the packet is. A vector does not wait for the packet's last beat unless the
+parse reads bytes that have not arrived. A state that
 advances the base by more than 32 bytes can delay its context by one turn for
 each further beat.
 
