@@ -98,19 +98,25 @@ for {set band 0} {$band < $scan_chains} {incr band} {
     incr position
   }
 
-  # Take scan_out off its tie cell
+  # Take scan_out off its constant, and remove the tie and buffers that then drive nothing
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set old_net [$scan_out getNet]
-  if {$old_net ne "NULL"} {
-    $scan_out disconnect
-    set iterms [$old_net getITerms]
-    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set driver [[lindex $iterms 0] getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old_net
-      }
+  set dead [$scan_out getNet]
+  if {$dead ne "NULL"} { $scan_out disconnect }
+  while {$dead ne "NULL" && [llength [$dead getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$dead getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
     }
+    set driver [lindex $drivers 0]
+    if {$loads > 0 || [llength $drivers] != 1 || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} { break }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set upstream [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $dead
+    set dead $upstream
   }
   $scan_out connect $net
   lappend lengths [llength $chain]
