@@ -56,7 +56,8 @@ set asynchronous_inputs {core_rst_n ctl_rst_n}
 set report_groups {
   L1 {-from u_state_table*}
   L2 {-to u_state_table*}
-  crossbar {-through *u_crossbar*}
+  crossbar_select {-to *u_crossbar*}
+  crossbar_write {-from *u_crossbar*}
 }
 set slvt_share_limit 0.32
 
