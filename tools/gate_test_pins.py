@@ -14,7 +14,7 @@ if not tie_nets:
     sys.exit(f"{source}: no tie-low cell found")
 
 # Move inferred gates from the tie cell to scan_en
-gate = re.compile(r"^(  ICG\w+ (\S+) \(\n(?:    \.\w+\([^)]*\),?\n)*?    \.SE\()(\S+?)(\),?\n)", re.M)
+gate = re.compile(r"^(  ICG\w+ (\S+)\s+\(\n(?:    \.\w+\([^)]*\),?\n)*?    \.SE\()(\S+?)(\),?\n)", re.M)
 moved = 0
 
 def reconnect(match):
@@ -32,5 +32,11 @@ for cell, name, net in tie_cells:
         text = text.replace(f"  {cell} {name} (\n    .L({net})\n  );\n", "")
         text = text.replace(f"  wire {net};\n", "")
 
+# Check that every clock gate now has scan_en on its test pin
+pins = re.findall(r"^  ICG\w+ \S+\s+\(\n(?:    \.\w+\([^)]*\),?\n)*?    \.SE\((\S+?)\),?\n", text, re.M)
+others = [pin for pin in pins if pin != "scan_en"]
+if not pins or others:
+    sys.exit(f"gate_test_pins: {len(others)} of {len(pins)} clock gates have SE on another net, such as {others[:3]}")
+
 open(target, "w").write(text)
-print(f"gate_test_pins: {moved} clock gates take scan_en on SE")
+print(f"gate_test_pins: {moved} clock gates moved, {len(pins)} take scan_en on SE")
