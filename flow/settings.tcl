@@ -31,7 +31,6 @@ set pin_groups {
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set supply_layers {M8 M9}
 
 # Power grid
 set bump_pitch 40.0

@@ -24,7 +24,6 @@ if {![regexp {^M(\d)-M(\d)$} $signal_layers -> low high] || $low < 1 || $high > 
 } else {
   pass "settings: signal layers $signal_layers"
 }
-if {$supply_layers ne {M8 M9}} { fail "settings: grid layers $supply_layers, not M8 M9" } else { pass "settings: grid on M8 and M9" }
 foreach layer [concat $pin_layers_horizontal $pin_layers_vertical] {
   if {$layer ni {M4 M5 M6 M7}} { fail "settings: pin layer $layer outside M4 to M7" }
 }
