@@ -85,7 +85,7 @@ foreach bump $bumps {
       set box_ux [expr {double([$box xMax]) / $dbu}]
       if {$x < $box_lx || $x > $box_ux} { continue }
       set strap_x [expr {($box_lx + $box_ux) / 2.0}]
-      foreach step {-8 -4 0 4 8} {
+      for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0} {set step [expr {$step + 4.0}]} {
         set point_y [expr {$y + $step}]
         if {$point_y > [$box yMin] / double($dbu) && $point_y < [$box yMax] / double($dbu)} {
           dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
