@@ -44,9 +44,10 @@ foreach inst [$block getInsts] {
     incr total
   }
 }
-puts [format "placed: %d cells, LVT %.1f %%, RVT %.1f %%, SLVT %.1f %%" $total \
+set slvt_share [expr {double([dict get $counts SL]) / $total}]
+puts [format "placed: %d cells, LVT %.1f %%, RVT %.1f %%, SLVT %.1f %%%s" $total \
   [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
-  [expr {100.0 * [dict get $counts SL] / $total}]]
+  [expr {100.0 * $slvt_share}] [expr {$slvt_share > $slvt_share_limit ? ", above the limit" : ""}]]
 tee -file $reports/placed_area.rpt {report_design_area}
 
 # Estimate congestion by a trial global route
