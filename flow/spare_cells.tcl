@@ -47,23 +47,23 @@ set columns [expr {int(ceil(($core_ux - $core_lx) / $spare_pitch))}]
 set grid_rows [expr {int(ceil(($core_uy - $core_ly) / $spare_pitch))}]
 set pitch_x [expr {($core_ux - $core_lx) / $columns}]
 set pitch_y [expr {($core_uy - $core_ly) / $grid_rows}]
-set sites {}
+set centres {}
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $grid_rows} {incr j} {
     set x [expr {$core_lx + ($i + 0.5) * $pitch_x}]
     set y [expr {$core_ly + ($j + 0.5) * $pitch_y}]
     set point [nearest_row_point $x $y]
     set duplicate 0
-    foreach site $sites {
-      if {hypot([lindex $site 0] - [lindex $point 0], [lindex $site 1] - [lindex $point 1]) < $pitch_x / 3.0} {
+    foreach centre $centres {
+      if {hypot([lindex $centre 0] - [lindex $point 0], [lindex $centre 1] - [lindex $point 1]) < $pitch_x / 3.0} {
         set duplicate 1
       }
     }
-    if {!$duplicate} { lappend sites $point }
+    if {!$duplicate} { lappend centres $point }
   }
 }
 puts [format "spare cells: grid of %d x %d at %.2f x %.2f um, %d clusters after moving off macros" \
-  $columns $grid_rows $pitch_x $pitch_y [llength $sites]]
+  $columns $grid_rows $pitch_x $pitch_y [llength $centres]]
 
 # Add a cluster beside the engine and one beside the register file
 foreach anchor $spare_anchors {
@@ -79,7 +79,7 @@ foreach anchor $spare_anchors {
   }
   if {$count == 0} { error "spare cells: no cell of $anchor to stand beside" }
   set point [nearest_row_point [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-  lappend sites $point
+  lappend centres $point
   puts [format "spare cells: cluster beside %s (%d cells) at %.2f %.2f" $anchor $count {*}$point]
 }
 
@@ -89,8 +89,8 @@ foreach box $row_boxes {
   lassign $box lx ly ux uy
   for {set x $lx} {$x <= $ux} {set x [expr {$x + 1.0}]} {
     set nearest 1e9
-    foreach site $sites {
-      set nearest [expr {min($nearest, hypot([lindex $site 0] - $x, [lindex $site 1] - $ly))}]
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $ly))}]
     }
     set farthest [expr {max($farthest, $nearest)}]
   }
@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 }
 set weight 0
 foreach {cell count} $spare_mix { incr weight $count }
-set per_cluster [expr {int(round($spare_share * $instances / [llength $sites]))}]
+set per_cluster [expr {int(round($spare_share * $instances / [llength $centres]))}]
 
 # Share the cells out by weight, largest remainders first
 set mix {}
@@ -131,8 +131,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Make the clusters with their inputs tied low
 set spares 0
 set index 0
-foreach site $sites {
-  lassign $site x y
+foreach centre $centres {
+  lassign $centre x y
   set tie [odb::dbInst_create $block [$db findMaster ${spare_tie}_ASAP7_75t_$spare_vt] spare_${index}_tie]
   set tie_net [odb::dbNet_create $block spare_${index}_low]
   [$tie findITerm L] connect $tie_net
@@ -164,6 +164,6 @@ foreach site $sites {
 }
 global_connect
 puts [format "spare cells: %d cells in %d clusters, %.2f %% of %d instances" \
-  $spares [llength $sites] [expr {100.0 * $spares / $instances}] $instances]
+  $spares [llength $centres] [expr {100.0 * $spares / $instances}] $instances]
 
 write_db $layout_dir/5_spare_cells.odb
