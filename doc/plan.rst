@@ -505,6 +505,27 @@ L1 keeps about 270 ps and L2 about 220 ps of slack in this estimate. The loop
 cannot take a third cycle, so if placed timing shows either short, the early
 clock of the table is moved first, within 40 to 80 ps.
 
+The first placement measured these worst slacks, with ideal clocks and so
+without the table's early clock:
+
+=====================  ====================================  ==========
+path group             worst endpoint                        slack (ps)
+=====================  ====================================  ==========
+L1                     ``u_engine.key_past_end_q``           -14
+L1, key bytes          ``u_engine.key_bytes_q``              +59
+L2, table enable       ``u_state_table`` ``ce_in``           +41
+L2, next state         ``u_state_table`` ``addr_in``         +58
+extraction select      ``u_crossbar.value_q``                +12
+extraction write       ``containers_q``                      +96
+=====================  ====================================  ==========
+
+The estimate was optimistic. Once the table is clocked 60 ps early, L1 gains
+those 60 ps, but the next-state paths fall to about 0 ps, 60 ps short of the
+B0 reserve, and the table enable to about -20 ps. L2 must therefore be
+shortened in the RTL (a key shift decoded in L1, compare values masked in
+L1, a copy of the address multiplexer for each bank) before the early clock
+is applied.
+
 The extraction path is split the same way. Its select cycle (descriptor
 register, address fan-out to 40 byte selects, 64-to-1 byte select, bit
 shift, width mask) is about 760 ps. Its write cycle (fan-out of each value to
@@ -543,28 +564,33 @@ The core is sized so that the standard cells of the scan netlist, with the
 taps, fill 48% of the core area less the macros. That is the starting
 utilization. The clock tree, timing repair and hold buffers come on top.
 
-============================================  ================
-item                                          area (um2)
-============================================  ================
-8,700 scan flip-flops at 0.365 um2            3,170
-41,300 other cells at about 0.08 um2          3,300
-taps and end caps                             150
-cells and taps (estimate)                     6,620
-at 48%, the core less the macros              13,800
-four ``fakeram_256x128``, 16.72 x 84.0 um     5,618
-four ``fakeregfile_64x64``, 8.36 x 28.0 um    936
-core                                          20,360
-============================================  ================
+The table gives the plan's estimate beside the figures of the first
+floorplan, which read the first synthesized netlist (``EXTRACTORS`` = 6).
 
-The outline (the die) is twice as wide as it is tall, and the core is inset
-by 1.08 um (four rows) on each side for the pins. The core is therefore
-``2*H + 2.16`` um wide for a height ``H``, and ``H`` is rounded to an even
-number of rows. With the area above, the core is 203.0 x 100.4 um (372 rows
-of 0.27 um) and the die 205.2 x 102.6 um, which gives 47.8%. The height must
-stay above 98 um, because the strip of rows above the 84 um SRAMs gets taps
-only if it is at least 14 um tall. The floorplan script repeats this sum on
-the netlist that it reads, so the figures here are replaced by those of the
-first scan netlist.
+==========================================  =============  ================
+item                                        estimate       first floorplan
+==========================================  =============  ================
+flip-flops                                  8,700          9,293
+cells                                       50,000         46,822
+scan cells at 0.365 um2 a flip-flop (um2)   3,170          3,387
+other cells (um2)                           3,300          4,325
+taps and end caps (um2)                     150            58
+cells and taps (um2)                        6,620          7,770
+at 48%, the core less the macros (um2)      13,800         16,080
+macros (um2)                                6,554          6,554
+core (um2)                                  20,360         22,633
+==========================================  =============  ================
+
+The macros are four ``fakeram_256x128`` of 16.72 x 84.0 um and four
+``fakeregfile_64x64`` of 8.36 x 28.0 um. The outline (the die) is twice as
+wide as it is tall, and the core is inset by 1.08 um (four rows) on each side
+for the pins. The core is therefore ``2*H + 2.16`` um wide for a height
+``H``, and ``H`` is rounded to an even number of rows. The first floorplan
+made the core 213.84 x 105.84 um (392 rows of 0.27 um) and the die
+216.0 x 108.0 um, at 48.3%. The height must stay above 98 um, because the
+strip of rows above the 84 um SRAMs gets taps only if it is at least 14 um
+tall. The floorplan script repeats this sum on every netlist that it reads,
+so the outline follows the design until the floorplan is frozen.
 
 Macro places
 ~~~~~~~~~~~~
@@ -574,7 +600,7 @@ flush with its south edge, each in N orientation with its pins facing west.
 They are 4.32 um apart. A channel that narrow has no taps, so it is blocked
 for cells and only carries the wires of the bank to its east up to M5 and M6.
 The table then spans 79.8 um of the width, and with a halo of 1.08 um on its
-west side 122.1 um are left for the logic.
+west side 132.9 um are left for the logic.
 
 The farther three banks reach the engine over the nearer ones on M6, since
 the macros block M1 to M4. Over the westmost bank that is about 800 wires
@@ -610,10 +636,10 @@ clock, resets, test       37      west    M4, M6
 ========================  ======  ======  ====================================
 
 The vector pins (930 outputs and ``hv_ready``) are the tight group. They sit
-along the 122 um of the south edge west of the table, over the egress strip,
-about 0.13 um apart on average. Alternating between M5 (0.048 um tracks) and
-M7 (0.064 um tracks), each layer carries about 466 pins, 0.26 um apart,
-against 1,272 and 954 places at two tracks a pin. The packet pins spread
+along the 132.9 um of the south edge west of the table, over the egress
+strip, about 0.14 um apart on average. Alternating between M5 (0.048 um
+tracks) and M7 (0.064 um tracks), each layer carries about 466 pins, 0.29 um
+apart, against 1,384 and 1,038 places at two tracks a pin. The packet pins spread
 along the north edge, and the west pins are about 0.6 um apart.
 
 Routing layers
@@ -629,16 +655,18 @@ Spare cells
 About 2% of the instances are spare cells, in clusters on a grid over the
 core. A cluster at the centre of a square grid cell of pitch ``p`` is at most
 ``p/sqrt(2)`` from any point of the cell, so a pitch of at most 21 um keeps
-every point within 15 um. On the estimated core that is a grid of 10 columns
-by 5 rows (20.3 x 20.1 um), and no point is more than 14.3 um from a cluster.
-The rule is applied to every point where a standard cell can be placed. A
-grid site that falls on a macro or a blocked channel moves to the nearest
-row. Two more clusters stand beside the engine and beside ``prs_regs``, where
-the B0 changes need them, which makes about 52 clusters.
+every point within 15 um. On the first floorplan's core that is a grid of 11
+columns by 6 rows (19.44 x 17.64 um). A grid site that falls on a macro or a
+blocked channel moves to the nearest row, and two more clusters stand beside
+the engine and beside ``prs_regs``, where the B0 changes need them. The rule
+is applied to every point where a standard cell can be placed, and the first
+placement put every such point within 13.1 um of one of its 51 clusters.
 
-The spare cells are shared out evenly between the clusters, about 19 in
-each, in the proportions of two NAND2, two NOR2, three inverters, two AOI22,
-two OAI22, two XOR2, two buffers and four scan flip-flops. Each cluster has a
+The spare cells are shared out evenly between the clusters in fixed
+proportions (two NAND2, two NOR2, three inverters, two AOI22, two OAI22, two
+XOR2, two buffers and four scan flip-flops). The first placement has 20 cells
+a cluster, five of them flip-flops, and 1,020 in all (1.96% of the
+instances). Each cluster has a
 tie cell that holds the inputs low. Every spare flip-flop is clocked from the
 ungated core clock, never from ``ctl_clk`` or a gated clock, so that the tree
 puts it on an ungated leaf, and it is on a scan chain. The floorplan check in
@@ -663,9 +691,8 @@ The chip feeds each rail from a bump array of 40 um pitch, with the VSS bumps
 offset from the VDD bumps by 20 um in both directions. Each bump lands on a
 16 um pad on the M9 straps under it. The model centres the two arrays on the
 core, with VDD 10 um below and left of the centre and VSS 10 um above and
-right of it. On the estimated core that puts five columns and three rows of
-bumps of each rail over the block, ten of them whole and five cut by the
-edge. An M9 strap of each net runs under every bump column of that net, and
+right of it. On the first floorplan's core that puts 13 bumps of each rail
+over the block. An M9 strap of each net runs under every bump column of that net, and
 M8 straps of 1.6 um every 10 um spread the current across. Each pad is given
 to sign-off as five feed points, 4 um apart, on the strap under it.
 
@@ -701,13 +728,14 @@ Scan
 ----
 
 Every flip-flop is a mux-D scan flip-flop on one of 16 chains, spare
-flip-flops included, which makes about 550 flip-flops a chain. The
+flip-flops included. The first placement has 9,548 of them, in chains of 596
+and 597. The
 flip-flops are swapped for scan flip-flops after the floorplan, and the
 chains are stitched by location after the first global placement, from
 ``scan_in[i]`` to ``scan_out[i]``. No chain ends on the first stage of a
 synchronizer. Clock gates from synthesis have ``scan_en`` on their test
 enable, as has the ICG of the control clock, so every flip-flop is clocked in
-shift. The chains shift at 100 MHz, about 5.5 us a load.
+shift. The chains shift at 100 MHz, about 6 us a load.
 
 Threshold voltages
 ------------------
@@ -787,21 +815,22 @@ branch coverage (90%) and the share of mutants caught. The project's own
 scripts add a shift simulation through every chain and a four-state
 simulation in which no control output is unknown after reset.
 
-Estimates
----------
+Estimates and measured figures
+------------------------------
 
-These figures are the plan's estimates, and runs will replace them.
+The plan's estimates stand until a run measures the figure.
 
-=============================  ================  =================
-figure                         estimate          replaced by
-=============================  ================  =================
-cells                          50,000            first synthesis
-scan flip-flops                8,700             first synthesis
-cell area with taps            6,620 um2         first scan netlist
-core                           203.0 x 100.4 um  first floorplan
-L1 / L2 path                   670 / 725 ps      placed timing
-power at typical               50 mW             workload run
-=============================  ================  =================
+===========================  =================  =================  ==========================
+figure                       estimate           measured           run
+===========================  =================  =================  ==========================
+cells                        50,000             46,822             first synthesis
+flip-flops                   8,700              9,293              first synthesis
+SLVT share                   under 32%          3.6% / 10.0%       first synthesis / placement
+cell area with taps          6,620 um2          7,770 um2          first floorplan
+core                         203.0 x 100.4 um   213.8 x 105.8 um   first floorplan
+L1 / L2 slack                270 / 220 ps       -14 / +41 ps       first placement
+power at typical             50 mW                                 workload, not yet run
+===========================  =================  =================  ==========================
 
-If the first synthesis at ``EXTRACTORS`` = 6 gives a cell count far from
-50,000, the planned size is corrected here.
+The first synthesis counted 46,822 cells at ``EXTRACTORS`` = 6, within 7% of
+the planned 50,000, so the planned size stands.
