@@ -3,8 +3,8 @@ Maturin-PRS integration notes
 
 Maturin-PRS is the header parser of one 200GbE ingress port, and the switch
 carries 64 copies of it, one for each port. It is delivered as a hardened
-block in ASAP7 of 205.2 x 102.6 um (plan estimate) with its own power grid up
-to M9. This page tells you what the chip must provide around each copy and
+block in ASAP7 of 216.0 x 108.0 um (first floorplan) with its own power grid
+up to M9. This page tells you what the chip must provide around each copy and
 what you get with it. The ports, registers and parse rules are given in the
 interface specification, and the design in the specification.
 
@@ -139,7 +139,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-about 550 flip-flops each (plan estimate). Hold ``scan_en`` high to shift at up
+596 or 597 flip-flops each (first placement). Hold ``scan_en`` high to shift at up
 to 100 MHz on ``clk``, and low in functional mode. ``scan_en`` also opens the
 control clock gate, so every flip-flop shifts on ``clk``. The chain order and
 length of each chain come with the netlist.

@@ -522,9 +522,9 @@ extraction write       ``containers_q``                      +96
 The estimate was optimistic. Once the table is clocked 60 ps early, L1 gains
 those 60 ps, but the next-state paths fall to about 0 ps, 60 ps short of the
 B0 reserve, and the table enable to about -20 ps. L2 must therefore be
-shortened in the RTL (a key shift decoded in L1, compare values masked in
-L1, a copy of the address multiplexer for each bank) before the early clock
-is applied.
+shortened in the RTL before the early clock is applied, for example by
+decoding the key shift in L1, masking the compare values in L1, and giving
+each bank its own copy of the address multiplexer.
 
 The extraction path is split the same way. Its select cycle (descriptor
 register, address fan-out to 40 byte selects, 64-to-1 byte select, bit
