@@ -326,9 +326,10 @@ Header vector
 
 Each context builds its vector in its own register of 928 bits: 16 containers
 of 8 bits, 16 of 16 bits and 16 of 32 bits (896 bits, laid out as
-``hv_data``) and 32 validity bits. The register is cleared when the context
-starts a packet. Every container has its own write enable, so the containers
-are clock-gated separately.
+``hv_data``) and 32 validity bits. The old packet's contents are cleared in
+the write cycle of the new packet's first state, in every container that
+this state does not write. Every container has its own write enable, so the
+containers are clock-gated separately.
 
 Stacked headers use the three stack counts of the context, which start at 0
 for every packet. The workload uses stack 1 for the two VLAN tags, stack 2
