@@ -536,7 +536,7 @@ with ``clk`` running.
      - the parse table
    * - ``ctl_rst_n`` alone
      - the AXI4-Lite slave; a transfer in flight is abandoned with no
-       response
+       response, and an abandoned write may or may not have taken effect
      - everything in the core
 
 Each reset passes a synchronizer of three flip-flops on its own domain's
