@@ -70,8 +70,10 @@ reset                   what you see
                         answered with SLVERR. After the reset the block drops
                         beats until the next ``pkt_sop``.
 ``ctl_rst_n`` alone     The AXI4-Lite transfer in flight is abandoned without
-                        a response, and software must issue it again. Traffic
-                        and the registers are not affected.
+                        a response. An abandoned write may or may not have
+                        taken effect, so software should read the register
+                        before it writes again. Traffic and the other
+                        registers are not affected.
 ======================  ========================================================
 
 No port takes a transfer while the logic behind it is in reset.

@@ -450,7 +450,9 @@ beats until the next ``pkt_sop``. An AXI4-Lite transfer to the registers that
 is in flight when the core enters reset is answered with SLVERR.
 
 A control reset alone clears the AXI4-Lite slave and abandons the transfer in
-flight. Nothing in the core changes, and packets keep flowing.
+flight. A request that the core had already taken is carried out, so an
+abandoned write may or may not have taken effect. Nothing else in the core
+changes, and packets keep flowing.
 
 The interface specification gives the edges at which each reset acts and what
 each port does meanwhile.
