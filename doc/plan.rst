@@ -810,11 +810,36 @@ figure                         limit       measured on
                                            beat to vector transfer less ``2H+7``
 =============================  ==========  ========================================
 
-Other runs cover each reset alone in mid-traffic, an access in the first
-cycle after each reset, backpressure on ``hv_ready``, the stream faults,
-stack overflow, the state limit, long header advances and table writes during
-traffic. Sign-off repeats the runs on the netlists, and measures line and
-branch coverage (90%) and the share of mutants caught. The project's own
+The runs, each named by its plusargs, are:
+
+==========================  ==================================================
+run                         what it drives and checks
+==========================  ==================================================
+``+test=workload``          the stack back to back and at line rate, with the
+                            three throughput figures
+``+test=latency``           single packets far apart, with
+                            ``latency_over_bound``, and ``CONTROL.ENABLE`` low
+``+test=registers``         reset values, fields and byte strobes, unmapped
+                            addresses, a read and a write in one control
+                            cycle, table rows, ERROR and the counters
+``+test=core_reset``        core resets in mid-traffic, the pairing of packets
+                            and vectors after each, an access in the first
+                            cycle after it
+``+test=control_reset``     control resets with an access in flight, traffic
+                            going on
+``+test=backpressure``      random and long stalls on ``hv_ready``, and
+                            ``CONTROL.ENABLE`` falling in traffic
+``+test=stream_errors``     the stream faults, mixed and back to back
+``+test=limits``            stack overflow, the state limit, long headers and
+                            the end of the buffer, a start state inside the
+                            stack
+``+test=table_update``      rows rewritten during traffic
+``+test=random``            random tables and packets against the model
+==========================  ==================================================
+
+Every run checks each vector against the model and each port against its
+valid and ready rules. Sign-off repeats the runs on the netlists, and
+measures line and branch coverage (90%) and the share of mutants caught. The project's own
 scripts add a shift simulation through every chain and a four-state
 simulation in which no control output is unknown after reset.
 
