@@ -37,12 +37,6 @@ modes = ["func"]
 stages = 2
 reason = "asynchronous reset pins; each enters a three-stage synchronizer whose second stage also gives the early reset"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flip-flops shift on clk like all others, and the tester holds both resets"
-
 # inputs that the specification ignores
 [[allow]]
 what = "unread_input"
