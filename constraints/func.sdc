@@ -31,6 +31,10 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 if {![info exists flow_scan_free]} {
     # Keep scan enable off in functional mode
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en switches only between shift and capture, with the shift clock at 10 ns, so its setup is not held to
+    # the core period. Its hold check stays.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port drive and load
