@@ -14,15 +14,21 @@ foreach vt {R L SL} {
 read_lef $platform/lef/$sram_master.lef
 read_lef $platform/lef/$regfile_master.lef
 
-# Read slow-corner timing views
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+# Read timing views of the slow and fast corners, or of those that the caller names
+# The memory macros have a typical view only, which stands in at every corner.
+if {![info exists timing_corners]} { set timing_corners {slow fast} }
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                   SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $process] $group]
+    }
   }
+  read_liberty -corner $corner $platform/lib/NLDM/$sram_master.lib
+  read_liberty -corner $corner $platform/lib/NLDM/$regfile_master.lib
 }
-read_liberty $platform/lib/NLDM/$sram_master.lib
-read_liberty $platform/lib/NLDM/$regfile_master.lib
 
 # Set wire parasitics and cells kept out of repair
 source $platform/setRC.tcl
