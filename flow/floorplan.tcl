@@ -85,6 +85,21 @@ proc macros_of {master_name} {
   return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
+# Move a macro's y, up (1) or down (-1), by the least that puts its pins on the tracks of their layer
+# The macros' signal pins lie on M4 at one offset, and pins off the tracks get no access in detailed routing.
+proc on_tracks {master y direction} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK}} { break }
+  }
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  lassign [[$block findTrackGrid [$box getTechLayer]] getGridPatternY 0] origin count step
+  set offset [expr {(round($y * $dbu) + ([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+  if {$offset == 0} { return $y }
+  return [expr {$y + double($direction > 0 ? $step - $offset : -$offset) / $dbu}]
+}
+
 # Place the table SRAMs in one row, flush with the east and south core edges
 set srams [macros_of $sram_master]
 set sram_master_db [$db findMaster $sram_master]
@@ -92,9 +107,10 @@ set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
 set sram_count [llength $srams]
 set sram_block_lx [expr {$core_ux - $sram_count * $sram_width - ($sram_count - 1) * $sram_channel}]
+set sram_y [on_tracks $sram_master_db $core_ly 1]
 set x $sram_block_lx
 foreach inst $srams {
-  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $sram_orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $sram_orient -exact
   $inst setPlacementStatus FIRM
   set x [expr {$x + $sram_width + $sram_channel}]
 }
@@ -109,7 +125,7 @@ set regfile_row [expr {[llength $regfiles] * $regfile_width + 2 * $regfile_chann
 set context_boundary [expr {($core_lx + $sram_block_lx - $macro_halo) / 2.0}]
 set regfile_lx [expr {round(($context_boundary - $regfile_row / 2.0) / $site_width) * $site_width}]
 set x $regfile_lx
-set y [expr {$core_uy - $regfile_height}]
+set y [on_tracks $regfile_master_db [expr {$core_uy - $regfile_height}] -1]
 foreach inst $regfiles orient $regfile_orients {
   if {$orient eq "MY" && $x + $regfile_width / 2.0 < $context_boundary} {
     error "floorplan: $orient register file [$inst getName] west of the boundary"
@@ -121,8 +137,8 @@ foreach inst $regfiles orient $regfile_orients {
     set x [expr {$x + $regfile_channel}]
   }
 }
-puts [format "floorplan: SRAM row from x %.3f, register files from x %.3f to %.3f around %.3f" \
-  $sram_block_lx $regfile_lx $x $context_boundary]
+puts [format "floorplan: SRAM row from x %.3f at y %.3f, register files from x %.3f to %.3f around %.3f at y %.3f" \
+  $sram_block_lx $sram_y $regfile_lx $x $context_boundary $y]
 
 # Block the halos, where rows are cut, so that placement puts no buffer there
 foreach inst [concat $srams $regfiles] {

@@ -86,6 +86,8 @@ if {$utilization < 100.0 * $core_utilization - 0.5 || $utilization > 100.0 * $co
 }
 
 # Macros: SRAMs upright in one row against the east and south core edges with pins west
+# A macro may stand less than one M4 pitch inside its edge, which puts its pins on the tracks.
+set track_pitch [expr {0.048 * $dbu}]
 set srams {}
 set regfiles {}
 foreach inst $macros {
@@ -98,7 +100,9 @@ set sram_east 0
 foreach inst $srams {
   set box [$inst getBBox]
   if {[$inst getOrient] ne "R0"} { fail "macros: [$inst getName] is [$inst getOrient], not N" }
-  if {[$box yMin] != [$core yMin]} { fail "macros: [$inst getName] is off the south core edge" }
+  if {[$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $track_pitch} {
+    fail "macros: [$inst getName] is off the south core edge"
+  }
   set sram_east [expr {max($sram_east, [$box xMax])}]
 }
 foreach mterm [[[lindex $srams 0] getMaster] getMTerms] {
@@ -118,7 +122,9 @@ foreach inst $regfiles {
   set west [expr {[$box xMin] + [$box xMax] < 2 * $middle}]
   set expected [expr {$west ? "R0" : "MY"}]
   if {[$inst getOrient] ne $expected} { fail "macros: [$inst getName] is [$inst getOrient], its pins must face [expr {$west ? "west" : "east"}]" }
-  if {[$box yMax] != [$core yMax]} { fail "macros: [$inst getName] is off the north core edge" }
+  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $track_pitch} {
+    fail "macros: [$inst getName] is off the north core edge"
+  }
 }
 set boundary [expr {([$core xMin] + [[[lindex $srams 0] getBBox] xMin] - $macro_halo * $dbu) / 2.0}]
 if {abs($middle - $boundary) > $site_width} {
