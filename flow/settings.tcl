@@ -51,6 +51,35 @@ set place_density 0.60
 set scan_chains 16
 set asynchronous_inputs {core_rst_n ctl_rst_n}
 
+# Clock tree
+# The tree is estimated on M5, where it is routed, rather than by the platform's slower clock wire.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Limits of the clock check: skew between flops of a domain, and a macro pin's distance from its plan, in ps
+set clock_skew_limit 40
+set macro_clock_tolerance 15
+
+# Macro clock pins and their arrival against the mean flop, in ps at the slow corner
+set sram_clock_pins {clk -50}
+set regfile_clock_pins {wclk -50 rclk 0}
+
+# Nets kept whole for the metal-only change
+set eco_nets {u_engine.key_hit* u_engine.take_default u_regs.error_clear*}
+
+# Timing repair
+# Paths into the table SRAMs are repaired to a further 60 ps, which the B0 change may spend on the next-state select.
+set setup_margin 10
+set hold_margin 10
+set sram_setup_reserve 60
+
+# Routing
+set layer_adjustment 0.25
+set fill_cells {}
+foreach vt {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
 # Reports
 set report_groups {
   L1 {-from u_state_table*}
@@ -67,5 +96,8 @@ set spare_reach 15.0
 set spare_vt L
 set spare_mix {NAND2x1 2 NOR2x1 2 INVx1 3 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 2 SDFHx1 4}
 set spare_tie TIELOx1
-set spare_anchors {u_engine u_regs}
+set spare_anchors {
+  engine {u_engine.key_hit* u_engine.take_default u_engine.key_past_end_q*}
+  error_register {u_regs.error_q* u_regs.error_clear* u_regs.read_data_q?7?*}
+}
 set clock_port clk

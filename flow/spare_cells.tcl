@@ -65,22 +65,35 @@ for {set i 0} {$i < $columns} {incr i} {
 puts [format "spare cells: grid of %d x %d at %.2f x %.2f um, %d clusters after moving off macros" \
   $columns $grid_rows $pitch_x $pitch_y [llength $centres]]
 
-# Add a cluster beside the engine and one beside the register file
-foreach anchor $spare_anchors {
+# Add a cluster beside each group of cells that a B0 change reconnects
+# A group is given by instance and net names; a net stands for the cell that drives it.
+foreach {anchor patterns} $spare_anchors {
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { lappend members $inst }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach pattern $patterns {
+      if {![string match $pattern [$net getName]]} { continue }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend members [$iterm getInst] }
+      }
+    }
+  }
+  set members [lsort -unique $members]
+  if {[llength $members] == 0} { error "spare cells: no cell of $anchor ($patterns) to stand beside" }
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![string match "${anchor}*" [$inst getName]]} { continue }
+  foreach inst $members {
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    incr count
   }
-  if {$count == 0} { error "spare cells: no cell of $anchor to stand beside" }
-  set point [nearest_row_point [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  set point [nearest_row_point [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
   lappend centres $point
-  puts [format "spare cells: cluster beside %s (%d cells) at %.2f %.2f" $anchor $count {*}$point]
+  puts [format "spare cells: cluster beside %s (%d cells) at %.2f %.2f" $anchor [llength $members] {*}$point]
 }
 
 # Check the reach of the clusters over every row
