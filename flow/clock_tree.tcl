@@ -1,0 +1,166 @@
+# Clock tree
+
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $layout_dir/7_placed.odb
+read_constraints $::env(SYNTH_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep the nets of the metal-only change out of repair
+set_dont_touch [get_nets $eco_nets]
+
+# Price clock wires as M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macro clock pins off the clock net
+# The tree builder would put the macros on a tree of their own. They are hung on the flops' tree afterwards, each
+# group at its own offset from the mean flop arrival.
+set macro_groups {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_master} {
+    set offsets $sram_clock_pins
+  } elseif {$master eq $regfile_master} {
+    set offsets $regfile_clock_pins
+  } else {
+    continue
+  }
+  foreach {pin offset} $offsets {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} { error "clock tree: [$inst getName]/$pin is not on a clock net" }
+    $iterm disconnect
+    dict lappend macro_groups "${master}_$pin" $iterm
+    dict set macro_offsets "${master}_$pin" $offset
+  }
+}
+puts "clock tree: [dict size $macro_groups] groups of macro clock pins taken off the tree"
+
+# Build the tree from clk through the clock gates
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# Re-read the constraints, so that port budgets count from the mean flop arrival
+set ::clock_tree_built 1
+read_constraints $::env(SYNTH_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the clock arrival at a pin at the slow corner, midway between early and late
+proc clock_arrival {pin_name} {
+  tee -quiet -variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no rising clk arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Collect the ungated tree: nets from the clk port through buffers
+set tree_nets {}
+set pending [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+set mean [mean_clock_arrival clk slow]
+puts [format "clock tree: %d nets in the ungated tree, mean flop arrival %.1f ps at the slow corner" \
+  [llength $tree_nets] $mean]
+
+# Give each macro clock pin a buffer of its own, just outside the macro's halo in front of the pin
+set hung {}
+set clearance [expr {round(($macro_halo + 0.5) * $dbu)}]
+dict for {group iterms} $macro_groups {
+  set index 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $clearance : [$box xMax] + $clearance}]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${group}_buffer_$index]
+    set net [odb::dbNet_create $block ${group}_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend hung [list $group $buffer "[$inst getName]/[[$iterm getMTerm] getName]"]
+    incr index
+  }
+}
+detailed_placement
+
+# Hang each buffer on the tree net that gives its pin the planned arrival
+# The tree nets whose drivers come closest to the target, less the buffer's own delay and a little for distance,
+# are tried in turn, and the best measured is kept.
+foreach item $hung {
+  lassign $item group buffer pin_name
+  set target [expr {$mean + [dict get $macro_offsets $group]}]
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+
+  # Rank the tree nets by the arrival at their drivers
+  set ranked {}
+  foreach net $tree_nets {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { continue }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {hypot($x - $buffer_x, $y - $buffer_y) / $dbu}]
+    set arrival [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    lappend ranked [list $net $arrival $distance]
+  }
+
+  set buffer_delay 30.0
+  set best {}
+  set tried_nets {}
+  foreach pass {1 2} {
+    set order [lsort -real -index 0 [lmap candidate $ranked {
+      list [expr {abs([lindex $candidate 1] + $buffer_delay - $target) + 0.2 * [lindex $candidate 2]}] {*}$candidate
+    }]]
+    foreach candidate [lrange $order 0 3] {
+      lassign $candidate score net source distance
+      if {[dict exists $tried_nets $net]} { continue }
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin_name]
+      set buffer_delay [expr {$arrival - $source}]
+      dict set tried_nets $net $arrival
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $arrival]
+      }
+      [$buffer findITerm A] disconnect
+    }
+  }
+  [$buffer findITerm A] connect [lindex $best 0]
+  puts [format "clock tree: %s on %s, arrival %.1f ps for a target of %.1f ps" \
+    $pin_name [[lindex $best 0] getName] [lindex $best 1] $target]
+}
+
+# Legalize the tree and the macro clock buffers
+detailed_placement
+check_placement -verbose
+
+# Report the tree at both corners
+foreach corner {slow fast} {
+  report_clock_latency -scene $corner -digits 1
+  report_clock_skew -scene $corner -digits 1
+}
+
+global_connect
+check_constrained
+check_macros
+check_supplies
+write_db $layout_dir/8_clock_tree.odb
