@@ -5,9 +5,15 @@ CONVERT ?= convert
 LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl flow/checks.tcl
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+FINAL_ODB := $(LAYOUT_DIR)/final.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_SPEF := $(LAYOUT_DIR)/final.spef
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP)
 
-.PHONY: place place-report check-floorplan picture cts
+.PHONY: place place-report check-floorplan picture cts route layout
 
 # Run one stage script in the router, with its log and run time
 define layout_stage
@@ -96,3 +102,38 @@ STAMP_repair_timing := $(LAYOUT_DIR)/8_clock_tree.odb flow/repair_timing.tcl $(L
 $(STAMPS)/repair_timing.sha: $(LAYOUT_DIR)/8_clock_tree.odb
 $(LAYOUT_DIR)/9_repaired.odb: $(STAMPS)/repair_timing.sha
 	$(call layout_stage,repair_timing)
+
+# Global and detailed route
+route: $(LAYOUT_DIR)/11_routed.odb
+
+STAMP_global_route := $(LAYOUT_DIR)/9_repaired.odb flow/global_route.tcl $(LAYOUT_COMMON)
+$(STAMPS)/global_route.sha: $(LAYOUT_DIR)/9_repaired.odb
+$(LAYOUT_DIR)/10_global_route.odb: $(STAMPS)/global_route.sha
+	$(call layout_stage,global_route)
+
+STAMP_detail_route := $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON)
+$(STAMPS)/detail_route.sha: $(LAYOUT_DIR)/10_global_route.odb
+$(LAYOUT_DIR)/11_routed.odb: $(STAMPS)/detail_route.sha
+	$(call layout_stage,detail_route)
+
+# Fill, final database, DEF, netlist and parasitics, then the merged GDS
+layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+
+STAMP_finish := $(LAYOUT_DIR)/11_routed.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(STAMPS)/finish.sha: $(LAYOUT_DIR)/11_routed.odb
+$(FINAL_ODB): $(STAMPS)/finish.sha
+	$(call layout_stage,finish)
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
+
+# The macros have no layout in the kit and stay empty cells, as black boxes
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	@echo "layout: gds merge started"
+	@$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(FINAL_DEF) --top $(TOP) --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    $(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty '^fake(ram|regfile)_' > $(LAYOUT_DIR)/gds_merge.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/gds_merge.log; echo "layout: gds merge FAIL"; exit 1; }
+	@grep "^gds merge" $(LAYOUT_DIR)/gds_merge.log
