@@ -114,12 +114,15 @@ proc reserve_sram_setup {} {
 
 # Print a stage's figures: worst slack at each corner, total negative slack, cells and area
 proc report_figures {stage} {
+  global timing_corners
   set line "$stage:"
-  foreach {corner path_delay check} {slow max setup slow min hold fast max setup fast min hold} {
-    tee -quiet -variable text [list report_checks -path_delay $path_delay -scene $corner -format end -group_path_count 1]
-    set slacks [regexp -all -inline -line {[-0-9.]+(?= \((?:MET|VIOLATED)\)$)} $text]
-    if {[llength $slacks] == 0} { error "$stage: no $check paths at the $corner corner" }
-    append line [format " %s %s %.1f," $check $corner [tcl::mathfunc::min {*}$slacks]]
+  foreach corner $timing_corners {
+    foreach {path_delay check} {max setup min hold} {
+      tee -quiet -variable text [list report_checks -path_delay $path_delay -scene $corner -format end -group_path_count 1]
+      set slacks [regexp -all -inline -line {[-0-9.]+(?= \((?:MET|VIOLATED)\)$)} $text]
+      if {[llength $slacks] == 0} { error "$stage: no $check paths at the $corner corner" }
+      append line [format " %s %s %.1f," $check $corner [tcl::mathfunc::min {*}$slacks]]
+    }
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

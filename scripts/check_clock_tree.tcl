@@ -1,0 +1,171 @@
+# Clock tree check
+
+source [file join [file dirname [info script]] .. flow read_design.tcl]
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "ok   $message"
+}
+
+# Read the layout and its parasitics
+set database $::env(CLOCK_DB)
+if {![file exists $database]} { error "clock check: no database $database" }
+read_db $database
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  foreach corner {slow fast} { read_spef -corner $corner $::env(CLOCK_SPEF) }
+  set parasitics "extracted"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+puts "clock check: $database with $parasitics"
+set block [ord::get_db_block]
+
+# Return the arrival of a clock's rising edge at a pin, midway between early and late
+proc arrival {pin clock corner} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Sort the flops by domain, leaving out clock gates and macros
+set flops [dict create clk {} ctl_clk {}]
+foreach pin [all_registers -clock_pins] {
+  set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+  if {[string match ICG* [$master getName]] || [$master isBlock]} { continue }
+  if {[arrival $pin ctl_clk slow] ne ""} {
+    dict lappend flops ctl_clk $pin
+  } else {
+    dict lappend flops clk $pin
+  }
+}
+
+# Collect the macro clock pins that the tree plans, with their planned offsets
+set macro_pins {}
+set plans {}
+foreach {master pins} [list $sram_master $sram_clock_pins $regfile_master $regfile_clock_pins] {
+  foreach {pin offset} $pins {
+    dict set plans "$master/$pin" $offset
+    foreach inst [get_cells -filter "ref_name == $master"] {
+      dict lappend macro_pins "$master/$pin" [get_pins [get_full_name $inst]/$pin]
+    }
+  }
+}
+puts "clock check: [llength [dict get $flops clk]] flops on clk, [llength [dict get $flops ctl_clk]] on ctl_clk, \
+[llength [concat {*}[dict values $macro_pins]]] macro clock pins"
+if {[llength [dict get $flops clk]] == 0} { error "clock check: no flops on clk" }
+
+# Check that a tree exists: no flop hangs on the clock port's own net
+set port_net [[$block findBTerm $clock_port] getNet]
+set on_port 0
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr on_port }
+}
+if {$on_port > 0} {
+  fail "tree: $on_port flops hang on the clk port net, so no tree is built"
+} else {
+  pass "tree: no flop on the clk port net"
+}
+
+# Measure insertion delay and skew at each corner
+foreach corner {slow fast} {
+  set means {}
+  foreach domain {clk ctl_clk} {
+    set times {}
+    foreach pin [dict get $flops $domain] {
+      set time [arrival $pin $domain $corner]
+      if {$time eq ""} { error "clock check: no $domain arrival at [get_full_name $pin] at the $corner corner" }
+      lappend times $time
+    }
+    if {[llength $times] == 0} { continue }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $domain $mean
+    set message [format "%s: %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d flops" \
+      $corner $domain $low $high $mean [expr {$high - $low}] [llength $times]]
+    if {$high - $low > $clock_skew_limit} { fail "$message, over $clock_skew_limit" } else { pass $message }
+  }
+
+  # Hold each macro clock pin to its planned offset from the mean flop, at the slow corner
+  foreach kind [dict keys $plans] {
+    set pins [expr {[dict exists $macro_pins $kind] ? [dict get $macro_pins $kind] : {}}]
+    if {[llength $pins] == 0} {
+      fail "$corner: no $kind clock pin found"
+      continue
+    }
+    set offsets {}
+    foreach pin $pins {
+      set time [arrival $pin clk $corner]
+      if {$time eq ""} { error "clock check: no clk arrival at [get_full_name $pin] at the $corner corner" }
+      lappend offsets [expr {$time - [dict get $means clk]}]
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    set plan [dict get $plans $kind]
+    set message [format "%s: %s (%d) %.1f to %.1f ps from the mean flop" $corner $kind [llength $pins] $low $high]
+    if {$corner ne "slow"} {
+      pass $message
+    } elseif {$low < $plan - $macro_clock_tolerance || $high > $plan + $macro_clock_tolerance} {
+      fail "$message, planned $plan +- $macro_clock_tolerance"
+    } else {
+      pass "$message, planned $plan"
+    }
+  }
+}
+
+# Trace each spare flop's clock back to the port: through buffers only, so never behind a clock gate
+set spare_flops 0
+set stray {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} { continue }
+  incr spare_flops
+  set net [[$inst findITerm CLK] getNet]
+  set levels 0
+  set source ""
+  while {$net ne "NULL" && $levels < 40} {
+    if {[llength [$net getBTerms]] > 0} { set source [[lindex [$net getBTerms] 0] getName]; break }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      set source [expr {$driver eq "" ? "nothing" : "[$driver getName] ([[$driver getMaster] getName])"}]
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    incr levels
+  }
+  if {$source ne $clock_port} {
+    lappend stray "[$inst getName] clocked from $source"
+  } elseif {$levels == 0} {
+    lappend stray "[$inst getName] on the port net, off the tree"
+  }
+}
+if {$spare_flops == 0} {
+  fail "spares: no spare flops"
+} elseif {[llength $stray] > 0} {
+  foreach item [lrange $stray 0 4] { puts "  $item" }
+  fail "spares: [llength $stray] of $spare_flops spare flops not on a leaf of the ungated tree"
+} else {
+  pass "spares: $spare_flops spare flops on leaves of the ungated tree"
+}
+
+if {$failures > 0} {
+  puts "clock check: $failures failures"
+  exit 1
+}
+puts "clock check: passed"
