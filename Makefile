@@ -87,6 +87,7 @@ ci:
 
 # Full sign-off
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 scripts/check_power_sources.py signoff/$(TOP).toml $(LAYOUT_DIR)/power_sources.toml
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 clean:

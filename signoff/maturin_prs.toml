@@ -3,8 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/synth/maturin_prs.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# bump feed points on the M9 straps, as the power grid stage writes them to build/layout/power_sources.toml
+[power]
+sources.VDD = [["M9", 19.080, 4.540], ["M9", 19.080, 8.540], ["M9", 19.080, 12.540], ["M9", 19.080, 36.540], ["M9", 19.080, 40.540], ["M9", 19.080, 44.540], ["M9", 19.080, 48.540], ["M9", 19.080, 52.540], ["M9", 19.080, 76.540], ["M9", 19.080, 80.540], ["M9", 19.080, 84.540], ["M9", 19.080, 88.540], ["M9", 19.080, 92.540], ["M9", 59.080, 4.540], ["M9", 59.080, 8.540], ["M9", 59.080, 12.540], ["M9", 59.080, 36.540], ["M9", 59.080, 40.540], ["M9", 59.080, 44.540], ["M9", 59.080, 48.540], ["M9", 59.080, 52.540], ["M9", 59.080, 76.540], ["M9", 59.080, 80.540], ["M9", 59.080, 84.540], ["M9", 59.080, 88.540], ["M9", 59.080, 92.540], ["M9", 99.080, 4.540], ["M9", 99.080, 8.540], ["M9", 99.080, 12.540], ["M9", 99.080, 36.540], ["M9", 99.080, 40.540], ["M9", 99.080, 44.540], ["M9", 99.080, 48.540], ["M9", 99.080, 52.540], ["M9", 99.080, 76.540], ["M9", 99.080, 80.540], ["M9", 99.080, 84.540], ["M9", 99.080, 88.540], ["M9", 99.080, 92.540], ["M9", 139.080, 4.540], ["M9", 139.080, 8.540], ["M9", 139.080, 12.540], ["M9", 139.080, 36.540], ["M9", 139.080, 40.540], ["M9", 139.080, 44.540], ["M9", 139.080, 48.540], ["M9", 139.080, 52.540], ["M9", 139.080, 76.540], ["M9", 139.080, 80.540], ["M9", 139.080, 84.540], ["M9", 139.080, 88.540], ["M9", 139.080, 92.540], ["M9", 179.080, 4.540], ["M9", 179.080, 8.540], ["M9", 179.080, 12.540], ["M9", 179.080, 36.540], ["M9", 179.080, 40.540], ["M9", 179.080, 44.540], ["M9", 179.080, 48.540], ["M9", 179.080, 52.540], ["M9", 179.080, 76.540], ["M9", 179.080, 80.540], ["M9", 179.080, 84.540], ["M9", 179.080, 88.540], ["M9", 179.080, 92.540]]
+sources.VSS = [["M9", 39.080, 16.540], ["M9", 39.080, 20.540], ["M9", 39.080, 24.540], ["M9", 39.080, 28.540], ["M9", 39.080, 32.540], ["M9", 39.080, 56.540], ["M9", 39.080, 60.540], ["M9", 39.080, 64.540], ["M9", 39.080, 68.540], ["M9", 39.080, 72.540], ["M9", 39.080, 96.540], ["M9", 39.080, 100.540], ["M9", 39.080, 104.540], ["M9", 79.080, 16.540], ["M9", 79.080, 20.540], ["M9", 79.080, 24.540], ["M9", 79.080, 28.540], ["M9", 79.080, 32.540], ["M9", 79.080, 56.540], ["M9", 79.080, 60.540], ["M9", 79.080, 64.540], ["M9", 79.080, 68.540], ["M9", 79.080, 72.540], ["M9", 79.080, 96.540], ["M9", 79.080, 100.540], ["M9", 79.080, 104.540], ["M9", 119.080, 16.540], ["M9", 119.080, 20.540], ["M9", 119.080, 24.540], ["M9", 119.080, 28.540], ["M9", 119.080, 32.540], ["M9", 119.080, 56.540], ["M9", 119.080, 60.540], ["M9", 119.080, 64.540], ["M9", 119.080, 68.540], ["M9", 119.080, 72.540], ["M9", 119.080, 96.540], ["M9", 119.080, 100.540], ["M9", 119.080, 104.540], ["M9", 159.080, 16.540], ["M9", 159.080, 20.540], ["M9", 159.080, 24.540], ["M9", 159.080, 28.540], ["M9", 159.080, 32.540], ["M9", 159.080, 56.540], ["M9", 159.080, 60.540], ["M9", 159.080, 64.540], ["M9", 159.080, 68.540], ["M9", 159.080, 72.540], ["M9", 159.080, 96.540], ["M9", 159.080, 100.540], ["M9", 159.080, 104.540], ["M9", 199.080, 16.540], ["M9", 199.080, 20.540], ["M9", 199.080, 24.540], ["M9", 199.080, 28.540], ["M9", 199.080, 32.540], ["M9", 199.080, 56.540], ["M9", 199.080, 60.540], ["M9", 199.080, 64.540], ["M9", 199.080, 68.540], ["M9", 199.080, 72.540], ["M9", 199.080, 96.540], ["M9", 199.080, 100.540], ["M9", 199.080, 104.540]]
 
 [[mode]]
 name = "func"
