@@ -1,10 +1,14 @@
 include = "signoff/maturin_prs.limits.toml"
 design = "design.json"
 
+# layout folder; -D layout=FOLDER judges another
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/maturin_prs.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # bump feed points on the M9 straps, as the power grid stage writes them to build/layout/power_sources.toml
 [power]
