@@ -88,7 +88,7 @@ ci:
 # Full sign-off
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	python3 scripts/check_power_sources.py signoff/$(TOP).toml $(LAYOUT_DIR)/power_sources.toml
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D layout=$(LAYOUT_DIR) -j $(THREADS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff
