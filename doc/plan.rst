@@ -467,8 +467,8 @@ Liberty tables (a multiplexer level of about 35 to 40 ps, a flip-flop's clock
 to output of about 65 ps) and are estimates until placed timing replaces
 them.
 
-The table macros are clocked about 60 ps ahead of the flip-flops. L1 gains
-those 60 ps at the read, and L2 gives them up at the address setup.
+The table macros are clocked 50 ps ahead of the flip-flops (see Clock tree).
+L1 gains those 50 ps at the read, and L2 gives them up at the address setup.
 
 L1, from the table's clock to the L1/L2 register:
 
@@ -476,7 +476,7 @@ L1, from the table's clock to the L1/L2 register:
 step                                                        ps
 ==========================================================  ======
 macro clock to read data, 218 ps with 10% derate            240
-less the early clock                                        -60
+less the early clock                                        -50
 ``key_offset`` buffered from the macro pins to the 24
 select trees                                                100
 in parallel: base register, base fan-out and six levels
@@ -484,7 +484,7 @@ of alignment (350 ps), which arrive last                    (+70)
 five levels of byte select                                  175
 wire from the table edge into the context, about 80 um      60
 setup, uncertainty and variation                            85
-total                                                       670
+total                                                       680
 ==========================================================  ======
 
 L2, from the L1/L2 register to the table's address pins:
@@ -498,15 +498,15 @@ four masked compares and their 16-bit reductions            110
 priority, default, end checks, next-state and command
 multiplexers, wire to the table pins                        170
 macro setup with derate, uncertainty, variation             110
-early clock of the table                                    60
-total                                                       665
+early clock of the table                                    50
+total                                                       655
 reserve for the B0 change on the next-state select          60
-total with reserve                                          725
+total with reserve                                          715
 ==========================================================  ======
 
-L1 keeps about 270 ps and L2 about 220 ps of slack in this estimate. The loop
-cannot take a third cycle, so if placed timing shows either short, the early
-clock of the table is moved first, within 40 to 80 ps.
+L1 keeps about 260 ps and L2 about 230 ps of slack in this estimate. The loop
+cannot take a third cycle, so if timing shows either short, the early clock of
+the table is moved first, within 40 to 80 ps.
 
 The first placement measured these worst slacks, with ideal clocks and so
 without the table's early clock:
@@ -522,12 +522,13 @@ extraction select      ``u_crossbar.value_q``                +12
 extraction write       ``containers_q``                      +96
 =====================  ====================================  ==========
 
-The estimate was optimistic. Once the table is clocked 60 ps early, L1 gains
-those 60 ps, but the next-state paths fall to about 0 ps, 60 ps short of the
-B0 reserve, and the table enable to about -20 ps. L2 must therefore be
-shortened in the RTL before the early clock is applied, for example by
-decoding the key shift in L1, masking the compare values in L1, and giving
-each bank its own copy of the address multiplexer.
+The estimate was optimistic. Once the table is clocked 50 ps early, L1 gains
+those 50 ps, but the next-state paths fall to about 10 ps, 50 ps short of the
+B0 reserve, and the table enable to about -10 ps. Synthesis therefore builds
+the paths into the table's address, enable and write pins 120 ps shorter than
+the period requires, which covers the early clock and the B0 reserve. With
+the same RTL that took the placed L2 slack from +41 ps to +108 ps, and the
+extraction select from +12 ps to +61 ps, for 442 more cells.
 
 The extraction path is split the same way. Its select cycle (descriptor
 register, address fan-out to 40 byte selects, 64-to-1 byte select, bit
@@ -708,21 +709,34 @@ the measured power, which replaces this estimate.
 Clock tree
 ----------
 
-The tree has one root, the ``clk`` pin at the middle of the west edge. The ICG
-of ``u_ctl_clock`` is placed at the root, next to the ``ctl_clk_en`` pin, and
-its branch is balanced with the rest so that ``ctl_clk`` reaches the AXI4-Lite
-slave at the same time as ``clk`` reaches its neighbours. Clock gates from
-synthesis sit at the head of their branches.
+The tree has one root, the ``clk`` pin on the west edge. It is built with
+LVT buffers on M5, with a double-spaced rule on its trunk nets. The ICG of
+``u_ctl_clock`` hangs on the first buffer level below the root, and the
+branch below it is balanced with the rest, so that ``ctl_clk`` reaches the
+AXI4-Lite slave at the same time as ``clk`` reaches the flip-flops around
+it. Because that gate is clocked early, ``ctl_clk_en`` has about 300 ps to
+reach its enable. Clock gates from synthesis sit at the head of their
+branches. The flip-flops of a domain must lie within 40 ps of each other.
 
-The table SRAMs' clock pins are on a branch of their own, about 60 ps ahead of
-the mean arrival at the flip-flops, which the L1 and L2 budgets count on. The
-early clock also covers the 50 ps hold time of their inputs. The register
-files are clocked with the flip-flops, and their inputs need about 50 ps of
-hold margin (55 ps with the derate). Hold repair pads those paths, and the
-rows beside the register-file pins are kept free for a few delay buffers on
-each input. If that takes more than about 1,000 buffers, an early branch like
-the table's is the fallback, since the register files' setup paths have
-several hundred picoseconds to spare.
+The macros' clock pins are taken off the tree and hung on buffers of their
+own, each at a planned arrival against the mean arrival at the flip-flops:
+
+=============================  ===========  ====================================
+pins                           arrival      reason
+=============================  ===========  ====================================
+table SRAMs, ``clk``           50 ps early  gives L1 time, and covers the 50 ps
+                                            hold time of the SRAM inputs
+register files, ``wclk``       50 ps early  covers the 50 ps hold time of the
+                                            write inputs without delay cells
+register files, ``rclk``       on time      the read address comes from the
+                                            contexts in the same cycle
+=============================  ===========  ====================================
+
+Each macro pin must land within 15 ps of its planned arrival. The write side
+of the register files has several hundred picoseconds of setup slack, so its
+early clock costs nothing. The first clock tree put the mean flip-flop
+arrival at 238 ps at the slow corner, and every macro pin within 9 ps of its
+plan.
 
 The registers on port paths must lie within 30 ps of the mean clock arrival,
 and the clock slew at the typical corner within 60 ps.
