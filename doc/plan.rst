@@ -709,8 +709,9 @@ the measured power, which replaces this estimate.
 Clock tree
 ----------
 
-The tree has one root, the ``clk`` pin on the west edge. It is built with
-LVT buffers on M5, with a double-spaced rule on its trunk nets. The ICG of
+The tree has one root, the ``clk`` pin on the west edge. It is built of LVT
+buffers, sized for wires on M5, routed on M4 to M7 and spaced twice as wide
+as signals. The ICG of
 ``u_ctl_clock`` hangs on the first buffer level below the root, and the
 branch below it is balanced with the rest, so that ``ctl_clk`` reaches the
 AXI4-Lite slave at the same time as ``clk`` reaches the flip-flops around
