@@ -102,15 +102,24 @@ module maturin_prs
   logic [7:0]      slot_closed;
   logic [7:0][8:0] slot_length;
   logic [7:0]      slot_cut;
-  logic            next_valid;
-  logic [2:0]      next_slot;
-  logic            next_take;
   logic [7:0]      release_slots;
+  logic            order_push;
+  logic [1:0]      lead_ready;
+  logic [1:0]      claim;
+  logic [1:0]      consume;
+  logic [1:0][255:0] lead_beat0;
+  logic [1:0][255:0] lead_beat1;
+  logic [1:0]      lead_valid1;
+  logic [1:0][2:0] lead_slot;
+  logic [1:0][2:0] lead_index;
 
   // Header buffer reads
   logic            read_enable;
   logic [2:0]      read_slot;
   logic [2:0]      read_beat;
+  logic            lead_read_request;
+  logic [2:0]      lead_read_slot;
+  logic [2:0]      lead_read_beat;
   logic            read_valid;
   logic [2:0]      read_slot_q;
   logic [2:0]      read_beat_q;
@@ -137,9 +146,6 @@ module maturin_prs
   logic       error_beyond;
 
   // Contexts
-  logic [1:0]                    take_ready;
-  logic [1:0]                    idle;
-  logic [1:0]                    take;
   logic [1:0]                    ctx_read_request;
   logic [1:0][2:0]               ctx_read_slot;
   logic [1:0][2:0]               ctx_read_beat;
@@ -273,9 +279,24 @@ module maturin_prs
     .slot_closed      (slot_closed),
     .slot_length      (slot_length),
     .slot_cut         (slot_cut),
-    .next_valid       (next_valid),
-    .next_slot        (next_slot),
-    .next_take        (next_take),
+    .read_busy        (ctx_read_request[phase]),
+    .read_request     (lead_read_request),
+    .read_slot        (lead_read_slot),
+    .read_beat        (lead_read_beat),
+    .read_valid       (read_valid),
+    .read_slot_q      (read_slot_q),
+    .read_beat_q      (read_beat_q),
+    .read_data        (read_data),
+    .lead_ready       (lead_ready),
+    .claim            (claim),
+    .consume          (consume),
+    .lead_beat0       (lead_beat0),
+    .lead_beat1       (lead_beat1),
+    .lead_valid1      (lead_valid1),
+    .lead_slot        (lead_slot),
+    .lead_index       (lead_index),
+    .order_push       (order_push),
+    .order_tail       (tail_index),
     .release_slots    (release_slots),
     .ev_pkt_in        (ev_pkt_in),
     .ev_sop_in_packet (ev_sop_in_packet),
@@ -284,10 +305,10 @@ module maturin_prs
     .slots_used       (st_slots_used)
   );
 
-  // Read for the context in its L1 slot
-  assign read_enable = ctx_read_request[phase];
-  assign read_slot = ctx_read_slot[phase];
-  assign read_beat = ctx_read_beat[phase];
+  // Read for the context in its L1 slot, else for the lead beats
+  assign read_enable = ctx_read_request[phase] | lead_read_request;
+  assign read_slot = ctx_read_request[phase] ? ctx_read_slot[phase] : lead_read_slot;
+  assign read_beat = ctx_read_request[phase] ? ctx_read_beat[phase] : lead_read_beat;
 
   prs_header_buffer u_header_buffer (
     .clk          (clk),
@@ -351,22 +372,6 @@ module maturin_prs
     .error_beyond          (error_beyond)
   );
 
-  // Give the next packet to the context that can start it soonest
-  // An idle context wins over one that is parsing, and of two idle contexts the one whose row
-  // read slot is this cycle wins.
-  always_comb begin
-    take = 2'b00;
-    if (next_valid) begin
-      if (take_ready[1] && (!take_ready[0] || (idle[1] && !idle[0]) || (idle[1] == idle[0] && idle[1] && !phase))) begin
-        take[1] = 1'b1;
-      end else if (take_ready[0]) begin
-        take[0] = 1'b1;
-      end
-    end
-  end
-
-  assign next_take = |take;
-
   prs_context #(
     .EXTRACTORS (EXTRACTORS)
   ) u_context [1:0] (
@@ -377,11 +382,14 @@ module maturin_prs
     .cfg_start_state   (cfg_start_state),
     .cfg_state_limit   (cfg_state_limit),
     .cfg_stack_limit   (cfg_stack_limit),
-    .take_ready        (take_ready),
-    .idle              (idle),
-    .take              (take),
-    .take_slot         (next_slot),
-    .take_index        (tail_index),
+    .lead_ready        (lead_ready),
+    .claim             (claim),
+    .consume           (consume),
+    .lead_beat0        (lead_beat0),
+    .lead_beat1        (lead_beat1),
+    .lead_valid1       (lead_valid1),
+    .lead_slot         (lead_slot),
+    .lead_index        (lead_index),
     .slot_count        (slot_count),
     .slot_closed       (slot_closed),
     .slot_length       (slot_length),
@@ -440,7 +448,7 @@ module maturin_prs
     .hv_data       (hv_data),
     .hv_hdr_valid  (hv_hdr_valid),
     .hv_error      (hv_error),
-    .push          (next_take),
+    .push          (order_push),
     .tail_index    (tail_index),
     .head_index    (head_index),
     .offer         (vector_offer),

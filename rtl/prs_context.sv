@@ -13,11 +13,14 @@ module prs_context
   input  logic [4:0]                cfg_state_limit,
   input  logic [5:0]                cfg_stack_limit,
 
-  output logic                      take_ready,
-  output logic                      idle,
-  input  logic                      take,
-  input  logic [2:0]                take_slot,
-  input  logic [2:0]                take_index,
+  input  logic                      lead_ready,
+  output logic                      claim,
+  output logic                      consume,
+  input  logic [255:0]              lead_beat0,
+  input  logic [255:0]              lead_beat1,
+  input  logic                      lead_valid1,
+  input  logic [2:0]                lead_slot,
+  input  logic [2:0]                lead_index,
 
   input  logic [7:0][3:0]           slot_count,
   input  logic [7:0]                slot_closed,
@@ -77,25 +80,21 @@ module prs_context
 
   localparam int FIELDS = 2 * EXTRACTORS;
 
-  // Beat registers that fill from the buffer: lead 0, lead 1, window 1, staged
-  localparam int LEAD0 = 0;
-  localparam int LEAD1 = 1;
-  localparam int WIN1 = 2;
-  localparam int STAGED = 3;
+  // Beat registers that fill from the buffer: window 1 and staged
+  localparam int WIN1 = 0;
+  localparam int STAGED = 1;
 
   logic                       l1_slot;
   logic                       issue_slot;
 
-  logic                       lead_has_q;
-  logic [2:0]                 lead_slot_q;
-  logic [2:0]                 lead_index_q;
+  logic                       claim_q;
   logic [2:0]                 cur_slot_q;
   logic [2:0]                 cur_index_q;
 
   logic [255:0]               win0_q;
   logic                       win0_valid_q;
-  logic [3:0][255:0]          beat_q;
-  logic [3:0]                 beat_valid_q;
+  logic [1:0][255:0]          beat_q;
+  logic [1:0]                 beat_valid_q;
   logic [3:0]                 window_beat_q;
   logic [7:0]                 base_q;
   logic [7:0]                 pos_q;
@@ -132,14 +131,9 @@ module prs_context
   logic [2:0]                 vector_slot_q;
   logic [2:0]                 vector_index_q;
 
-  logic [2:0]                 lead_slot;
-  logic                       lead_live;
-  logic [3:0][2:0]            want_slot;
-  logic [3:0][3:0]            want_beat;
-  logic [3:0]                 want_live;
-  logic [3:0]                 fill_valid;
-  logic [3:0][255:0]          fill_data;
-  logic                       lead_ready;
+  logic [1:0][3:0]            want_beat;
+  logic [1:0]                 fill_valid;
+  logic [1:0][255:0]          fill_data;
   logic                       switch_now;
   logic                       shift_now;
   logic                       my_commit;
@@ -153,10 +147,9 @@ module prs_context
   logic [3:0]                 next_staged_beat;
   logic                       next_staged_valid;
   logic                       next_window_live;
-  logic                       next_lead_live;
-  logic [3:0]                 need_read;
-  logic [3:0][2:0]            need_slot;
-  logic [3:0][3:0]            need_beat;
+  logic [1:0]                 need_read;
+  logic [1:0][2:0]            need_slot;
+  logic [1:0][3:0]            need_beat;
 
   logic [511:0]               state_window;
   logic [4:0]                 limit;
@@ -175,35 +168,20 @@ module prs_context
   assign issue_slot = ~l1_slot;
   assign my_commit = commit & issue_slot;
 
-  // Name what each beat register waits for
-  assign lead_slot = lead_has_q ? lead_slot_q : take_slot;
-  assign lead_live = lead_has_q | take;
-
-  always_comb begin
-    want_slot[LEAD0] = lead_slot;
-    want_beat[LEAD0] = 4'd0;
-    want_live[LEAD0] = lead_live;
-    want_slot[LEAD1] = lead_slot;
-    want_beat[LEAD1] = 4'd1;
-    want_live[LEAD1] = lead_live;
-    want_slot[WIN1] = cur_slot_q;
-    want_beat[WIN1] = window_beat_q + 4'd1;
-    want_live[WIN1] = busy_q;
-    want_slot[STAGED] = cur_slot_q;
-    want_beat[STAGED] = window_beat_q + 4'd2;
-    want_live[STAGED] = busy_q;
-  end
+  // Name the beat each register waits for
+  assign want_beat[WIN1] = window_beat_q + 4'd1;
+  assign want_beat[STAGED] = window_beat_q + 4'd2;
 
   // Fill from the buffer, the input register or zeros past the end
-  for (genvar r = 0; r < 4; r++) begin : g_fill
+  for (genvar r = 0; r < 2; r++) begin : g_fill
     logic read_hit;
     logic bypass_hit;
     logic zero;
 
-    assign read_hit = read_valid & (read_slot_q == want_slot[r]) & ({1'b0, read_beat_q} == want_beat[r]);
-    assign bypass_hit = beat_valid & (beat_slot == want_slot[r]) & ({1'b0, beat_index} == want_beat[r]);
-    assign zero = want_beat[r][3] | (slot_closed[want_slot[r]] & (want_beat[r] >= slot_count[want_slot[r]]));
-    assign fill_valid[r] = beat_valid_q[r] | (want_live[r] & (read_hit | bypass_hit | zero));
+    assign read_hit = read_valid & (read_slot_q == cur_slot_q) & ({1'b0, read_beat_q} == want_beat[r]);
+    assign bypass_hit = beat_valid & (beat_slot == cur_slot_q) & ({1'b0, beat_index} == want_beat[r]);
+    assign zero = want_beat[r][3] | (slot_closed[cur_slot_q] & (want_beat[r] >= slot_count[cur_slot_q]));
+    assign fill_valid[r] = beat_valid_q[r] | (busy_q & (read_hit | bypass_hit | zero));
 
     always_comb begin
       if (beat_valid_q[r]) begin
@@ -218,25 +196,21 @@ module prs_context
     end
   end
 
-  assign lead_ready = lead_live & fill_valid[LEAD0];
-
   // Start a packet at the end of its first L1, or move the window one beat
   assign switch_now = l1_slot & l1_q & first_q;
   assign shift_now = l1_slot & ~switch_now & busy_q & (pos_q >= 8'd32) & fill_valid[WIN1] & fill_valid[STAGED];
 
   always_ff @(posedge clk) begin
     if (switch_now) begin
-      win0_q <= beat_q[LEAD0];
+      win0_q <= lead_beat0;
     end else if (shift_now) begin
       win0_q <= fill_data[WIN1];
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_q[LEAD0] <= fill_data[LEAD0];
-    beat_q[LEAD1] <= fill_data[LEAD1];
     if (switch_now) begin
-      beat_q[WIN1] <= fill_data[LEAD1];
+      beat_q[WIN1] <= lead_beat1;
     end else if (shift_now) begin
       beat_q[WIN1] <= fill_data[STAGED];
     end else begin
@@ -250,15 +224,11 @@ module prs_context
       win0_valid_q <= 1'b0;
       beat_valid_q <= '0;
     end else if (switch_now) begin
-      win0_valid_q <= beat_valid_q[LEAD0];
-      beat_valid_q[LEAD0] <= 1'b0;
-      beat_valid_q[LEAD1] <= 1'b0;
-      beat_valid_q[WIN1] <= fill_valid[LEAD1];
+      win0_valid_q <= 1'b1;
+      beat_valid_q[WIN1] <= lead_valid1;
       beat_valid_q[STAGED] <= 1'b0;
     end else if (shift_now) begin
       win0_valid_q <= 1'b1;
-      beat_valid_q[LEAD0] <= fill_valid[LEAD0];
-      beat_valid_q[LEAD1] <= fill_valid[LEAD1];
       beat_valid_q[WIN1] <= 1'b1;
       beat_valid_q[STAGED] <= 1'b0;
     end else begin
@@ -266,27 +236,24 @@ module prs_context
     end
   end
 
-  // Hold the next packet
-  assign take_ready = ~lead_has_q;
+  // Claim the next packet's lead beats when its first row read is issued
+  assign claim = issue_slot & would_issue & would_first & ~claim_q;
+  assign consume = switch_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lead_has_q <= 1'b0;
+      claim_q <= 1'b0;
     end else if (switch_now) begin
-      lead_has_q <= 1'b0;
-    end else if (take) begin
-      lead_has_q <= 1'b1;
+      claim_q <= 1'b0;
+    end else if (claim) begin
+      claim_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      lead_slot_q <= take_slot;
-      lead_index_q <= take_index;
-    end
     if (switch_now) begin
-      cur_slot_q <= lead_slot_q;
-      cur_index_q <= lead_index_q;
+      cur_slot_q <= lead_slot;
+      cur_index_q <= lead_index;
     end
   end
 
@@ -395,17 +362,15 @@ module prs_context
     end
   end
 
-  assign idle = ~busy_q & ~l1_q & ~l2_q & ~resume_q;
-
   // Choose the one buffer read of this slot
   // The read returns in the next cycle, so it names what the registers wait for after this
   // cycle's switch or shift.
   always_comb begin
     if (switch_now) begin
-      next_win1_slot = lead_slot_q;
+      next_win1_slot = lead_slot;
       next_win1_beat = 4'd1;
-      next_win1_valid = fill_valid[LEAD1];
-      next_staged_slot = lead_slot_q;
+      next_win1_valid = lead_valid1;
+      next_staged_slot = lead_slot;
       next_staged_beat = 4'd2;
       next_staged_valid = 1'b0;
     end else if (shift_now) begin
@@ -426,7 +391,6 @@ module prs_context
   end
 
   assign next_window_live = busy_q | switch_now;
-  assign next_lead_live = lead_live & ~switch_now;
 
   always_comb begin
     need_slot[0] = next_win1_slot;
@@ -435,22 +399,16 @@ module prs_context
     need_slot[1] = next_staged_slot;
     need_beat[1] = next_staged_beat;
     need_read[1] = next_window_live & ~next_staged_valid;
-    need_slot[2] = lead_slot;
-    need_beat[2] = 4'd0;
-    need_read[2] = next_lead_live & ~fill_valid[LEAD0];
-    need_slot[3] = lead_slot;
-    need_beat[3] = 4'd1;
-    need_read[3] = next_lead_live & ~fill_valid[LEAD1];
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 2; r++) begin
       need_read[r] = need_read[r] & ~need_beat[r][3] & (need_beat[r] < slot_count[need_slot[r]]);
     end
   end
 
   always_comb begin
     read_request = 1'b0;
-    read_slot = need_slot[3];
-    read_beat = need_beat[3][2:0];
-    for (int r = 3; r >= 0; r--) begin
+    read_slot = need_slot[1];
+    read_beat = need_beat[1][2:0];
+    for (int r = 1; r >= 0; r--) begin
       if (need_read[r]) begin
         read_request = l1_slot;
         read_slot = need_slot[r];
@@ -466,7 +424,7 @@ module prs_context
 
   always_comb begin
     if (first_q) begin
-      aligned = {16'd0, beat_q[LEAD0]};
+      aligned = {16'd0, lead_beat0};
       ready = 1'b1;
     end else begin
       aligned = (ALIGN_BYTES*8)'(state_window >> {pos_q[4:0], 3'd0});
@@ -475,7 +433,7 @@ module prs_context
   end
 
   assign base = base_q;
-  assign pkt_slot = first_q ? lead_slot_q : cur_slot_q;
+  assign pkt_slot = first_q ? lead_slot : cur_slot_q;
   assign closed = slot_closed[pkt_slot];
   assign length = slot_length[pkt_slot];
   assign limit = (cfg_state_limit == 5'd0) ? 5'd1 : cfg_state_limit;
@@ -629,6 +587,6 @@ module prs_context
   assign ev_beyond_buffer = (error_beyond & issue_slot) | (select & select_beyond);
   assign ev_stack_overflow = select & select_overflow;
 
-  assign busy = busy_q | lead_has_q | vector_written_q | l1_q | l2_q | resume_q;
+  assign busy = busy_q | claim_q | vector_written_q | l1_q | l2_q | resume_q;
 
 endmodule

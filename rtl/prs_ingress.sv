@@ -25,9 +25,25 @@ module prs_ingress
   output logic [7:0][8:0]     slot_length,
   output logic [7:0]          slot_cut,
 
-  output logic                next_valid,
-  output logic [2:0]          next_slot,
-  input  logic                next_take,
+  input  logic                read_busy,
+  output logic                read_request,
+  output logic [2:0]          read_slot,
+  output logic [2:0]          read_beat,
+  input  logic                read_valid,
+  input  logic [2:0]          read_slot_q,
+  input  logic [2:0]          read_beat_q,
+  input  logic [255:0]        read_data,
+
+  output logic [1:0]          lead_ready,
+  input  logic [1:0]          claim,
+  input  logic [1:0]          consume,
+  output logic [1:0][255:0]   lead_beat0,
+  output logic [1:0][255:0]   lead_beat1,
+  output logic [1:0]          lead_valid1,
+  output logic [1:0][2:0]     lead_slot,
+  output logic [1:0][2:0]     lead_index,
+  output logic                order_push,
+  input  logic [2:0]          order_tail,
 
   input  logic [7:0]          release_slots,
 
@@ -78,6 +94,31 @@ module prs_ingress
   logic         wait_empty;
   logic         push;
   logic         pop;
+  logic         next_valid;
+  logic [2:0]   next_slot;
+  logic         next_take;
+
+  logic [1:0]             entry_has_q;
+  logic [1:0][2:0]        entry_slot_q;
+  logic [1:0][2:0]        entry_index_q;
+  logic [1:0][1:0][255:0] entry_beat_q;
+  logic [1:0][1:0]        entry_valid_q;
+  logic                   entry_older_q;
+  logic [1:0]             claimed_q;
+  logic [1:0]             claim_owner_q;
+
+  logic [1:0]             taking;
+  logic [1:0]             entry_live;
+  logic [1:0][2:0]        entry_slot;
+  logic [1:0][1:0]        fill_valid;
+  logic [1:0][1:0][255:0] fill_data;
+  logic [1:0]             claimable;
+  logic                   oldest;
+  logic [1:0]             chosen;
+  logic [1:0]             holds;
+  logic [1:0]             held_entry;
+  logic [1:0]             freed;
+  logic [1:0][1:0]        need;
 
   // Register the pins
   always_ff @(posedge clk) begin
@@ -237,6 +278,130 @@ module prs_ingress
   always_ff @(posedge clk) begin
     if (push) begin
       wait_q[wait_write_q] <= free_slot;
+    end
+  end
+
+  // Keep the lead beats of the next two packets
+  // A context claims the older entry when it issues a packet's first row read and takes the beats
+  // at the end of that L1, so each packet goes to the context that is free first.
+  assign next_take = next_valid & ~&entry_has_q;
+  assign taking[0] = next_take & ~entry_has_q[0];
+  assign taking[1] = next_take & entry_has_q[0];
+  assign order_push = next_take;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign entry_live[e] = entry_has_q[e] | taking[e];
+    assign entry_slot[e] = entry_has_q[e] ? entry_slot_q[e] : next_slot;
+
+    for (genvar b = 0; b < 2; b++) begin : g_beat
+      logic read_hit;
+      logic bypass_hit;
+      logic zero;
+
+      assign read_hit = read_valid & (read_slot_q == entry_slot[e]) & (read_beat_q == 3'(b));
+      assign bypass_hit = write & (slot == entry_slot[e]) & (beats_before == 4'(b));
+      assign zero = closed_q[entry_slot[e]] & (count_q[entry_slot[e]] <= 4'(b));
+      assign fill_valid[e][b] = entry_valid_q[e][b] | (entry_live[e] & (read_hit | bypass_hit | zero));
+
+      always_comb begin
+        if (entry_valid_q[e][b]) begin
+          fill_data[e][b] = entry_beat_q[e][b];
+        end else if (read_hit) begin
+          fill_data[e][b] = read_data;
+        end else if (bypass_hit) begin
+          fill_data[e][b] = masked;
+        end else begin
+          fill_data[e][b] = '0;
+        end
+      end
+    end
+
+    assign freed[e] = consume[claim_owner_q[e]] & claimed_q[e];
+    assign claimable[e] = entry_live[e] & ~claimed_q[e] & fill_valid[e][0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_has_q <= '0;
+      entry_valid_q <= '0;
+      claimed_q <= '0;
+      entry_older_q <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (freed[e]) begin
+          entry_has_q[e] <= 1'b0;
+          entry_valid_q[e] <= '0;
+          claimed_q[e] <= 1'b0;
+        end else begin
+          entry_has_q[e] <= entry_live[e];
+          entry_valid_q[e] <= fill_valid[e] & {2{entry_live[e]}};
+          if (claim[0] && chosen[0] == 1'(e) && !holds[0]) begin
+            claimed_q[e] <= 1'b1;
+          end
+          if (claim[1] && chosen[1] == 1'(e) && !holds[1]) begin
+            claimed_q[e] <= 1'b1;
+          end
+        end
+      end
+      if (taking[0]) begin
+        entry_older_q <= entry_has_q[1] & ~freed[1];
+      end else if (taking[1]) begin
+        entry_older_q <= ~(entry_has_q[0] & ~freed[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      entry_beat_q[e] <= fill_data[e];
+      if (taking[e]) begin
+        entry_slot_q[e] <= next_slot;
+        entry_index_q[e] <= order_tail;
+      end
+      if (claim[0] && chosen[0] == 1'(e) && !holds[0]) begin
+        claim_owner_q[e] <= 1'b0;
+      end
+      if (claim[1] && chosen[1] == 1'(e) && !holds[1]) begin
+        claim_owner_q[e] <= 1'b1;
+      end
+    end
+  end
+
+  // Offer each context the older claimable entry
+  assign oldest = (entry_has_q[0] & entry_has_q[1]) ? entry_older_q : entry_has_q[1];
+
+  for (genvar c = 0; c < 2; c++) begin : g_lead
+    logic [1:0] mine;
+
+    assign mine[0] = claimed_q[0] & (claim_owner_q[0] == 1'(c));
+    assign mine[1] = claimed_q[1] & (claim_owner_q[1] == 1'(c));
+    assign holds[c] = |mine;
+    assign held_entry[c] = mine[1];
+    assign chosen[c] = claimable[oldest] ? oldest : ~oldest;
+    assign lead_ready[c] = holds[c] | (|claimable);
+    assign lead_beat0[c] = entry_beat_q[held_entry[c]][0];
+    assign lead_beat1[c] = fill_data[held_entry[c]][1];
+    assign lead_valid1[c] = fill_valid[held_entry[c]][1];
+    assign lead_slot[c] = entry_slot_q[held_entry[c]];
+    assign lead_index[c] = entry_index_q[held_entry[c]];
+  end
+
+  // Fetch missing lead beats when no context reads
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int b = 0; b < 2; b++) begin
+        need[e][b] = entry_live[e] & ~fill_valid[e][b] & (4'(b) < count_q[entry_slot[e]]);
+      end
+    end
+    read_request = 1'b0;
+    read_slot = entry_slot[~oldest];
+    read_beat = 3'd1;
+    for (int k = 3; k >= 0; k--) begin
+      if (need[(k < 2) ? oldest : ~oldest][k % 2]) begin
+        read_request = ~read_busy;
+        read_slot = entry_slot[(k < 2) ? oldest : ~oldest];
+        read_beat = 3'(k % 2);
+      end
     end
   end
 
