@@ -43,8 +43,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# The layout clocks the table SRAMs 60 ps early, and the B0 change needs 60 ps more on the next-state paths, so
-# synthesis builds the paths into the table pins 120 ps shorter than the constraints ask.
+# The clock tree clocks the table SRAMs 50 ps early, and the B0 change needs 60 ps more on the next-state paths, so
+# synthesis builds the paths into the table pins 120 ps shorter than the constraints ask, 10 ps of it for the tree.
 set table_pins [get_pins {u_state_table.u_bank*.u_macro/addr_in* u_state_table.u_bank*.u_macro/ce_in
     u_state_table.u_bank*.u_macro/we_in}]
 set_path_margin 120 -to $table_pins
