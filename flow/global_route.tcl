@@ -10,10 +10,16 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $layout_dir/reports
 file mkdir $reports
+file delete -force $reports/global_route_congestion.rpt
 
 # Route on the gcell grid, and stop on any overflow
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+tee -variable log [list global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+ /\s+\d+ /\s+(\d+)$} $log -> usage overflow]} {
+  error "global route: no congestion report"
+}
+puts "global route: $usage % of the tracks used, overflow $overflow"
+if {$overflow > 0} { error "global route: overflow on $overflow tracks" }
 estimate_parasitics -global_routing
 report_figures "global route: routed"
 

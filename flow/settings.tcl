@@ -76,7 +76,9 @@ set hold_margin 10
 set sram_setup_reserve 60
 
 # Routing
-set layer_adjustment 0.25
+# Global routing keeps the full track count: with 30 % of the tracks in use, any derating only turned the crowd at
+# the register files' pin edges into overflow, which detailed routing then cleared anyway.
+set layer_adjustment 0.0
 set fill_cells {}
 foreach vt {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 
