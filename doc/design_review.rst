@@ -41,8 +41,9 @@ are named by their stage, and their records are in ``runs/``.
        hold both the current packet's next beat and the next packet's first
        beat, which gave 7.0 cycles a packet against 6.27.
      - serious
-     - Each context has a lead that holds the next packet's first two beats,
-       apart from its window and staged beat.
+     - A lead holds the next packet's first two beats, apart from the
+       window and staged beat. As built, the leads form a pool of two
+       entries in the ingress (see R14).
      - ``cycles_per_packet_128b`` from ``+test=workload``, at most 6.27
        (sign-off goal).
    * - R3
@@ -156,3 +157,26 @@ are named by their stage, and their records are in ``runs/``.
        the state's window, and the first key to the packet's first beat.
        Key bits past them read as 0, in the model and in the RTL.
      - A directed bench case with both key positions.
+   * - R13
+     - A packet of 600 bytes parsed in three states. Its vector was complete
+       after about 11 cycles but was held until the packet's last beat, so
+       that a ``pkt_sop`` inside the packet could still set ``hv_error``, and
+       it left about 21 cycles after the first beat against a bound of 13.
+       Any packet of more than ``2H+5`` beats missed the bound.
+     - serious
+     - The interface specification now reports a packet cut short by
+       ``pkt_sop`` in ``ERROR.SOP_IN_PACKET`` alone, and a vector leaves as
+       soon as it is complete. It waits only for bytes that the parse reads.
+     - ``latency_over_bound`` from ``+test=latency``, whose packets are up
+       to 600 bytes long.
+   * - R14
+     - A stream that alternates 64-byte and 128-byte packets. Each context
+       took the next packet into its own lead as soon as the lead emptied,
+       so a packet could wait behind a context that the egress held up
+       while the other context was idle. The stream ran at 4.86 cycles a
+       packet, 1% inside the 4.91 limit, with first states read twice.
+     - minor
+     - The leads became a pool of two entries in the ingress, and a packet
+       is bound to the context that starts it first. The same stream runs at
+       4.50 cycles a packet.
+     - ``cycles_per_packet_mixed`` from ``+test=workload``, at most 4.91.

@@ -34,15 +34,15 @@ Units
    * - ``prs_ingress``
      - input register, stream checks (start, end, empty bytes), beat count,
        header-buffer slot of each packet, packet byte length, drop of beats
-       after the eighth, queue of packets waiting for a context
+       after the eighth, lead pool holding the first two beats of the next
+       two packets, queue of packets waiting for the pool
    * - ``prs_header_buffer``
      - four 64x64 register files used as one buffer of 64 beats of 256 bits,
        one write and one read per cycle
    * - ``prs_context`` (two)
-     - window of two beats, staged beat, lead of two beats for the next
-       packet, header base, stack counts, state count, alignment for the key
-       and length select, descriptor resolution, its own header vector of
-       928 bits
+     - window of two beats, staged beat, header base, stack counts, state
+       count, alignment for the key and length select, descriptor
+       resolution, its own header vector of 928 bits
    * - ``prs_crossbar`` (one in each context)
      - ``EXTRACTORS`` extractors on the context's window, their output
        register, and the container write logic
@@ -92,16 +92,17 @@ A beat is taken into the input register of ``prs_ingress``, next to the north
 pins. In the next cycle the ingress checks it against the open packet, zeroes
 the bytes past the end of a last beat, writes it into the packet's
 header-buffer slot if it is one of the first eight beats, and counts it
-towards the packet's byte length. A first beat also gives the packet a slot
-and puts it in line for a context.
+towards the packet's byte length. A first beat also gives the packet a slot,
+and the packet's first two beats go to the lead pool, where the packet gets
+its number in arrival order.
 
-A context takes the packet into its lead, numbers it for the egress, and
-runs its states one every second cycle, starting at ``CONTROL.START_STATE``
+The first context that is ready claims the packet from the pool and runs its
+states one every second cycle, starting at ``CONTROL.START_STATE``
 with header base 0. Every state reads its row from the table, takes its key
 and header length from the packet, chooses the next state, and extracts its
 fields into the context's header vector. When a state ends the parse, the
 context offers the finished vector to the egress, which sends the vectors in
-packet order and frees each packet's slot as it takes the vector.
+packet order.
 
 Parse loop
 ----------
@@ -238,21 +239,30 @@ A descriptor with a full stack, a disabled ``dest`` or a first byte at 256 or
 more writes nothing. The first two set ``hv_error``, and a full stack also
 gives the pulse ``ev_stack_overflow`` for the B0 stepping.
 
-Packet switch and lead
-----------------------
+Packet switch and lead pool
+---------------------------
 
 A context starts its next packet in the turn after the last state of the old
-one, without a gap. The next packet's first two beats wait in the context's
-lead. A context takes a new packet as soon as its lead is empty, even while
-it parses the packet before. Each lead beat is loaded from the ingress in
-the cycle that the beat is written to the header buffer, or read from the
-header buffer later.
+one, without a gap. The first two beats of the next two packets wait in the
+lead pool of the ingress, which has two entries. A packet enters the pool as
+soon as an entry is free, and each lead beat is loaded from the ingress in the
+cycle that the beat is written to the header buffer, or read from the header
+buffer later.
 
-In the L2 that ends a parse, the table address is the start state, provided
-that the first lead beat is loaded. The first L1 of the new packet selects
-its key and length from the first lead beat alone at base 0, while the
-crossbar still extracts the second half of the old packet's last state from
-the old window. The window takes the two lead beats at the end of that L1.
+A packet is not bound to a context until a context starts it. A context that
+is ready for a new packet claims the older entry whose first beat is in, at
+the edge that sends the start state to the table, whether that is the end of
+the L2 that ends its last parse or a turn in which it was idle. The first L1
+of the new packet selects its key and length from the first lead beat alone
+at base 0, while the crossbar still extracts the second half of the old
+packet's last state from the old window. The window takes the two lead beats
+at the end of that L1, and the pool entry is freed.
+
+Binding late lets each packet go to whichever context is free first. With a
+lead in each context, a packet could wait behind a context that the egress
+held up while the other context stood idle, and a stream that alternates
+64-byte and 128-byte packets ran at 4.86 cycles a packet. With the pool it
+runs at 4.50.
 
 A gap of one turn at every packet would cost two cycles a packet in each
 context, and the 64-byte line rate would be lost (see Throughput).
@@ -261,7 +271,7 @@ Each context has one vector register. The first L2 of a new packet, whose
 fields clear the register, therefore waits until the old vector has left or
 is sure to leave in time. That is the case when the egress will take it
 within a cycle, which holds for a vector that is next or second in packet
-order once its packet has ended.
+order.
 
 Header buffer and packet order
 ------------------------------
@@ -269,30 +279,29 @@ Header buffer and packet order
 The header buffer has eight slots of eight beats. Beat ``b`` of slot ``s`` is
 at address ``8*s+b`` in all four banks. The ingress gives each new packet the
 lowest-numbered free slot and writes its first eight beats there, one a
-cycle. A slot is freed when the egress takes the packet's vector. The
-ingress closes ``pkt_ready`` when seven slots are in use, one cycle ahead,
-because a first beat may already be on the pins and needs the eighth.
+cycle. A slot is freed once the packet's last beat has arrived and its vector
+has moved to the egress, in either order. The ingress closes ``pkt_ready``
+when seven slots are in use, one cycle ahead, because a first beat may
+already be on the pins and needs the eighth.
 
-The read port serves the context in L1, so the two contexts read in turn.
-Each context asks for one beat a turn, in the order window, staged beat,
-lead. A bank is never read at the address that is written in the same cycle,
-since the context takes such a beat from the ingress instead, and an
-assertion in ``prs_header_buffer`` checks this.
+The read port serves the context in L1 first, so the two contexts read in
+turn, and the lead pool reads in a cycle that the context leaves free. Each
+context asks for one beat a turn, the window's second beat before the staged
+beat. A bank is never read at the address that is written in the same cycle,
+since such a beat is taken from the ingress instead, and an assertion in
+``prs_header_buffer`` checks this.
 
-Packets wait for a context in arrival order, in a queue of slot numbers in
-the ingress. A context can take the next packet when its lead is empty. An
-idle context is preferred to one that is parsing, and of two idle contexts,
-the one whose turn to issue an address comes first. As a context takes a
-packet, the egress gives it the next of eight packet numbers. These numbers
-are the order queue: they record the arrival order, and the egress sends the
-vector whose number is next.
+Packets that find the lead pool full wait in arrival order, in a queue of
+slot numbers in the ingress. As a packet enters the pool it gets the next of
+eight packet numbers. These numbers are the order queue: they record the
+arrival order, and the egress sends the vector whose number is next.
 
-A context offers its finished vector to the egress once the packet's last
-beat has arrived, because a ``pkt_sop`` inside the packet would still set its
-``hv_error``. The egress has two finished-vector registers. The head register
-drives ``hv_valid``, ``hv_data``, ``hv_hdr_valid`` and ``hv_error``. It loads
-whenever it is empty or ``hv_ready`` is high, taking the vector that is next
-in order. The second register takes a vector that is finished ahead of its
+A context offers its finished vector to the egress as soon as the vector is
+complete, whether or not the packet's last beat has arrived. The egress has
+two finished-vector registers. The head register drives ``hv_valid``,
+``hv_data``, ``hv_hdr_valid`` and ``hv_error``. It loads whenever it is empty
+or ``hv_ready`` is high, taking the vector that is next in order. The second
+register takes the vector after it when that one is finished ahead of its
 turn, so that its context can go on. Vectors thus leave in packet order
 whatever order the contexts finish in.
 
@@ -370,7 +379,7 @@ The vector of a packet of ``H`` states, none of which advances the base by
 more than 32 bytes, is transferred at most ``2H+7`` cycles after the transfer
 of its first beat, when no other packet or table command is in the way and
 ``hv_ready`` is high. Count the cycles from the rising edge that takes the
-first beat, edge 0. An idle context takes the packet in the next cycle, and
+first beat, edge 0. An idle context claims the packet in the next cycle, and
 the start-state address goes to the table at the end of that cycle if it is
 the context's turn to issue, or one cycle later (``w`` = 0 or 1).
 
@@ -378,8 +387,8 @@ the context's turn to issue, or one cycle later (``w`` = 0 or 1).
 edge           event
 =============  ==============================================================
 0              first beat into the input register
-1              beat into the header buffer and into the context's lead,
-               start-state address into the table if ``w`` = 0
+1              beat into the header buffer and into the lead pool, start-state
+               address into the table if ``w`` = 0
 ``2k+w``       end of L1 of state ``k``
 ``2k+1+w``     end of L2 of state ``k``, next address into the table
 ``2H+1+w``     end of the last L2, first half of its fields registered
@@ -390,14 +399,10 @@ edge           event
 =============  ==============================================================
 
 The worst case is ``2H+6`` cycles, one cycle inside the bound. It holds only
-because the first beat reaches the lead straight from the ingress. Reading it
-back from the header buffer would cost two more cycles.
-
-The vector is also held until the packet's last beat has arrived (see Header
-buffer and packet order). It is offered in the cycle after that beat is
-written, so the transfer comes no earlier than three cycles after the
-transfer of the last beat. For a packet of more than ``2H+5`` beats at full
-rate, that is the later of the two.
+because the first beat reaches the lead pool straight from the ingress.
+Reading it back from the header buffer would cost two more cycles. The count
+does not depend on the packet's length, because the vector does not wait for
+the packet's last beat.
 
 Clocks
 ------
