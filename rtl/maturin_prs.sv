@@ -101,7 +101,6 @@ module maturin_prs
   logic [7:0][3:0] slot_count;
   logic [7:0]      slot_closed;
   logic [7:0][8:0] slot_length;
-  logic [7:0]      slot_cut;
   logic [7:0]      release_slots;
   logic            order_push;
   logic [1:0]      lead_ready;
@@ -278,7 +277,6 @@ module maturin_prs
     .slot_count       (slot_count),
     .slot_closed      (slot_closed),
     .slot_length      (slot_length),
-    .slot_cut         (slot_cut),
     .read_busy        (ctx_read_request[phase]),
     .read_request     (lead_read_request),
     .read_slot        (lead_read_slot),
@@ -393,7 +391,6 @@ module maturin_prs
     .slot_count        (slot_count),
     .slot_closed       (slot_closed),
     .slot_length       (slot_length),
-    .slot_cut          (slot_cut),
     .beat_valid        (beat_valid),
     .beat_slot         (beat_slot),
     .beat_index        (beat_index),

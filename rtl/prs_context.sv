@@ -25,7 +25,6 @@ module prs_context
   input  logic [7:0][3:0]           slot_count,
   input  logic [7:0]                slot_closed,
   input  logic [7:0][8:0]           slot_length,
-  input  logic [7:0]                slot_cut,
 
   input  logic                      beat_valid,
   input  logic [2:0]                beat_slot,
@@ -565,20 +564,20 @@ module prs_context
     end
   end
 
-  // Offer the vector once its packet has closed
-  assign vector_offer = vector_written_q & slot_closed[vector_slot_q];
+  // Offer the vector
+  assign vector_offer = vector_written_q;
   assign vector_index = vector_index_q;
   assign vector_slot = vector_slot_q;
   assign vector_data = containers_q;
   assign vector_valid = valid_bits_q;
-  assign vector_error = error_q | slot_cut[vector_slot_q];
+  assign vector_error = error_q;
 
   // Let a new packet write only when the old vector surely leaves by then
-  // Egress holds the two oldest vectors, so a closed vector within two of the head is taken
-  // in the cycle after this one at the latest.
+  // Egress holds the two oldest vectors, so a vector within two of the head is taken in the
+  // cycle after this one at the latest.
   assign vector_pending = vector_written_q | (stage_valid_q & stage_last_q);
   assign vector_distance = vector_index_q - head_index;
-  assign vector_clear = ~vector_pending | (slot_closed[vector_slot_q] & (vector_distance <= 3'd1));
+  assign vector_clear = ~vector_pending | (vector_distance <= 3'd1);
   assign l2_ok = l2_q & win0_valid_q & beat_valid_q[WIN1] & (~fresh_q | vector_clear);
 
   // Report events

@@ -23,7 +23,6 @@ module prs_ingress
   output logic [7:0][3:0]     slot_count,
   output logic [7:0]          slot_closed,
   output logic [7:0][8:0]     slot_length,
-  output logic [7:0]          slot_cut,
 
   input  logic                read_busy,
   output logic                read_request,
@@ -70,7 +69,8 @@ module prs_ingress
   logic [7:0][3:0] count_q;
   logic [7:0]      closed_q;
   logic [7:0][8:0] length_q;
-  logic [7:0]      cut_q;
+  logic [7:0]      done_q;
+  logic [7:0]      free_now;
 
   logic [7:0][2:0] wait_q;
   logic [2:0]      wait_read_q;
@@ -201,9 +201,12 @@ module prs_ingress
   end
 
   // Keep the slot table
-  // A released slot is cleared at once, so a packet that takes it never sees the old counts.
+  // A slot is freed once its vector has left and its packet has closed, in either order. A freed
+  // slot is cleared at once, so a packet that takes it never sees the old counts.
+  assign free_now = (done_q | release_slots) & closed_q;
+
   always_comb begin
-    live_next = live_q & ~release_slots;
+    live_next = live_q & ~free_now;
     if (start) begin
       live_next[free_slot] = 1'b1;
     end
@@ -212,8 +215,10 @@ module prs_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       live_q <= '0;
+      done_q <= '0;
     end else begin
       live_q <= live_next;
+      done_q <= (done_q | release_slots) & ~free_now;
     end
   end
 
@@ -222,26 +227,21 @@ module prs_ingress
       count_q <= '0;
       closed_q <= '0;
       length_q <= '0;
-      cut_q <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (release_slots[s]) begin
+        if (free_now[s]) begin
           count_q[s] <= 4'd0;
           closed_q[s] <= 1'b0;
         end
       end
       if (cut) begin
         closed_q[open_slot_q] <= 1'b1;
-        cut_q[open_slot_q] <= 1'b1;
       end
       if (taken && (start || open_q)) begin
         length_q[slot] <= length;
         closed_q[slot] <= eop_q;
         if (write) begin
           count_q[slot] <= beats_after;
-        end
-        if (start) begin
-          cut_q[slot] <= 1'b0;
         end
       end
     end
@@ -250,7 +250,6 @@ module prs_ingress
   assign slot_count = count_q;
   assign slot_closed = closed_q;
   assign slot_length = length_q;
-  assign slot_cut = cut_q;
 
   // Queue packets for the contexts
   assign wait_empty = (wait_level_q == 4'd0);
