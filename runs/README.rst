@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Times are at the SS
+corner with 5% OCV and 30 ps setup uncertainty, hold at the FF corner. Before
+the clock tree, clocks are ideal. Area is standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - c1ef584
+     - synthesis
+     - -200.8 (report, no buffering)
+     -
+     -
+     -
+     -
+     - 7,049.9
+   * - r02
+     - c1ef584
+     - detailed placement
+     - -14.0
+     - -14.0
+     - -8.7 (ideal clocks)
+     - 1 track (trial)
+     -
+     - 7,712 (scan)
+   * - r03
+     - working tree after c328c9d
+     - detailed placement
+     - +27.4
+     - 0
+     -
+     -
+     -
+     - 7,189.5 (synthesis)
+
+The records:
+
+* r01_first_synthesis.rst: cell count and the choice of ``EXTRACTORS``.
+* r02_first_placement.rst: outline, utilization, first placed timing and
+  congestion.
+* r03_table_path_margin.rst: the synthesis margin on the table SRAM paths.
