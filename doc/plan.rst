@@ -513,8 +513,8 @@ L1 keeps about 260 ps and L2 about 230 ps of slack in this estimate. The loop
 cannot take a third cycle, so if timing shows either short, the early clock of
 the table is moved first, within 40 to 80 ps.
 
-The first placement measured these worst slacks, with ideal clocks and so
-without the table's early clock:
+The first placement (run r02) measured these worst slacks, with ideal clocks
+and so without the table's early clock:
 
 =====================  ====================================  ==========
 path group             worst endpoint                        slack (ps)
@@ -533,7 +533,7 @@ B0 reserve, and the table enable to about -10 ps. Synthesis therefore builds
 the paths into the table's address, enable and write pins 120 ps shorter than
 the period requires, which covers the early clock and the B0 reserve. With
 the same RTL that took the placed L2 slack from +41 ps to +108 ps, and the
-extraction select from +12 ps to +61 ps, for 442 more cells.
+extraction select from +12 ps to +61 ps, for 442 more cells (run r03).
 
 The extraction path is split the same way. Its select cycle (descriptor
 register, address fan-out to 40 byte selects, 64-to-1 byte select, bit
@@ -574,10 +574,11 @@ taps, fill 48% of the core area less the macros. That is the starting
 utilization. The clock tree, timing repair and hold buffers come on top.
 
 The table gives the plan's estimate beside the figures of the first
-floorplan, which read the first synthesized netlist (``EXTRACTORS`` = 6).
+floorplan (run r02), which read the netlist of the first synthesis
+(``EXTRACTORS`` = 6).
 
 ==========================================  =============  ================
-item                                        estimate       first floorplan
+item                                        estimate       r02
 ==========================================  =============  ================
 flip-flops                                  8,700          9,293
 cells                                       50,000         46,822
@@ -669,7 +670,8 @@ columns by 6 rows (19.44 x 17.64 um). A grid site that falls on a macro or a
 blocked channel moves to the nearest row, and two more clusters stand beside
 the engine and beside ``prs_regs``, where the B0 changes need them. The rule
 is applied to every point where a standard cell can be placed, and the first
-placement put every such point within 13.1 um of one of its 51 clusters.
+placement (run r02) put every such point within 13.4 um of one of its 51
+clusters.
 
 The spare cells are shared out evenly between the clusters in fixed
 proportions (two NAND2, two NOR2, three inverters, two AOI22, two OAI22, two
@@ -868,17 +870,18 @@ Estimates and measured figures
 
 The plan's estimates stand until a run measures the figure.
 
-===========================  =================  =================  ==========================
+===========================  =================  =================  ======
 figure                       estimate           measured           run
-===========================  =================  =================  ==========================
-cells                        50,000             46,822             first synthesis
-flip-flops                   8,700              9,293              first synthesis
-SLVT share                   under 32%          3.6% / 10.0%       first synthesis / placement
-cell area with taps          6,620 um2          7,770 um2          first floorplan
-core                         203.0 x 100.4 um   213.8 x 105.8 um   first floorplan
-L1 / L2 slack                270 / 220 ps       -14 / +41 ps       first placement
-power at typical             50 mW                                 workload, not yet run
-===========================  =================  =================  ==========================
+===========================  =================  =================  ======
+cells                        50,000             46,822             r01
+flip-flops                   8,700              9,293              r01
+SLVT share                   under 32%          3.6% / 10.0%       r01 / r02
+cell area with taps          6,620 um2          7,770 um2          r02
+core                         203.0 x 100.4 um   213.8 x 105.8 um   r02
+L1 / L2 slack                260 / 230 ps       -14 / +41 ps       r02
+power at typical             50 mW                                 not run
+===========================  =================  =================  ======
 
-The first synthesis counted 46,822 cells at ``EXTRACTORS`` = 6, within 7% of
-the planned 50,000, so the planned size stands.
+The first synthesis (run r01) counted 46,822 cells at ``EXTRACTORS`` = 6,
+6% under the planned 50,000. A smaller ``EXTRACTORS`` would move the count
+further away, so the parameter stays at 6 and the planned size stands.
