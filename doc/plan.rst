@@ -868,7 +868,8 @@ simulation in which no control output is unknown after reset.
 Estimates and measured figures
 ------------------------------
 
-The plan's estimates stand until a run measures the figure.
+The plan's estimates stand until a run measures the figure. The runs are
+recorded in ``runs/`` under the names given here.
 
 ===========================  =================  =================  ======
 figure                       estimate           measured           run
