@@ -23,6 +23,7 @@ def trace_chain(netlist, drivers, index):
     """Follow scan_out[index] back to a scan input, counting flops and inversions."""
     net = f"scan_out[{index}]"
     flops = []
+    gates = 0
     inverted = False
     seen = set()
     while True:
@@ -44,8 +45,10 @@ def trace_chain(netlist, drivers, index):
             inverted = not inverted
             net = connections.get("SI")
         elif BUFFER.match(kind):
+            gates += 1
             net = connections.get("A")
         elif INVERTER.match(kind):
+            gates += 1
             inverted = not inverted
             net = connections.get("A")
         else:
@@ -56,7 +59,7 @@ def trace_chain(netlist, drivers, index):
         raise NetlistError(f"scan_out[{index}] is fed from {net}, not scan_in[{index}]")
     if not flops:
         raise NetlistError(f"chain {index} holds no flop")
-    return list(reversed(flops)), inverted
+    return list(reversed(flops)), gates, inverted
 
 
 def main():
@@ -87,11 +90,11 @@ def main():
         return 1
 
     # Check that every scan flop is on exactly one chain
-    on_chains = [flop for flops, _ in chains for flop in flops]
+    on_chains = [flop for flops, _, _ in chains for flop in flops]
     missing = scan_flops - set(on_chains)
     repeated = len(on_chains) - len(set(on_chains))
-    for index, (flops, inverted) in enumerate(chains):
-        print(f"scan_shift: chain {index:2d} traced, {len(flops)} flops, "
+    for index, (flops, gates, inverted) in enumerate(chains):
+        print(f"scan_shift: chain {index:2d} traced, {len(flops)} flops, {gates} buffers and inverters, "
               f"output {'inverted' if inverted else 'true'}")
     if missing or repeated:
         print(f"scan_shift: {len(missing)} scan flops on no chain (e.g. {sorted(missing)[:3]}), "
@@ -111,7 +114,7 @@ def main():
                              str(work / "netlist.v"), str(here / "scan_shift_tb.sv")]
     (work / "files.f").write_text("\n".join(files) + "\n")
     plusargs = [f"+chains={CHAINS}"]
-    for index, (flops, inverted) in enumerate(chains):
+    for index, (flops, _, inverted) in enumerate(chains):
         plusargs += [f"+length{index}={len(flops)}", f"+inverted{index}={int(inverted)}"]
 
     # Shift through every chain
