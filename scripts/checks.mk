@@ -1,0 +1,22 @@
+# Scan shift and reset checks
+
+SIMULATE ?= tools/simulate.sh
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DIR := $(BUILD)/vs
+
+.PHONY: scan-check xcheck xcheck-netlist
+
+# Shift a pattern through every chain of the netlist
+scan-check: $(CHECK_NETLIST)
+	@test -n "$(CHECK_NETLIST)" || { echo "scan-check: no netlist, set CHECK_NETLIST"; exit 1; }
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift/scan_shift.py $(CHECK_NETLIST) --work $(CHECK_DIR)/scan_shift
+
+# Reset the RTL from an unknown state
+xcheck:
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_x/reset_x.py --work $(CHECK_DIR)/reset_x
+
+# Reset the netlist from an unknown state
+xcheck-netlist: $(CHECK_NETLIST)
+	@test -n "$(CHECK_NETLIST)" || { echo "xcheck-netlist: no netlist, set CHECK_NETLIST"; exit 1; }
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_x/reset_x.py --netlist $(CHECK_NETLIST) \
+	    --work $(CHECK_DIR)/reset_x_netlist
