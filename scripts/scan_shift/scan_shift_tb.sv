@@ -104,7 +104,7 @@ module scan_shift_tb;
 
     // Shift twice the longest chain
     cycles = 2 * longest;
-    $display("scan_shift: shifting %0d cycles at %0t per cycle", cycles, PERIOD);
+    $display("scan_shift: shifting %0d cycles of %0.0f ns", cycles, PERIOD / 1ns);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
