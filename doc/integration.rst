@@ -11,24 +11,28 @@ interface specification, and the design in the specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Two revisions are
+``make views`` builds every view from a clean checkout, through synthesis and
+layout, and leaves them in ``build/layout/views/``. Two revisions are
 delivered, A0 and the metal-only B0, and each has the full set.
 
-==============  ==============================================================
-view            contents
-==============  ==============================================================
-GDS             layout of the block, macros included
-LEF             outline, pins and obstructions, for the chip's placement and
-                routing
-Liberty         timing and power of the block at the slow, typical and fast
-                corners
-netlist         routed netlist, with scan stitched
-SPEF            parasitics of the routed block at each corner
-SDC             the block's constraints for the functional and shift modes
-==============  ==============================================================
+=====================================  ===============================================
+file                                   contents
+=====================================  ===============================================
+``maturin_prs.gds``                    layout of the block, with the cells merged in
+``maturin_prs.lef``                    outline, pins and obstructions, for the chip's
+                                       placement and routing
+``maturin_prs_slow.lib``,              timing models at the slow and fast corners,
+``maturin_prs_fast.lib``               each written in a session of its own
+``maturin_prs.v``                      routed netlist, with the scan chains stitched
+``maturin_prs.spef``                   parasitics of the routed block (the kit has one
+                                       set of extraction rules)
+``maturin_prs.sdc``                    the block's functional constraints
+=====================================  ===============================================
 
-The LEF and the pins are the same in A0 and B0, and B0 differs from A0 only
-on M1 and the layers above it.
+The GDS holds the two macros as empty cells, since the kit gives them as
+abstracts only, and the chip's GDS merge must supply them. The LEF and the
+pins are the same in A0 and B0, and B0 differs from A0 only on M1 and the
+layers above it.
 
 Clocks
 ------
