@@ -861,9 +861,13 @@ run                         what it drives and checks
 
 Every run checks each vector against the model and each port against its
 valid and ready rules. Sign-off repeats the runs on the netlists, and
-measures line and branch coverage (90%) and the share of mutants caught. The project's own
-scripts add a shift simulation through every chain and a four-state
-simulation in which no control output is unknown after reset.
+measures line and branch coverage (90%) and the share of mutants caught.
+
+The project's own checks add a shift simulation through every chain of a
+netlist (``make scan-check``), and a four-state simulation of the RTL or a
+netlist through the shortest reset of both domains, in which no ready, valid
+or response code may be unknown afterwards (``make xcheck`` and
+``make xcheck-netlist``).
 
 Estimates and measured figures
 ------------------------------
