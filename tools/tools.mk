@@ -9,8 +9,9 @@ SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 PNR_CMD = laypnr
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
 
-# Simulation
+# Simulation: [--gates] TOP FILELIST [+PLUSARGS]
 SIM_CMD = poppy
+SIMULATE = tools/simulate.sh
 
 # Equivalence: WORK NETLIST HINTS RTL...
 EQUIVALENCE = tools/equivalence.sh
