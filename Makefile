@@ -61,6 +61,7 @@ $(SYNTH_SDC): $(STAMPS)/sdc.sha
 # Layout stages
 export LAYOUT_DIR := $(BUILD)/layout
 -include flow/layout.mk
+-include scripts/checks.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 EQ_NETLIST ?= $(PLACED_NETLIST)
@@ -86,8 +87,10 @@ ci:
 	@scripts/ci.sh
 
 # Full sign-off
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	python3 scripts/check_power_sources.py signoff/$(TOP).toml $(LAYOUT_DIR)/power_sources.toml
+	$(MAKE) xcheck
+	$(MAKE) scan-check xcheck-netlist CHECK_NETLIST=$(FINAL_NETLIST)
 	signoff run signoff/$(TOP).toml -D layout=$(LAYOUT_DIR) -j $(THREADS)
 
 clean:

@@ -35,8 +35,10 @@ step() {
 
 step tools "" make tools
 step signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench --out build/signoff/ci -j "$threads"
+step reset-rtl "tools" make xcheck
 step synth "tools" make synth
 step place "synth" make place
+step scan-reset "place" make scan-check xcheck-netlist
 step equivalence "place" make eq
 step early "place" make early
 step floorplan "place" make check-floorplan
