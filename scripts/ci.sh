@@ -51,6 +51,7 @@ for name in "${order[@]}"; do
     printf 'ci:   %-14s %s\n' "$name" "${result[$name]}"
     [ "${result[$name]}" = PASS ] || failed+=("$name")
 done
+echo "$(( ${#order[@]} - ${#failed[@]} )) passed, ${#failed[@]} failed"
 if [ ${#failed[@]} -eq 0 ]; then
     echo "CI PASS: ${#order[@]} steps in $total s"
 else
