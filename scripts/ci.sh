@@ -51,10 +51,12 @@ for name in "${order[@]}"; do
     printf 'ci:   %-14s %s\n' "$name" "${result[$name]}"
     [ "${result[$name]}" = PASS ] || failed+=("$name")
 done
-echo "$(( ${#order[@]} - ${#failed[@]} )) passed, ${#failed[@]} failed"
+passed=$(( ${#order[@]} - ${#failed[@]} ))
 if [ ${#failed[@]} -eq 0 ]; then
     echo "CI PASS: ${#order[@]} steps in $total s"
+    echo "$passed passed, 0 failed"
 else
     echo "CI FAIL: ${failed[*]} (${#failed[@]} of ${#order[@]} steps) in $total s"
+    echo "$passed passed, ${#failed[@]} failed"
     exit 1
 fi
