@@ -48,7 +48,7 @@ set resets [get_ports {core_rst_n ctl_rst_n}]
 set_input_delay {*}$core -max 4000 $resets
 set_input_delay {*}$core -min 0 $resets
 # Both resets are asynchronous and enter through a synchronizer of their own domain. Bound the path to the first
-# stage by one core period so that the synchronizer sees a clean edge.
-set_max_delay 943 -ignore_clock_latency -from $resets
+# stage by one shift period, which also holds the scan budget of 4 ns in front of it.
+set_max_delay 10000 -ignore_clock_latency -from $resets
 # Asynchronous resets have no hold requirement
 set_false_path -hold -from $resets
