@@ -151,8 +151,8 @@ module maturin_prs
   logic [1:0][ALIGN_BYTES*8-1:0] ctx_aligned;
   logic [1:0]                    ctx_ready;
   logic [1:0][7:0]               ctx_base;
-  logic [1:0]                    ctx_closed;
-  logic [1:0][8:0]               ctx_length;
+  logic [1:0][5:0]               ctx_key_room;
+  logic [1:0][5:0]               ctx_buffer_room;
   logic [1:0]                    ctx_limit_hit;
   logic [1:0]                    ctx_l2_ok;
   logic [1:0]                    ctx_issue_request;
@@ -352,8 +352,8 @@ module maturin_prs
     .ctx_aligned           (ctx_aligned),
     .ctx_ready             (ctx_ready),
     .ctx_base              (ctx_base),
-    .ctx_closed            (ctx_closed),
-    .ctx_length            (ctx_length),
+    .ctx_key_room          (ctx_key_room),
+    .ctx_buffer_room       (ctx_buffer_room),
     .ctx_limit_hit         (ctx_limit_hit),
     .ctx_l2_ok             (ctx_l2_ok),
     .ctx_issue_request     (ctx_issue_request),
@@ -405,8 +405,8 @@ module maturin_prs
     .aligned           (ctx_aligned),
     .ready             (ctx_ready),
     .base              (ctx_base),
-    .closed            (ctx_closed),
-    .length            (ctx_length),
+    .key_room          (ctx_key_room),
+    .buffer_room       (ctx_buffer_room),
     .limit_hit         (ctx_limit_hit),
     .descriptors       (table_read_data[DESCRIPTOR_LSB +: 2*EXTRACTORS*DESCRIPTOR_BITS]),
     .l2_ok             (ctx_l2_ok),

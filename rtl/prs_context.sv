@@ -42,8 +42,8 @@ module prs_context
   output logic [ALIGN_BYTES*8-1:0]  aligned,
   output logic                      ready,
   output logic [7:0]                base,
-  output logic                      closed,
-  output logic [8:0]                length,
+  output logic [5:0]                key_room,
+  output logic [5:0]                buffer_room,
   output logic                      limit_hit,
   input  logic [2*EXTRACTORS*DESCRIPTOR_BITS-1:0] descriptors,
 
@@ -153,6 +153,8 @@ module prs_context
   logic [511:0]               state_window;
   logic [4:0]                 limit;
   logic [2:0]                 pkt_slot;
+  logic [8:0]                 packet_room;
+  logic [8:0]                 end_room;
   logic                       vector_pending;
   logic [2:0]                 vector_distance;
   logic                       vector_clear;
@@ -433,8 +435,24 @@ module prs_context
 
   assign base = base_q;
   assign pkt_slot = first_q ? lead_slot : cur_slot_q;
-  assign closed = slot_closed[pkt_slot];
-  assign length = slot_length[pkt_slot];
+
+  // Count the key offsets left before the packet's end and the buffer's end
+  // Offsets of 32 and up cannot be named, so both counts stop at 32.
+  assign packet_room = slot_length[pkt_slot] - {1'b0, base_q};
+  assign end_room = 9'd256 - {1'b0, base_q};
+
+  always_comb begin
+    if (!slot_closed[pkt_slot]) begin
+      key_room = 6'd32;
+    end else if (slot_length[pkt_slot] <= {1'b0, base_q}) begin
+      key_room = 6'd0;
+    end else if (packet_room >= 9'd32) begin
+      key_room = 6'd32;
+    end else begin
+      key_room = packet_room[5:0];
+    end
+    buffer_room = (end_room >= 9'd32) ? 6'd32 : end_room[5:0];
+  end
   assign limit = (cfg_state_limit == 5'd0) ? 5'd1 : cfg_state_limit;
   assign limit_hit = (states_q + 5'd1 == limit);
 

@@ -24,8 +24,8 @@ module prs_engine
   input  logic [1:0][ALIGN_BYTES*8-1:0] ctx_aligned,
   input  logic [1:0]                    ctx_ready,
   input  logic [1:0][7:0]               ctx_base,
-  input  logic [1:0]                    ctx_closed,
-  input  logic [1:0][8:0]               ctx_length,
+  input  logic [1:0][5:0]               ctx_key_room,
+  input  logic [1:0][5:0]               ctx_buffer_room,
   input  logic [1:0]                    ctx_limit_hit,
   input  logic [1:0]                    ctx_l2_ok,
   input  logic [1:0]                    ctx_issue_request,
@@ -50,22 +50,24 @@ module prs_engine
   logic [4:0]                    key_offset;
   logic [2:0]                    key_shift;
   logic [4:0]                    length_offset;
-  logic [8:0]                    key_address;
   logic                          ready;
   logic [4:0][7:0]               candidate;
   logic [4:0]                    candidate_end;
   logic [3:0]                    mask_nonzero;
+  logic [3:0][23:0]              shifted_mask;
+  logic [3:0][23:0]              shifted_value;
+  logic [1:0]                    length_shift;
+  logic [11:0]                   base_plus_add;
 
   logic [23:0]                   key_bytes_q;
-  logic [2:0]                    key_shift_q;
-  logic [3:0][15:0]              key_value_q;
-  logic [3:0][15:0]              key_mask_q;
+  logic [3:0][23:0]              key_value_q;
+  logic [3:0][23:0]              key_mask_q;
   logic [3:0]                    mask_nonzero_q;
   logic [4:0][7:0]               candidate_q;
   logic [4:0]                    candidate_end_q;
   logic [7:0]                    length_byte_q;
-  logic [5:0]                    length_add_q;
   logic [1:0]                    length_shift_q;
+  logic [11:0]                   base_plus_add_q;
   logic [31:0]                   valid_set_q;
   logic [1:0]                    stack_advance_q;
   logic                          ready_q;
@@ -74,14 +76,11 @@ module prs_engine
   logic                          limit_hit_q;
   logic                          table_take_q;
 
-  logic [15:0]                   key;
   (* keep *) logic [3:0]         key_hit;
   (* keep *) logic               take_default;
   logic [4:0]                    pick;
   logic [7:0]                    selected;
   logic                          selected_end;
-  logic [8:0]                    length_sum;
-  logic [11:0]                   header_length;
   logic [11:0]                   base_sum;
   logic                          base_beyond;
   logic                          forced_end;
@@ -111,8 +110,15 @@ module prs_engine
 
   assign ready = ctx_ready[phase];
 
-  // L1: find keys past the packet or the buffer
-  assign key_address = {1'b0, ctx_base[phase]} + {4'd0, key_offset};
+  // L1: line the compare values and masks up with the unshifted key bytes
+  for (genvar i = 0; i < 4; i++) begin : g_align
+    assign shifted_mask[i] = {table_read_data[KEY_MASK_LSB + KEY_ENTRY_PITCH * i +: 16], 8'd0} >> key_shift;
+    assign shifted_value[i] = ({table_read_data[KEY_VALUE_LSB + KEY_ENTRY_PITCH * i +: 16], 8'd0} >> key_shift) & shifted_mask[i];
+  end
+
+  // L1: add the length field's constant to the base ahead of the field
+  assign length_shift = table_read_data[LEN_SHIFT_LSB +: 2];
+  assign base_plus_add = {4'd0, ctx_base[phase]} + ({6'd0, table_read_data[LEN_ADD_LSB +: 6]} << length_shift);
 
   // L1: turn END into the start of the next packet
   for (genvar i = 0; i < 5; i++) begin : g_candidate
@@ -129,31 +135,25 @@ module prs_engine
   // L1 to L2 register
   always_ff @(posedge clk) begin
     key_bytes_q <= {key_window[7:0], key_window[15:8], key_window[23:16]};
-    key_shift_q <= key_shift;
-    for (int i = 0; i < 4; i++) begin
-      key_value_q[i] <= table_read_data[KEY_VALUE_LSB + KEY_ENTRY_PITCH * i +: 16];
-      key_mask_q[i] <= table_read_data[KEY_MASK_LSB + KEY_ENTRY_PITCH * i +: 16];
-    end
+    key_value_q <= shifted_value;
+    key_mask_q <= shifted_mask;
     mask_nonzero_q <= mask_nonzero;
     candidate_q <= candidate;
     candidate_end_q <= candidate_end;
     length_byte_q <= length_window & table_read_data[LEN_MASK_LSB +: 8];
-    length_add_q <= table_read_data[LEN_ADD_LSB +: 6];
-    length_shift_q <= table_read_data[LEN_SHIFT_LSB +: 2];
+    length_shift_q <= length_shift;
+    base_plus_add_q <= base_plus_add;
     valid_set_q <= table_read_data[VALID_SET_LSB +: 32];
     stack_advance_q <= table_read_data[STACK_ADVANCE_LSB +: 2];
     ready_q <= ready;
-    key_beyond_q <= key_address[8];
-    key_past_end_q <= ctx_closed[phase] & ~key_address[8] & (key_address >= ctx_length[phase]);
+    key_beyond_q <= ({1'b0, key_offset} >= ctx_buffer_room[phase]);
+    key_past_end_q <= ({1'b0, key_offset} >= ctx_key_room[phase]) & ({1'b0, key_offset} < ctx_buffer_room[phase]);
     limit_hit_q <= ctx_limit_hit[phase];
   end
 
-  // L2: shift the key into place
-  assign key = 16'(({key_bytes_q, 8'd0} << key_shift_q) >> 16);
-
   // L2: compare the four entries
   for (genvar i = 0; i < 4; i++) begin : g_compare
-    assign key_hit[i] = mask_nonzero_q[i] & ~|((key ^ key_value_q[i]) & key_mask_q[i]);
+    assign key_hit[i] = mask_nonzero_q[i] & ~|((key_bytes_q & key_mask_q[i]) ^ key_value_q[i]);
   end
 
   assign take_default = ~|key_hit;
@@ -175,9 +175,7 @@ module prs_engine
   end
 
   // L2: advance the base
-  assign length_sum = {1'b0, length_byte_q} + {3'd0, length_add_q};
-  assign header_length = {3'd0, length_sum} << length_shift_q;
-  assign base_sum = {4'd0, ctx_base[owner]} + header_length;
+  assign base_sum = base_plus_add_q + ({4'd0, length_byte_q} << length_shift_q);
   assign base_beyond = |base_sum[11:8];
   assign base_next = base_sum[7:0];
 
