@@ -141,25 +141,32 @@ L1 (read)
    header base comes first and passes 34 bytes from the base onward to the
    engine. When the row arrives, ``key_offset`` picks the three bytes that
    hold the key and ``len_offset`` picks the length byte, which is masked at
-   once. A next state of 255 (END) among the four entries and the default is
+   once. The key itself is not shifted. Instead the four compare values and
+   masks are shifted by ``key_shift`` to line up with the three key bytes as
+   they stand, and each value is ANDed with its mask. The constant part of
+   the header length (``len_add`` shifted by ``len_shift``) is added to the
+   base. A next state of 255 (END) among the four entries and the default is
    replaced by the start state already here, with a flag that it ends the
    parse. Every descriptor of the row is resolved with the base and stack
-   counts of this state (see Extraction). The key bytes, the compare fields,
-   the candidates, the resolved descriptors and the flags are registered at
-   the end of the cycle. One of the flags is ``key_past_end_q``, set when the
-   packet has ended and the key's first byte lies at or past its length and
-   below 256.
+   counts of this state (see Extraction). All of these are registered at the
+   end of the cycle, with two flags on the key's position. The context keeps
+   the number of bytes from the base to the packet's end, once the packet
+   has ended, and to byte 256, and the engine compares ``key_offset`` with
+   both. The key lies beyond the buffer when its first byte is at 256 or
+   more, and ``key_past_end_q`` is set when it lies at or past the packet's
+   end but below 256.
 
 L2 (decide)
-   The engine shifts the key into place by ``key_shift``, compares it with
-   the four masked values, and takes the candidate of the lowest entry that
-   hits, or the default. The state ends the parse if that candidate was END,
+   The engine masks the key bytes with each of the four aligned masks,
+   compares them with the aligned values, and takes the candidate of the
+   lowest entry that hits, or the default. The state ends the parse if that candidate was END,
    if it is the packet's last allowed state, or if the key or the next base
    lies at 256 or beyond. The next-state address goes to the table through
    one multiplexer. It is the chosen candidate, or, when the parse ends, the
    start state for the context's next packet. A table command from software
-   has priority on the address. The context adds the header length to its
-   base, ORs ``valid_set`` into its validity bits and advances the stack that
+   has priority on the address. The next base is the sum from L1 plus the
+   masked length byte shifted by ``len_shift``. The context takes it, ORs
+   ``valid_set`` into its validity bits and advances the stack that
    the row names. The first ``EXTRACTORS`` descriptors are extracted in this
    cycle.
 
@@ -498,18 +505,18 @@ L2, from the L1/L2 register to the table's address pins:
 step                                                        ps
 ==========================================================  ======
 register clock to output, wire to the engine                90
-key bit shift, three levels                                 125
-four masked compares and their 16-bit reductions            110
+four masked compares (AND, XOR) and their 24-bit
+reductions                                                  140
 priority, default, end checks, next-state and command
 multiplexers, wire to the table pins                        170
 macro setup with derate, uncertainty, variation             110
 early clock of the table                                    50
-total                                                       655
+total                                                       560
 reserve for the B0 change on the next-state select          60
-total with reserve                                          715
+total with reserve                                          620
 ==========================================================  ======
 
-L1 keeps about 260 ps and L2 about 230 ps of slack in this estimate. The loop
+L1 keeps about 260 ps and L2 about 320 ps of slack in this estimate. The loop
 cannot take a third cycle, so if timing shows either short, the early clock of
 the table is moved first, within 40 to 80 ps.
 
@@ -533,7 +540,9 @@ B0 reserve, and the table enable to about -10 ps. Synthesis therefore builds
 the paths into the table's address, enable and write pins 120 ps shorter than
 the period requires, which covers the early clock and the B0 reserve. With
 the same RTL that took the placed L2 slack from +41 ps to +108 ps, and the
-extraction select from +12 ps to +61 ps, for 442 more cells (run r03).
+extraction select from +12 ps to +61 ps, for 442 more cells (run r03). The
+RTL was then changed to the form described under Parse loop, which takes the
+key shift and the length constant out of L2, as in the table above.
 
 The extraction path is split the same way. Its select cycle (descriptor
 register, address fan-out to 40 byte selects, 64-to-1 byte select, bit
