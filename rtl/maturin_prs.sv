@@ -109,6 +109,7 @@ module maturin_prs
   logic [1:0][255:0] lead_beat0;
   logic [1:0][255:0] lead_beat1;
   logic [1:0]      lead_valid1;
+  logic [1:0]      lead_early1;
   logic [1:0][2:0] lead_slot;
   logic [1:0][2:0] lead_index;
 
@@ -291,6 +292,7 @@ module maturin_prs
     .lead_beat0       (lead_beat0),
     .lead_beat1       (lead_beat1),
     .lead_valid1      (lead_valid1),
+    .lead_early1      (lead_early1),
     .lead_slot        (lead_slot),
     .lead_index       (lead_index),
     .order_push       (order_push),
@@ -386,6 +388,7 @@ module maturin_prs
     .lead_beat0        (lead_beat0),
     .lead_beat1        (lead_beat1),
     .lead_valid1       (lead_valid1),
+    .lead_early1       (lead_early1),
     .lead_slot         (lead_slot),
     .lead_index        (lead_index),
     .slot_count        (slot_count),

@@ -19,6 +19,7 @@ module prs_context
   input  logic [255:0]              lead_beat0,
   input  logic [255:0]              lead_beat1,
   input  logic                      lead_valid1,
+  input  logic                      lead_early1,
   input  logic [2:0]                lead_slot,
   input  logic [2:0]                lead_index,
 
@@ -132,9 +133,11 @@ module prs_context
 
   logic [1:0][3:0]            want_beat;
   logic [1:0]                 fill_valid;
+  logic [1:0]                 early_valid;
   logic [1:0][255:0]          fill_data;
   logic                       switch_now;
   logic                       shift_now;
+  logic                       shift_early;
   logic                       my_commit;
   logic                       would_issue;
   logic                       would_first;
@@ -183,6 +186,7 @@ module prs_context
     assign bypass_hit = beat_valid & (beat_slot == cur_slot_q) & ({1'b0, beat_index} == want_beat[r]);
     assign zero = want_beat[r][3] | (slot_closed[cur_slot_q] & (want_beat[r] >= slot_count[cur_slot_q]));
     assign fill_valid[r] = beat_valid_q[r] | (busy_q & (read_hit | bypass_hit | zero));
+    assign early_valid[r] = beat_valid_q[r] | (busy_q & (read_hit | zero));
 
     always_comb begin
       if (beat_valid_q[r]) begin
@@ -365,16 +369,19 @@ module prs_context
 
   // Choose the one buffer read of this slot
   // The read returns in the next cycle, so it names what the registers wait for after this
-  // cycle's switch or shift.
+  // cycle's switch or shift. It leaves out the beat in the input register, which is never
+  // readable yet, to keep the input register off the read address path.
+  assign shift_early = l1_slot & ~switch_now & busy_q & (pos_q >= 8'd32) & early_valid[WIN1] & early_valid[STAGED];
+
   always_comb begin
     if (switch_now) begin
       next_win1_slot = lead_slot;
       next_win1_beat = 4'd1;
-      next_win1_valid = lead_valid1;
+      next_win1_valid = lead_early1;
       next_staged_slot = lead_slot;
       next_staged_beat = 4'd2;
       next_staged_valid = 1'b0;
-    end else if (shift_now) begin
+    end else if (shift_early) begin
       next_win1_slot = cur_slot_q;
       next_win1_beat = window_beat_q + 4'd2;
       next_win1_valid = 1'b1;
@@ -384,10 +391,10 @@ module prs_context
     end else begin
       next_win1_slot = cur_slot_q;
       next_win1_beat = want_beat[WIN1];
-      next_win1_valid = fill_valid[WIN1];
+      next_win1_valid = early_valid[WIN1];
       next_staged_slot = cur_slot_q;
       next_staged_beat = want_beat[STAGED];
-      next_staged_valid = fill_valid[STAGED];
+      next_staged_valid = early_valid[STAGED];
     end
   end
 

@@ -39,6 +39,7 @@ module prs_ingress
   output logic [1:0][255:0]   lead_beat0,
   output logic [1:0][255:0]   lead_beat1,
   output logic [1:0]          lead_valid1,
+  output logic [1:0]          lead_early1,
   output logic [1:0][2:0]     lead_slot,
   output logic [1:0][2:0]     lead_index,
   output logic                order_push,
@@ -111,6 +112,7 @@ module prs_ingress
   logic [1:0]             entry_live;
   logic [1:0][2:0]        entry_slot;
   logic [1:0][1:0]        fill_valid;
+  logic [1:0][1:0]        early_valid;
   logic [1:0][1:0][255:0] fill_data;
   logic [1:0]             claimable;
   logic                   oldest;
@@ -301,6 +303,7 @@ module prs_ingress
       assign bypass_hit = write & (slot == entry_slot[e]) & (beats_before == 4'(b));
       assign zero = closed_q[entry_slot[e]] & (count_q[entry_slot[e]] <= 4'(b));
       assign fill_valid[e][b] = entry_valid_q[e][b] | (entry_live[e] & (read_hit | bypass_hit | zero));
+      assign early_valid[e][b] = entry_valid_q[e][b] | (entry_has_q[e] & (read_hit | zero));
 
       always_comb begin
         if (entry_valid_q[e][b]) begin
@@ -381,24 +384,25 @@ module prs_ingress
     assign lead_beat0[c] = entry_beat_q[held_entry[c]][0];
     assign lead_beat1[c] = fill_data[held_entry[c]][1];
     assign lead_valid1[c] = fill_valid[held_entry[c]][1];
+    assign lead_early1[c] = early_valid[held_entry[c]][1];
     assign lead_slot[c] = entry_slot_q[held_entry[c]];
     assign lead_index[c] = entry_index_q[held_entry[c]];
   end
 
-  // Fetch missing lead beats when no context reads
+  // Fetch missing lead beats of held entries when no context reads
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       for (int b = 0; b < 2; b++) begin
-        need[e][b] = entry_live[e] & ~fill_valid[e][b] & (4'(b) < count_q[entry_slot[e]]);
+        need[e][b] = entry_has_q[e] & ~early_valid[e][b] & (4'(b) < count_q[entry_slot_q[e]]);
       end
     end
     read_request = 1'b0;
-    read_slot = entry_slot[~oldest];
+    read_slot = entry_slot_q[~oldest];
     read_beat = 3'd1;
     for (int k = 3; k >= 0; k--) begin
       if (need[(k < 2) ? oldest : ~oldest][k % 2]) begin
         read_request = ~read_busy;
-        read_slot = entry_slot[(k < 2) ? oldest : ~oldest];
+        read_slot = entry_slot_q[(k < 2) ? oldest : ~oldest];
         read_beat = 3'(k % 2);
       end
     end
@@ -406,13 +410,9 @@ module prs_ingress
 
   // Close the port a cycle ahead
   // A beat may be on the pins while this is computed, so one more slot is kept in reserve when the
-  // port is open.
-  always_comb begin
-    used_next = 4'd0;
-    for (int s = 0; s < 8; s++) begin
-      used_next = used_next + {3'd0, live_next[s]};
-    end
-  end
+  // port is open. Slots freed in this cycle count from the next one, to keep the egress off this
+  // path.
+  assign used_next = slots_used + {3'd0, start};
 
   assign ready_next = ~rst_early & cfg_enable & (used_next <= (ready_q ? 4'd6 : 4'd7));
 
