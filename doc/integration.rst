@@ -113,7 +113,7 @@ test                                           asynchronous, and scan has 4 ns i
 
 Place each copy so that its packet source lies to the north and the
 match-action stage to the south. Pins are on M4 to M7, and the block routes
-its signals on M1 to M7. Keep your own signals off M8 and M9 over the block,
+its signals on M2 to M7. Keep your own signals off M8 and M9 over the block,
 which carry its power grid.
 
 Power
@@ -145,7 +145,11 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-596 or 597 flip-flops each (first placement). Hold ``scan_en`` high to shift at up
-to 100 MHz on ``clk``, and low in functional mode. ``scan_en`` also opens the
-control clock gate, so every flip-flop shifts on ``clk``. The chain order and
-length of each chain come with the netlist.
+596 or 597 flip-flops each (first placement). Hold ``scan_en`` high to shift
+at up to 100 MHz on ``clk``, and low in functional mode. ``scan_en`` also
+opens the control clock gate, so every flip-flop shifts on ``clk``.
+
+The kit's scan flip-flops have an inverting output only, and each one feeds
+the next through it. A bit therefore comes out of a chain inverted once for
+every flip-flop that it passes. The order and length of each chain come with
+the netlist.
