@@ -7,6 +7,9 @@ read_db $layout_dir/6_scan_stitch.odb
 read_constraints $::env(SYNTH_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Put a buffer between each port and its logic
+buffer_ports
+
 # Repair slew and load, the scan enable among them
 estimate_parasitics -placement
 repair_design
