@@ -126,7 +126,7 @@ foreach item $hung {
   set buffer_delay 30.0
   set best {}
   set tried_nets {}
-  foreach pass {1 2} {
+  foreach pass {1 2 3} {
     set order [lsort -real -index 0 [lmap candidate $ranked {
       list [expr {abs([lindex $candidate 1] + $buffer_delay - $target) + 0.2 * [lindex $candidate 2]}] {*}$candidate
     }]]
@@ -145,8 +145,23 @@ foreach item $hung {
     }
   }
   [$buffer findITerm A] connect [lindex $best 0]
-  puts [format "clock tree: %s on %s, arrival %.1f ps for a target of %.1f ps" \
-    $pin_name [[lindex $best 0] getName] [lindex $best 1] $target]
+
+  # Trim the arrival with the buffer's size, then keep repair off the buffer and its net
+  set best_master [$buffer getMaster]
+  foreach master_name $macro_clock_trim {
+    $buffer swapMaster [$db findMaster $master_name]
+    estimate_parasitics -placement
+    set arrival [clock_arrival $pin_name]
+    if {abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list [lindex $best 0] $arrival]
+      set best_master [$buffer getMaster]
+    }
+  }
+  $buffer swapMaster $best_master
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  puts [format "clock tree: %s on %s through %s, arrival %.1f ps for a target of %.1f ps" \
+    $pin_name [[lindex $best 0] getName] [$best_master getName] [lindex $best 1] $target]
 }
 
 # Legalize the tree and the macro clock buffers

@@ -57,6 +57,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_trim {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Limits of the clock check: skew between flops of a domain, and a macro pin's distance from its plan, in ps
 set clock_skew_limit 40
