@@ -137,9 +137,10 @@ package prs_model_pkg;
       return packet_byte(n);
     endfunction
 
-    protected function logic [15:0] read_key(int address, int shift);
+    protected function logic [15:0] read_key(int address, int shift, int window_end);
       logic [23:0] bits;
-      bits = {packet_byte(address), packet_byte(address + 1), packet_byte(address + 2)};
+      bits = {window_byte(address, window_end), window_byte(address + 1, window_end),
+              window_byte(address + 2, window_end)};
       return 16'(bits >> (8 - shift));
     endfunction
 
@@ -197,9 +198,10 @@ package prs_model_pkg;
         result.path[result.states] = 8'(state);
         result.states++;
 
-        // key and next state
+        // key and next state; the first state sees only the first beat
+        window_end = 32 * (base / 32) + WINDOW_BYTES;
         key_address = base + int'(key_offset(row));
-        key = read_key(key_address, int'(key_shift(row)));
+        key = read_key(key_address, int'(key_shift(row)), result.states == 1 ? 32 : window_end);
         if (key_address >= length && key_address < BUFFER_BYTES)
           result.key_past_end = 1'b1;
         next = int'(default_next(row));
@@ -209,11 +211,10 @@ package prs_model_pkg;
         end
 
         // header length
-        header_length = ((int'(packet_byte(base + int'(len_offset(row)))) & int'(len_mask(row)))
+        header_length = ((int'(window_byte(base + int'(len_offset(row)), window_end)) & int'(len_mask(row)))
                          + int'(len_add(row))) << len_shift(row);
 
         // fields, with the counts of this state
-        window_end = 32 * (base / 32) + WINDOW_BYTES;
         for (int j = 0; j < DESCRIPTORS; j++) begin
           descriptor_t field;
           int container;
@@ -269,11 +270,10 @@ package prs_model_pkg;
       return result;
     endfunction
 
-    // packet cut short by a pkt_sop
+    // packet cut short by a pkt_sop; hv_error stays as the parse left it
     function result_t parse_cut(logic [7:0] bytes [], int packet_length);
       result_t result;
       result = parse(bytes, packet_length);
-      result.error = 1'b1;
       result.sop_in_packet = 1'b1;
       return result;
     endfunction

@@ -133,8 +133,26 @@ package prs_model_check_pkg;
       failures++;
     end
 
+    // the first key sees the first beat alone
+    row = new();
+    row.key(31);
+    row.entry(0, 16'hAB00, 16'hFFFF, 8'h33);
+    row.otherwise(END_STATE);
+    row.fixed_length(4);
+    model.rows[8'h32] = row.bits;
+    row = new();
+    row.otherwise(END_STATE);
+    row.valid(32'h0000_0020);
+    model.rows[8'h33] = row.bits;
+    model.start_state = 8'h32;
+    model.state_limit = 5'd16;
+    bytes[31] = 8'hAB;
+    bytes[32] = 8'hCD;
+    result = model.parse(bytes, 120);
+    failures += compare("first key", result, '{'{0, 32'h0}}, 32'h0000_0020, 1'b0, 2);
+
     if (failures == 0)
-      $display("model check: 4 hand-computed packets agree");
+      $display("model check: 5 hand-computed packets agree");
     return failures;
   endfunction
 
