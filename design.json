@@ -24,7 +24,17 @@
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "maturin_prs_tb",
+    "files": ["model/prs_model.sv", "tb/prs_tb_pkg.sv", "tb/prs_model_check.sv", "tb/maturin_prs_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=latency", "+test=registers", "+test=core_reset",
+                 "+test=control_reset", "+test=backpressure", "+test=stream_errors", "+test=limits",
+                 "+test=table_update", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+  },
   "spec": "doc/plan.rst",
   "model": "model/prs_model.sv",
   "macros": ["fakeram_256x128", "fakeregfile_64x64"],

@@ -367,6 +367,7 @@ package prs_tb_pkg;
     int extension_length [3];
     int l4;             // 0 TCP, 1 UDP, 2 ICMP, 3 unknown
     int length;         // 0: headers plus a short payload
+    bit whole;          // never cut into the headers
   } stack_t;
 
   class packet_builder;
@@ -511,7 +512,7 @@ package prs_tb_pkg;
     endcase
 
     length = spec.length;
-    if (length == 0)
+    if (length == 0 || (spec.whole && length < packet.bytes.size()))
       length = packet.bytes.size() + random_range(0, 40);
     while (packet.bytes.size() < length)
       packet.bytes.push_back(8'(random32()));
@@ -533,6 +534,7 @@ package prs_tb_pkg;
       spec.extension_length[index] = chance(70) ? random_range(0, 1) : random_range(2, 3);
     spec.l4 = random_range(0, 2);
     spec.length = chance(70) ? random_range(64, 256) : random_range(257, 600);
+    spec.whole = 1;
     return spec;
   endfunction
 
@@ -547,6 +549,7 @@ package prs_tb_pkg;
     spec.extension_length = '{0, 0, 0};
     spec.l4 = l4;
     spec.length = length;
+    spec.whole = 0;
     return spec;
   endfunction
 
@@ -649,13 +652,71 @@ package prs_tb_pkg;
       if (state == int'(END_STATE))
         break;
       header_length = 0;
-      if (base + int'(len_offset(row)) < length)
-        header_length = ((int'(bytes[base + int'(len_offset(row))]) & int'(len_mask(row)))
-                         + int'(len_add(row))) << len_shift(row);
+      address = base + int'(len_offset(row));
+      if (address < length)
+        header_length = ((int'(bytes[address]) & int'(len_mask(row))) + int'(len_add(row))) << len_shift(row);
       base += header_length;
       if (base >= BUFFER_BYTES)
         break;
     end
   endfunction
+
+  // a packet as offered, and what came of it
+  class packet_record;
+    int          id;
+    logic [7:0]  bytes [];
+    int          length;
+    bit          cut;
+    int          low_epoch;
+    longint      first_edge;
+  endclass
+
+  typedef struct {
+    logic [255:0] data;
+    bit           sop;
+    bit           eop;
+    logic [4:0]   empty;
+    int           gap;
+    packet_record packet;
+  } beat_t;
+
+  // one AXI4-Lite access; a write and a read can go out together
+  class axi_request;
+    bit          write;
+    bit          read;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [15:0] read_address;
+    int          w_delay;
+    bit          hold_response;
+    bit          tolerant;
+    bit          done;
+    bit          abandoned;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+    longint      aw_edge;
+    longint      w_edge;
+    longint      ar_edge;
+
+    function new(bit write, bit read, logic [15:0] address, logic [31:0] data = 0,
+                 logic [3:0] strobe = 4'hF);
+      this.write = write;
+      this.read = read;
+      this.address = address;
+      this.read_address = address;
+      this.data = data;
+      this.strobe = strobe;
+      w_delay = 0;
+      hold_response = 0;
+      tolerant = 0;
+      done = 0;
+      abandoned = 0;
+      aw_edge = -1;
+      w_edge = -1;
+      ar_edge = -1;
+    endfunction
+  endclass
 
 endpackage

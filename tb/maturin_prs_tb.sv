@@ -1,0 +1,1599 @@
+// Maturin-PRS top-level testbench
+
+`timescale 1ns / 1ps
+
+module maturin_prs_tb;
+
+  import prs_model_pkg::*;
+  import prs_tb_pkg::*;
+
+  // register map
+  localparam logic [15:0] A_ID             = 16'h0000;
+  localparam logic [15:0] A_CONTROL        = 16'h0004;
+  localparam logic [15:0] A_STATUS         = 16'h0008;
+  localparam logic [15:0] A_ERROR          = 16'h000C;
+  localparam logic [15:0] A_STACK_LIMIT    = 16'h0010;
+  localparam logic [15:0] A_PKT_COUNT      = 16'h0020;
+  localparam logic [15:0] A_HV_COUNT       = 16'h0024;
+  localparam logic [15:0] A_HV_ERROR_COUNT = 16'h0028;
+  localparam logic [15:0] A_DROP_COUNT     = 16'h002C;
+  localparam logic [15:0] A_TABLE_ADDR     = 16'h0040;
+  localparam logic [15:0] A_TABLE_CMD      = 16'h0044;
+  localparam logic [15:0] A_ROW_DATA       = 16'h0100;
+
+  localparam logic [31:0] ID_VALUE = 32'h5052_5301;
+  localparam logic [31:0] CONTROL_RESET = 32'h0010_0000;
+  localparam logic [31:0] STACK_LIMIT_RESET = 32'h0000_002A;
+
+  localparam logic [7:0] E_SOP_IN_PACKET = 8'h01;
+  localparam logic [7:0] E_STRAY_BEAT    = 8'h02;
+  localparam logic [7:0] E_KEY_PAST_END  = 8'h04;
+  localparam logic [7:0] E_STATE_LIMIT   = 8'h08;
+  localparam logic [7:0] E_BEYOND_BUFFER = 8'h10;
+
+  localparam logic [15:0] UNMAPPED [12] = '{16'h0014, 16'h0018, 16'h001C, 16'h0030, 16'h003C, 16'h0048,
+                                             16'h00FC, 16'h0140, 16'h0200, 16'h1000, 16'h8104, 16'hFFFC};
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ctl_rst_n = 1'b0;
+  logic         ctl_clk_en = 1'b0;
+  logic         pkt_valid = 1'b0;
+  logic         pkt_ready;
+  logic [255:0] pkt_data = '0;
+  logic         pkt_sop = 1'b0;
+  logic         pkt_eop = 1'b0;
+  logic [4:0]   pkt_empty = '0;
+  logic         hv_valid;
+  logic         hv_ready = 1'b0;
+  logic [895:0] hv_data;
+  logic [31:0]  hv_hdr_valid;
+  logic         hv_error;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [15:0]  s_axil_awaddr = '0;
+  logic [2:0]   s_axil_awprot = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [15:0]  s_axil_araddr = '0;
+  logic [2:0]   s_axil_arprot = '0;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  maturin_prs dut (
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .ctl_clk_en     (ctl_clk_en),
+    .pkt_valid      (pkt_valid),
+    .pkt_ready      (pkt_ready),
+    .pkt_data       (pkt_data),
+    .pkt_sop        (pkt_sop),
+    .pkt_eop        (pkt_eop),
+    .pkt_empty      (pkt_empty),
+    .hv_valid       (hv_valid),
+    .hv_ready       (hv_ready),
+    .hv_data        (hv_data),
+    .hv_hdr_valid   (hv_hdr_valid),
+    .hv_error       (hv_error),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 0.943;
+  int          errors = 0;
+  longint      cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR: cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // next values of the inputs, applied shortly after each rising edge
+  logic         next_core_rst_n = 1'b0;
+  logic         next_ctl_rst_n = 1'b0;
+  logic         next_pkt_valid = 1'b0;
+  logic [255:0] next_pkt_data = '0;
+  logic         next_pkt_sop = 1'b0;
+  logic         next_pkt_eop = 1'b0;
+  logic [4:0]   next_pkt_empty = '0;
+  logic         next_hv_ready = 1'b0;
+  logic         next_awvalid = 1'b0;
+  logic [15:0]  next_awaddr = '0;
+  logic [2:0]   next_awprot = '0;
+  logic         next_wvalid = 1'b0;
+  logic [31:0]  next_wdata = '0;
+  logic [3:0]   next_wstrb = '0;
+  logic         next_bready = 1'b0;
+  logic         next_arvalid = 1'b0;
+  logic [15:0]  next_araddr = '0;
+  logic [2:0]   next_arprot = '0;
+  logic         next_rready = 1'b0;
+
+  // Inputs change a tenth of a period after the edge, so that neither clk nor
+  // the gated control clock can see them in the cycle they were computed for.
+  always @(posedge clk) begin
+    #(period_ns * 0.1);
+    ctl_clk_en = !ctl_clk_en;
+    core_rst_n = next_core_rst_n;
+    ctl_rst_n = next_ctl_rst_n;
+    pkt_valid = next_pkt_valid;
+    pkt_data = next_pkt_data;
+    pkt_sop = next_pkt_sop;
+    pkt_eop = next_pkt_eop;
+    pkt_empty = next_pkt_empty;
+    hv_ready = next_hv_ready;
+    s_axil_awvalid = next_awvalid;
+    s_axil_awaddr = next_awaddr;
+    s_axil_awprot = next_awprot;
+    s_axil_wvalid = next_wvalid;
+    s_axil_wdata = next_wdata;
+    s_axil_wstrb = next_wstrb;
+    s_axil_bready = next_bready;
+    s_axil_arvalid = next_arvalid;
+    s_axil_araddr = next_araddr;
+    s_axil_arprot = next_arprot;
+    s_axil_rready = next_rready;
+  end
+
+  // bench view of the reset synchronizers
+  logic [2:0] core_sync = 3'b111;
+  logic [2:0] ctl_sync = 3'b111;
+  bit         core_acting;
+  bit         core_entry;
+  bit         core_was_acting = 0;
+  bit         core_started = 0;
+  bit         control_edge;
+  bit         ctl_acting;
+  bit         ctl_entry;
+  bit         ctl_was_acting = 0;
+  bit         ctl_started = 0;
+
+  // table and settings, one snapshot for each change
+  prs_model   snapshots [$];
+  int         epoch_settled = 0;
+  logic [31:0] staging [16];
+
+  function automatic prs_model current_model();
+    return snapshots[snapshots.size() - 1];
+  endfunction
+
+  function automatic void push_snapshot(prs_model next_model);
+    snapshots.push_back(next_model);
+  endfunction
+
+  // expected state of the block
+  packet_record expected [$];
+  bit          dut_open = 0;
+  packet_record dut_open_packet;
+  longint      expect_pkt_count = 0;
+  longint      expect_hv_count = 0;
+  longint      expect_hv_error_count = 0;
+  longint      expect_drop_count = 0;
+  logic [7:0]  expect_error_bits = 0;
+  bit          enable_known = 0;
+  bit          enable_certain = 1;
+  int          packets_made = 0;
+
+  // packet source
+  beat_t       source_queue [$];
+  bit          queue_open = 0;
+  beat_t       source_beat;
+  bit          source_active = 0;
+  bit          source_hold = 0;
+
+  // vector sink
+  int          sink_mode = 0;
+  int          sink_percent = 100;
+  int          sink_stall = 0;
+  bit          hv_last_valid = 0;
+  bit          hv_last_taken = 0;
+  logic [928:0] hv_last_value;
+  bit          last_core_acting = 0;
+
+  // figures
+  bit          measure_vectors = 0;
+  longint      vector_edges [$];
+  bit          measure_latency = 0;
+  int          worst_over_bound = -1000;
+  int          latency_packets = 0;
+
+  // AXI4-Lite master
+  axi_request  axi_queue [$];
+  axi_request  axi_current;
+  bit          aw_pending;
+  bit          w_pending;
+  bit          ar_pending;
+  bit          b_pending;
+  bit          r_pending;
+  int          w_wait;
+  bit          axi_random_ready = 0;
+  bit          b_last_valid = 0;
+  bit          b_last_taken = 0;
+  logic [1:0]  b_last_resp;
+  bit          r_last_valid = 0;
+  bit          r_last_taken = 0;
+  logic [33:0] r_last_value;
+
+  // compare a vector with the model, under each table it may have seen
+  function automatic void check_vector();
+    packet_record packet;
+    result_t result;
+    result_t first;
+    bit matched;
+    if (expected.size() == 0) begin
+      fail("vector sent with no packet outstanding");
+      return;
+    end
+    packet = expected.pop_front();
+    matched = 0;
+    for (int epoch = snapshots.size() - 1; epoch >= packet.low_epoch && !matched; epoch--) begin
+      result = packet.cut ? snapshots[epoch].parse_cut(packet.bytes, packet.length)
+                          : snapshots[epoch].parse(packet.bytes, packet.length);
+      if (epoch == snapshots.size() - 1)
+        first = result;
+      if (result.data === hv_data && result.hdr_valid === hv_hdr_valid && result.error === hv_error)
+        matched = 1;
+    end
+    if (!matched) begin
+      string line;
+      line = $sformatf("packet %0d (length %0d%s, %0d states:", packet.id, packet.length,
+                       packet.cut ? ", cut" : "", first.states);
+      for (int s = 0; s < first.states; s++)
+        line = {line, $sformatf(" %02h", first.path[s])};
+      line = {line, $sformatf(") vector differs: hv_error %b want %b, hv_hdr_valid %h want %h",
+                              hv_error, first.error, hv_hdr_valid, first.hdr_valid)};
+      for (int c = 0; c < CONTAINERS; c++) begin
+        logic [31:0] got;
+        logic [31:0] want;
+        got = 0;
+        want = 0;
+        for (int b = 0; b < container_width(c); b++) begin
+          got[b] = hv_data[container_lsb(c) + b];
+          want[b] = first.data[container_lsb(c) + b];
+        end
+        if (got !== want)
+          line = {line, $sformatf("\n    container %0d: %h want %h", c, got, want)};
+      end
+      fail(line);
+      result = first;
+    end
+
+    expect_hv_count++;
+    if (hv_error)
+      expect_hv_error_count++;
+    if (result.key_past_end)
+      expect_error_bits |= E_KEY_PAST_END;
+    if (result.state_limit)
+      expect_error_bits |= E_STATE_LIMIT;
+    if (result.beyond_buffer)
+      expect_error_bits |= E_BEYOND_BUFFER;
+
+    if (measure_vectors)
+      vector_edges.push_back(cycle);
+    if (measure_latency) begin
+      int over;
+      over = int'(cycle - packet.first_edge) - (2 * result.states + 7);
+      if (over > worst_over_bound)
+        worst_over_bound = over;
+      latency_packets++;
+    end
+  endfunction
+
+  // a beat taken by the block
+  function automatic void take_beat(beat_t beat);
+    if (beat.sop) begin
+      expect_pkt_count++;
+      if (dut_open) begin
+        expect_error_bits |= E_SOP_IN_PACKET;
+        if (!dut_open_packet.cut)
+          fail($sformatf("packet %0d cut by a pkt_sop the bench did not plan", dut_open_packet.id));
+      end
+      beat.packet.low_epoch = epoch_settled;
+      beat.packet.first_edge = cycle;
+      expected.push_back(beat.packet);
+      dut_open = !beat.eop;
+      dut_open_packet = beat.packet;
+    end else if (!dut_open) begin
+      expect_drop_count++;
+      expect_error_bits |= E_STRAY_BEAT;
+    end else if (beat.eop) begin
+      dut_open = 0;
+    end
+  endfunction
+
+  // what a core reset clears
+  function automatic void enter_core_reset();
+    if (expected.size() > 0)
+      $display("core reset drops %0d packets in flight", expected.size());
+    expected.delete();
+    dut_open = 0;
+    expect_pkt_count = 0;
+    expect_hv_count = 0;
+    expect_hv_error_count = 0;
+    expect_drop_count = 0;
+    expect_error_bits = 0;
+    enable_known = 0;
+    enable_certain = 1;
+    foreach (staging[w])
+      staging[w] = 0;
+    if (axi_current != null)
+      axi_current.tolerant = 1;
+  endfunction
+
+  // AXI4-Lite master, one step at each control edge
+  function automatic void axi_step();
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    bit b_taken;
+    bit r_taken;
+
+    aw_taken = s_axil_awvalid && s_axil_awready;
+    w_taken = s_axil_wvalid && s_axil_wready;
+    ar_taken = s_axil_arvalid && s_axil_arready;
+    b_taken = s_axil_bvalid && s_axil_bready;
+    r_taken = s_axil_rvalid && s_axil_rready;
+
+    // The core closes the readies at the first control edge after its reset
+    // acts, so they are checked from the control edge after that.
+    if (ctl_started && core_started && (ctl_acting || (core_acting && !core_entry))
+        && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail($sformatf("AXI4-Lite ready high in reset (awready %b wready %b arready %b, %s reset)",
+                     s_axil_awready, s_axil_wready, s_axil_arready, ctl_acting ? "control" : "core"));
+
+    // stable responses
+    if (ctl_started && !ctl_acting) begin
+      if (b_last_valid && !b_last_taken && (!s_axil_bvalid || s_axil_bresp !== b_last_resp))
+        fail("bvalid or bresp changed before bready");
+      if (r_last_valid && !r_last_taken && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_last_value))
+        fail("rvalid, rdata or rresp changed before rready");
+    end
+    b_last_valid = s_axil_bvalid;
+    b_last_taken = b_taken;
+    b_last_resp = s_axil_bresp;
+    r_last_valid = s_axil_rvalid;
+    r_last_taken = r_taken;
+    r_last_value = {s_axil_rresp, s_axil_rdata};
+
+    if (ctl_entry) begin
+      if (axi_current != null) begin
+        $display("control reset abandons the AXI4-Lite access to %h", axi_current.address);
+        axi_current.abandoned = 1;
+        axi_current.done = 1;
+        axi_current = null;
+      end
+    end else if (ctl_started) begin
+      if (ctl_acting && (s_axil_bvalid || s_axil_rvalid))
+        fail("AXI4-Lite response during the control reset");
+      if (s_axil_bvalid && (axi_current == null || !b_pending || aw_pending || w_pending))
+        fail("bvalid with no write outstanding");
+      if (s_axil_rvalid && (axi_current == null || !r_pending || ar_pending))
+        fail("rvalid with no read outstanding");
+      if (axi_current != null && !ctl_acting) begin
+        if (aw_taken && aw_pending) begin
+          aw_pending = 0;
+          axi_current.aw_edge = cycle;
+        end
+        if (w_taken && w_pending) begin
+          w_pending = 0;
+          axi_current.w_edge = cycle;
+        end
+        if (ar_taken && ar_pending) begin
+          ar_pending = 0;
+          axi_current.ar_edge = cycle;
+        end
+        if (b_taken && b_pending && !aw_pending && !w_pending) begin
+          b_pending = 0;
+          axi_current.bresp = s_axil_bresp;
+        end
+        if (r_taken && r_pending && !ar_pending) begin
+          r_pending = 0;
+          axi_current.rresp = s_axil_rresp;
+          axi_current.rdata = s_axil_rdata;
+        end
+        if (!aw_pending && !w_pending && !ar_pending && !b_pending && !r_pending) begin
+          axi_current.done = 1;
+          axi_current = null;
+        end
+      end
+    end
+
+    // next access
+    if (axi_current == null && axi_queue.size() > 0) begin
+      axi_current = axi_queue.pop_front();
+      aw_pending = axi_current.write;
+      w_pending = axi_current.write;
+      b_pending = axi_current.write;
+      ar_pending = axi_current.read;
+      r_pending = axi_current.read;
+      w_wait = axi_current.w_delay;
+    end else if (axi_current != null && !aw_pending && w_wait > 0) begin
+      w_wait--;
+    end
+
+    // a late W follows its AW by w_delay control cycles
+    next_awvalid = axi_current != null && aw_pending;
+    next_wvalid = axi_current != null && w_pending && w_wait == 0;
+    next_arvalid = axi_current != null && ar_pending;
+    next_awaddr = next_awvalid ? axi_current.address : 16'(random32());
+    next_wdata = next_wvalid ? axi_current.data : random32();
+    next_wstrb = next_wvalid ? axi_current.strobe : 4'(random32());
+    next_araddr = next_arvalid ? axi_current.read_address : 16'(random32());
+    next_awprot = 3'(random32());
+    next_arprot = 3'(random32());
+    if (axi_current != null && axi_current.hold_response) begin
+      next_bready = 0;
+      next_rready = 0;
+    end else if (axi_random_ready) begin
+      next_bready = chance(60);
+      next_rready = chance(60);
+    end else begin
+      next_bready = 1;
+      next_rready = 1;
+    end
+  endfunction
+
+  // every cycle: sample before the edge, plan the next inputs
+  always @(negedge clk) begin
+    bit pkt_taken;
+    bit hv_taken;
+    cycle++;
+
+    control_edge = ctl_clk_en;
+    core_acting = !core_sync[2];
+    core_entry = core_acting && !core_was_acting;
+    ctl_acting = control_edge && !ctl_sync[2];
+    ctl_entry = ctl_acting && !ctl_was_acting;
+    if (core_entry)
+      core_started = 1;
+    if (ctl_entry)
+      ctl_started = 1;
+
+    // packet input
+    pkt_taken = pkt_valid && pkt_ready;
+    if (core_started) begin
+      if (core_acting && pkt_ready)
+        fail("pkt_ready high while the core is in reset");
+      if (!core_acting && enable_certain && !enable_known && pkt_ready)
+        fail("pkt_ready high while CONTROL.ENABLE is 0");
+      if (pkt_taken && !core_acting)
+        take_beat(source_beat);
+    end
+    if (pkt_taken)
+      source_active = 0;
+
+    // header vector output
+    hv_taken = hv_valid && hv_ready;
+    if (core_started) begin
+      if (hv_last_valid && !hv_last_taken && !last_core_acting
+          && (!hv_valid || {hv_error, hv_hdr_valid, hv_data} !== hv_last_value))
+        fail("hv_valid or the vector changed previous hv_ready");
+      if (hv_taken && !core_entry) begin
+        if (core_acting)
+          fail("vector sent while the core is in reset");
+        else
+          check_vector();
+      end else if (hv_valid && !core_entry && expected.size() == 0) begin
+        fail("hv_valid high with no packet outstanding");
+      end
+    end
+    hv_last_valid = hv_valid;
+    hv_last_taken = hv_taken;
+    hv_last_value = {hv_error, hv_hdr_valid, hv_data};
+    last_core_acting = core_acting;
+
+    if (core_entry)
+      enter_core_reset();
+
+    // AXI4-Lite at control edges only
+    if (control_edge)
+      axi_step();
+
+    // synchronizers as the edge leaves them
+    core_sync = {core_sync[1:0], core_rst_n};
+    core_was_acting = core_acting;
+    if (control_edge) begin
+      ctl_sync = {ctl_sync[1:0], ctl_rst_n};
+      ctl_was_acting = ctl_acting;
+    end
+
+    // next beat
+    if (!source_active && !source_hold && source_queue.size() > 0) begin
+      if (source_queue[0].gap > 0) begin
+        source_queue[0].gap--;
+      end else begin
+        source_beat = source_queue.pop_front();
+        source_active = 1;
+      end
+    end
+    next_pkt_valid = source_active;
+    if (source_active) begin
+      next_pkt_data = source_beat.data;
+      next_pkt_sop = source_beat.sop;
+      next_pkt_eop = source_beat.eop;
+      next_pkt_empty = source_beat.empty;
+    end else begin
+      next_pkt_data = {8{random32()}};
+      next_pkt_sop = chance(50);
+      next_pkt_eop = chance(50);
+      next_pkt_empty = 5'(random32());
+    end
+
+    // next hv_ready
+    case (sink_mode)
+      0: next_hv_ready = 1;
+      1: next_hv_ready = chance(sink_percent);
+      3: next_hv_ready = 0;
+      default: begin
+        if (sink_stall > 0) begin
+          sink_stall--;
+          next_hv_ready = 0;
+        end else begin
+          next_hv_ready = 1;
+          if (chance(2))
+            sink_stall = random_range(20, 120);
+        end
+      end
+    endcase
+  end
+
+  // watchdog
+  initial begin
+    longint limit_cycles;
+    limit_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", limit_cycles));
+    #(period_ns * limit_cycles);
+    $display("ERROR: watchdog after %0d cycles", limit_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // tasks
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic axi_run(axi_request request);
+    longint start;
+    start = cycle;
+    axi_queue.push_back(request);
+    while (!request.done) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("AXI4-Lite access to %h never completed", request.address));
+        return;
+      end
+    end
+    if (request.abandoned)
+      return;
+    if (request.tolerant) begin
+      if (request.read && request.rresp == SLVERR && request.rdata !== 0)
+        fail($sformatf("SLVERR read of %h with rdata %h", request.read_address, request.rdata));
+      if ((request.write && request.bresp != OKAY && request.bresp != SLVERR)
+          || (request.read && request.rresp != OKAY && request.rresp != SLVERR))
+        fail("bad response to an access in flight at a core reset");
+    end else begin
+      if (request.write && request.bresp != OKAY)
+        fail($sformatf("write of %h answered %b", request.address, request.bresp));
+      if (request.read && request.rresp != OKAY)
+        fail($sformatf("read of %h answered %b", request.read_address, request.rresp));
+    end
+  endtask
+
+  task automatic axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    axi_request request;
+    request = new(1, 0, address, data, strobe);
+    if (address == A_CONTROL)
+      enable_certain = 0;
+    axi_run(request);
+    if (address == A_CONTROL && !request.abandoned) begin
+      if (strobe[0] && request.bresp == OKAY)
+        enable_known = data[0];
+      wait_cycles(4);
+      enable_certain = 1;
+    end
+    if (address >= A_ROW_DATA && address < A_ROW_DATA + 64 && request.bresp == OKAY)
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane])
+          staging[(address - A_ROW_DATA) / 4][8*lane +: 8] = data[8*lane +: 8];
+  endtask
+
+  task automatic axi_read(logic [15:0] address, output logic [31:0] data);
+    axi_request request;
+    request = new(0, 1, address);
+    axi_run(request);
+    data = request.rdata;
+  endtask
+
+  task automatic read_check(logic [15:0] address, logic [31:0] want, string name);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== want)
+      fail($sformatf("%s (%h) reads %h, want %h", name, address, data, want));
+  endtask
+
+  // wait for TABLE_BUSY to clear
+  task automatic wait_table_idle();
+    logic [31:0] status;
+    for (int poll = 0; poll < 50; poll++) begin
+      axi_read(A_STATUS, status);
+      if (!status[0])
+        return;
+    end
+    fail("TABLE_BUSY never cleared");
+  endtask
+
+  task automatic stage_row(row_t bits);
+    for (int w = 0; w < 16; w++)
+      if (staging[w] !== bits[32*w +: 32])
+        axi_write(A_ROW_DATA + 16'(4 * w), bits[32*w +: 32]);
+  endtask
+
+  // write one row; the new snapshot counts from the command on
+  task automatic write_row(logic [7:0] state, row_t bits);
+    prs_model next_model;
+    stage_row(bits);
+    axi_write(A_TABLE_ADDR, {24'h0, state});
+    next_model = new current_model();
+    next_model.rows[state] = bits;
+    push_snapshot(next_model);
+    axi_write(A_TABLE_CMD, 32'h1);
+    wait_table_idle();
+    epoch_settled = snapshots.size() - 1;
+  endtask
+
+  task automatic read_row(logic [7:0] state, output row_t bits);
+    axi_write(A_TABLE_ADDR, {24'h0, state});
+    axi_write(A_TABLE_CMD, 32'h2);
+    wait_table_idle();
+    for (int w = 0; w < 16; w++) begin
+      logic [31:0] word;
+      axi_read(A_ROW_DATA + 16'(4 * w), word);
+      bits[32*w +: 32] = word;
+      staging[w] = word;
+    end
+  endtask
+
+  task automatic check_row(logic [7:0] state);
+    row_t bits;
+    read_row(state, bits);
+    if (bits !== current_model().rows[state])
+      fail($sformatf("row %h reads back %h\n    want %h", state, bits, current_model().rows[state]));
+  endtask
+
+  task automatic program_rows(prs_model source, logic [7:0] states [$]);
+    foreach (states[s])
+      write_row(states[s], source.rows[states[s]]);
+  endtask
+
+  // settings; call with no packet in flight
+  task automatic configure(bit enable, logic [7:0] start, logic [4:0] state_limit, logic [5:0] stack_limit);
+    prs_model next_model;
+    next_model = new current_model();
+    next_model.start_state = start;
+    next_model.state_limit = state_limit;
+    next_model.stack_limit = stack_limit;
+    push_snapshot(next_model);
+    axi_write(A_STACK_LIMIT, {26'h0, stack_limit});
+    axi_write(A_CONTROL, {11'h0, state_limit, start, 7'h0, enable});
+    epoch_settled = snapshots.size() - 1;
+  endtask
+
+  task automatic set_enable(bit enable);
+    prs_model model;
+    model = current_model();
+    axi_write(A_CONTROL, {11'h0, model.state_limit, model.start_state, 7'h0, enable});
+  endtask
+
+  // packets
+  function automatic packet_record make_packet(logic [7:0] bytes [], int length, bit cut = 0);
+    packet_record packet;
+    packet = new();
+    packet.id = packets_made++;
+    packet.bytes = bytes;
+    packet.length = length;
+    packet.cut = cut;
+    return packet;
+  endfunction
+
+  // beats of a packet; a cut packet has length 32 * beats and no pkt_eop
+  function automatic void queue_packet(packet_record packet, int gap = 0, int inner_gap_percent = 0);
+    int beats;
+    beats = (packet.length + 31) / 32;
+    for (int b = 0; b < beats; b++) begin
+      beat_t beat;
+      for (int i = 0; i < 32; i++) begin
+        int n;
+        n = 32 * b + i;
+        beat.data[8*i +: 8] = (n < packet.length && n < packet.bytes.size()) ? packet.bytes[n] : 8'(random32());
+      end
+      beat.sop = b == 0;
+      beat.eop = !packet.cut && b == beats - 1;
+      beat.empty = beat.eop ? 5'(32 * beats - packet.length) : 5'(random32());
+      beat.gap = (b == 0) ? gap : (chance(inner_gap_percent) ? random_range(1, 3) : 0);
+      beat.packet = (b == 0) ? packet : null;
+      source_queue.push_back(beat);
+    end
+    queue_open = packet.cut;
+  endfunction
+
+  // a cut packet ends only at the next pkt_sop
+  function automatic void close_cut();
+    if (queue_open)
+      queue_stack(plain_stack(0, 0, 0, 1, 64));
+  endfunction
+
+  function automatic void queue_stray(int count, int gap = 0);
+    close_cut();
+    for (int b = 0; b < count; b++) begin
+      beat_t beat;
+      beat.data = {8{random32()}};
+      beat.sop = 0;
+      beat.eop = chance(50);
+      beat.empty = 5'(random32());
+      beat.gap = gap;
+      beat.packet = null;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_stack(stack_t spec, int gap = 0, int inner_gap_percent = 0);
+    logic [7:0] bytes [];
+    int length;
+    build_stack_packet(spec, bytes, length);
+    queue_packet(make_packet(bytes, length), gap, inner_gap_percent);
+  endfunction
+
+  // a packet cut by the next pkt_sop after the given beats
+  function automatic void queue_cut(stack_t spec, int beats, int gap = 0);
+    logic [7:0] bytes [];
+    int length;
+    spec.length = 32 * beats + random_range(1, 64);
+    build_stack_packet(spec, bytes, length);
+    queue_packet(make_packet(bytes, 32 * beats, 1), gap);
+  endfunction
+
+  // wait until every offered packet has its vector
+  task automatic drain(int limit = 30000);
+    longint start;
+    close_cut();
+    start = cycle;
+    while (source_queue.size() > 0 || source_active || expected.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("drain timed out: %0d beats queued, %0d vectors outstanding",
+                       source_queue.size() + source_active, expected.size()));
+        return;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  // counters, ERROR and STATUS against the bench, with the block idle
+  task automatic check_counters(string where);
+    read_check(A_PKT_COUNT, 32'(expect_pkt_count), {where, ": PKT_COUNT"});
+    read_check(A_HV_COUNT, 32'(expect_hv_count), {where, ": HV_COUNT"});
+    read_check(A_HV_ERROR_COUNT, 32'(expect_hv_error_count), {where, ": HV_ERROR_COUNT"});
+    read_check(A_DROP_COUNT, 32'(expect_drop_count), {where, ": DROP_COUNT"});
+    read_check(A_ERROR, {24'h0, expect_error_bits}, {where, ": ERROR"});
+    read_check(A_STATUS, 32'h0, {where, ": STATUS"});
+    $display("%s: %0d packets, %0d vectors, %0d with hv_error, %0d beats dropped, ERROR %h",
+             where, expect_pkt_count, expect_hv_count, expect_hv_error_count, expect_drop_count,
+             expect_error_bits);
+  endtask
+
+  task automatic clear_errors();
+    axi_write(A_ERROR, 32'hFF);
+    expect_error_bits = 0;
+    read_check(A_ERROR, 32'h0, "ERROR after clearing");
+  endtask
+
+  // both resets from the start of the run
+  task automatic reset_block();
+    next_core_rst_n = 0;
+    next_ctl_rst_n = 0;
+    wait_cycles(12);
+    next_core_rst_n = 1;
+    next_ctl_rst_n = 1;
+    wait_cycles(12);
+  endtask
+
+  task automatic load_stack_table();
+    prs_model table_model;
+    logic [7:0] states [$];
+    table_model = new();
+    build_stack_table(table_model);
+    foreach (STACK_STATES[s])
+      states.push_back(STACK_STATES[s]);
+    program_rows(table_model, states);
+  endtask
+
+  function automatic real cycles_per_vector(int first, int last);
+    return real'(vector_edges[last] - vector_edges[first]) / real'(last - first);
+  endfunction
+
+  // back-to-back packets, measured at the vector output
+  task automatic measure_stream(string figure, int count, int kind);
+    measure_vectors = 1;
+    vector_edges.delete();
+    for (int p = 0; p < count; p++) begin
+      int shape;
+      shape = (kind == 2) ? p % 2 : kind;
+      if (shape == 0)
+        queue_stack(plain_stack(0, 0, 0, chance(50) ? 0 : 1, 64));
+      else
+        queue_stack(plain_stack(2, 1, 0, 0, 128));
+    end
+    drain();
+    measure_vectors = 0;
+    if (vector_edges.size() != count)
+      fail($sformatf("%s: %0d vectors for %0d packets", figure, vector_edges.size(), count));
+    else
+      $display("FIGURE %s %0.3f", figure, cycles_per_vector(count / 4, count - count / 4));
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    $display("workload: protocol table");
+    load_stack_table();
+    check_row(S_ETH);
+    check_row(S_IPV6_EXT);
+    check_row(S_ICMP6);
+    configure(1, S_ETH, 16, 6'h2A);
+
+    $display("workload: stack mix, back to back");
+    for (int p = 0; p < 900; p++)
+      queue_stack(random_stack());
+    drain();
+    check_counters("workload mix");
+
+    $display("workload: line-rate streams");
+    measure_stream("cycles_per_packet_64b", 320, 0);
+    measure_stream("cycles_per_packet_128b", 200, 1);
+    measure_stream("cycles_per_packet_mixed", 320, 2);
+    check_counters("workload streams");
+  endtask
+
+  task automatic run_latency();
+    load_stack_table();
+    configure(1, S_ETH, 16, 6'h2A);
+    measure_latency = 1;
+    $display("latency: single packets");
+    for (int p = 0; p < 80; p++) begin
+      stack_t spec;
+      spec = random_stack();
+      if (spec.ihl > 8)
+        spec.ihl = 8;
+      foreach (spec.extension_length[e])
+        if (spec.extension_length[e] > 3)
+          spec.extension_length[e] = 3;
+      if (p < 8)
+        spec = plain_stack(p % 3, (p % 3 == 0) ? 0 : p % 3, p % 2, p % 3, 64 + 32 * p);
+      queue_stack(spec);
+      drain(2000);
+    end
+    measure_latency = 0;
+    $display("latency: %0d packets", latency_packets);
+    $display("FIGURE latency_over_bound %0d", worst_over_bound);
+
+    // taken packets still finish with ENABLE low
+    $display("latency: CONTROL.ENABLE low");
+    set_enable(0);
+    queue_stack(plain_stack(1, 0, 0, 1, 96));
+    wait_cycles(100);
+    if (expected.size() != 0 || !source_active)
+      fail("a packet was taken with CONTROL.ENABLE low");
+    set_enable(1);
+    drain();
+    check_counters("latency");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    row_t rows [4];
+    axi_random_ready = 1;
+
+    $display("registers: reset values");
+    read_check(A_ID, ID_VALUE, "ID");
+    read_check(A_CONTROL, CONTROL_RESET, "CONTROL");
+    read_check(A_STATUS, 32'h0, "STATUS");
+    read_check(A_ERROR, 32'h0, "ERROR");
+    read_check(A_STACK_LIMIT, STACK_LIMIT_RESET, "STACK_LIMIT");
+    read_check(A_PKT_COUNT, 32'h0, "PKT_COUNT");
+    read_check(A_HV_COUNT, 32'h0, "HV_COUNT");
+    read_check(A_HV_ERROR_COUNT, 32'h0, "HV_ERROR_COUNT");
+    read_check(A_DROP_COUNT, 32'h0, "DROP_COUNT");
+    read_check(A_TABLE_ADDR, 32'h0, "TABLE_ADDR");
+    read_check(A_TABLE_CMD, 32'h0, "TABLE_CMD");
+    for (int w = 0; w < 16; w++)
+      read_check(A_ROW_DATA + 16'(4 * w), 32'h0, "ROW_DATA");
+
+    $display("registers: fields and byte strobes");
+    axi_write(A_CONTROL, 32'hFFFF_FFFE);
+    read_check(A_CONTROL, 32'h001F_FF00, "CONTROL written with ones");
+    axi_write(A_CONTROL, 32'h0000_0000, 4'b0100);
+    read_check(A_CONTROL, 32'h0000_FF00, "CONTROL after a byte-2 write");
+    axi_write(A_CONTROL, 32'h1234_5678, 4'b0010);
+    read_check(A_CONTROL, 32'h0000_5600, "CONTROL after a byte-1 write");
+    axi_write(A_STACK_LIMIT, 32'hFFFF_FFFF);
+    read_check(A_STACK_LIMIT, 32'h0000_003F, "STACK_LIMIT written with ones");
+    axi_write(A_STACK_LIMIT, 32'h0000_0015);
+    read_check(A_STACK_LIMIT, 32'h0000_0015, "STACK_LIMIT");
+    axi_write(A_TABLE_ADDR, 32'hFFFF_FFA5);
+    read_check(A_TABLE_ADDR, 32'h0000_00A5, "TABLE_ADDR");
+    axi_write(A_ID, 32'h0);
+    axi_write(A_STATUS, 32'hFFFF_FFFF);
+    axi_write(A_PKT_COUNT, 32'h1234);
+    axi_write(A_HV_COUNT, 32'h1234);
+    axi_write(A_HV_ERROR_COUNT, 32'h1234);
+    axi_write(A_DROP_COUNT, 32'h1234);
+    axi_write(A_ERROR, 32'hFFFF_FFFF);
+    read_check(A_ID, ID_VALUE, "ID after a write");
+    read_check(A_STATUS, 32'h0, "STATUS after a write");
+    read_check(A_PKT_COUNT, 32'h0, "PKT_COUNT after a write");
+    read_check(A_HV_COUNT, 32'h0, "HV_COUNT after a write");
+    read_check(A_HV_ERROR_COUNT, 32'h0, "HV_ERROR_COUNT after a write");
+    read_check(A_DROP_COUNT, 32'h0, "DROP_COUNT after a write");
+    read_check(A_ERROR, 32'h0, "ERROR after a write");
+    for (int w = 0; w < 16; w++)
+      axi_write(A_ROW_DATA + 16'(4 * w), 32'h0101_0101 * (w + 1) ^ 32'hA5A5_0000);
+    axi_write(A_ROW_DATA + 16'd8, 32'hFFFF_FFFF, 4'b1001);
+    for (int w = 0; w < 16; w++)
+      read_check(A_ROW_DATA + 16'(4 * w), staging[w], "ROW_DATA");
+
+    $display("registers: unmapped addresses");
+    foreach (UNMAPPED[a]) begin
+      axi_write(UNMAPPED[a], 32'hDEAD_BEEF);
+      read_check(UNMAPPED[a], 32'h0, "unmapped address");
+    end
+    read_check(A_CONTROL, 32'h0000_5600, "CONTROL after unmapped writes");
+    read_check(A_STACK_LIMIT, 32'h0000_0015, "STACK_LIMIT after unmapped writes");
+    read_check(A_ROW_DATA, staging[0], "ROW_DATA0 after unmapped writes");
+
+    $display("registers: a write and a read in one control cycle");
+    for (int trial = 0; trial < 6; trial++) begin
+      axi_request request;
+      logic [31:0] previous;
+      logic [15:0] address;
+      address = (trial % 3 == 0) ? A_TABLE_ADDR : (trial % 3 == 1) ? A_ROW_DATA + 16'd20 : A_STACK_LIMIT;
+      axi_read(address, previous);
+      request = new(1, 1, address, random32());
+      axi_run(request);
+      if (address == A_ROW_DATA + 16'd20)
+        staging[5] = request.data;
+      begin
+        logic [31:0] written;
+        axi_read(address, written);
+        if (request.ar_edge >= request.aw_edge && request.ar_edge >= request.w_edge) begin
+          if (request.rdata !== written)
+            fail($sformatf("read with a write in one cycle returned %h, want the new %h",
+                           request.rdata, written));
+        end else if (request.rdata !== previous) begin
+          fail($sformatf("read before a write returned %h, want %h", request.rdata, previous));
+        end
+      end
+    end
+
+    $display("registers: AW before W");
+    begin
+      axi_request request;
+      request = new(1, 0, A_TABLE_ADDR, 32'h0000_003C);
+      request.w_delay = 3;
+      axi_run(request);
+      read_check(A_TABLE_ADDR, 32'h0000_003C, "TABLE_ADDR after a late W");
+    end
+
+    $display("registers: table rows");
+    load_stack_table();
+    for (int r = 0; r < 4; r++) begin
+      rows[r] = {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32(),
+                 random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()};
+      write_row(8'hA0 + 8'(r), rows[r]);
+    end
+    write_row(8'h00, {16{32'hFFFF_FFFF}});
+    write_row(8'hFF, {16{32'h8000_0001}});
+    for (int r = 0; r < 4; r++)
+      check_row(8'hA0 + 8'(r));
+    check_row(8'h00);
+    check_row(8'hFF);
+    check_row(S_TCP);
+
+    // command 3 leaves row and staging alone
+    for (int w = 0; w < 16; w++)
+      axi_write(A_ROW_DATA + 16'(4 * w), 32'h3333_0000 + 32'(w));
+    axi_write(A_TABLE_ADDR, 32'hA1);
+    axi_write(A_TABLE_CMD, 32'h3);
+    wait_table_idle();
+    for (int w = 0; w < 16; w++)
+      read_check(A_ROW_DATA + 16'(4 * w), 32'h3333_0000 + 32'(w), "ROW_DATA after TABLE_CMD 3");
+    check_row(8'hA1);
+
+    $display("registers: ERROR and counters");
+    configure(1, S_ETH, 16, 6'h2A);
+    queue_stray(2);
+    queue_stack(plain_stack(0, 0, 0, 0, 0));
+    drain();
+    check_counters("registers");
+    axi_write(A_ERROR, {24'h0, E_SOP_IN_PACKET});
+    read_check(A_ERROR, {24'h0, E_STRAY_BEAT}, "ERROR after clearing another bit");
+    axi_write(A_ERROR, {24'h0, E_STRAY_BEAT}, 4'b0010);
+    read_check(A_ERROR, {24'h0, E_STRAY_BEAT}, "ERROR after a clear without its strobe");
+    clear_errors();
+    read_check(A_DROP_COUNT, 32'h2, "DROP_COUNT after clearing ERROR");
+  endtask
+
+  task automatic run_core_reset();
+    load_stack_table();
+    configure(1, S_ETH, 16, 6'h2A);
+    sink_mode = 1;
+    sink_percent = 70;
+
+    for (int round = 0; round < 3; round++) begin
+      longint start;
+      logic [31:0] data;
+      $display("core reset %0d: traffic", round);
+      for (int p = 0; p < 120; p++)
+        queue_stack(random_stack(), chance(30) ? random_range(1, 4) : 0, 10);
+      if (round == 1) begin
+        sink_mode = 3;
+      end
+      wait_cycles(200 + 50 * round);
+
+      // enter with a packet half sent and a register read in flight
+      start = cycle;
+      while (!(source_active && !source_beat.sop) && cycle - start < 500)
+        @(posedge clk);
+      fork
+        begin
+          axi_request request;
+          request = new(0, 1, A_PKT_COUNT);
+          axi_run(request);
+        end
+        begin
+          wait_cycles(1);
+          next_core_rst_n = 0;
+        end
+      join
+      $display("core reset %0d: asserted", round);
+      wait_cycles(10);
+      if (round == 1)
+        sink_mode = 1;
+
+      // an AXI access and a beat wait as the reset ends
+      if (round == 2) begin
+        next_core_rst_n = 1;
+        wait_cycles(8);
+        read_check(A_CONTROL, CONTROL_RESET, "CONTROL after core reset");
+        read_check(A_STACK_LIMIT, STACK_LIMIT_RESET, "STACK_LIMIT after core reset");
+        read_check(A_TABLE_ADDR, 32'h0, "TABLE_ADDR after core reset");
+        read_check(A_ROW_DATA + 16'd4, 32'h0, "ROW_DATA1 after core reset");
+        read_check(A_PKT_COUNT, 32'h0, "PKT_COUNT after core reset");
+        read_check(A_ERROR, 32'h0, "ERROR after core reset");
+        wait_cycles(40);
+        configure(1, S_ETH, 16, 6'h2A);
+      end else begin
+        fork
+          configure(1, S_ETH, 16, 6'h2A);
+          begin
+            wait_cycles(1);
+            next_core_rst_n = 1;
+          end
+        join
+      end
+      $display("core reset %0d: released", round);
+      drain();
+      check_counters($sformatf("after core reset %0d", round));
+      clear_errors();
+      // leave non-reset values to be cleared by the next round
+      axi_write(A_TABLE_ADDR, 32'h77);
+      axi_write(A_ROW_DATA + 16'd4, 32'h1234_5678);
+    end
+  endtask
+
+  task automatic run_control_reset();
+    logic [31:0] data;
+    load_stack_table();
+    configure(1, S_ETH, 16, 6'h2A);
+    sink_mode = 1;
+    sink_percent = 80;
+    for (int p = 0; p < 400; p++)
+      queue_stack(random_stack(), chance(20) ? random_range(1, 3) : 0);
+    wait_cycles(100);
+    axi_write(A_ROW_DATA + 16'd56, 32'h5555_AAAA);
+    axi_write(A_ROW_DATA + 16'd60, 32'h1111_2222);
+
+    for (int round = 0; round < 3; round++) begin
+      axi_request stuck;
+      axi_request waiting;
+      $display("control reset %0d: access in flight", round);
+      case (round)
+        0: begin
+          stuck = new(1, 0, A_ROW_DATA + 16'd60, 32'h6666_7777);
+          stuck.w_delay = 100000;
+        end
+        1: begin
+          stuck = new(0, 1, A_ROW_DATA + 16'd56);
+          stuck.hold_response = 1;
+        end
+        default: begin
+          stuck = new(1, 0, A_ROW_DATA + 16'd60, 32'h6666_7777);
+          stuck.hold_response = 1;
+        end
+      endcase
+      axi_queue.push_back(stuck);
+      wait_cycles(16);
+      next_ctl_rst_n = 0;
+      wait_cycles(4);
+      waiting = new(0, 1, A_CONTROL);
+      axi_queue.push_back(waiting);
+      wait_cycles(8);
+      next_ctl_rst_n = 1;
+      while (!waiting.done)
+        @(posedge clk);
+      if (!stuck.abandoned)
+        fail("the access in flight outlived the control reset");
+      if (waiting.abandoned || waiting.rresp != OKAY || waiting.rdata !== 32'h0010_0101)
+        fail($sformatf("read after control reset: %h %b", waiting.rdata, waiting.rresp));
+      // an abandoned write may or may not have taken effect
+      if (round == 2) begin
+        axi_read(A_ROW_DATA + 16'd60, data);
+        if (data === 32'h6666_7777)
+          staging[15] = data;
+      end
+
+      // a stale AW must not pair with the next W
+      axi_write(A_ROW_DATA + 16'd52, 32'h0BAD_F00D + 32'(round));
+      read_check(A_ROW_DATA + 16'd52, 32'h0BAD_F00D + 32'(round), "ROW_DATA13 after control reset");
+      read_check(A_ROW_DATA + 16'd56, staging[14], "ROW_DATA14 after control reset");
+      read_check(A_ROW_DATA + 16'd60, staging[15], "ROW_DATA15 after control reset");
+      wait_cycles(100);
+    end
+    drain();
+    check_counters("control reset");
+  endtask
+
+  task automatic run_backpressure();
+    load_stack_table();
+    configure(1, S_ETH, 16, 6'h2A);
+
+    $display("backpressure: random hv_ready");
+    sink_mode = 1;
+    sink_percent = 35;
+    for (int p = 0; p < 250; p++)
+      queue_stack(random_stack(), chance(20) ? random_range(1, 6) : 0, 15);
+    drain(60000);
+
+    $display("backpressure: long stalls");
+    sink_mode = 2;
+    for (int p = 0; p < 250; p++)
+      queue_stack(random_stack());
+    wait_cycles(400);
+
+    $display("backpressure: CONTROL.ENABLE low in traffic");
+    set_enable(0);
+    wait_cycles(600);
+    if (expected.size() > 1)
+      fail($sformatf("%0d taken packets not sent with CONTROL.ENABLE low", expected.size()));
+    set_enable(1);
+    drain(60000);
+    check_counters("backpressure");
+  endtask
+
+  task automatic run_stream_errors();
+    load_stack_table();
+    configure(1, S_ETH, 16, 6'h2A);
+    sink_mode = 1;
+    sink_percent = 75;
+
+    $display("stream errors: mixed faults");
+    for (int p = 0; p < 260; p++) begin
+      stack_t spec;
+      spec = random_stack();
+      case (random_range(0, 9))
+        0: queue_cut(spec, random_range(1, 9));
+        1: queue_stray(random_range(1, 3), random_range(0, 2));
+        2: begin
+          spec.length = random_range(257, 640);
+          queue_stack(spec);
+        end
+        3: begin
+          spec.length = random_range(1, 70);
+          spec.whole = 0;
+          queue_stack(spec, random_range(0, 2));
+        end
+        default: queue_stack(spec, chance(20) ? 1 : 0, 10);
+      endcase
+    end
+    drain();
+    check_counters("stream errors");
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      logic [7:0] mask;
+      mask = 8'(1 << bit_index);
+      axi_write(A_ERROR, {24'h0, mask});
+      expect_error_bits &= ~mask;
+      read_check(A_ERROR, {24'h0, expect_error_bits}, "ERROR after a one-bit clear");
+    end
+
+    $display("stream errors: every fault back to back");
+    sink_mode = 0;
+    queue_cut(random_stack(), 1);
+    queue_cut(random_stack(), 2);
+    queue_stack(plain_stack(0, 0, 0, 0, 12));
+    queue_stray(1);
+    queue_stack(plain_stack(0, 0, 1, 1, 33));
+    queue_stack(plain_stack(1, 1, 0, 2, 8 * 32 + 1));
+    queue_stray(2);
+    queue_cut(random_stack(), 8);
+    queue_stack(plain_stack(2, 2, 1, 0, 20 * 32));
+    queue_stack(plain_stack(0, 0, 0, 1, 1));
+    drain();
+    check_counters("back-to-back faults");
+  endtask
+
+  task automatic run_limits();
+    stack_t spec;
+    load_stack_table();
+
+    $display("limits: stack overflow at the default limits");
+    configure(1, S_ETH, 16, 6'h2A);
+    for (int p = 0; p < 30; p++) begin
+      spec = random_stack();
+      spec.vlans = 3;
+      spec.labels = (p % 3 == 0) ? 3 : random_range(0, 2);
+      if (p % 4 == 0) begin
+        spec.ipv6 = 1;
+        spec.labels = 0;
+        spec.extensions = 3;
+      end
+      queue_stack(spec);
+    end
+    drain();
+    check_counters("stack limit 2");
+    clear_errors();
+
+    $display("limits: stacks of three and none");
+    configure(1, S_ETH, 16, 6'h3F);
+    for (int p = 0; p < 30; p++) begin
+      spec = random_stack();
+      spec.vlans = random_range(1, 3);
+      spec.labels = random_range(0, 3);
+      spec.ipv6 = chance(50);
+      spec.extensions = spec.ipv6 ? random_range(2, 3) : 0;
+      queue_stack(spec);
+    end
+    drain();
+    configure(1, S_ETH, 16, 6'h00);
+    for (int p = 0; p < 20; p++)
+      queue_stack(random_stack());
+    drain();
+    configure(1, S_ETH, 16, 6'h24);
+    for (int p = 0; p < 20; p++)
+      queue_stack(random_stack());
+    drain();
+    check_counters("stack limits");
+    clear_errors();
+
+    $display("limits: state limit");
+    for (int limit = 0; limit < 7; limit++) begin
+      configure(1, S_ETH, 5'(limit == 6 ? 31 : limit), 6'h2A);
+      for (int p = 0; p < 8; p++)
+        queue_stack(random_stack());
+      drain();
+    end
+    check_counters("state limit");
+    clear_errors();
+
+    $display("limits: long headers and the end of the buffer");
+    configure(1, S_ETH, 31, 6'h3F);
+    for (int p = 0; p < 60; p++) begin
+      spec = random_stack();
+      case (p % 4)
+        0: begin
+          spec.ipv6 = 0;
+          spec.ihl = 15;
+        end
+        1: begin
+          spec.ipv6 = 1;
+          spec.extensions = random_range(1, 3);
+          foreach (spec.extension_length[e])
+            spec.extension_length[e] = random_range(4, 24);
+        end
+        2: begin
+          spec.ipv6 = 1;
+          spec.vlans = 2;
+          spec.labels = 2;
+          spec.extensions = 2;
+          spec.extension_length[0] = random_range(14, 20);
+          spec.extension_length[1] = random_range(0, 6);
+        end
+        default: begin
+          spec.ipv6 = 0;
+          spec.vlans = 2;
+          spec.labels = 3;
+          spec.ihl = random_range(9, 15);
+        end
+      endcase
+      spec.length = random_range(200, 420);
+      spec.whole = 0;
+      queue_stack(spec, random_range(0, 1));
+    end
+    drain();
+    check_counters("long headers");
+    clear_errors();
+
+    $display("limits: start state inside the stack");
+    configure(1, S_IPV4, 16, 6'h2A);
+    for (int p = 0; p < 16; p++) begin
+      logic [7:0] bytes [];
+      int length;
+      packet_builder packet;
+      packet = new();
+      packet.ipv4(random_range(5, 8), l4_protocol(p % 3, 0));
+      packet.tcp();
+      packet.put_random(random_range(0, 40));
+      bytes = new[packet.bytes.size()];
+      foreach (bytes[n])
+        bytes[n] = packet.bytes[n];
+      queue_packet(make_packet(bytes, bytes.size()));
+    end
+    drain();
+    check_counters("start state");
+  endtask
+
+  task automatic run_table_update();
+    load_stack_table();
+    configure(1, S_ETH, 16, 6'h2A);
+    sink_mode = 1;
+    sink_percent = 85;
+
+    $display("table update: rows rewritten in traffic");
+    for (int p = 0; p < 700; p++)
+      queue_stack(random_stack(), chance(10) ? 1 : 0);
+    for (int change = 0; change < 8; change++) begin
+      row_builder row;
+      wait_cycles(150);
+      row = new();
+      row.bits = current_model().rows[(change % 2 == 0) ? S_UDP : S_TCP];
+      row.field(0, 2, 16, C_SRC_PORT);
+      row.field(1, 0, 16, C_DST_PORT);
+      row.valid(32'h4000_0000 | 32'(change));
+      if (change % 4 == 3)
+        row.bits = (change % 2 == 0) ? snapshots[0].rows[S_UDP] : snapshots[0].rows[S_TCP];
+      write_row((change % 2 == 0) ? S_UDP : S_TCP, row.bits);
+      check_row(S_IPV4);
+      check_row((change % 2 == 0) ? S_UDP : S_TCP);
+    end
+    drain();
+    check_counters("table update");
+  endtask
+
+  task automatic run_random();
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      prs_model table_model;
+      logic [7:0] used [$];
+      logic [5:0] stack_limit;
+      int start;
+      $display("random: table %0d", table_index);
+      table_model = new();
+      build_random_table(table_model, used);
+      program_rows(table_model, used);
+      start = random_range(0, used.size() - 1);
+      stack_limit = 0;
+      for (int stack = 0; stack < 3; stack++)
+        stack_limit[2*stack +: 2] = chance(85) ? 2'(random_range(1, 3)) : 2'd0;
+      configure(1, used[start], 5'(chance(15) ? random_range(0, 31) : random_range(4, 14)), stack_limit);
+      sink_mode = 1;
+      sink_percent = random_range(40, 100);
+      for (int p = 0; p < 220; p++) begin
+        logic [7:0] bytes [];
+        int length;
+        length = chance(80) ? random_range(1, 256) : random_range(257, 400);
+        bytes = new[length];
+        foreach (bytes[n])
+          bytes[n] = 8'(random32());
+        steer_packet(current_model(), bytes, length);
+        case (random_range(0, 19))
+          0: queue_stray(1);
+          1: if (length > 32)
+               queue_packet(make_packet(bytes, 32 * ((length - 1) / 32), 1));
+             else
+               queue_packet(make_packet(bytes, length));
+          default: queue_packet(make_packet(bytes, length), chance(20) ? random_range(1, 4) : 0, 5);
+        endcase
+      end
+      drain(60000);
+      check_counters($sformatf("random table %0d", table_index));
+      clear_errors();
+    end
+  endtask
+
+  // main
+
+  // one initial block for each run
+  // Each run gets its own initial block, because the simulator inlines a run's tasks into the block
+  // that calls them, and one block holding every run compiles far too slowly.
+  event start_test;
+  event test_done;
+  bit test_known;
+
+  initial begin
+    @(start_test);
+    if (test_name == "workload") begin
+      test_known = 1;
+      run_workload();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "latency") begin
+      test_known = 1;
+      run_latency();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "registers") begin
+      test_known = 1;
+      run_registers();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "core_reset") begin
+      test_known = 1;
+      run_core_reset();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "control_reset") begin
+      test_known = 1;
+      run_control_reset();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "backpressure") begin
+      test_known = 1;
+      run_backpressure();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "stream_errors") begin
+      test_known = 1;
+      run_stream_errors();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "limits") begin
+      test_known = 1;
+      run_limits();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "table_update") begin
+      test_known = 1;
+      run_table_update();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "random") begin
+      test_known = 1;
+      run_random();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    #0;
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      -> test_done;
+    end
+  end
+
+  initial begin
+    prs_model empty_model;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+    errors += prs_model_check_pkg::check_model();
+
+    empty_model = new();
+    snapshots.push_back(empty_model);
+    foreach (staging[w])
+      staging[w] = 0;
+
+    reset_block();
+    read_check(A_ID, ID_VALUE, "ID");
+
+    -> start_test;
+    @(test_done);
+
+    drain();
+    $display("run %s finished after %0d cycles with %0d errors", test_name, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
