@@ -32,10 +32,10 @@ are named by their stage, and their records are in ``runs/``.
        registered. The window advances one cycle late, and the key and
        length of the next state are read from the window and the staged
        beat (96 bytes).
-     - ``+test=workload`` and ``+test=random`` check every field of every
-       vector against the model. The workload's IPv4 and IPv6 states have
-       more than six fields and cross beat boundaries, and its VLAN and MPLS
-       states use the stacks.
+     - ``+test=workload`` and ``+test=random`` (seeds 1 to 3) check every
+       field of every vector against the model. The workload's IPv4 and IPv6
+       states have more than six fields and cross beat boundaries, and its
+       VLAN and MPLS states use the stacks.
    * - R2
      - Back-to-back 128-byte packets of six states. One staged beat had to
        hold both the current packet's next beat and the next packet's first
@@ -157,7 +157,9 @@ are named by their stage, and their records are in ``runs/``.
      - The interface specification bounds the key and the length field to
        the state's window, and the first key to the packet's first beat.
        Key bits past them read as 0, in the model and in the RTL.
-     - A directed bench case with both key positions.
+     - ``+test=random`` with seeds 1 to 3, whose random rows take every key
+       offset and shift at bases throughout the buffer, checked against the
+       model.
    * - R13
      - A packet of 600 bytes parsed in three states. Its vector was complete
        after about 11 cycles but was held until the packet's last beat, so

@@ -865,7 +865,8 @@ run                         what it drives and checks
                             the end of the buffer, a start state inside the
                             stack
 ``+test=table_update``      rows rewritten during traffic
-``+test=random``            random tables and packets against the model
+``+test=random +seed=N``    random tables and packets against the model,
+                            with seeds 1, 2 and 3
 ==========================  ==================================================
 
 Every run checks each vector against the model and each port against its
