@@ -375,6 +375,9 @@ average, all within the figures above. Beats take 2 and 4 cycles at the
 input, which is never the limit. One table command from software costs one
 cycle of this budget.
 
+The workload run (``+test=workload``, RTL at commit 92e416a) measured
+3.000, 6.000 and 4.500 cycles a packet on these three streams.
+
 These margins rest on a packet switch without a gap. Each context runs a
 packet in ``2H`` cycles, and one lost turn a packet would make it ``2H+2``,
 or 4 cycles a packet at 64 bytes against 3.56.
@@ -409,7 +412,9 @@ The worst case is ``2H+6`` cycles, one cycle inside the bound. It holds only
 because the first beat reaches the lead pool straight from the ingress.
 Reading it back from the header buffer would cost two more cycles. The count
 does not depend on the packet's length, because the vector does not wait for
-the packet's last beat.
+the packet's last beat. The latency run (``+test=latency``, same commit)
+measured at most ``2H+5`` over its 81 packets, so ``latency_over_bound`` was
+-2.
 
 Clocks
 ------
@@ -882,8 +887,9 @@ or response code may be unknown afterwards (``make xcheck`` and
 Estimates and measured figures
 ------------------------------
 
-The plan's estimates stand until a run measures the figure. The runs are
-recorded in ``runs/`` under the names given here.
+The plan's estimates stand until a run measures the figure. The layout runs
+are recorded in ``runs/`` under the names given here, and the bench runs
+(``workload``, ``latency``) were made on the RTL at commit 92e416a.
 
 ===========================  =================  =================  ======
 figure                       estimate           measured           run
@@ -893,7 +899,11 @@ flip-flops                   8,700              9,293              r01
 SLVT share                   under 32%          3.6% / 10.0%       r01 / r02
 cell area with taps          6,620 um2          7,770 um2          r02
 core                         203.0 x 100.4 um   213.8 x 105.8 um   r02
-L1 / L2 slack                260 / 230 ps       -14 / +41 ps       r02
+L1 / L2 slack                260 / 320 ps       -14 / +41 ps       r02
+64-byte stream               3 cycles           3.000              workload
+128-byte stream              6 cycles           6.000              workload
+mixed stream                 4.5 cycles         4.500              workload
+latency over ``2H+7``        -1                 -2                 latency
 power at typical             50 mW                                 not run
 ===========================  =================  =================  ======
 
