@@ -578,7 +578,7 @@ port                   outside (ps)     inside (ps)      path inside
 The inside figure is the period less the outside delay and the 30 ps of
 uncertainty. ``hv_ready`` and ``ctl_clk_en`` are the only ports without a
 flip-flop at the pin. ``hv_ready`` fans out to the load enables of the head
-register through a buffer tree of about four levels along the egress strip.
+register through a buffer tree along the egress strip.
 
 Floorplan
 ---------
