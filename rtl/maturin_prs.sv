@@ -133,12 +133,13 @@ module maturin_prs
   logic [511:0] table_read_data;
 
   // Engine
-  logic       phase;
   logic       steal;
   logic       commit;
   logic       ending;
+  logic       restart;
   logic [7:0] issue_address;
-  logic [7:0] base_next;
+  logic [1:0] length_shift;
+  logic [11:0] base_plus_add;
   logic [31:0] valid_set;
   logic [1:0] stack_advance;
   logic       key_past_end;
@@ -149,7 +150,10 @@ module maturin_prs
   logic [1:0]                    ctx_read_request;
   logic [1:0][2:0]               ctx_read_slot;
   logic [1:0][2:0]               ctx_read_beat;
-  logic [1:0][ALIGN_BYTES*8-1:0] ctx_aligned;
+  logic [1:0][23:0]              ctx_key_bytes;
+  logic [1:0]                    ctx_base_beyond;
+  logic [4:0]                    length_offset;
+  logic [7:0]                    length_mask;
   logic [1:0]                    ctx_ready;
   logic [1:0][7:0]               ctx_base;
   logic [1:0][5:0]               ctx_key_room;
@@ -278,7 +282,7 @@ module maturin_prs
     .slot_count       (slot_count),
     .slot_closed      (slot_closed),
     .slot_length      (slot_length),
-    .read_busy        (ctx_read_request[phase]),
+    .read_busy        (|ctx_read_request),
     .read_request     (lead_read_request),
     .read_slot        (lead_read_slot),
     .read_beat        (lead_read_beat),
@@ -306,9 +310,11 @@ module maturin_prs
   );
 
   // Read for the context in its L1 slot, else for the lead beats
-  assign read_enable = ctx_read_request[phase] | lead_read_request;
-  assign read_slot = ctx_read_request[phase] ? ctx_read_slot[phase] : lead_read_slot;
-  assign read_beat = ctx_read_request[phase] ? ctx_read_beat[phase] : lead_read_beat;
+  // A context reads only in its L1 slot and drives its address only then, and the pool reads only
+  // when no context does, so the three addresses are merged by OR.
+  assign read_enable = |ctx_read_request | lead_read_request;
+  assign read_slot = ctx_read_slot[0] | ctx_read_slot[1] | lead_read_slot;
+  assign read_beat = ctx_read_beat[0] | ctx_read_beat[1] | lead_read_beat;
 
   prs_header_buffer u_header_buffer (
     .clk          (clk),
@@ -338,7 +344,6 @@ module maturin_prs
   prs_engine u_engine (
     .clk                   (clk),
     .rst                   (core_rst),
-    .phase                 (phase),
     .cfg_start_state       (cfg_start_state),
     .tbl_req               (tbl_req),
     .tbl_write             (tbl_write),
@@ -351,7 +356,10 @@ module maturin_prs
     .table_address         (table_address),
     .table_write_data      (table_write_data),
     .table_read_data       (table_read_data),
-    .ctx_aligned           (ctx_aligned),
+    .ctx_key_bytes         (ctx_key_bytes),
+    .ctx_base_beyond       (ctx_base_beyond),
+    .length_offset         (length_offset),
+    .length_mask           (length_mask),
     .ctx_ready             (ctx_ready),
     .ctx_base              (ctx_base),
     .ctx_key_room          (ctx_key_room),
@@ -363,8 +371,10 @@ module maturin_prs
     .steal                 (steal),
     .commit                (commit),
     .ending                (ending),
+    .restart               (restart),
     .issue_address         (issue_address),
-    .base_next             (base_next),
+    .length_shift          (length_shift),
+    .base_plus_add         (base_plus_add),
     .valid_set             (valid_set),
     .stack_advance         (stack_advance),
     .key_past_end          (key_past_end),
@@ -378,7 +388,6 @@ module maturin_prs
     .clk               (clk),
     .rst               (core_rst),
     .context_id        (2'b10),
-    .phase             (phase),
     .cfg_start_state   (cfg_start_state),
     .cfg_state_limit   (cfg_state_limit),
     .cfg_stack_limit   (cfg_stack_limit),
@@ -405,7 +414,13 @@ module maturin_prs
     .read_slot_q       (read_slot_q),
     .read_beat_q       (read_beat_q),
     .read_data         (read_data),
-    .aligned           (ctx_aligned),
+    .key_offset        (table_read_data[KEY_OFFSET_LSB +: 5]),
+    .key_bytes         (ctx_key_bytes),
+    .length_offset     (length_offset),
+    .length_mask       (length_mask),
+    .length_shift      (length_shift),
+    .base_plus_add     (base_plus_add),
+    .base_beyond       (ctx_base_beyond),
     .ready             (ctx_ready),
     .base              (ctx_base),
     .key_room          (ctx_key_room),
@@ -418,8 +433,8 @@ module maturin_prs
     .steal             (steal),
     .commit            (commit),
     .ending            (ending),
+    .restart           (restart),
     .issue_address     (issue_address),
-    .base_next         (base_next),
     .valid_set         (valid_set),
     .stack_advance     (stack_advance),
     .key_past_end      (key_past_end),

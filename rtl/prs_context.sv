@@ -8,7 +8,6 @@ module prs_context
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      context_id,
-  input  logic                      phase,
   input  logic [7:0]                cfg_start_state,
   input  logic [4:0]                cfg_state_limit,
   input  logic [5:0]                cfg_stack_limit,
@@ -40,7 +39,13 @@ module prs_context
   input  logic [2:0]                read_beat_q,
   input  logic [255:0]              read_data,
 
-  output logic [ALIGN_BYTES*8-1:0]  aligned,
+  input  logic [4:0]                key_offset,
+  output logic [23:0]               key_bytes,
+  input  logic [4:0]                length_offset,
+  input  logic [7:0]                length_mask,
+  input  logic [1:0]                length_shift,
+  input  logic [11:0]               base_plus_add,
+  output logic                      base_beyond,
   output logic                      ready,
   output logic [7:0]                base,
   output logic [5:0]                key_room,
@@ -54,8 +59,8 @@ module prs_context
   input  logic                      steal,
   input  logic                      commit,
   input  logic                      ending,
+  input  logic                      restart,
   input  logic [7:0]                issue_address,
-  input  logic [7:0]                base_next,
   input  logic [31:0]               valid_set,
   input  logic [1:0]                stack_advance,
   input  logic                      key_past_end,
@@ -84,8 +89,20 @@ module prs_context
   localparam int WIN1 = 0;
   localparam int STAGED = 1;
 
+  logic                       l1_slot_q;
   logic                       l1_slot;
   logic                       issue_slot;
+  logic [511:0]               key_source;
+  logic [5:0]                 key_start;
+  logic [23:0]                key_window;
+  logic [7:0]                 length_window;
+  logic [7:0]                 length_byte;
+  logic [11:0]                base_sum;
+  logic [7:0]                 base_next;
+  logic                       window_ready;
+  logic [5:0]                 room_to_end;
+  logic [5:0]                 room_to_buffer_end;
+  logic [7:0]                 alternate;
 
   logic                       claim_q;
   logic [2:0]                 cur_slot_q;
@@ -161,6 +178,7 @@ module prs_context
   logic                       vector_pending;
   logic [2:0]                 vector_distance;
   logic                       vector_clear;
+  logic                       vector_clear_q;
 
   logic                       select;
   logic [CONTAINERS-1:0]      write_enable;
@@ -168,8 +186,18 @@ module prs_context
   logic                       select_overflow;
   logic                       select_beyond;
 
-  assign l1_slot = (phase == context_id);
-  assign issue_slot = ~l1_slot;
+  // Alternate the slots, context 0 reading first after reset
+  // Each context keeps its own copy of the slot so that no one flop fans out to both.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_slot_q <= ~context_id;
+    end else begin
+      l1_slot_q <= ~l1_slot_q;
+    end
+  end
+
+  assign l1_slot = l1_slot_q;
+  assign issue_slot = ~l1_slot_q;
   assign my_commit = commit & issue_slot;
 
   // Name the beat each register waits for
@@ -301,7 +329,7 @@ module prs_context
   // Issue the next row read in this context's slot
   always_comb begin
     if (l2_q) begin
-      would_issue = ~my_commit | ~ending | lead_ready;
+      would_issue = ~my_commit | ~ending | (lead_ready & restart);
       would_first = my_commit & ending;
     end else begin
       would_issue = resume_q | (~busy_q & lead_ready);
@@ -309,17 +337,20 @@ module prs_context
     end
   end
 
-  assign issue_request = l2_q | resume_q | (~busy_q & lead_ready);
+  // Read the start state in every idle turn, which keeps the lead pool off the table enable
+  assign issue_request = issue_slot & (l2_q | resume_q | ~busy_q);
 
   always_comb begin
     if (l2_q) begin
-      alternate_address = current_address_q;
+      alternate = current_address_q;
     end else if (resume_q) begin
-      alternate_address = resume_address_q;
+      alternate = resume_address_q;
     end else begin
-      alternate_address = cfg_start_state;
+      alternate = cfg_start_state;
     end
   end
+
+  assign alternate_address = {8{issue_slot}} & alternate;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -414,34 +445,52 @@ module prs_context
 
   always_comb begin
     read_request = 1'b0;
-    read_slot = need_slot[1];
-    read_beat = need_beat[1][2:0];
+    read_slot = 3'd0;
+    read_beat = 3'd0;
     for (int r = 1; r >= 0; r--) begin
       if (need_read[r]) begin
         read_request = l1_slot;
-        read_slot = need_slot[r];
-        read_beat = need_beat[r][2:0];
+        read_slot = {3{l1_slot}} & need_slot[r];
+        read_beat = {3{l1_slot}} & need_beat[r][2:0];
       end
     end
   end
 
-  // Align the state's window to the base for the key and length selects
+  // Select the key from the state's window
   // The window moves at the end of L1, so a base in its second beat reads the second beat and the
-  // staged beat, and needs the staged beat to be in.
+  // staged beat, and needs the staged beat to be in. The byte index adds the base's place in its
+  // beat to the row's key offset, so that one 64-to-1 select follows the row.
   assign state_window = pos_q[5] ? {beat_q[STAGED], beat_q[WIN1]} : {beat_q[WIN1], win0_q};
 
   always_comb begin
     if (first_q) begin
-      aligned = {16'd0, lead_beat0};
-      ready = 1'b1;
+      key_source = {256'd0, lead_beat0};
+      key_start = {1'b0, key_offset};
+      window_ready = 1'b1;
     end else begin
-      aligned = (ALIGN_BYTES*8)'(state_window >> {pos_q[4:0], 3'd0});
-      ready = win0_valid_q & beat_valid_q[WIN1] & (pos_q < 8'd64) & (~pos_q[5] | beat_valid_q[STAGED]);
+      key_source = state_window;
+      key_start = {1'b0, pos_q[4:0]} + {1'b0, key_offset};
+      window_ready = win0_valid_q & beat_valid_q[WIN1] & (pos_q < 8'd64) & (~pos_q[5] | beat_valid_q[STAGED]);
     end
   end
 
-  assign base = base_q;
+  assign key_window = 24'(key_source >> {key_start, 3'd0});
+
+  // Drive the engine's L1 inputs in this context's L1 slot only
+  assign key_bytes = {24{l1_slot}} & {key_window[7:0], key_window[15:8], key_window[23:16]};
+  assign ready = l1_slot & window_ready;
+  assign base = {8{l1_slot}} & base_q;
+  assign key_room = {6{l1_slot}} & room_to_end;
+  assign buffer_room = {6{l1_slot}} & room_to_buffer_end;
+  assign limit_hit = l1_slot & (states_q + 5'd1 == limit);
   assign pkt_slot = first_q ? lead_slot : cur_slot_q;
+
+  // Advance the base in L2, with the length byte from the window as it stands for the state
+  assign length_window = 8'({beat_q[WIN1], win0_q} >> {({1'b0, base_q[4:0]} + {1'b0, length_offset}), 3'd0});
+  assign length_byte = length_window & length_mask;
+  assign base_sum = base_plus_add + ({4'd0, length_byte} << length_shift);
+  assign base_next = base_sum[7:0];
+  assign base_beyond = issue_slot & (|base_sum[11:8]);
 
   // Count the key offsets left before the packet's end and the buffer's end
   // Offsets of 32 and up cannot be named, so both counts stop at 32.
@@ -450,18 +499,17 @@ module prs_context
 
   always_comb begin
     if (!slot_closed[pkt_slot]) begin
-      key_room = 6'd32;
+      room_to_end = 6'd32;
     end else if (slot_length[pkt_slot] <= {1'b0, base_q}) begin
-      key_room = 6'd0;
+      room_to_end = 6'd0;
     end else if (packet_room >= 9'd32) begin
-      key_room = 6'd32;
+      room_to_end = 6'd32;
     end else begin
-      key_room = packet_room[5:0];
+      room_to_end = packet_room[5:0];
     end
-    buffer_room = (end_room >= 9'd32) ? 6'd32 : end_room[5:0];
+    room_to_buffer_end = (end_room >= 9'd32) ? 6'd32 : end_room[5:0];
   end
   assign limit = (cfg_state_limit == 5'd0) ? 5'd1 : cfg_state_limit;
-  assign limit_hit = (states_q + 5'd1 == limit);
 
   // Resolve the descriptors with this state's base and stack counts
   // Stack 0 stands for no stack, with a count of 0 that never overflows.
@@ -598,12 +646,27 @@ module prs_context
   assign vector_error = error_q;
 
   // Let a new packet write only when the old vector surely leaves by then
-  // Egress holds the two oldest vectors, so a vector within two of the head is taken in the
-  // cycle after this one at the latest.
-  assign vector_pending = vector_written_q | (stage_valid_q & stage_last_q);
-  assign vector_distance = vector_index_q - head_index;
+  // Egress holds the two oldest vectors, so a vector within two of the head is taken by the
+  // cycle after it is complete. The check is made in L1, since a position only falls, and
+  // registered for L2 to keep it off the table address.
+  // A packet whose first fields are written in this cycle owns the vector from the next one.
+  assign vector_pending = vector_written_q | (stage_valid_q & (stage_last_q | stage_fresh_q)) | (second_q & ending_q);
+  assign vector_distance = ((stage_valid_q & stage_fresh_q) ? cur_index_q : vector_index_q) - head_index;
   assign vector_clear = ~vector_pending | (vector_distance <= 3'd1);
-  assign l2_ok = l2_q & win0_valid_q & beat_valid_q[WIN1] & (~fresh_q | vector_clear);
+
+  always_ff @(posedge clk) begin
+    if (l1_slot) begin
+      vector_clear_q <= vector_clear;
+    end
+  end
+
+  assign l2_ok = issue_slot & l2_q & win0_valid_q & beat_valid_q[WIN1] & (~fresh_q | vector_clear_q);
+
+  // Check that no vector is written over before it leaves
+  vector_kept: assert property (
+    @(posedge clk) disable iff (rst)
+    (stage_valid_q && stage_fresh_q && vector_written_q && !vector_taken) |=> vector_taken
+  ) else $error("vector written over before it left");
 
   // Report events
   assign ev_key_past_end = key_past_end & issue_slot;

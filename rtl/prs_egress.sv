@@ -199,8 +199,11 @@ module prs_egress
     end
   end
 
+  // Give the contexts the head as registered
+  // It trails the head by the vector sent in the last cycle, which only makes a context's check
+  // stricter, and keeps hv_ready's flip-flop off the table address.
   assign tail_index = write_q[2:0];
-  assign head_index = head;
+  assign head_index = read_q[2:0];
 
   // Report transfers
   assign ev_hv_out = sent_last;

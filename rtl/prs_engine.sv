@@ -5,7 +5,6 @@ module prs_engine
 (
   input  logic                          clk,
   input  logic                          rst,
-  output logic                          phase,
   input  logic [7:0]                    cfg_start_state,
 
   input  logic                          tbl_req,
@@ -21,7 +20,12 @@ module prs_engine
   output logic [511:0]                  table_write_data,
   input  logic [511:0]                  table_read_data,
 
-  input  logic [1:0][ALIGN_BYTES*8-1:0] ctx_aligned,
+  input  logic [1:0][23:0]              ctx_key_bytes,
+  input  logic [1:0]                    ctx_base_beyond,
+  output logic [4:0]                    length_offset,
+  output logic [7:0]                    length_mask,
+  output logic [1:0]                    length_shift,
+  output logic [11:0]                   base_plus_add,
   input  logic [1:0]                    ctx_ready,
   input  logic [1:0][7:0]               ctx_base,
   input  logic [1:0][5:0]               ctx_key_room,
@@ -34,8 +38,8 @@ module prs_engine
   output logic                          steal,
   output logic                          commit,
   output logic                          ending,
+  output logic                          restart,
   output logic [7:0]                    issue_address,
-  output logic [7:0]                    base_next,
   output logic [31:0]                   valid_set,
   output logic [1:0]                    stack_advance,
   output logic                          key_past_end,
@@ -43,21 +47,20 @@ module prs_engine
   output logic                          error_beyond
 );
 
-  logic                          owner;
-  logic [ALIGN_BYTES*8-1:0]      aligned;
-  logic [23:0]                   key_window;
-  logic [7:0]                    length_window;
+  logic [7:0]                    base;
+  logic [5:0]                    key_room;
+  logic [5:0]                    buffer_room;
+  logic [7:0]                    alternate_address;
   logic [4:0]                    key_offset;
   logic [2:0]                    key_shift;
-  logic [4:0]                    length_offset;
   logic                          ready;
   logic [4:0][7:0]               candidate;
   logic [4:0]                    candidate_end;
   logic [3:0]                    mask_nonzero;
   logic [3:0][23:0]              shifted_mask;
   logic [3:0][23:0]              shifted_value;
-  logic [1:0]                    length_shift;
-  logic [11:0]                   base_plus_add;
+  logic [1:0]                    row_length_shift;
+  logic [11:0]                   row_base_plus_add;
 
   logic [23:0]                   key_bytes_q;
   logic [3:0][23:0]              key_value_q;
@@ -65,7 +68,8 @@ module prs_engine
   logic [3:0]                    mask_nonzero_q;
   logic [4:0][7:0]               candidate_q;
   logic [4:0]                    candidate_end_q;
-  logic [7:0]                    length_byte_q;
+  logic [4:0]                    length_offset_q;
+  logic [7:0]                    length_mask_q;
   logic [1:0]                    length_shift_q;
   logic [11:0]                   base_plus_add_q;
   logic [31:0]                   valid_set_q;
@@ -81,7 +85,6 @@ module prs_engine
   logic [4:0]                    pick;
   logic [7:0]                    selected;
   logic                          selected_end;
-  logic [11:0]                   base_sum;
   logic                          base_beyond;
   logic                          forced_end;
   logic                          table_take;
@@ -89,26 +92,16 @@ module prs_engine
   logic [7:0]                    late_address;
   logic                          use_late;
 
-  // Alternate the contexts
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= ~phase;
-    end
-  end
-
-  assign owner = ~phase;
-
-  // L1: select key and length from the aligned header of the reading context
-  assign aligned = ctx_aligned[phase];
+  // L1: take the key bytes and the base of the reading context
+  // Each context drives its L1 outputs only in its L1 slot and its issue outputs only in its
+  // issue slot, so the two are merged by OR.
+  assign base = ctx_base[0] | ctx_base[1];
+  assign key_room = ctx_key_room[0] | ctx_key_room[1];
+  assign buffer_room = ctx_buffer_room[0] | ctx_buffer_room[1];
   assign key_offset = table_read_data[KEY_OFFSET_LSB +: 5];
   assign key_shift = table_read_data[KEY_SHIFT_LSB +: 3];
-  assign length_offset = table_read_data[LEN_OFFSET_LSB +: 5];
-  assign key_window = 24'(aligned >> {key_offset, 3'd0});
-  assign length_window = 8'(aligned >> {length_offset, 3'd0});
 
-  assign ready = ctx_ready[phase];
+  assign ready = |ctx_ready;
 
   // L1: line the compare values and masks up with the unshifted key bytes
   for (genvar i = 0; i < 4; i++) begin : g_align
@@ -117,8 +110,8 @@ module prs_engine
   end
 
   // L1: add the length field's constant to the base ahead of the field
-  assign length_shift = table_read_data[LEN_SHIFT_LSB +: 2];
-  assign base_plus_add = {4'd0, ctx_base[phase]} + ({6'd0, table_read_data[LEN_ADD_LSB +: 6]} << length_shift);
+  assign row_length_shift = table_read_data[LEN_SHIFT_LSB +: 2];
+  assign row_base_plus_add = {4'd0, base} + ({6'd0, table_read_data[LEN_ADD_LSB +: 6]} << row_length_shift);
 
   // L1: turn END into the start of the next packet
   for (genvar i = 0; i < 5; i++) begin : g_candidate
@@ -134,21 +127,22 @@ module prs_engine
 
   // L1 to L2 register
   always_ff @(posedge clk) begin
-    key_bytes_q <= {key_window[7:0], key_window[15:8], key_window[23:16]};
+    key_bytes_q <= ctx_key_bytes[0] | ctx_key_bytes[1];
     key_value_q <= shifted_value;
     key_mask_q <= shifted_mask;
     mask_nonzero_q <= mask_nonzero;
     candidate_q <= candidate;
     candidate_end_q <= candidate_end;
-    length_byte_q <= length_window & table_read_data[LEN_MASK_LSB +: 8];
-    length_shift_q <= length_shift;
-    base_plus_add_q <= base_plus_add;
+    length_offset_q <= table_read_data[LEN_OFFSET_LSB +: 5];
+    length_mask_q <= table_read_data[LEN_MASK_LSB +: 8];
+    length_shift_q <= row_length_shift;
+    base_plus_add_q <= row_base_plus_add;
     valid_set_q <= table_read_data[VALID_SET_LSB +: 32];
     stack_advance_q <= table_read_data[STACK_ADVANCE_LSB +: 2];
     ready_q <= ready;
-    key_beyond_q <= ({1'b0, key_offset} >= ctx_buffer_room[phase]);
-    key_past_end_q <= ({1'b0, key_offset} >= ctx_key_room[phase]) & ({1'b0, key_offset} < ctx_buffer_room[phase]);
-    limit_hit_q <= ctx_limit_hit[phase];
+    key_beyond_q <= ({1'b0, key_offset} >= buffer_room);
+    key_past_end_q <= ({1'b0, key_offset} >= key_room) & ({1'b0, key_offset} < buffer_room);
+    limit_hit_q <= |ctx_limit_hit;
   end
 
   // L2: compare the four entries
@@ -175,12 +169,15 @@ module prs_engine
   end
 
   // L2: advance the base
-  assign base_sum = base_plus_add_q + ({4'd0, length_byte_q} << length_shift_q);
-  assign base_beyond = |base_sum[11:8];
-  assign base_next = base_sum[7:0];
+  // L2: let the deciding context add the length field to the base
+  assign length_offset = length_offset_q;
+  assign length_mask = length_mask_q;
+  assign length_shift = length_shift_q;
+  assign base_plus_add = base_plus_add_q;
+  assign base_beyond = |ctx_base_beyond;
 
   // L2: decide the state
-  assign commit = ctx_l2_ok[owner] & ready_q;
+  assign commit = |ctx_l2_ok & ready_q;
   assign forced_end = limit_hit_q | key_beyond_q;
   assign ending = commit & (selected_end | forced_end | base_beyond);
   assign error_state_limit = commit & ~selected_end & limit_hit_q;
@@ -206,13 +203,17 @@ module prs_engine
 
   // Address the table
   // The late next-state select goes through one mux only; everything else is settled from
-  // registers in the early address.
-  assign late_address = base_beyond ? cfg_start_state : selected;
+  // registers in the early address. A parse that ends because the next base passes the buffer
+  // has read the selected row instead of the start state, so its context starts the next packet
+  // one turn later (restart low), which keeps the base adder off this path.
+  assign late_address = selected;
+  assign restart = selected_end | forced_end | ~base_beyond;
   assign use_late = commit & ~forced_end;
-  assign issue_address = use_late ? late_address : (commit ? cfg_start_state : ctx_alternate_address[owner]);
-  assign early_address = table_take ? tbl_addr : (commit ? cfg_start_state : ctx_alternate_address[owner]);
+  assign alternate_address = ctx_alternate_address[0] | ctx_alternate_address[1];
+  assign issue_address = use_late ? late_address : (commit ? cfg_start_state : alternate_address);
+  assign early_address = table_take ? tbl_addr : (commit ? cfg_start_state : alternate_address);
   assign table_address = (use_late & ~table_take) ? late_address : early_address;
-  assign table_enable = table_take | ctx_issue_request[owner];
+  assign table_enable = table_take | (|ctx_issue_request);
   assign table_write = table_take & tbl_write;
   assign table_write_data = tbl_wdata;
 

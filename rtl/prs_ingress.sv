@@ -118,7 +118,7 @@ module prs_ingress
   logic                   oldest;
   logic [1:0]             chosen;
   logic [1:0]             holds;
-  logic [1:0]             held_entry;
+  logic [1:0][3:0]        held_entry_q;
   logic [1:0]             freed;
   logic [1:0][1:0]        need;
 
@@ -378,18 +378,31 @@ module prs_ingress
     assign mine[0] = claimed_q[0] & (claim_owner_q[0] == 1'(c));
     assign mine[1] = claimed_q[1] & (claim_owner_q[1] == 1'(c));
     assign holds[c] = |mine;
-    assign held_entry[c] = mine[1];
     assign chosen[c] = claimable[oldest] ? oldest : ~oldest;
     assign lead_ready[c] = holds[c] | (|claimable);
-    assign lead_beat0[c] = entry_beat_q[held_entry[c]][0];
-    assign lead_beat1[c] = fill_data[held_entry[c]][1];
-    assign lead_valid1[c] = fill_valid[held_entry[c]][1];
-    assign lead_early1[c] = early_valid[held_entry[c]][1];
-    assign lead_slot[c] = entry_slot_q[held_entry[c]];
-    assign lead_index[c] = entry_index_q[held_entry[c]];
+
+    // Note the claimed entry in four copies
+    // Each copy selects a quarter of the 512 lead bits, because one flop would drive them all
+    // across the block.
+    always_ff @(posedge clk) begin
+      if (claim[c] && !holds[c]) begin
+        held_entry_q[c] <= {4{chosen[c]}};
+      end
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign lead_beat0[c][64*q +: 64] = entry_beat_q[held_entry_q[c][q]][0][64*q +: 64];
+      assign lead_beat1[c][64*q +: 64] = fill_data[held_entry_q[c][q]][1][64*q +: 64];
+    end
+
+    assign lead_valid1[c] = fill_valid[held_entry_q[c][0]][1];
+    assign lead_early1[c] = early_valid[held_entry_q[c][0]][1];
+    assign lead_slot[c] = entry_slot_q[held_entry_q[c][0]];
+    assign lead_index[c] = entry_index_q[held_entry_q[c][0]];
   end
 
   // Fetch missing lead beats of held entries when no context reads
+  // The address is 0 when no read is asked for, so the top merges it with the contexts' by OR.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       for (int b = 0; b < 2; b++) begin
@@ -397,11 +410,11 @@ module prs_ingress
       end
     end
     read_request = 1'b0;
-    read_slot = entry_slot_q[~oldest];
-    read_beat = 3'd1;
+    read_slot = 3'd0;
+    read_beat = 3'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (need[(k < 2) ? oldest : ~oldest][k % 2]) begin
-        read_request = ~read_busy;
+      if (need[(k < 2) ? oldest : ~oldest][k % 2] && !read_busy) begin
+        read_request = 1'b1;
         read_slot = entry_slot_q[(k < 2) ? oldest : ~oldest];
         read_beat = 3'(k % 2);
       end

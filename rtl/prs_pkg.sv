@@ -26,9 +26,6 @@ package prs_pkg;
   localparam int VALID_SET_LSB = 199;
   localparam int STACK_ADVANCE_LSB = 231;
 
-  // Bytes of the aligned header that the key and length selects can reach
-  localparam int ALIGN_BYTES = 34;
-
   // Descriptor as stored in the row
   typedef struct packed {
     logic [1:0] stack_index;
