@@ -62,11 +62,12 @@ are named by their stage, and their records are in ``runs/``.
        bit shift, and undercounted the byte select from 96 bytes. Counted
        with the kit's slow-corner delays, L1 came to about 1,040 ps in LVT.
      - serious
-     - The context aligns its bytes to the base while the table is read,
-       and the table is clocked 50 ps early. The key's bit shift is applied
-       to the compare values and masks in L1, so that L2 compares the key
-       bytes as they stand. The plan estimates L1 at 680 ps and L2 at 620 ps
-       with the B0 reserve.
+     - The key is taken by one 64-to-1 byte select in the context, indexed
+       by the base's place in its beat plus the key offset, and the table is
+       clocked 50 ps early. The key's bit shift is applied to the compare
+       values and masks in L1, so that L2 compares the key bytes as they
+       stand, and the length byte is read in L2. The plan estimates L1 at
+       685 ps and L2 at 620 ps with the B0 reserve.
      - Placed timing at SS, with the worst L1 and L2 paths in the run
        record. Routed timing at sign-off confirms it.
    * - R5

@@ -41,8 +41,8 @@ Units
        one write and one read per cycle
    * - ``prs_context`` (two)
      - window of two beats, staged beat, header base, stack counts, state
-       count, alignment for the key and length select, descriptor
-       resolution, its own header vector of 928 bits
+       count, key and length select, next base, descriptor resolution, its
+       own header vector of 928 bits
    * - ``prs_crossbar`` (one in each context)
      - ``EXTRACTORS`` extractors on the context's window, their output
        register, and the container write logic
@@ -137,38 +137,41 @@ The work in each cycle is:
 
 L1 (read)
    The table macros read the row, whose address was registered at the start
-   of the cycle. Meanwhile the context aligns its bytes so that the state's
-   header base comes first and passes 34 bytes from the base onward to the
-   engine. When the row arrives, ``key_offset`` picks the three bytes that
-   hold the key and ``len_offset`` picks the length byte, which is masked at
-   once. The key itself is not shifted. Instead the four compare values and
-   masks are shifted by ``key_shift`` to line up with the three key bytes as
-   they stand, and each value is ANDed with its mask. The constant part of
-   the header length (``len_add`` shifted by ``len_shift``) is added to the
-   base. A next state of 255 (END) among the four entries and the default is
-   replaced by the start state already here, with a flag that it ends the
-   parse. Every descriptor of the row is resolved with the base and stack
-   counts of this state (see Extraction). All of these are registered at the
-   end of the cycle, with two flags on the key's position. The context keeps
-   the number of bytes from the base to the packet's end, once the packet
-   has ended, and to byte 256, and the engine compares ``key_offset`` with
-   both. The key lies beyond the buffer when its first byte is at 256 or
-   more, and ``key_past_end_q`` is set when it lies at or past the packet's
-   end but below 256.
+   of the cycle. When the row arrives, the context in L1 selects the key's
+   three bytes from its state window with one 64-to-1 byte select, indexed
+   by the base's place in its beat plus ``key_offset``. The key itself is
+   not shifted. Instead the engine shifts the four compare values and masks
+   by ``key_shift`` to line up with the three key bytes as they stand, and
+   ANDs each value with its mask. It also adds the constant part of the
+   header length (``len_add`` shifted by ``len_shift``) to the base, and
+   replaces a next state of 255 (END) among the four entries and the default
+   by the start state, with a flag that it ends the parse. Every descriptor
+   of the row is resolved with the base and stack counts of this state (see
+   Extraction). All of these are registered at the end of the cycle, with
+   two flags on the key's position. The context keeps the number of bytes
+   from the base to the packet's end, once the packet has ended, and to byte
+   256, and the engine compares ``key_offset`` with both. The key lies beyond
+   the buffer when its first byte is at 256 or more, and ``key_past_end_q``
+   is set when it lies at or past the packet's end but below 256.
 
 L2 (decide)
    The engine masks the key bytes with each of the four aligned masks,
    compares them with the aligned values, and takes the candidate of the
-   lowest entry that hits, or the default. The state ends the parse if that candidate was END,
-   if it is the packet's last allowed state, or if the key or the next base
-   lies at 256 or beyond. The next-state address goes to the table through
-   one multiplexer. It is the chosen candidate, or, when the parse ends, the
-   start state for the context's next packet. A table command from software
-   has priority on the address. The next base is the sum from L1 plus the
-   masked length byte shifted by ``len_shift``. The context takes it, ORs
-   ``valid_set`` into its validity bits and advances the stack that
-   the row names. The first ``EXTRACTORS`` descriptors are extracted in this
-   cycle.
+   lowest entry that hits, or the default. The state ends the parse if that
+   candidate was END, if it is the packet's last allowed state, or if the
+   key or the next base lies at 256 or beyond. The next-state address goes
+   to the table through one multiplexer. It is the chosen candidate, or,
+   when the parse ends, the start state for the context's next packet. A
+   table command from software has priority on the address. Meanwhile the
+   context reads the length byte from its window, masks and shifts it, and
+   adds it to the sum from L1, which gives the next base. It ORs
+   ``valid_set`` into its validity bits and advances the stack that the row
+   names. The first ``EXTRACTORS`` descriptors are extracted in this cycle.
+
+A parse that ends only because the next base lies at 256 or beyond is
+known too late for the table address, which has already gone out with the
+chosen candidate. The context then starts its next packet one turn later,
+which keeps the base adder off the address path.
 
 The four entry hits and the default select are the nets ``key_hit[3:0]`` and
 ``take_default`` in ``prs_engine``. They are kept through synthesis for the B0
@@ -197,13 +200,14 @@ without a read.
 The window advances one cycle late. A state's fields are taken from the
 window as it stood for that state, in the state's L2 and in the cycle after,
 which is the next state's L1. The window moves to the next state's beats
-only at the end of that L1. The key and length of the next state are
-selected in that same L1, so they read from the window and the staged beat
-together. If the new base lies in the window's second beat, the context
-aligns the second beat and the staged beat, and otherwise the two window
-beats, which gives each state its own 64 bytes. A state that advances the
-base by at most 32 bytes moves the window by at most one beat, and its next
-key and length then always lie within those 96 bytes.
+only at the end of that L1. The key of the next state is selected in that
+same L1, so it reads from the window and the staged beat together. If the
+new base lies in the window's second beat, the key select takes the second
+beat and the staged beat, and otherwise the two window beats, which gives
+each state its own 64 bytes. The length byte is read in L2, when the window
+has moved. A state that advances the base by at most 32 bytes moves the
+window by at most one beat, and its next key then always lies within those
+96 bytes.
 
 A state that advances the base by more than 32 bytes (IPv4 with options, a
 long extension header) needs more than one beat of movement. Its next state
@@ -494,14 +498,12 @@ step                                                        ps
 ==========================================================  ======
 macro clock to read data, 218 ps with 10% derate            240
 less the early clock                                        -50
-``key_offset`` buffered from the macro pins to the 24
-select trees                                                100
-in parallel: base register, base fan-out and six levels
-of alignment (350 ps), which arrive last                    (+70)
-five levels of byte select                                  175
 wire from the table edge into the context, about 80 um      60
+``key_offset`` added to the base's place in its beat        60
+byte index buffered to the 24 select trees                  80
+six levels of 64-to-1 byte select                           210
 setup, uncertainty and variation                            85
-total                                                       680
+total                                                       685
 ==========================================================  ======
 
 L2, from the L1/L2 register to the table's address pins:
@@ -521,7 +523,8 @@ reserve for the B0 change on the next-state select          60
 total with reserve                                          620
 ==========================================================  ======
 
-L1 keeps about 260 ps and L2 about 320 ps of slack in this estimate. The loop
+L1 keeps about 260 ps and L2 about 320 ps of slack in this estimate, and L1
+is now the tighter half. The loop
 cannot take a third cycle, so if timing shows either short, the early clock of
 the table is moved first, within 40 to 80 ps.
 
