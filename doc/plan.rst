@@ -109,9 +109,10 @@ Parse loop
 
 A state takes two cycles in its context, L1 and L2. The two contexts run half
 a turn apart, so in every cycle one context is in L1 and the other in L2, and
-the table is read once a cycle. The engine's ``phase`` flip-flop names the
-context in L1. The next-state address that one context forms in its L2 is the
-table address of its own next L1.
+the table is read once a cycle. Each context keeps its own copy of the turn
+and drives the engine's inputs only in its own cycles, so the engine merges
+the two with an OR rather than a multiplexer. The next-state address that one
+context forms in its L2 is the table address of its own next L1.
 
 .. list-table::
    :header-rows: 1
