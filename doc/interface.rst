@@ -358,13 +358,16 @@ table decides, so a state that goes to END never sets an error here.
 
 Each of these also sets ``hv_error``, without ending the parse:
 
-* a descriptor whose first byte ``B + offset`` is 256 or more (the descriptor
-  writes nothing, ``ERROR.BEYOND_BUFFER`` is set);
+* a descriptor with ``dest`` below 48 whose first byte ``B + offset`` is 256
+  or more (the descriptor writes nothing, ``ERROR.BEYOND_BUFFER`` is set),
+  also when its stack is full or its container would be 48 or more; a
+  constant descriptor reads no packet byte and never counts as beyond;
 * a descriptor whose stack is full (``ERROR`` has no bit for this in this
   revision).
 
 A key whose first byte lies at or past the packet's length (and below 256)
-sets ``ERROR.KEY_PAST_END``. In this revision the state still branches on the
+sets ``ERROR.KEY_PAST_END``, in every state, the last state of the parse and
+a state with no enabled entry included. In this revision the state still branches on the
 key as read (bytes past the end read as 0), and ``hv_error`` is not changed.
 
 Throughput and latency
@@ -454,7 +457,7 @@ ignored. A write applies only the bytes whose ``wstrb`` bit is set.
      - WO
      - 0
      - ``[0]`` write the staging register to the row, ``[1]`` read the row
-       into the staging register
+       into the staging register; reads as 0
    * - 0x0100 to 0x013C
      - ``ROW_DATA0`` to ``ROW_DATA15``
      - RW
