@@ -248,8 +248,10 @@ the same write cycle. A vector is complete two cycles after the L2 of its
 last state.
 
 A descriptor with a full stack, a disabled ``dest`` or a first byte at 256 or
-more writes nothing. The first two set ``hv_error``, and a full stack also
-gives the pulse ``ev_stack_overflow`` for the B0 stepping.
+more writes nothing. A full stack and a first byte at 256 or more set
+``hv_error``, and a full stack also gives the pulse ``ev_stack_overflow`` for
+the B0 stepping. A constant descriptor reads no packet byte, so it is never
+beyond the buffer.
 
 Packet switch and lead pool
 ---------------------------
