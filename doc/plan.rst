@@ -574,7 +574,8 @@ port                   outside (ps)     inside (ps)      path inside
 ``hv_ready``           375              538              pin to the load enable of
                                                          the 929-bit head register
 ``ctl_clk_en``         375              about 300        pin to the ICG enable, whose
-                                                         clock is early at the root
+                                                         clock is early, just below
+                                                         the root
 ``s_axil_*``           1,040            816              on ``ctl_clk``, 1.886 ns
 ``core_rst_n``,        bounded          943              pin to the first
 ``ctl_rst_n``                                            synchronizer stage
