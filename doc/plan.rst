@@ -49,8 +49,9 @@ Units
    * - ``prs_extractor``
      - one field: byte select, bit shift, width mask, constant
    * - ``prs_engine``
-     - the parse loop shared by both contexts: row fields, key shift,
-       masked compares, priority, next-state address, table command slot
+     - the parse loop shared by both contexts: row fields, compare values
+       aligned to the key, masked compares, priority, next-state address,
+       table command slot
    * - ``prs_state_table``
      - four 256x128 SRAMs used as one table of 256 rows of 512 bits
    * - ``prs_egress``
