@@ -133,10 +133,15 @@ module maturin_prs_tb;
     end
   endfunction
 
-  // clock
+  // clock, with the halves rounded so that the period comes out exact
   initial begin
+    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
   end
 
   // next values of the inputs, applied shortly after each rising edge
@@ -1076,6 +1081,7 @@ module maturin_prs_tb;
   endtask
 
   task automatic run_core_reset();
+    bit access_done;
     load_stack_table();
     configure(1, S_ETH, 16, 6'h2A);
     sink_mode = 1;
@@ -1092,21 +1098,29 @@ module maturin_prs_tb;
       end
       wait_cycles(200 + 50 * round);
 
-      // enter with a packet half sent and a register read in flight
+      // Enter with a packet half sent and a register access in flight. The
+      // access starts a little later in each round, so that one of them is
+      // taken just before the readies close.
       start = cycle;
       while (!(source_active && !source_beat.sop) && cycle - start < 500)
         @(posedge clk);
+      next_core_rst_n = 0;
+      access_done = 0;
       fork
         begin
           axi_request request;
-          request = new(0, 1, A_PKT_COUNT);
+          wait_cycles(round);
+          if (round == 1)
+            request = new(1, 0, A_ROW_DATA + 16'd8, 32'hC0DE_0001);
+          else
+            request = new(0, 1, A_PKT_COUNT);
           axi_run(request);
+          $display("core reset %0d: access in flight answered %s", round,
+                   (request.write ? request.bresp : request.rresp) == SLVERR ? "SLVERR" : "OKAY");
+          access_done = 1;
         end
-        begin
-          wait_cycles(1);
-          next_core_rst_n = 0;
-        end
-      join
+      join_none
+      wait_cycles(2);
       $display("core reset %0d: asserted", round);
       wait_cycles(10);
       if (round == 1)
@@ -1116,6 +1130,8 @@ module maturin_prs_tb;
       if (round == 2) begin
         next_core_rst_n = 1;
         wait_cycles(8);
+        while (!access_done)
+          @(posedge clk);
         read_check(A_CONTROL, CONTROL_RESET, "CONTROL after core reset");
         read_check(A_STACK_LIMIT, STACK_LIMIT_RESET, "STACK_LIMIT after core reset");
         read_check(A_TABLE_ADDR, 32'h0, "TABLE_ADDR after core reset");
@@ -1222,6 +1238,26 @@ module maturin_prs_tb;
       queue_stack(random_stack());
     wait_cycles(400);
 
+    // With the output stalled the contexts hold their packets, and only the
+    // two vectors in the egress may have freed their slots.
+    $display("backpressure: STATUS with hv_ready held low");
+    drain(60000);
+    sink_mode = 3;
+    for (int p = 0; p < 14; p++)
+      queue_stack(plain_stack(p % 2, 0, 0, 1, 64 + 32 * (p % 3)));
+    wait_cycles(300);
+    begin
+      logic [31:0] status;
+      int outstanding;
+      outstanding = expected.size();
+      axi_read(A_STATUS, status);
+      if (outstanding < 4 || status[31:7] != 0 || status[0] || status[2:1] != 2'b11
+          || int'(status[6:3]) < outstanding - 2 || int'(status[6:3]) > outstanding)
+        fail($sformatf("STATUS %h with %0d packets held behind hv_ready", status, outstanding));
+    end
+    sink_mode = 2;
+    wait_cycles(400);
+
     $display("backpressure: CONTROL.ENABLE low in traffic");
     set_enable(0);
     wait_cycles(600);
@@ -1285,6 +1321,7 @@ module maturin_prs_tb;
 
   task automatic run_limits();
     stack_t spec;
+    axi_random_ready = 1;
     load_stack_table();
 
     $display("limits: stack overflow at the default limits");
@@ -1394,7 +1431,10 @@ module maturin_prs_tb;
   endtask
 
   task automatic run_table_update();
+    prs_model original;
+    axi_random_ready = 1;
     load_stack_table();
+    original = current_model();
     configure(1, S_ETH, 16, 6'h2A);
     sink_mode = 1;
     sink_percent = 85;
@@ -1411,7 +1451,7 @@ module maturin_prs_tb;
       row.field(1, 0, 16, C_DST_PORT);
       row.valid(32'h4000_0000 | 32'(change));
       if (change % 4 == 3)
-        row.bits = (change % 2 == 0) ? snapshots[0].rows[S_UDP] : snapshots[0].rows[S_TCP];
+        row.bits = (change % 2 == 0) ? original.rows[S_UDP] : original.rows[S_TCP];
       write_row((change % 2 == 0) ? S_UDP : S_TCP, row.bits);
       check_row(S_IPV4);
       check_row((change % 2 == 0) ? S_UDP : S_TCP);
@@ -1421,7 +1461,7 @@ module maturin_prs_tb;
   endtask
 
   task automatic run_random();
-    for (int table_index = 0; table_index < 2; table_index++) begin
+    for (int table_index = 0; table_index < 3; table_index++) begin
       prs_model table_model;
       logic [7:0] used [$];
       logic [5:0] stack_limit;
