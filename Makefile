@@ -87,11 +87,9 @@ ci:
 	@scripts/ci.sh
 
 # Full sign-off
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(SYNTH_NETLIST)
-	python3 scripts/check_power_sources.py signoff/$(TOP).toml $(LAYOUT_DIR)/power_sources.toml
-	$(MAKE) xcheck
-	$(MAKE) scan-check xcheck-netlist CHECK_NETLIST=$(FINAL_NETLIST)
-	signoff run signoff/$(TOP).toml -D layout=$(LAYOUT_DIR) -j $(THREADS)
+# The project's own checks and the sign-off command all run, and a failure of one does not stop the others.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff

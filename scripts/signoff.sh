@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Full sign-off of the routed block
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+layout=${LAYOUT_DIR:-build/layout}
+threads=${THREADS:-3}
+log_dir=build/signoff/own
+mkdir -p "$log_dir"
+failed=()
+passed=0
+
+# Run one check of the project's own and go on after a failure
+check() {
+    local name=$1
+    shift
+    echo "signoff: $name started at $(date +%T)"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name PASS"
+    else
+        failed+=("$name")
+        tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+        echo "signoff: $name FAIL, log $log_dir/$name.log"
+    fi
+}
+
+check power-sources python3 scripts/check_power_sources.py signoff/maturin_prs.toml "$layout/power_sources.toml"
+check reset-rtl make xcheck
+check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
+check clock-final make check-clock-final
+check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads"
+grep -h "^SIGNOFF" "$log_dir/sign-off.log" || true
+
+if [ ${#failed[@]} -eq 0 ]; then
+    echo "OWN CHECKS PASS"
+else
+    echo "OWN CHECKS FAIL: ${failed[*]}"
+fi
+echo "$passed passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]
