@@ -101,6 +101,13 @@ module maturin_prs
   logic [7:0][3:0] slot_count;
   logic [7:0]      slot_closed;
   logic [7:0][8:0] slot_length;
+  logic            update_valid;
+  logic [2:0]      update_slot;
+  logic            update_closed;
+  logic [8:0]      update_length;
+  logic            cut_valid;
+  logic [2:0]      cut_slot;
+  logic [1:0][2:0] claim_slot;
   logic [7:0]      release_slots;
   logic            order_push;
   logic [1:0]      lead_ready;
@@ -135,8 +142,8 @@ module maturin_prs
   // Engine
   logic       steal;
   logic       commit;
-  logic       ending;
-  logic       restart;
+  logic       end_state;
+  logic       error_open;
   logic [7:0] issue_address;
   logic [1:0] length_shift;
   logic [11:0] base_plus_add;
@@ -144,16 +151,13 @@ module maturin_prs
   logic [1:0] stack_advance;
   logic       key_past_end;
   logic       error_state_limit;
-  logic       error_beyond;
+  logic       error_key_beyond;
 
   // Contexts
   logic [1:0]                    ctx_read_request;
   logic [1:0][2:0]               ctx_read_slot;
   logic [1:0][2:0]               ctx_read_beat;
   logic [1:0][23:0]              ctx_key_bytes;
-  logic [1:0]                    ctx_base_beyond;
-  logic [4:0]                    length_offset;
-  logic [7:0]                    length_mask;
   logic [1:0]                    ctx_ready;
   logic [1:0][7:0]               ctx_base;
   logic [1:0][5:0]               ctx_key_room;
@@ -282,6 +286,12 @@ module maturin_prs
     .slot_count       (slot_count),
     .slot_closed      (slot_closed),
     .slot_length      (slot_length),
+    .update_valid     (update_valid),
+    .update_slot      (update_slot),
+    .update_closed    (update_closed),
+    .update_length    (update_length),
+    .cut_valid        (cut_valid),
+    .cut_slot         (cut_slot),
     .read_busy        (|ctx_read_request),
     .read_request     (lead_read_request),
     .read_slot        (lead_read_slot),
@@ -299,6 +309,7 @@ module maturin_prs
     .lead_early1      (lead_early1),
     .lead_slot        (lead_slot),
     .lead_index       (lead_index),
+    .claim_slot       (claim_slot),
     .order_push       (order_push),
     .order_tail       (tail_index),
     .release_slots    (release_slots),
@@ -357,9 +368,6 @@ module maturin_prs
     .table_write_data      (table_write_data),
     .table_read_data       (table_read_data),
     .ctx_key_bytes         (ctx_key_bytes),
-    .ctx_base_beyond       (ctx_base_beyond),
-    .length_offset         (length_offset),
-    .length_mask           (length_mask),
     .ctx_ready             (ctx_ready),
     .ctx_base              (ctx_base),
     .ctx_key_room          (ctx_key_room),
@@ -370,8 +378,8 @@ module maturin_prs
     .ctx_alternate_address (ctx_alternate_address),
     .steal                 (steal),
     .commit                (commit),
-    .ending                (ending),
-    .restart               (restart),
+    .end_state             (end_state),
+    .error_open            (error_open),
     .issue_address         (issue_address),
     .length_shift          (length_shift),
     .base_plus_add         (base_plus_add),
@@ -379,7 +387,7 @@ module maturin_prs
     .stack_advance         (stack_advance),
     .key_past_end          (key_past_end),
     .error_state_limit     (error_state_limit),
-    .error_beyond          (error_beyond)
+    .error_key_beyond      (error_key_beyond)
   );
 
   prs_context #(
@@ -403,6 +411,13 @@ module maturin_prs
     .slot_count        (slot_count),
     .slot_closed       (slot_closed),
     .slot_length       (slot_length),
+    .update_valid      (update_valid),
+    .update_slot       (update_slot),
+    .update_closed     (update_closed),
+    .update_length     (update_length),
+    .cut_valid         (cut_valid),
+    .cut_slot          (cut_slot),
+    .claim_slot        (claim_slot),
     .beat_valid        (beat_valid),
     .beat_slot         (beat_slot),
     .beat_index        (beat_index),
@@ -416,11 +431,10 @@ module maturin_prs
     .read_data         (read_data),
     .key_offset        (table_read_data[KEY_OFFSET_LSB +: 5]),
     .key_bytes         (ctx_key_bytes),
-    .length_offset     (length_offset),
-    .length_mask       (length_mask),
+    .length_offset     (table_read_data[LEN_OFFSET_LSB +: 5]),
+    .length_mask       (table_read_data[LEN_MASK_LSB +: 8]),
     .length_shift      (length_shift),
     .base_plus_add     (base_plus_add),
-    .base_beyond       (ctx_base_beyond),
     .ready             (ctx_ready),
     .base              (ctx_base),
     .key_room          (ctx_key_room),
@@ -432,14 +446,14 @@ module maturin_prs
     .alternate_address (ctx_alternate_address),
     .steal             (steal),
     .commit            (commit),
-    .ending            (ending),
-    .restart           (restart),
+    .end_state         (end_state),
+    .error_open        (error_open),
     .issue_address     (issue_address),
     .valid_set         (valid_set),
     .stack_advance     (stack_advance),
     .key_past_end      (key_past_end),
     .error_state_limit (error_state_limit),
-    .error_beyond      (error_beyond),
+    .error_key_beyond  (error_key_beyond),
     .vector_offer      (vector_offer),
     .vector_index      (vector_index),
     .vector_slot       (vector_slot),

@@ -25,6 +25,13 @@ module prs_context
   input  logic [7:0][3:0]           slot_count,
   input  logic [7:0]                slot_closed,
   input  logic [7:0][8:0]           slot_length,
+  input  logic                      update_valid,
+  input  logic [2:0]                update_slot,
+  input  logic                      update_closed,
+  input  logic [8:0]                update_length,
+  input  logic                      cut_valid,
+  input  logic [2:0]                cut_slot,
+  input  logic [2:0]                claim_slot,
 
   input  logic                      beat_valid,
   input  logic [2:0]                beat_slot,
@@ -45,7 +52,6 @@ module prs_context
   input  logic [7:0]                length_mask,
   input  logic [1:0]                length_shift,
   input  logic [11:0]               base_plus_add,
-  output logic                      base_beyond,
   output logic                      ready,
   output logic [7:0]                base,
   output logic [5:0]                key_room,
@@ -58,14 +64,14 @@ module prs_context
   output logic [7:0]                alternate_address,
   input  logic                      steal,
   input  logic                      commit,
-  input  logic                      ending,
-  input  logic                      restart,
+  input  logic                      end_state,
+  input  logic                      error_open,
   input  logic [7:0]                issue_address,
   input  logic [31:0]               valid_set,
   input  logic [1:0]                stack_advance,
   input  logic                      key_past_end,
   input  logic                      error_state_limit,
-  input  logic                      error_beyond,
+  input  logic                      error_key_beyond,
 
   output logic                      vector_offer,
   output logic [2:0]                vector_index,
@@ -95,10 +101,15 @@ module prs_context
   logic [511:0]               key_source;
   logic [5:0]                 key_start;
   logic [23:0]                key_window;
+  logic [5:0]                 length_start;
   logic [7:0]                 length_window;
-  logic [7:0]                 length_byte;
+  logic [7:0]                 length_byte_q;
   logic [11:0]                base_sum;
   logic [7:0]                 base_next;
+  logic                       base_beyond;
+  logic                       ending;
+  logic                       restart;
+  logic                       error_beyond;
   logic                       window_ready;
   logic [5:0]                 room_to_end;
   logic [5:0]                 room_to_buffer_end;
@@ -114,6 +125,9 @@ module prs_context
   logic [1:0]                 beat_valid_q;
   logic [3:0]                 window_beat_q;
   logic [7:0]                 base_q;
+  logic [7:0]                 state_base;
+  logic [3:1][1:0]            state_count;
+  logic [4:0]                 state_number;
   logic [7:0]                 pos_q;
   logic [3:1][1:0]            count_q;
   logic [3:0][1:0]            counts;
@@ -172,7 +186,9 @@ module prs_context
 
   logic [511:0]               state_window;
   logic [4:0]                 limit;
-  logic [2:0]                 pkt_slot;
+  logic [2:0]                 packet_slot_q;
+  logic                       packet_closed_q;
+  logic [8:0]                 packet_length_q;
   logic [8:0]                 packet_room;
   logic [8:0]                 end_room;
   logic                       vector_pending;
@@ -290,7 +306,9 @@ module prs_context
     end
   end
 
-  // Track the window and the header base
+  // Track the window, the header base and the stack and state counts
+  // A commit updates them whether or not the parse ends, and a packet's switch clears them, so
+  // the end decision stays off these flops. The first L1 reads them as zeros (first_q).
   always_ff @(posedge clk) begin
     if (rst) begin
       window_beat_q <= 4'd0;
@@ -298,33 +316,30 @@ module prs_context
       base_q <= 8'd0;
       count_q <= '0;
       states_q <= 5'd0;
-    end else begin
-      if (switch_now) begin
-        window_beat_q <= 4'd0;
-        pos_q <= 8'd0;
-      end else if (shift_now) begin
-        window_beat_q <= window_beat_q + 4'd1;
-        pos_q <= pos_q - 8'd32;
-      end else if (my_commit && !ending) begin
-        pos_q <= base_next - {window_beat_q[2:0], 5'd0};
-      end
-      if (my_commit) begin
-        if (ending) begin
-          base_q <= 8'd0;
-          count_q <= '0;
-          states_q <= 5'd0;
-        end else begin
-          base_q <= base_next;
-          states_q <= states_q + 5'd1;
-          for (int k = 1; k < 4; k++) begin
-            if (stack_advance == 2'(k) && count_q[k] != 2'd3) begin
-              count_q[k] <= count_q[k] + 2'd1;
-            end
-          end
+    end else if (switch_now) begin
+      window_beat_q <= 4'd0;
+      pos_q <= 8'd0;
+      base_q <= 8'd0;
+      count_q <= '0;
+      states_q <= 5'd0;
+    end else if (shift_now) begin
+      window_beat_q <= window_beat_q + 4'd1;
+      pos_q <= pos_q - 8'd32;
+    end else if (my_commit) begin
+      pos_q <= base_next - {window_beat_q[2:0], 5'd0};
+      base_q <= base_next;
+      states_q <= states_q + 5'd1;
+      for (int k = 1; k < 4; k++) begin
+        if (stack_advance == 2'(k) && count_q[k] != 2'd3) begin
+          count_q[k] <= count_q[k] + 2'd1;
         end
       end
     end
   end
+
+  assign state_base = {8{~first_q}} & base_q;
+  assign state_count = {6{~first_q}} & count_q;
+  assign state_number = {5{~first_q}} & states_q;
 
   // Issue the next row read in this context's slot
   always_comb begin
@@ -466,10 +481,12 @@ module prs_context
     if (first_q) begin
       key_source = {256'd0, lead_beat0};
       key_start = {1'b0, key_offset};
+      length_start = {1'b0, length_offset};
       window_ready = 1'b1;
     end else begin
       key_source = state_window;
       key_start = {1'b0, pos_q[4:0]} + {1'b0, key_offset};
+      length_start = {1'b0, pos_q[4:0]} + {1'b0, length_offset};
       window_ready = win0_valid_q & beat_valid_q[WIN1] & (pos_q < 8'd64) & (~pos_q[5] | beat_valid_q[STAGED]);
     end
   end
@@ -479,28 +496,62 @@ module prs_context
   // Drive the engine's L1 inputs in this context's L1 slot only
   assign key_bytes = {24{l1_slot}} & {key_window[7:0], key_window[15:8], key_window[23:16]};
   assign ready = l1_slot & window_ready;
-  assign base = {8{l1_slot}} & base_q;
+  assign base = {8{l1_slot}} & state_base;
   assign key_room = {6{l1_slot}} & room_to_end;
   assign buffer_room = {6{l1_slot}} & room_to_buffer_end;
-  assign limit_hit = l1_slot & (states_q + 5'd1 == limit);
-  assign pkt_slot = first_q ? lead_slot : cur_slot_q;
+  assign limit_hit = l1_slot & (state_number + 5'd1 == limit);
 
-  // Advance the base in L2, with the length byte from the window as it stands for the state
-  assign length_window = 8'({beat_q[WIN1], win0_q} >> {({1'b0, base_q[4:0]} + {1'b0, length_offset}), 3'd0});
-  assign length_byte = length_window & length_mask;
-  assign base_sum = base_plus_add + ({4'd0, length_byte} << length_shift);
+  // Select the length byte in L1 and add it to the base in L2
+  assign length_window = 8'(key_source >> {length_start, 3'd0});
+
+  always_ff @(posedge clk) begin
+    if (l1_slot) begin
+      length_byte_q <= length_window & length_mask;
+    end
+  end
+
+  assign base_sum = base_plus_add + ({4'd0, length_byte_q} << length_shift);
   assign base_next = base_sum[7:0];
-  assign base_beyond = issue_slot & (|base_sum[11:8]);
+  assign base_beyond = |base_sum[11:8];
+
+  // Decide the end of the parse here, so that no path runs through the other context
+  assign ending = commit & (end_state | base_beyond);
+  assign restart = end_state | ~base_beyond;
+  assign error_beyond = error_key_beyond | (commit & error_open & base_beyond);
 
   // Count the key offsets left before the packet's end and the buffer's end
   // Offsets of 32 and up cannot be named, so both counts stop at 32.
-  assign packet_room = slot_length[pkt_slot] - {1'b0, base_q};
-  assign end_room = 9'd256 - {1'b0, base_q};
+  // Keep the length of the packet whose rows this context reads
+  // The copy is taken from the slot table when the packet is claimed and follows the same updates
+  // as the table, so it is never a cycle behind.
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      packet_slot_q <= claim_slot;
+      if (update_valid && update_slot == claim_slot) begin
+        packet_closed_q <= update_closed;
+        packet_length_q <= update_length;
+      end else begin
+        packet_closed_q <= slot_closed[claim_slot] | (cut_valid && cut_slot == claim_slot);
+        packet_length_q <= slot_length[claim_slot];
+      end
+    end else begin
+      if (update_valid && update_slot == packet_slot_q) begin
+        packet_closed_q <= update_closed;
+        packet_length_q <= update_length;
+      end
+      if (cut_valid && cut_slot == packet_slot_q) begin
+        packet_closed_q <= 1'b1;
+      end
+    end
+  end
+
+  assign packet_room = packet_length_q - {1'b0, state_base};
+  assign end_room = 9'd256 - {1'b0, state_base};
 
   always_comb begin
-    if (!slot_closed[pkt_slot]) begin
+    if (!packet_closed_q) begin
       room_to_end = 6'd32;
-    end else if (slot_length[pkt_slot] <= {1'b0, base_q}) begin
+    end else if (packet_length_q <= {1'b0, state_base}) begin
       room_to_end = 6'd0;
     end else if (packet_room >= 9'd32) begin
       room_to_end = 6'd32;
@@ -513,7 +564,7 @@ module prs_context
 
   // Resolve the descriptors with this state's base and stack counts
   // Stack 0 stands for no stack, with a count of 0 that never overflows.
-  assign counts = {count_q, 2'd0};
+  assign counts = {state_count, 2'd0};
   assign stack_limits = {cfg_stack_limit, 2'd0};
 
   for (genvar j = 0; j < FIELDS; j++) begin : g_resolve
@@ -530,9 +581,9 @@ module prs_context
     assign enabled = (descriptor.dest < 6'd48);
     assign count = counts[descriptor.stack_index];
     assign stack_limit = stack_limits[descriptor.stack_index];
-    assign beyond = ({1'b0, base_q} + {3'd0, descriptor.offset}) >= 9'd256;
+    assign beyond = ({1'b0, state_base} + {3'd0, descriptor.offset}) >= 9'd256;
     assign container = {1'b0, descriptor.dest} + {5'd0, count};
-    assign window_byte = {2'd0, base_q[4:0]} + {1'b0, descriptor.offset};
+    assign window_byte = {2'd0, state_base[4:0]} + {1'b0, descriptor.offset};
     assign last_bit = {window_byte[5:0], descriptor.shift} + {5'd0, descriptor.width_m1};
 
     assign resolved[j].overflow = enabled & (descriptor.stack_index != 2'd0) & (count >= stack_limit);

@@ -21,9 +21,6 @@ module prs_engine
   input  logic [511:0]                  table_read_data,
 
   input  logic [1:0][23:0]              ctx_key_bytes,
-  input  logic [1:0]                    ctx_base_beyond,
-  output logic [4:0]                    length_offset,
-  output logic [7:0]                    length_mask,
   output logic [1:0]                    length_shift,
   output logic [11:0]                   base_plus_add,
   input  logic [1:0]                    ctx_ready,
@@ -37,14 +34,14 @@ module prs_engine
 
   output logic                          steal,
   output logic                          commit,
-  output logic                          ending,
-  output logic                          restart,
+  output logic                          end_state,
+  output logic                          error_open,
   output logic [7:0]                    issue_address,
   output logic [31:0]                   valid_set,
   output logic [1:0]                    stack_advance,
   output logic                          key_past_end,
   output logic                          error_state_limit,
-  output logic                          error_beyond
+  output logic                          error_key_beyond
 );
 
   logic [7:0]                    base;
@@ -68,8 +65,6 @@ module prs_engine
   logic [3:0]                    mask_nonzero_q;
   logic [4:0][7:0]               candidate_q;
   logic [4:0]                    candidate_end_q;
-  logic [4:0]                    length_offset_q;
-  logic [7:0]                    length_mask_q;
   logic [1:0]                    length_shift_q;
   logic [11:0]                   base_plus_add_q;
   logic [31:0]                   valid_set_q;
@@ -85,12 +80,12 @@ module prs_engine
   logic [4:0]                    pick;
   logic [7:0]                    selected;
   logic                          selected_end;
-  logic                          base_beyond;
   logic                          forced_end;
   logic                          table_take;
   logic [7:0]                    early_address;
-  logic [7:0]                    late_address;
   logic                          use_late;
+  logic                          table_late;
+  logic [7:0]                    table_selected;
 
   // L1: take the key bytes and the base of the reading context
   // Each context drives its L1 outputs only in its L1 slot and its issue outputs only in its
@@ -133,8 +128,6 @@ module prs_engine
     mask_nonzero_q <= mask_nonzero;
     candidate_q <= candidate;
     candidate_end_q <= candidate_end;
-    length_offset_q <= table_read_data[LEN_OFFSET_LSB +: 5];
-    length_mask_q <= table_read_data[LEN_MASK_LSB +: 8];
     length_shift_q <= row_length_shift;
     base_plus_add_q <= row_base_plus_add;
     valid_set_q <= table_read_data[VALID_SET_LSB +: 32];
@@ -170,18 +163,17 @@ module prs_engine
 
   // L2: advance the base
   // L2: let the deciding context add the length field to the base
-  assign length_offset = length_offset_q;
-  assign length_mask = length_mask_q;
   assign length_shift = length_shift_q;
   assign base_plus_add = base_plus_add_q;
-  assign base_beyond = |ctx_base_beyond;
 
   // L2: decide the state
   assign commit = |ctx_l2_ok & ready_q;
   assign forced_end = limit_hit_q | key_beyond_q;
-  assign ending = commit & (selected_end | forced_end | base_beyond);
+  // L2: end the parse on END or a forced end here, and on a base past the buffer in the context
+  assign end_state = selected_end | forced_end;
+  assign error_open = ~selected_end & ~limit_hit_q;
   assign error_state_limit = commit & ~selected_end & limit_hit_q;
-  assign error_beyond = commit & ~selected_end & ~limit_hit_q & (base_beyond | key_beyond_q);
+  assign error_key_beyond = commit & error_open & key_beyond_q;
   assign key_past_end = commit & key_past_end_q;
   assign valid_set = valid_set_q;
   assign stack_advance = stack_advance_q;
@@ -205,14 +197,23 @@ module prs_engine
   // The late next-state select goes through one mux only; everything else is settled from
   // registers in the early address. A parse that ends because the next base passes the buffer
   // has read the selected row instead of the start state, so its context starts the next packet
-  // one turn later (restart low), which keeps the base adder off this path.
-  assign late_address = selected;
-  assign restart = selected_end | forced_end | ~base_beyond;
+  // one turn later, which keeps the base adder off this path.
   assign use_late = commit & ~forced_end;
+  assign table_late = use_late & ~table_take;
   assign alternate_address = ctx_alternate_address[0] | ctx_alternate_address[1];
-  assign issue_address = use_late ? late_address : (commit ? cfg_start_state : alternate_address);
+  assign issue_address = use_late ? selected : (commit ? cfg_start_state : alternate_address);
   assign early_address = table_take ? tbl_addr : (commit ? cfg_start_state : alternate_address);
-  assign table_address = (use_late & ~table_take) ? late_address : early_address;
+
+  // Fold the choice of the late address into the select, so that the picks go through one
+  // AND-OR to the table pins
+  always_comb begin
+    table_selected = {8{~table_late}} & early_address;
+    for (int i = 0; i < 5; i++) begin
+      table_selected = table_selected | ({8{pick[i] & table_late}} & candidate_q[i]);
+    end
+  end
+
+  assign table_address = table_selected;
   assign table_enable = table_take | (|ctx_issue_request);
   assign table_write = table_take & tbl_write;
   assign table_write_data = tbl_wdata;

@@ -23,6 +23,12 @@ module prs_ingress
   output logic [7:0][3:0]     slot_count,
   output logic [7:0]          slot_closed,
   output logic [7:0][8:0]     slot_length,
+  output logic                update_valid,
+  output logic [2:0]          update_slot,
+  output logic                update_closed,
+  output logic [8:0]          update_length,
+  output logic                cut_valid,
+  output logic [2:0]          cut_slot,
 
   input  logic                read_busy,
   output logic                read_request,
@@ -42,6 +48,7 @@ module prs_ingress
   output logic [1:0]          lead_early1,
   output logic [1:0][2:0]     lead_slot,
   output logic [1:0][2:0]     lead_index,
+  output logic [1:0][2:0]     claim_slot,
   output logic                order_push,
   input  logic [2:0]          order_tail,
 
@@ -253,6 +260,14 @@ module prs_ingress
   assign slot_closed = closed_q;
   assign slot_length = length_q;
 
+  // Tell the contexts what the table takes in this cycle
+  assign update_valid = taken & (start | open_q);
+  assign update_slot = slot;
+  assign update_closed = eop_q;
+  assign update_length = length;
+  assign cut_valid = cut;
+  assign cut_slot = open_slot_q;
+
   // Queue packets for the contexts
   assign wait_empty = (wait_level_q == 4'd0);
   assign next_valid = ~wait_empty | start;
@@ -379,6 +394,7 @@ module prs_ingress
     assign mine[1] = claimed_q[1] & (claim_owner_q[1] == 1'(c));
     assign holds[c] = |mine;
     assign chosen[c] = claimable[oldest] ? oldest : ~oldest;
+    assign claim_slot[c] = entry_slot[chosen[c]];
     assign lead_ready[c] = holds[c] | (|claimable);
 
     // Note the claimed entry in four copies
