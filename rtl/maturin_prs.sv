@@ -154,18 +154,18 @@ module maturin_prs
   logic       error_key_beyond;
 
   // Contexts
-  logic [1:0]                    ctx_read_request;
-  logic [1:0][2:0]               ctx_read_slot;
-  logic [1:0][2:0]               ctx_read_beat;
-  logic [1:0][23:0]              ctx_key_bytes;
-  logic [1:0]                    ctx_ready;
-  logic [1:0][7:0]               ctx_base;
-  logic [1:0][5:0]               ctx_key_room;
-  logic [1:0][5:0]               ctx_buffer_room;
-  logic [1:0]                    ctx_limit_hit;
-  logic [1:0]                    ctx_l2_ok;
-  logic [1:0]                    ctx_issue_request;
-  logic [1:0][7:0]               ctx_alternate_address;
+  logic [1:0]                    context_read_request;
+  logic [1:0][2:0]               context_read_slot;
+  logic [1:0][2:0]               context_read_beat;
+  logic [1:0][23:0]              context_key_bytes;
+  logic [1:0]                    context_ready;
+  logic [1:0][7:0]               context_base;
+  logic [1:0][5:0]               context_key_room;
+  logic [1:0][5:0]               context_buffer_room;
+  logic [1:0]                    context_limit_hit;
+  logic [1:0]                    context_l2_ok;
+  logic [1:0]                    context_issue_request;
+  logic [1:0][7:0]               context_alternate_address;
 
   // Egress
   logic [2:0]                    tail_index;
@@ -292,7 +292,7 @@ module maturin_prs
     .update_length    (update_length),
     .cut_valid        (cut_valid),
     .cut_slot         (cut_slot),
-    .read_busy        (|ctx_read_request),
+    .read_busy        (|context_read_request),
     .read_request     (lead_read_request),
     .read_slot        (lead_read_slot),
     .read_beat        (lead_read_beat),
@@ -323,9 +323,9 @@ module maturin_prs
   // Read for the context in its L1 slot, else for the lead beats
   // A context reads only in its L1 slot and drives its address only then, and the pool reads only
   // when no context does, so the three addresses are merged by OR.
-  assign read_enable = |ctx_read_request | lead_read_request;
-  assign read_slot = ctx_read_slot[0] | ctx_read_slot[1] | lead_read_slot;
-  assign read_beat = ctx_read_beat[0] | ctx_read_beat[1] | lead_read_beat;
+  assign read_enable = |context_read_request | lead_read_request;
+  assign read_slot = context_read_slot[0] | context_read_slot[1] | lead_read_slot;
+  assign read_beat = context_read_beat[0] | context_read_beat[1] | lead_read_beat;
 
   prs_header_buffer u_header_buffer (
     .clk          (clk),
@@ -367,15 +367,15 @@ module maturin_prs
     .table_address         (table_address),
     .table_write_data      (table_write_data),
     .table_read_data       (table_read_data),
-    .ctx_key_bytes         (ctx_key_bytes),
-    .ctx_ready             (ctx_ready),
-    .ctx_base              (ctx_base),
-    .ctx_key_room          (ctx_key_room),
-    .ctx_buffer_room       (ctx_buffer_room),
-    .ctx_limit_hit         (ctx_limit_hit),
-    .ctx_l2_ok             (ctx_l2_ok),
-    .ctx_issue_request     (ctx_issue_request),
-    .ctx_alternate_address (ctx_alternate_address),
+    .context_key_bytes         (context_key_bytes),
+    .context_ready             (context_ready),
+    .context_base              (context_base),
+    .context_key_room          (context_key_room),
+    .context_buffer_room       (context_buffer_room),
+    .context_limit_hit         (context_limit_hit),
+    .context_l2_ok             (context_l2_ok),
+    .context_issue_request     (context_issue_request),
+    .context_alternate_address (context_alternate_address),
     .steal                 (steal),
     .commit                (commit),
     .end_state             (end_state),
@@ -422,28 +422,28 @@ module maturin_prs
     .beat_slot         (beat_slot),
     .beat_index        (beat_index),
     .beat_data         (beat_data),
-    .read_request      (ctx_read_request),
-    .read_slot         (ctx_read_slot),
-    .read_beat         (ctx_read_beat),
+    .read_request      (context_read_request),
+    .read_slot         (context_read_slot),
+    .read_beat         (context_read_beat),
     .read_valid        (read_valid),
     .read_slot_q       (read_slot_q),
     .read_beat_q       (read_beat_q),
     .read_data         (read_data),
     .key_offset        (table_read_data[KEY_OFFSET_LSB +: 5]),
-    .key_bytes         (ctx_key_bytes),
-    .length_offset     (table_read_data[LEN_OFFSET_LSB +: 5]),
-    .length_mask       (table_read_data[LEN_MASK_LSB +: 8]),
+    .key_bytes         (context_key_bytes),
+    .length_offset     (table_read_data[LENGTH_OFFSET_LSB +: 5]),
+    .length_mask       (table_read_data[LENGTH_MASK_LSB +: 8]),
     .length_shift      (length_shift),
     .base_plus_add     (base_plus_add),
-    .ready             (ctx_ready),
-    .base              (ctx_base),
-    .key_room          (ctx_key_room),
-    .buffer_room       (ctx_buffer_room),
-    .limit_hit         (ctx_limit_hit),
+    .ready             (context_ready),
+    .base              (context_base),
+    .key_room          (context_key_room),
+    .buffer_room       (context_buffer_room),
+    .limit_hit         (context_limit_hit),
     .descriptors       (table_read_data[DESCRIPTOR_LSB +: 2*EXTRACTORS*DESCRIPTOR_BITS]),
-    .l2_ok             (ctx_l2_ok),
-    .issue_request     (ctx_issue_request),
-    .alternate_address (ctx_alternate_address),
+    .l2_ok             (context_l2_ok),
+    .issue_request     (context_issue_request),
+    .alternate_address (context_alternate_address),
     .steal             (steal),
     .commit            (commit),
     .end_state         (end_state),

@@ -92,7 +92,7 @@ module prs_context
   localparam int FIELDS = 2 * EXTRACTORS;
 
   // Beat registers that fill from the buffer: window 1 and staged
-  localparam int WIN1 = 0;
+  localparam int WINDOW1 = 0;
   localparam int STAGED = 1;
 
   logic                       l1_slot_q;
@@ -116,11 +116,11 @@ module prs_context
   logic [7:0]                 alternate;
 
   logic                       claim_q;
-  logic [2:0]                 cur_slot_q;
-  logic [2:0]                 cur_index_q;
+  logic [2:0]                 current_slot_q;
+  logic [2:0]                 current_index_q;
 
-  logic [255:0]               win0_q;
-  logic                       win0_valid_q;
+  logic [255:0]               window0_q;
+  logic                       window0_valid_q;
   logic [1:0][255:0]          beat_q;
   logic [1:0]                 beat_valid_q;
   logic [3:0]                 window_beat_q;
@@ -128,7 +128,7 @@ module prs_context
   logic [7:0]                 state_base;
   logic [3:1][1:0]            state_count;
   logic [4:0]                 state_number;
-  logic [7:0]                 pos_q;
+  logic [7:0]                 window_offset_q;
   logic [3:1][1:0]            count_q;
   logic [3:0][1:0]            counts;
   logic [3:0][1:0]            stack_limits;
@@ -173,9 +173,9 @@ module prs_context
   logic                       would_issue;
   logic                       would_first;
 
-  logic [2:0]                 next_win1_slot;
-  logic [3:0]                 next_win1_beat;
-  logic                       next_win1_valid;
+  logic [2:0]                 next_window1_slot;
+  logic [3:0]                 next_window1_beat;
+  logic                       next_window1_valid;
   logic [2:0]                 next_staged_slot;
   logic [3:0]                 next_staged_beat;
   logic                       next_staged_valid;
@@ -217,7 +217,7 @@ module prs_context
   assign my_commit = commit & issue_slot;
 
   // Name the beat each register waits for
-  assign want_beat[WIN1] = window_beat_q + 4'd1;
+  assign want_beat[WINDOW1] = window_beat_q + 4'd1;
   assign want_beat[STAGED] = window_beat_q + 4'd2;
 
   // Fill from the buffer, the input register or zeros past the end
@@ -226,9 +226,9 @@ module prs_context
     logic bypass_hit;
     logic zero;
 
-    assign read_hit = read_valid & (read_slot_q == cur_slot_q) & ({1'b0, read_beat_q} == want_beat[r]);
-    assign bypass_hit = beat_valid & (beat_slot == cur_slot_q) & ({1'b0, beat_index} == want_beat[r]);
-    assign zero = want_beat[r][3] | (slot_closed[cur_slot_q] & (want_beat[r] >= slot_count[cur_slot_q]));
+    assign read_hit = read_valid & (read_slot_q == current_slot_q) & ({1'b0, read_beat_q} == want_beat[r]);
+    assign bypass_hit = beat_valid & (beat_slot == current_slot_q) & ({1'b0, beat_index} == want_beat[r]);
+    assign zero = want_beat[r][3] | (slot_closed[current_slot_q] & (want_beat[r] >= slot_count[current_slot_q]));
     assign fill_valid[r] = beat_valid_q[r] | (busy_q & (read_hit | bypass_hit | zero));
     assign early_valid[r] = beat_valid_q[r] | (busy_q & (read_hit | zero));
 
@@ -247,38 +247,38 @@ module prs_context
 
   // Start a packet at the end of its first L1, or move the window one beat
   assign switch_now = l1_slot & l1_q & first_q;
-  assign shift_now = l1_slot & ~switch_now & busy_q & (pos_q >= 8'd32) & fill_valid[WIN1] & fill_valid[STAGED];
+  assign shift_now = l1_slot & ~switch_now & busy_q & (window_offset_q >= 8'd32) & fill_valid[WINDOW1] & fill_valid[STAGED];
 
   always_ff @(posedge clk) begin
     if (switch_now) begin
-      win0_q <= lead_beat0;
+      window0_q <= lead_beat0;
     end else if (shift_now) begin
-      win0_q <= fill_data[WIN1];
+      window0_q <= fill_data[WINDOW1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (switch_now) begin
-      beat_q[WIN1] <= lead_beat1;
+      beat_q[WINDOW1] <= lead_beat1;
     end else if (shift_now) begin
-      beat_q[WIN1] <= fill_data[STAGED];
+      beat_q[WINDOW1] <= fill_data[STAGED];
     end else begin
-      beat_q[WIN1] <= fill_data[WIN1];
+      beat_q[WINDOW1] <= fill_data[WINDOW1];
     end
     beat_q[STAGED] <= fill_data[STAGED];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      win0_valid_q <= 1'b0;
+      window0_valid_q <= 1'b0;
       beat_valid_q <= '0;
     end else if (switch_now) begin
-      win0_valid_q <= 1'b1;
-      beat_valid_q[WIN1] <= lead_valid1;
+      window0_valid_q <= 1'b1;
+      beat_valid_q[WINDOW1] <= lead_valid1;
       beat_valid_q[STAGED] <= 1'b0;
     end else if (shift_now) begin
-      win0_valid_q <= 1'b1;
-      beat_valid_q[WIN1] <= 1'b1;
+      window0_valid_q <= 1'b1;
+      beat_valid_q[WINDOW1] <= 1'b1;
       beat_valid_q[STAGED] <= 1'b0;
     end else begin
       beat_valid_q <= fill_valid;
@@ -301,8 +301,8 @@ module prs_context
 
   always_ff @(posedge clk) begin
     if (switch_now) begin
-      cur_slot_q <= lead_slot;
-      cur_index_q <= lead_index;
+      current_slot_q <= lead_slot;
+      current_index_q <= lead_index;
     end
   end
 
@@ -312,21 +312,21 @@ module prs_context
   always_ff @(posedge clk) begin
     if (rst) begin
       window_beat_q <= 4'd0;
-      pos_q <= 8'd0;
+      window_offset_q <= 8'd0;
       base_q <= 8'd0;
       count_q <= '0;
       states_q <= 5'd0;
     end else if (switch_now) begin
       window_beat_q <= 4'd0;
-      pos_q <= 8'd0;
+      window_offset_q <= 8'd0;
       base_q <= 8'd0;
       count_q <= '0;
       states_q <= 5'd0;
     end else if (shift_now) begin
       window_beat_q <= window_beat_q + 4'd1;
-      pos_q <= pos_q - 8'd32;
+      window_offset_q <= window_offset_q - 8'd32;
     end else if (my_commit) begin
-      pos_q <= base_next - {window_beat_q[2:0], 5'd0};
+      window_offset_q <= base_next - {window_beat_q[2:0], 5'd0};
       base_q <= base_next;
       states_q <= states_q + 5'd1;
       for (int k = 1; k < 4; k++) begin
@@ -417,28 +417,28 @@ module prs_context
   // The read returns in the next cycle, so it names what the registers wait for after this
   // cycle's switch or shift. It leaves out the beat in the input register, which is never
   // readable yet, to keep the input register off the read address path.
-  assign shift_early = l1_slot & ~switch_now & busy_q & (pos_q >= 8'd32) & early_valid[WIN1] & early_valid[STAGED];
+  assign shift_early = l1_slot & ~switch_now & busy_q & (window_offset_q >= 8'd32) & early_valid[WINDOW1] & early_valid[STAGED];
 
   always_comb begin
     if (switch_now) begin
-      next_win1_slot = lead_slot;
-      next_win1_beat = 4'd1;
-      next_win1_valid = lead_early1;
+      next_window1_slot = lead_slot;
+      next_window1_beat = 4'd1;
+      next_window1_valid = lead_early1;
       next_staged_slot = lead_slot;
       next_staged_beat = 4'd2;
       next_staged_valid = 1'b0;
     end else if (shift_early) begin
-      next_win1_slot = cur_slot_q;
-      next_win1_beat = window_beat_q + 4'd2;
-      next_win1_valid = 1'b1;
-      next_staged_slot = cur_slot_q;
+      next_window1_slot = current_slot_q;
+      next_window1_beat = window_beat_q + 4'd2;
+      next_window1_valid = 1'b1;
+      next_staged_slot = current_slot_q;
       next_staged_beat = window_beat_q + 4'd3;
       next_staged_valid = 1'b0;
     end else begin
-      next_win1_slot = cur_slot_q;
-      next_win1_beat = want_beat[WIN1];
-      next_win1_valid = early_valid[WIN1];
-      next_staged_slot = cur_slot_q;
+      next_window1_slot = current_slot_q;
+      next_window1_beat = want_beat[WINDOW1];
+      next_window1_valid = early_valid[WINDOW1];
+      next_staged_slot = current_slot_q;
       next_staged_beat = want_beat[STAGED];
       next_staged_valid = early_valid[STAGED];
     end
@@ -447,9 +447,9 @@ module prs_context
   assign next_window_live = busy_q | switch_now;
 
   always_comb begin
-    need_slot[0] = next_win1_slot;
-    need_beat[0] = next_win1_beat;
-    need_read[0] = next_window_live & ~next_win1_valid;
+    need_slot[0] = next_window1_slot;
+    need_beat[0] = next_window1_beat;
+    need_read[0] = next_window_live & ~next_window1_valid;
     need_slot[1] = next_staged_slot;
     need_beat[1] = next_staged_beat;
     need_read[1] = next_window_live & ~next_staged_valid;
@@ -475,7 +475,7 @@ module prs_context
   // The window moves at the end of L1, so a base in its second beat reads the second beat and the
   // staged beat, and needs the staged beat to be in. The byte index adds the base's place in its
   // beat to the row's key offset, so that one 64-to-1 select follows the row.
-  assign state_window = pos_q[5] ? {beat_q[STAGED], beat_q[WIN1]} : {beat_q[WIN1], win0_q};
+  assign state_window = window_offset_q[5] ? {beat_q[STAGED], beat_q[WINDOW1]} : {beat_q[WINDOW1], window0_q};
 
   always_comb begin
     if (first_q) begin
@@ -485,9 +485,9 @@ module prs_context
       window_ready = 1'b1;
     end else begin
       key_source = state_window;
-      key_start = {1'b0, pos_q[4:0]} + {1'b0, key_offset};
-      length_start = {1'b0, pos_q[4:0]} + {1'b0, length_offset};
-      window_ready = win0_valid_q & beat_valid_q[WIN1] & (pos_q < 8'd64) & (~pos_q[5] | beat_valid_q[STAGED]);
+      key_start = {1'b0, window_offset_q[4:0]} + {1'b0, key_offset};
+      length_start = {1'b0, window_offset_q[4:0]} + {1'b0, length_offset};
+      window_ready = window0_valid_q & beat_valid_q[WINDOW1] & (window_offset_q < 8'd64) & (~window_offset_q[5] | beat_valid_q[STAGED]);
     end
   end
 
@@ -614,7 +614,7 @@ module prs_context
   ) u_crossbar (
     .clk          (clk),
     .rst          (rst),
-    .window       ({beat_q[WIN1], win0_q}),
+    .window       ({beat_q[WINDOW1], window0_q}),
     .fields       (fields_q[EXTRACTORS-1:0]),
     .select       (select),
     .write_enable (write_enable),
@@ -683,8 +683,8 @@ module prs_context
 
   always_ff @(posedge clk) begin
     if (stage_valid_q && stage_fresh_q) begin
-      vector_slot_q <= cur_slot_q;
-      vector_index_q <= cur_index_q;
+      vector_slot_q <= current_slot_q;
+      vector_index_q <= current_index_q;
     end
   end
 
@@ -702,7 +702,7 @@ module prs_context
   // registered for L2 to keep it off the table address.
   // A packet whose first fields are written in this cycle owns the vector from the next one.
   assign vector_pending = vector_written_q | (stage_valid_q & (stage_last_q | stage_fresh_q)) | (second_q & ending_q);
-  assign vector_distance = ((stage_valid_q & stage_fresh_q) ? cur_index_q : vector_index_q) - head_index;
+  assign vector_distance = ((stage_valid_q & stage_fresh_q) ? current_index_q : vector_index_q) - head_index;
   assign vector_clear = ~vector_pending | (vector_distance <= 3'd1);
 
   always_ff @(posedge clk) begin
@@ -711,7 +711,7 @@ module prs_context
     end
   end
 
-  assign l2_ok = issue_slot & l2_q & win0_valid_q & beat_valid_q[WIN1] & (~fresh_q | vector_clear_q);
+  assign l2_ok = issue_slot & l2_q & window0_valid_q & beat_valid_q[WINDOW1] & (~fresh_q | vector_clear_q);
 
   // Check that no vector is written over before it leaves
   vector_kept: assert property (

@@ -20,17 +20,17 @@ module prs_engine
   output logic [511:0]                  table_write_data,
   input  logic [511:0]                  table_read_data,
 
-  input  logic [1:0][23:0]              ctx_key_bytes,
+  input  logic [1:0][23:0]              context_key_bytes,
   output logic [1:0]                    length_shift,
   output logic [11:0]                   base_plus_add,
-  input  logic [1:0]                    ctx_ready,
-  input  logic [1:0][7:0]               ctx_base,
-  input  logic [1:0][5:0]               ctx_key_room,
-  input  logic [1:0][5:0]               ctx_buffer_room,
-  input  logic [1:0]                    ctx_limit_hit,
-  input  logic [1:0]                    ctx_l2_ok,
-  input  logic [1:0]                    ctx_issue_request,
-  input  logic [1:0][7:0]               ctx_alternate_address,
+  input  logic [1:0]                    context_ready,
+  input  logic [1:0][7:0]               context_base,
+  input  logic [1:0][5:0]               context_key_room,
+  input  logic [1:0][5:0]               context_buffer_room,
+  input  logic [1:0]                    context_limit_hit,
+  input  logic [1:0]                    context_l2_ok,
+  input  logic [1:0]                    context_issue_request,
+  input  logic [1:0][7:0]               context_alternate_address,
 
   output logic                          steal,
   output logic                          commit,
@@ -90,13 +90,13 @@ module prs_engine
   // L1: take the key bytes and the base of the reading context
   // Each context drives its L1 outputs only in its L1 slot and its issue outputs only in its
   // issue slot, so the two are merged by OR.
-  assign base = ctx_base[0] | ctx_base[1];
-  assign key_room = ctx_key_room[0] | ctx_key_room[1];
-  assign buffer_room = ctx_buffer_room[0] | ctx_buffer_room[1];
+  assign base = context_base[0] | context_base[1];
+  assign key_room = context_key_room[0] | context_key_room[1];
+  assign buffer_room = context_buffer_room[0] | context_buffer_room[1];
   assign key_offset = table_read_data[KEY_OFFSET_LSB +: 5];
   assign key_shift = table_read_data[KEY_SHIFT_LSB +: 3];
 
-  assign ready = |ctx_ready;
+  assign ready = |context_ready;
 
   // L1: line the compare values and masks up with the unshifted key bytes
   for (genvar i = 0; i < 4; i++) begin : g_align
@@ -105,8 +105,8 @@ module prs_engine
   end
 
   // L1: add the length field's constant to the base ahead of the field
-  assign row_length_shift = table_read_data[LEN_SHIFT_LSB +: 2];
-  assign row_base_plus_add = {4'd0, base} + ({6'd0, table_read_data[LEN_ADD_LSB +: 6]} << row_length_shift);
+  assign row_length_shift = table_read_data[LENGTH_SHIFT_LSB +: 2];
+  assign row_base_plus_add = {4'd0, base} + ({6'd0, table_read_data[LENGTH_ADD_LSB +: 6]} << row_length_shift);
 
   // L1: turn END into the start of the next packet
   for (genvar i = 0; i < 5; i++) begin : g_candidate
@@ -122,7 +122,7 @@ module prs_engine
 
   // L1 to L2 register
   always_ff @(posedge clk) begin
-    key_bytes_q <= ctx_key_bytes[0] | ctx_key_bytes[1];
+    key_bytes_q <= context_key_bytes[0] | context_key_bytes[1];
     key_value_q <= shifted_value;
     key_mask_q <= shifted_mask;
     mask_nonzero_q <= mask_nonzero;
@@ -135,7 +135,7 @@ module prs_engine
     ready_q <= ready;
     key_beyond_q <= ({1'b0, key_offset} >= buffer_room);
     key_past_end_q <= ({1'b0, key_offset} >= key_room) & ({1'b0, key_offset} < buffer_room);
-    limit_hit_q <= |ctx_limit_hit;
+    limit_hit_q <= |context_limit_hit;
   end
 
   // L2: compare the four entries
@@ -161,15 +161,14 @@ module prs_engine
     end
   end
 
-  // L2: advance the base
   // L2: let the deciding context add the length field to the base
   assign length_shift = length_shift_q;
   assign base_plus_add = base_plus_add_q;
 
   // L2: decide the state
-  assign commit = |ctx_l2_ok & ready_q;
+  // The parse ends here on END or a forced end, and in the context on a base past the buffer.
+  assign commit = |context_l2_ok & ready_q;
   assign forced_end = limit_hit_q | key_beyond_q;
-  // L2: end the parse on END or a forced end here, and on a base past the buffer in the context
   assign end_state = selected_end | forced_end;
   assign error_open = ~selected_end & ~limit_hit_q;
   assign error_state_limit = commit & ~selected_end & limit_hit_q;
@@ -194,13 +193,13 @@ module prs_engine
   assign tbl_rdata = table_read_data;
 
   // Address the table
-  // The late next-state select goes through one mux only; everything else is settled from
-  // registers in the early address. A parse that ends because the next base passes the buffer
-  // has read the selected row instead of the start state, so its context starts the next packet
-  // one turn later, which keeps the base adder off this path.
+  // Only the picks are late; everything else is settled from registers in the early address. A
+  // parse that ends because the next base passes the buffer has read the selected row instead of
+  // the start state, so its context starts the next packet one turn later, which keeps the base
+  // adder off this path.
   assign use_late = commit & ~forced_end;
   assign table_late = use_late & ~table_take;
-  assign alternate_address = ctx_alternate_address[0] | ctx_alternate_address[1];
+  assign alternate_address = context_alternate_address[0] | context_alternate_address[1];
   assign issue_address = use_late ? selected : (commit ? cfg_start_state : alternate_address);
   assign early_address = table_take ? tbl_addr : (commit ? cfg_start_state : alternate_address);
 
@@ -214,7 +213,7 @@ module prs_engine
   end
 
   assign table_address = table_selected;
-  assign table_enable = table_take | (|ctx_issue_request);
+  assign table_enable = table_take | (|context_issue_request);
   assign table_write = table_take & tbl_write;
   assign table_write_data = tbl_wdata;
 

@@ -19,10 +19,10 @@ package prs_pkg;
   localparam int KEY_NEXT_LSB = 41;
   localparam int KEY_ENTRY_PITCH = 40;
   localparam int DEFAULT_NEXT_LSB = 169;
-  localparam int LEN_OFFSET_LSB = 177;
-  localparam int LEN_MASK_LSB = 183;
-  localparam int LEN_ADD_LSB = 191;
-  localparam int LEN_SHIFT_LSB = 197;
+  localparam int LENGTH_OFFSET_LSB = 177;
+  localparam int LENGTH_MASK_LSB = 183;
+  localparam int LENGTH_ADD_LSB = 191;
+  localparam int LENGTH_SHIFT_LSB = 197;
   localparam int VALID_SET_LSB = 199;
   localparam int STACK_ADVANCE_LSB = 231;
 
