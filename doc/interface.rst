@@ -377,9 +377,9 @@ The engine completes one state per cycle across the two contexts. A packet of
 ``H`` states whose headers advance the base by at most 32 bytes a state takes
 ``H`` cycles of the engine, so a stream of such packets runs at ``H`` cycles a
 packet, plus one engine slot for each table access by software. Without
-contention, the vector's transfer comes at most ``2H + 7`` cycles after the
-transfer of the packet's first beat, when ``hv_ready`` is high, however long
-the packet is. A vector does not wait for the packet's last beat unless the
+contention, and with the packet's beats offered back to back, the vector's
+transfer comes at most ``2H + 7`` cycles after the transfer of the packet's
+first beat, when ``hv_ready`` is high, however long the packet is. A vector does not wait for the packet's last beat unless the
 parse reads bytes that have not arrived. A state that
 advances the base by more than 32 bytes can delay its context by one turn for
 each further beat.
