@@ -687,20 +687,19 @@ Spare cells
 About 2% of the instances are spare cells, in clusters on a grid over the
 core. A cluster at the centre of a square grid cell of pitch ``p`` is at most
 ``p/sqrt(2)`` from any point of the cell, so a pitch of at most 21 um keeps
-every point within 15 um. On the first floorplan's core that is a grid of 11
-columns by 6 rows (19.44 x 17.64 um). A grid site that falls on a macro or a
-blocked channel moves to the nearest row, and two more clusters stand beside
-the engine and beside ``prs_regs``, where the B0 changes need them. The rule
-is applied to every point where a standard cell can be placed, and the first
-placement (run r02) put every such point within 13.4 um of one of its 51
-clusters.
+every point within 15 um. On the core of the routed development run that is
+a grid of 11 columns by 6 rows (19.73 x 17.91 um). Grid sites that fall on a
+macro or a blocked channel move to the nearest row, where several can land on
+one place and merge, which leaves 49 grid clusters. Two more clusters stand
+beside the engine and beside the error register of ``prs_regs``, where the B0
+changes need them, 51 in all. The rule is applied to every point where a
+standard cell can be placed, and that run put every such point within 13.3 um
+of a cluster.
 
-The spare cells are shared out evenly between the clusters in fixed
-proportions (two NAND2, two NOR2, three inverters, two AOI22, two OAI22, two
-XOR2, two buffers and four scan flip-flops). The first placement has 20 cells
-a cluster, five of them flip-flops, and 1,020 in all (1.96% of the
-instances). Each cluster has a
-tie cell that holds the inputs low. Every spare flip-flop is clocked from the
+Each cluster holds the same mix: two NAND2, two NOR2, four inverters, two
+AOI22, two OAI22, two XOR2, two buffers and five scan flip-flops, 21 cells.
+The run had 1,071 spare cells in all (1.96% of its 54,770 instances). Each
+cluster has a tie cell that holds the inputs low. Every spare flip-flop is clocked from the
 ungated core clock, never from ``ctl_clk`` or a gated clock, so that the tree
 puts it on an ungated leaf, and it is on a scan chain. The floorplan check in
 CI confirms each spare flip-flop's clock source and the 15 um reach.
