@@ -44,6 +44,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      -
      -
      - 7,189.5 (synthesis)
+   * - r04
+     - eadb91a
+     - GDS, sign-off timing and decks
+     - +56.9 (sign-off)
+     - 0
+     - +9.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,350.4
 
 The records:
 
@@ -51,3 +60,5 @@ The records:
 * r02_first_placement.rst: outline, utilization, first placed timing and
   congestion.
 * r03_table_path_margin.rst: the synthesis margin on the table SRAM paths.
+* r04_first_route.rst: the first layout from floorplan to GDS, with the
+  clock tree's macro offsets and the worst loop paths.
