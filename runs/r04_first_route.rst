@@ -58,10 +58,9 @@ Global routing had no overflow with 29.5% of the tracks in use, and the router
 left no violation. The outline was 219.24 x 109.62 um, 47.99% full at the
 floorplan. The Vt mix came out at 17.3% LVT, 80.3% RVT and 2.4% SLVT.
 
-Global routing cost 100 ps of setup at SS before its repair, because the
-placement estimate under-prices the long wires between the contexts and the
-egress. The second round of hold buffers (1,127) came from the same cause on
-the fast corner. Both rounds of repair closed their stage.
+Global routing took 99 ps of setup at SS and 40 ps of hold at FF from the
+repaired tree stage, and its own round of repair won both back. The cause of
+the loss was not traced in this run.
 
 The clock tree has one root (BUFx16f) and 1,427 buffers, with the clock wires
 priced as M5. Routed and extracted, the flip-flops on ``clk`` see 223 to 260
