@@ -523,7 +523,7 @@ module maturin_prs_tb;
     if (core_started) begin
       if (hv_last_valid && !hv_last_taken && !last_core_acting
           && (!hv_valid || {hv_error, hv_hdr_valid, hv_data} !== hv_last_value))
-        fail("hv_valid or the vector changed previous hv_ready");
+        fail("hv_valid or the vector changed before hv_ready");
       if (hv_taken && !core_entry) begin
         if (core_acting)
           fail("vector sent while the core is in reset");
@@ -754,7 +754,8 @@ module maturin_prs_tb;
   endfunction
 
   // beats of a packet; a cut packet has length 32 * beats and no pkt_eop
-  function automatic void queue_packet(packet_record packet, int gap = 0, int inner_gap_percent = 0);
+  function automatic void queue_packet(packet_record packet, int gap = 0, int inner_gap_percent = 0,
+                                       int inner_gap_max = 3);
     int beats;
     beats = (packet.length + 31) / 32;
     for (int b = 0; b < beats; b++) begin
@@ -767,7 +768,7 @@ module maturin_prs_tb;
       beat.sop = b == 0;
       beat.eop = !packet.cut && b == beats - 1;
       beat.empty = beat.eop ? 5'(32 * beats - packet.length) : 5'(random32());
-      beat.gap = (b == 0) ? gap : (chance(inner_gap_percent) ? random_range(1, 3) : 0);
+      beat.gap = (b == 0) ? gap : (chance(inner_gap_percent) ? random_range(1, inner_gap_max) : 0);
       beat.packet = (b == 0) ? packet : null;
       source_queue.push_back(beat);
     end
@@ -794,11 +795,12 @@ module maturin_prs_tb;
     end
   endfunction
 
-  function automatic void queue_stack(stack_t spec, int gap = 0, int inner_gap_percent = 0);
+  function automatic void queue_stack(stack_t spec, int gap = 0, int inner_gap_percent = 0,
+                                      int inner_gap_max = 3);
     logic [7:0] bytes [];
     int length;
     build_stack_packet(spec, bytes, length);
-    queue_packet(make_packet(bytes, length), gap, inner_gap_percent);
+    queue_packet(make_packet(bytes, length), gap, inner_gap_percent, inner_gap_max);
   endfunction
 
   // a packet cut by the next pkt_sop after the given beats
@@ -1115,7 +1117,7 @@ module maturin_prs_tb;
           else
             request = new(0, 1, A_PKT_COUNT);
           axi_run(request);
-          $display("core reset %0d: access in flight answered %s", round,
+          $display("core reset %0d: access in flight answered %0s", round,
                    (request.write ? request.bresp : request.rresp) == SLVERR ? "SLVERR" : "OKAY");
           access_done = 1;
         end
@@ -1237,6 +1239,23 @@ module maturin_prs_tb;
     for (int p = 0; p < 250; p++)
       queue_stack(random_stack());
     wait_cycles(400);
+
+    // Deep stacks whose beats trickle in make the parse wait for beats that
+    // have not arrived, in both contexts.
+    $display("backpressure: slow beats");
+    sink_mode = 0;
+    for (int p = 0; p < 80; p++) begin
+      stack_t spec;
+      spec = random_stack();
+      spec.vlans = 2;
+      spec.labels = random_range(0, 2);
+      if (spec.ipv6)
+        spec.extensions = 2;
+      else
+        spec.ihl = random_range(5, 15);
+      queue_stack(spec, random_range(0, 2), p % 4 == 0 ? 30 : 100, p % 2 == 0 ? 4 : 12);
+    end
+    drain(60000);
 
     // With the output stalled the contexts hold their packets, and only the
     // two vectors in the egress may have freed their slots.
