@@ -713,9 +713,24 @@ module prs_context
 
   assign l2_ok = issue_slot & l2_q & window0_valid_q & beat_valid_q[WINDOW1] & (~fresh_q | vector_clear_q);
 
+  // Arm the checks once the reset has acted
+  // This flop feeds only the assertions and starts at 0, so that nothing is checked from an
+  // unknown start before the reset.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that no vector is written over before it leaves
   vector_kept: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!checks_on || rst)
     (stage_valid_q && stage_fresh_q && vector_written_q && !vector_taken) |=> vector_taken
   ) else $error("vector written over before it left");
 

@@ -209,9 +209,24 @@ module prs_egress
   assign ev_hv_out = sent_last;
   assign ev_hv_error = sent_last & head_error_last_q;
 
+  // Arm the checks once the reset has acted
+  // This flop feeds only the assertions and starts at 0, so that nothing is checked from an
+  // unknown start before the reset.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the order queue depth
   order_queue_depth: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!checks_on || rst)
     (write_q - read_now) <= 4'd8
   ) else $error("more than eight packets in flight");
 

@@ -217,9 +217,24 @@ module prs_engine
   assign table_write = table_take & tbl_write;
   assign table_write_data = tbl_wdata;
 
+  // Arm the checks once the reset has acted
+  // This flop feeds only the assertions and starts at 0, so that nothing is checked from an
+  // unknown start before the reset.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the table handshake
   table_request_drops: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!checks_on || rst)
     table_take_q |=> !tbl_req
   ) else $error("table request still high after its done pulse");
 

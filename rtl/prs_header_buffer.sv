@@ -43,9 +43,24 @@ module prs_header_buffer (
     end
   end
 
+  // Arm the checks once the reset has acted
+  // This flop feeds only the assertions and starts at 0, so that nothing is checked from an
+  // unknown start before the reset.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the port rule
   same_cycle_read: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!checks_on || rst)
     !(read_enable && write_enable && read_slot == write_slot && read_beat == write_beat)
   ) else $error("header buffer read of the beat being written");
 

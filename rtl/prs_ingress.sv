@@ -466,9 +466,24 @@ module prs_ingress
     end
   end
 
+  // Arm the checks once the reset has acted
+  // This flop feeds only the assertions and starts at 0, so that nothing is checked from an
+  // unknown start before the reset.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the slot reserve
   slot_available: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!checks_on || rst)
     start |-> !live_q[free_slot]
   ) else $error("packet start with no free slot");
 
