@@ -27,8 +27,12 @@ module prs_ctl_clock (
   assign ctl_tick = ~clock_enable_q;
 
   // Arm the check after one high-low pair
-  // This flop has no reset and feeds only the assertion, so it starts unknown or 0 and the check
-  // waits for the first clean falling step of ctl_clk_en.
+  // This flop has no reset and feeds only the assertion. It starts at 0, so that a random start
+  // cannot arm it, and the check waits for the first clean falling step of ctl_clk_en.
+  initial begin
+    alternation_checked = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     alternation_checked <= alternation_checked | (clock_enable_q & ~ctl_clk_en);
   end
