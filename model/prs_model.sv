@@ -13,7 +13,7 @@ package prs_model_pkg;
 
   typedef logic [ROW_BITS-1:0] row_t;
 
-  // row fields
+  // Lay out a descriptor and a result
   typedef struct packed {
     logic [1:0] stack;
     logic       constant;
@@ -36,7 +36,7 @@ package prs_model_pkg;
     logic [7:0]   path [MAX_STATES];
   } result_t;
 
-  // row field access
+  // Read the fields of a row
   function automatic logic [4:0] key_offset(row_t row);
     return row[4:0];
   endfunction
@@ -89,7 +89,7 @@ package prs_model_pkg;
     return descriptor_t'(row[236+23*j +: 23]);
   endfunction
 
-  // container placement in hv_data
+  // Place the containers in hv_data
   function automatic int container_lsb(int c);
     if (c < 16)
       return 8 * c;
@@ -123,14 +123,14 @@ package prs_model_pkg;
       stack_limit = 6'h2A;
     endfunction
 
-    // packet byte, 0 past the length or the buffer
+    // Read a packet byte, 0 past the length or the buffer
     protected function logic [7:0] packet_byte(int n);
       if (n < 0 || n >= length || n >= BUFFER_BYTES)
         return 8'h00;
       return packet[n];
     endfunction
 
-    // packet byte inside the state's field window
+    // Read a packet byte inside the state's window
     protected function logic [7:0] window_byte(int n, int window_end);
       if (n >= window_end)
         return 8'h00;
@@ -158,7 +158,7 @@ package prs_model_pkg;
       return int'(stack_limit[2*(stack-1) +: 2]);
     endfunction
 
-    // parse one packet; bytes past the buffer are ignored
+    // Parse one packet, ignoring bytes past the buffer
     function result_t parse(logic [7:0] bytes [], int packet_length);
       result_t    result;
       int         base;
@@ -198,7 +198,7 @@ package prs_model_pkg;
         result.path[result.states] = 8'(state);
         result.states++;
 
-        // key and next state; the first state sees only the first beat
+        // Select the key and the next state, the first state seeing only the first beat
         window_end = 32 * (base / 32) + WINDOW_BYTES;
         key_address = base + int'(key_offset(row));
         key = read_key(key_address, int'(key_shift(row)), result.states == 1 ? 32 : window_end);
@@ -210,11 +210,11 @@ package prs_model_pkg;
             next = int'(entry_next(row, i));
         end
 
-        // header length
+        // Compute the header length
         header_length = ((int'(window_byte(base + int'(len_offset(row)), window_end)) & int'(len_mask(row)))
                          + int'(len_add(row))) << len_shift(row);
 
-        // fields, with the counts of this state
+        // Extract the fields with the counts of this state
         for (int j = 0; j < DESCRIPTORS; j++) begin
           descriptor_t field;
           int container;
@@ -250,7 +250,7 @@ package prs_model_pkg;
         if (stack_advance(row) != 2'd0 && counts[stack_advance(row)] < 3)
           counts[stack_advance(row)]++;
 
-        // end of the parse, first condition wins
+        // End the parse on the first condition that holds
         if (next == int'(END_STATE))
           break;
         if (result.states == limit) begin
@@ -270,7 +270,7 @@ package prs_model_pkg;
       return result;
     endfunction
 
-    // packet cut short by a pkt_sop; hv_error stays as the parse left it
+    // Parse a packet cut short by a pkt_sop, which keeps hv_error as parsed
     function result_t parse_cut(logic [7:0] bytes [], int packet_length);
       result_t result;
       result = parse(bytes, packet_length);

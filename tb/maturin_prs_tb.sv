@@ -7,7 +7,7 @@ module maturin_prs_tb;
   import prs_model_pkg::*;
   import prs_tb_pkg::*;
 
-  // register map
+  // Name the registers
   localparam logic [15:0] A_ID             = 16'h0000;
   localparam logic [15:0] A_CONTROL        = 16'h0004;
   localparam logic [15:0] A_STATUS         = 16'h0008;
@@ -37,7 +37,7 @@ module maturin_prs_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // ports
+  // Declare the ports
   logic         clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         ctl_rst_n = 1'b0;
@@ -116,7 +116,7 @@ module maturin_prs_tb;
     .scan_out       (scan_out)
   );
 
-  // run settings
+  // Read the run settings
   string       test_name = "workload";
   int unsigned seed = 1;
   real         period_ns = 0.943;
@@ -133,7 +133,7 @@ module maturin_prs_tb;
     end
   endfunction
 
-  // clock, with the halves rounded so that the period comes out exact
+  // Run the clock, its halves rounded so that the period comes out exact
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -144,7 +144,7 @@ module maturin_prs_tb;
     end
   end
 
-  // next values of the inputs, applied shortly after each rising edge
+  // Hold the next input values
   logic         next_core_rst_n = 1'b0;
   logic         next_ctl_rst_n = 1'b0;
   logic         next_pkt_valid = 1'b0;
@@ -191,7 +191,7 @@ module maturin_prs_tb;
     s_axil_rready = next_rready;
   end
 
-  // bench view of the reset synchronizers
+  // Mirror the reset synchronizers
   logic [2:0] core_sync = 3'b111;
   logic [2:0] ctl_sync = 3'b111;
   bit         core_acting;
@@ -204,7 +204,7 @@ module maturin_prs_tb;
   bit         ctl_was_acting = 0;
   bit         ctl_started = 0;
 
-  // table and settings, one snapshot for each change
+  // Keep a snapshot of the table and settings for each change
   prs_model   snapshots [$];
   int         epoch_settled = 0;
   logic [31:0] staging [16];
@@ -217,7 +217,7 @@ module maturin_prs_tb;
     snapshots.push_back(next_model);
   endfunction
 
-  // expected state of the block
+  // Track the expected state of the block
   packet_record expected [$];
   bit          dut_open = 0;
   packet_record dut_open_packet;
@@ -230,14 +230,14 @@ module maturin_prs_tb;
   bit          enable_certain = 1;
   int          packets_made = 0;
 
-  // packet source
+  // Queue the packet beats
   beat_t       source_queue [$];
   bit          queue_open = 0;
   beat_t       source_beat;
   bit          source_active = 0;
   bit          source_hold = 0;
 
-  // vector sink
+  // Pace the vector sink
   int          sink_mode = 0;
   int          sink_percent = 100;
   int          sink_stall = 0;
@@ -246,14 +246,14 @@ module maturin_prs_tb;
   logic [928:0] hv_last_value;
   bit          last_core_acting = 0;
 
-  // figures
+  // Collect the figures
   bit          measure_vectors = 0;
   longint      vector_edges [$];
   bit          measure_latency = 0;
   int          worst_over_bound = -1000;
   int          latency_packets = 0;
 
-  // AXI4-Lite master
+  // Hold the AXI4-Lite master state
   axi_request  axi_queue [$];
   axi_request  axi_current;
   bit          aw_pending;
@@ -270,7 +270,7 @@ module maturin_prs_tb;
   bit          r_last_taken = 0;
   logic [33:0] r_last_value;
 
-  // compare a vector with the model, under each table it may have seen
+  // Compare a vector with the model under each table it may have seen
   function automatic void check_vector();
     packet_record packet;
     result_t result;
@@ -335,7 +335,7 @@ module maturin_prs_tb;
     end
   endfunction
 
-  // a beat taken by the block
+  // Account for a beat taken by the block
   function automatic void take_beat(beat_t beat);
     if (beat.sop) begin
       expect_pkt_count++;
@@ -357,7 +357,7 @@ module maturin_prs_tb;
     end
   endfunction
 
-  // what a core reset clears
+  // Clear what a core reset clears
   function automatic void enter_core_reset();
     if (expected.size() > 0)
       $display("core reset drops %0d packets in flight", expected.size());
@@ -376,7 +376,7 @@ module maturin_prs_tb;
       axi_current.tolerant = 1;
   endfunction
 
-  // AXI4-Lite master, one step at each control edge
+  // Step the AXI4-Lite master at a control edge
   function automatic void axi_step();
     bit aw_taken;
     bit w_taken;
@@ -397,7 +397,7 @@ module maturin_prs_tb;
       fail($sformatf("AXI4-Lite ready high in reset (awready %b wready %b arready %b, %s reset)",
                      s_axil_awready, s_axil_wready, s_axil_arready, ctl_acting ? "control" : "core"));
 
-    // stable responses
+    // Check that responses hold until taken
     if (ctl_started && !ctl_acting) begin
       if (b_last_valid && !b_last_taken && (!s_axil_bvalid || s_axil_bresp !== b_last_resp))
         fail("bvalid or bresp changed before bready");
@@ -454,7 +454,7 @@ module maturin_prs_tb;
       end
     end
 
-    // next access
+    // Start the next access
     if (axi_current == null && axi_queue.size() > 0) begin
       axi_current = axi_queue.pop_front();
       aw_pending = axi_current.write;
@@ -467,7 +467,7 @@ module maturin_prs_tb;
       w_wait--;
     end
 
-    // a late W follows its AW by w_delay control cycles
+    // Drive the channels, a late W following its AW by w_delay control cycles
     next_awvalid = axi_current != null && aw_pending;
     next_wvalid = axi_current != null && w_pending && w_wait == 0;
     next_arvalid = axi_current != null && ar_pending;
@@ -489,7 +489,7 @@ module maturin_prs_tb;
     end
   endfunction
 
-  // every cycle: sample before the edge, plan the next inputs
+  // Sample before each edge and plan the next inputs
   always @(negedge clk) begin
     bit pkt_taken;
     bit hv_taken;
@@ -505,7 +505,7 @@ module maturin_prs_tb;
     if (ctl_entry)
       ctl_started = 1;
 
-    // packet input
+    // Check the packet input
     pkt_taken = pkt_valid && pkt_ready;
     if (core_started) begin
       if (core_acting && pkt_ready)
@@ -518,7 +518,7 @@ module maturin_prs_tb;
     if (pkt_taken)
       source_active = 0;
 
-    // header vector output
+    // Check the header vector output
     hv_taken = hv_valid && hv_ready;
     if (core_started) begin
       if (hv_last_valid && !hv_last_taken && !last_core_acting
@@ -541,11 +541,11 @@ module maturin_prs_tb;
     if (core_entry)
       enter_core_reset();
 
-    // AXI4-Lite at control edges only
+    // Step the AXI4-Lite master at control edges only
     if (control_edge)
       axi_step();
 
-    // synchronizers as the edge leaves them
+    // Advance the synchronizers as the edge will
     core_sync = {core_sync[1:0], core_rst_n};
     core_was_acting = core_acting;
     if (control_edge) begin
@@ -553,7 +553,7 @@ module maturin_prs_tb;
       ctl_was_acting = ctl_acting;
     end
 
-    // next beat
+    // Offer the next beat
     if (!source_active && !source_hold && source_queue.size() > 0) begin
       if (source_queue[0].gap > 0) begin
         source_queue[0].gap--;
@@ -575,7 +575,7 @@ module maturin_prs_tb;
       next_pkt_empty = 5'(random32());
     end
 
-    // next hv_ready
+    // Choose the next hv_ready
     case (sink_mode)
       0: next_hv_ready = 1;
       1: next_hv_ready = chance(sink_percent);
@@ -593,7 +593,7 @@ module maturin_prs_tb;
     endcase
   end
 
-  // watchdog
+  // Stop a run that hangs
   initial begin
     longint limit_cycles;
     limit_cycles = 400000;
@@ -604,7 +604,7 @@ module maturin_prs_tb;
     $finish;
   end
 
-  // tasks
+  // Access the block
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -669,7 +669,7 @@ module maturin_prs_tb;
       fail($sformatf("%s (%h) reads %h, want %h", name, address, data, want));
   endtask
 
-  // wait for TABLE_BUSY to clear
+  // Wait for TABLE_BUSY to clear
   task automatic wait_table_idle();
     logic [31:0] status;
     for (int poll = 0; poll < 50; poll++) begin
@@ -686,7 +686,7 @@ module maturin_prs_tb;
         axi_write(A_ROW_DATA + 16'(4 * w), bits[32*w +: 32]);
   endtask
 
-  // write one row; the new snapshot counts from the command on
+  // Write one row, the new snapshot counting from the command on
   task automatic write_row(logic [7:0] state, row_t bits);
     prs_model next_model;
     stage_row(bits);
@@ -723,7 +723,7 @@ module maturin_prs_tb;
       write_row(states[s], source.rows[states[s]]);
   endtask
 
-  // settings; call with no packet in flight
+  // Apply the settings with no packet in flight
   task automatic configure(bit enable, logic [7:0] start, logic [4:0] state_limit, logic [5:0] stack_limit);
     prs_model next_model;
     next_model = new current_model();
@@ -742,7 +742,7 @@ module maturin_prs_tb;
     axi_write(A_CONTROL, {11'h0, model.state_limit, model.start_state, 7'h0, enable});
   endtask
 
-  // packets
+  // Make packets
   function automatic packet_record make_packet(logic [7:0] bytes [], int length, bit cut = 0);
     packet_record packet;
     packet = new();
@@ -753,7 +753,7 @@ module maturin_prs_tb;
     return packet;
   endfunction
 
-  // beats of a packet; a cut packet has length 32 * beats and no pkt_eop
+  // Queue the beats of a packet, a cut one with 32 bytes a beat and no pkt_eop
   function automatic void queue_packet(packet_record packet, int gap = 0, int inner_gap_percent = 0,
                                        int inner_gap_max = 3);
     int beats;
@@ -775,7 +775,7 @@ module maturin_prs_tb;
     queue_open = packet.cut;
   endfunction
 
-  // a cut packet ends only at the next pkt_sop
+  // End a cut packet with the next pkt_sop
   function automatic void close_cut();
     if (queue_open)
       queue_stack(plain_stack(0, 0, 0, 1, 64));
@@ -803,7 +803,7 @@ module maturin_prs_tb;
     queue_packet(make_packet(bytes, length), gap, inner_gap_percent, inner_gap_max);
   endfunction
 
-  // a packet cut by the next pkt_sop after the given beats
+  // Queue a packet that the next pkt_sop cuts after the given beats
   function automatic void queue_cut(stack_t spec, int beats, int gap = 0);
     logic [7:0] bytes [];
     int length;
@@ -812,7 +812,7 @@ module maturin_prs_tb;
     queue_packet(make_packet(bytes, 32 * beats, 1), gap);
   endfunction
 
-  // wait until every offered packet has its vector
+  // Wait until every offered packet has its vector
   task automatic drain(int limit = 30000);
     longint start;
     close_cut();
@@ -828,7 +828,7 @@ module maturin_prs_tb;
     wait_cycles(16);
   endtask
 
-  // counters, ERROR and STATUS against the bench, with the block idle
+  // Check counters, ERROR and STATUS with the block idle
   task automatic check_counters(string where);
     read_check(A_PKT_COUNT, 32'(expect_pkt_count), {where, ": PKT_COUNT"});
     read_check(A_HV_COUNT, 32'(expect_hv_count), {where, ": HV_COUNT"});
@@ -847,7 +847,7 @@ module maturin_prs_tb;
     read_check(A_ERROR, 32'h0, "ERROR after clearing");
   endtask
 
-  // both resets from the start of the run
+  // Reset both domains from the start of the run
   task automatic reset_block();
     next_core_rst_n = 0;
     next_ctl_rst_n = 0;
@@ -871,7 +871,7 @@ module maturin_prs_tb;
     return real'(vector_edges[last] - vector_edges[first]) / real'(last - first);
   endfunction
 
-  // back-to-back packets, measured at the vector output
+  // Measure back-to-back packets at the vector output
   task automatic measure_stream(string figure, int count, int kind);
     measure_vectors = 1;
     vector_edges.delete();
@@ -891,7 +891,7 @@ module maturin_prs_tb;
       $display("FIGURE %s %0.3f", figure, cycles_per_vector(count / 4, count - count / 4));
   endtask
 
-  // runs
+  // Run the tests
 
   task automatic run_workload();
     $display("workload: protocol table");
@@ -936,7 +936,7 @@ module maturin_prs_tb;
     $display("latency: %0d packets", latency_packets);
     $display("FIGURE latency_over_bound %0d", worst_over_bound);
 
-    // taken packets still finish with ENABLE low
+    // Finish taken packets with ENABLE low
     $display("latency: CONTROL.ENABLE low");
     set_enable(0);
     queue_stack(plain_stack(1, 0, 0, 1, 96));
@@ -1058,7 +1058,7 @@ module maturin_prs_tb;
     check_row(8'hFF);
     check_row(S_TCP);
 
-    // command 3 leaves row and staging alone
+    // Leave row and staging alone on command 3
     for (int w = 0; w < 16; w++)
       axi_write(A_ROW_DATA + 16'(4 * w), 32'h3333_0000 + 32'(w));
     axi_write(A_TABLE_ADDR, 32'hA1);
@@ -1128,7 +1128,7 @@ module maturin_prs_tb;
       if (round == 1)
         sink_mode = 1;
 
-      // an AXI access and a beat wait as the reset ends
+      // Wait with an AXI access and a beat as the reset ends
       if (round == 2) begin
         next_core_rst_n = 1;
         wait_cycles(8);
@@ -1155,7 +1155,7 @@ module maturin_prs_tb;
       drain();
       check_counters($sformatf("after core reset %0d", round));
       clear_errors();
-      // leave non-reset values to be cleared by the next round
+      // Leave values for the next reset to clear
       axi_write(A_TABLE_ADDR, 32'h77);
       axi_write(A_ROW_DATA + 16'd4, 32'h1234_5678);
     end
@@ -1205,14 +1205,14 @@ module maturin_prs_tb;
         fail("the access in flight outlived the control reset");
       if (waiting.abandoned || waiting.rresp != OKAY || waiting.rdata !== 32'h0010_0101)
         fail($sformatf("read after control reset: %h %b", waiting.rdata, waiting.rresp));
-      // an abandoned write may or may not have taken effect
+      // Accept either outcome of the abandoned write
       if (round == 2) begin
         axi_read(A_ROW_DATA + 16'd60, data);
         if (data === 32'h6666_7777)
           staging[15] = data;
       end
 
-      // a stale AW must not pair with the next W
+      // Check that a stale AW never pairs with the next W
       axi_write(A_ROW_DATA + 16'd52, 32'h0BAD_F00D + 32'(round));
       read_check(A_ROW_DATA + 16'd52, 32'h0BAD_F00D + 32'(round), "ROW_DATA13 after control reset");
       read_check(A_ROW_DATA + 16'd56, staging[14], "ROW_DATA14 after control reset");
@@ -1519,11 +1519,11 @@ module maturin_prs_tb;
     end
   endtask
 
-  // main
+  // Start the run
 
-  // one initial block for each run
-  // Each run gets its own initial block, because the simulator inlines a run's tasks into the block
-  // that calls them, and one block holding every run compiles far too slowly.
+  // Give each run an initial block of its own, because the simulator inlines a
+  // run's tasks into the block that calls it and one block holding every run
+  // compiles far too slowly.
   event start_test;
   event test_done;
   bit test_known;

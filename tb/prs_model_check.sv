@@ -44,7 +44,7 @@ package prs_model_check_pkg;
     model.start_state = S_ETH;
     failures = 0;
 
-    // Ethernet, IPv4, TCP
+    // Parse Ethernet, IPv4, TCP
     frame = '{8'h00, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88, 8'h99, 8'hAA, 8'hBB,
               8'h08, 8'h00,
               8'h45, 8'h00, 8'h00, 8'h32, 8'h12, 8'h34, 8'h40, 8'h00, 8'h40, 8'h06, 8'hAB, 8'hCD,
@@ -66,7 +66,7 @@ package prs_model_check_pkg;
       failures++;
     end
 
-    // the same frame cut to 20 bytes: the IPv4 key lies past the end
+    // Cut the same frame to 20 bytes, so that the IPv4 key lies past the end
     result = model.parse(frame, 20);
     failures += compare("short", result, '{
       '{16, 32'h0011}, '{32, 32'h2233_4455}, '{17, 32'h6677}, '{33, 32'h8899_AABB}, '{18, 32'h0800},
@@ -77,7 +77,7 @@ package prs_model_check_pkg;
       failures++;
     end
 
-    // three VLAN tags against a stack limit of two
+    // Overflow a stack limit of two with three VLAN tags
     frame = '{8'h00, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88, 8'h99, 8'hAA, 8'hBB,
               8'h81, 8'h00,
               8'hA1, 8'h23, 8'h81, 8'h00,
@@ -100,7 +100,7 @@ package prs_model_check_pkg;
       failures++;
     end
 
-    // field window, constant on a stack, narrow container, state limit
+    // Check the window, a constant on a stack, a narrow container and the state limit
     row = new();
     row.fixed_length(40);
     row.otherwise(8'h31);
@@ -133,7 +133,7 @@ package prs_model_check_pkg;
       failures++;
     end
 
-    // the first key sees the first beat alone
+    // Read the first key from the first beat alone
     row = new();
     row.key(31);
     row.entry(0, 16'hAB00, 16'hFFFF, 8'h33);

@@ -4,7 +4,7 @@ package prs_tb_pkg;
 
   import prs_model_pkg::*;
 
-  // random numbers, the same in every simulator
+  // Draw random numbers that are the same in every simulator
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic void seed_random(int unsigned seed);
@@ -20,7 +20,7 @@ package prs_tb_pkg;
     return random_state[47:16];
   endfunction
 
-  // value in [low, high]
+  // Draw a value in [low, high]
   function automatic int random_range(int low, int high);
     return low + int'(random32() % 32'(high - low + 1));
   endfunction
@@ -29,7 +29,7 @@ package prs_tb_pkg;
     return random_range(0, 99) < percent;
   endfunction
 
-  // parse table rows
+  // Build parse table rows
   class row_builder;
     row_t bits;
 
@@ -61,7 +61,7 @@ package prs_tb_pkg;
       bits[198:197] = 2'(shift);
     endfunction
 
-    // fixed header length as add << shift
+    // Encode a fixed header length as add << shift
     function void fixed_length(int bytes);
       for (int shift = 0; shift < 4; shift++) begin
         if (bytes % (1 << shift) == 0 && (bytes >> shift) < 64) begin
@@ -107,7 +107,7 @@ package prs_tb_pkg;
     endfunction
   endclass
 
-  // states of the protocol table
+  // Number the states of the protocol table
   localparam logic [7:0] S_ETH      = 8'h01;
   localparam logic [7:0] S_VLAN_OUT = 8'h02;
   localparam logic [7:0] S_VLAN_IN  = 8'h03;
@@ -130,7 +130,7 @@ package prs_tb_pkg;
     S_ETH, S_VLAN_OUT, S_VLAN_IN, S_MPLS_0, S_MPLS_1, S_IPV4, S_IPV6, S_IPV6_TCP, S_IPV6_UDP,
     S_IPV6_ICMP, S_IPV6_EXT, S_EXT_0, S_EXT_1, S_TCP, S_UDP, S_ICMP, S_ICMP6};
 
-  // containers of the protocol table
+  // Assign the containers of the protocol table
   localparam int C_IP_VERSION = 0;
   localparam int C_IHL        = 1;
   localparam int C_TOS        = 2;
@@ -172,7 +172,7 @@ package prs_tb_pkg;
   localparam int STACK_MPLS = 2;
   localparam int STACK_EXT  = 3;
 
-  // Ethernet, VLAN, MPLS, IPv4, IPv6 with extension headers, TCP, UDP, ICMP
+  // Build Ethernet, VLAN, MPLS, IPv4, IPv6 with extension headers, TCP, UDP and ICMP
   function automatic void build_stack_table(prs_model model);
     row_builder row;
 
@@ -210,7 +210,7 @@ package prs_tb_pkg;
       model.rows[inner == 1 ? S_VLAN_IN : S_VLAN_OUT] = row.bits;
     end
 
-    // key: bottom of stack, TTL, then the version nibble of the next header
+    // Key on bottom of stack, TTL, then the version nibble of the next header
     for (int second = 0; second < 2; second++) begin
       row = new();
       row.key(2, 7);
@@ -298,7 +298,7 @@ package prs_tb_pkg;
       model.rows[state] = row.bits;
     end
 
-    // hop-by-hop, routing and destination options share one layout
+    // Share one layout for hop-by-hop, routing and destination options
     for (int second = 0; second < 2; second++) begin
       row = new();
       row.key(0);
@@ -356,7 +356,7 @@ package prs_tb_pkg;
     end
   endfunction
 
-  // packet contents
+  // Describe a stacked packet
   typedef struct {
     int vlans;          // 0 to 3
     bit outer_qinq;     // outer tag 0x88A8
@@ -472,7 +472,7 @@ package prs_tb_pkg;
     endcase
   endfunction
 
-  // bytes of a stacked packet; the length cuts or pads it
+  // Build the bytes of a stacked packet, cut or padded to its length
   function automatic void build_stack_packet(stack_t spec, output logic [7:0] bytes [], output int length);
     packet_builder packet;
     logic [15:0] l3_type;
@@ -521,7 +521,7 @@ package prs_tb_pkg;
       bytes[n] = packet.bytes[n];
   endfunction
 
-  // a legal packet of the workload mix
+  // Draw a legal packet of the workload mix
   function automatic stack_t random_stack();
     stack_t spec;
     spec.vlans = random_range(0, 2);
@@ -553,7 +553,7 @@ package prs_tb_pkg;
     return spec;
   endfunction
 
-  // random parse table over a few rows
+  // Build a random parse table over a few rows
   function automatic void build_random_table(prs_model model, output logic [7:0] used [$]);
     int count;
     row_builder row;
@@ -594,7 +594,7 @@ package prs_tb_pkg;
       end
       row.otherwise(chance(40) ? END_STATE : used[random_range(0, used.size() - 1)]);
 
-      // header lengths mostly within a beat
+      // Keep header lengths mostly within a beat
       case (random_range(0, 9))
         0, 1, 2: row.fixed_length(random_range(0, 32));
         3: row.length_field(random_range(0, 31), 8'h0F, 0, 2);
@@ -620,7 +620,7 @@ package prs_tb_pkg;
     end
   endfunction
 
-  // steer a random packet along the table's entries
+  // Steer a random packet along the table's entries
   function automatic void steer_packet(prs_model model, ref logic [7:0] bytes [], input int length);
     int base;
     int state;
@@ -661,7 +661,7 @@ package prs_tb_pkg;
     end
   endfunction
 
-  // a packet as offered, and what came of it
+  // Record a packet as offered
   class packet_record;
     int          id;
     logic [7:0]  bytes [];
@@ -680,7 +680,7 @@ package prs_tb_pkg;
     packet_record packet;
   } beat_t;
 
-  // one AXI4-Lite access; a write and a read can go out together
+  // Describe one AXI4-Lite access, where a write and a read can go out together
   class axi_request;
     bit          write;
     bit          read;
