@@ -184,3 +184,75 @@ are named by their stage, and their records are in ``runs/``.
        is bound to the context that starts it first. The same stream runs at
        4.50 cycles a packet.
      - ``cycles_per_packet_mixed`` from ``+test=workload``, at most 4.91.
+
+Review of the changed architecture
+----------------------------------
+
+Findings R12 to R14 changed the architecture, so the changed design was
+reviewed again in the same way, from the requirements and the specification
+alone. The review worked streams, resets and the B0 change through the
+specification with a cycle model of its rules, which reproduced the measured
+3.000, 6.000 and 4.500 cycles a packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R15
+     - A stream that repeats 128 bytes of six states, 64 bytes of three and
+       64 bytes of two. A context's first L2 could not commit while its old
+       vector was third in order, behind a long packet still parsing and the
+       vector in the second egress register. Each group of three took 15
+       cycles against a line-rate budget of 13.40 (89% of line rate), and
+       21 of 7,380 repeating patterns of up to four packets were over budget.
+     - serious
+     - A third finished-vector register in the egress, so that a vector can
+       leave while it is among the first three unsent, with packet numbers
+       widened to four bits.
+     - The two mixes of the finding in ``+test=workload``, each checked
+       against its line-rate budget.
+   * - R16
+     - A start state with ``key_offset`` 31 and a packet with P[31] = 0xAB
+       and P[32] = 0xCD. The first state's key must read byte 32 as 0, but a
+       re-issued first state selected its key from both window beats and
+       took another branch, so the vector depended on egress timing.
+     - serious
+     - Key bytes at or past byte 32 read as 0 whenever the packet's state
+       count is 0, not only in its first L1.
+     - A start state keyed at offsets 30 and 31 under stalls, checked
+       against the model.
+   * - R17
+     - The 60 ps B0 reserve on the L2 next-state paths was shown only with
+       ideal clocks before the table clock was advanced, and the B0 gating
+       with the spare mix's polarities adds about two cell levels and a
+       detour to a cluster, some 70 to 95 ps.
+     - serious
+     - Measured on the routed layout with the table clocked 50 ps early:
+       +158.4 ps on the next-state paths through ``key_hit`` and
+       ``take_default``, which leaves room for the two levels and the
+       detour.
+     - Routed timing at SS, run r04, and each later routed run. B0: the ECO
+       script and its own sign-off.
+   * - R18
+     - A packet whose second beat comes 20 cycles after its first. The
+       IPv4 state waits for it, so the vector leaves after the
+       ``2H + 7`` bound, which the interface specification stated for any
+       packet.
+     - minor
+     - The interface specification now states the bound for beats offered
+       back to back.
+     - ``+test=latency``, whose packets are offered back to back.
+   * - R19
+     - The plan's spare-cell mix added up to 19 cells with four flip-flops
+       while its text said 20 with five, and its grid gave 68 clusters
+       against the 51 built. The list of spare cells delivered with B0
+       depends on these figures.
+     - minor
+     - The plan gives the mix and the count as the layout builds them: 21
+       cells a cluster, five of them flip-flops, 51 clusters.
+     - The spare-cell stage's log of each layout run.
