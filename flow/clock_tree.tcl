@@ -11,9 +11,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep the nets of the metal-only change out of repair
-set_dont_touch [get_nets $eco_nets]
-
 # Price clock wires as M5
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -7,6 +7,9 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
 read_constraints $::env(SYNTH_SDC)
 
+# Keep the nets that the metal-only change reconnects whole through placement and repair
+set_dont_touch [get_nets $eco_nets]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
