@@ -101,6 +101,7 @@ module prs_context
   logic [511:0]               key_source;
   logic [5:0]                 key_start;
   logic [23:0]                key_window;
+  logic [2:0]                 key_byte_kept;
   logic [5:0]                 length_start;
   logic [7:0]                 length_window;
   logic [7:0]                 length_byte_q;
@@ -493,8 +494,15 @@ module prs_context
 
   assign key_window = 24'(key_source >> {key_start, 3'd0});
 
+  // Clear the first state's key bytes past byte 31
+  // A first state issued again after its L1 finds the moved window with both lead beats in it, so
+  // the bytes past the first beat are cleared while the packet has no state behind it.
+  for (genvar i = 0; i < 3; i++) begin : g_key_byte
+    assign key_byte_kept[i] = (state_number != 5'd0) | ({1'b0, key_start} + 7'(i) < 7'd32);
+  end
+
   // Drive the engine's L1 inputs in this context's L1 slot only
-  assign key_bytes = {24{l1_slot}} & {key_window[7:0], key_window[15:8], key_window[23:16]};
+  assign key_bytes = {24{l1_slot}} & {{8{key_byte_kept[0]}} & key_window[7:0], {8{key_byte_kept[1]}} & key_window[15:8], {8{key_byte_kept[2]}} & key_window[23:16]};
   assign ready = l1_slot & window_ready;
   assign base = {8{l1_slot}} & state_base;
   assign key_room = {6{l1_slot}} & room_to_end;
