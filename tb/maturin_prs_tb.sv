@@ -872,7 +872,10 @@ module maturin_prs_tb;
   endfunction
 
   // Measure back-to-back packets at the vector output
-  task automatic measure_stream(string figure, int count, int kind);
+  // A stream of packets of H states, none advancing more than a beat, must run
+  // at H cycles a packet, so the bench also fails a slower stream.
+  task automatic measure_stream(string figure, int count, int kind, real states);
+    real measured;
     measure_vectors = 1;
     vector_edges.delete();
     for (int p = 0; p < count; p++) begin
@@ -885,10 +888,14 @@ module maturin_prs_tb;
     end
     drain();
     measure_vectors = 0;
-    if (vector_edges.size() != count)
+    if (vector_edges.size() != count) begin
       fail($sformatf("%s: %0d vectors for %0d packets", figure, vector_edges.size(), count));
-    else
-      $display("FIGURE %s %0.3f", figure, cycles_per_vector(count / 4, count - count / 4));
+    end else begin
+      measured = cycles_per_vector(count / 4, count - count / 4);
+      $display("FIGURE %s %0.3f", figure, measured);
+      if (measured > states + 0.01)
+        fail($sformatf("%s: %0.3f cycles a packet, want %0.1f", figure, measured, states));
+    end
   endtask
 
   // Run the tests
@@ -908,9 +915,9 @@ module maturin_prs_tb;
     check_counters("workload mix");
 
     $display("workload: line-rate streams");
-    measure_stream("cycles_per_packet_64b", 320, 0);
-    measure_stream("cycles_per_packet_128b", 200, 1);
-    measure_stream("cycles_per_packet_mixed", 320, 2);
+    measure_stream("cycles_per_packet_64b", 320, 0, 3.0);
+    measure_stream("cycles_per_packet_128b", 200, 1, 6.0);
+    measure_stream("cycles_per_packet_mixed", 320, 2, 4.5);
     check_counters("workload streams");
   endtask
 
@@ -935,6 +942,8 @@ module maturin_prs_tb;
     measure_latency = 0;
     $display("latency: %0d packets", latency_packets);
     $display("FIGURE latency_over_bound %0d", worst_over_bound);
+    if (worst_over_bound > 0)
+      fail($sformatf("a vector came %0d cycles after 2H + 7", worst_over_bound));
 
     // Finish taken packets with ENABLE low
     $display("latency: CONTROL.ENABLE low");
