@@ -56,7 +56,7 @@ tee -quiet -file $reports/routed_b0_next_state.rpt [list report_checks -path_del
   -through [get_nets {u_engine.key_hit* u_engine.take_default}] -to $sram_inputs -digits 1]
 tee -quiet -variable summary [list report_checks -path_delay max -scene slow \
   -through [get_nets {u_engine.key_hit* u_engine.take_default}] -to $sram_inputs -format end -group_path_count 3]
-puts "routed: next-state paths through the B0 hooks (R8 asks for 60 ps)"
+puts "routed: next-state paths through the B0 hooks, which keep 60 ps for the B0 change"
 puts $summary
 
 # Report paths into and out of the register files at both corners

@@ -78,8 +78,8 @@ set hold_margin 10
 set sram_setup_reserve 60
 
 # Routing
-# Global routing keeps the full track count: with 30 % of the tracks in use, any derating only turned the crowd at
-# the register files' pin edges into overflow, which detailed routing then cleared anyway.
+# Global routing keeps the full track count. With about 30 % of the tracks in use, a derating only turns the crowd
+# at the register files' pin edges into overflow. Detailed routing clears that crowd either way, faster with one.
 set layer_adjustment 0.0
 set fill_cells {}
 foreach vt {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
