@@ -900,6 +900,59 @@ module maturin_prs_tb;
 
   // Run the tests
 
+  // Queue a packet of 64 or 128 bytes with the given number of states
+  function automatic void queue_states(int states);
+    case (states)
+      1: begin
+        packet_builder packet;
+        logic [7:0] bytes [];
+        packet = new();
+        packet.ethernet(16'h88CC);
+        packet.put_random(50);
+        bytes = new[64];
+        foreach (bytes[n])
+          bytes[n] = packet.bytes[n];
+        queue_packet(make_packet(bytes, 64));
+      end
+      2: queue_stack(plain_stack(0, 0, 0, 3, 64));
+      3: queue_stack(plain_stack(0, 0, 0, chance(50) ? 0 : 1, 64));
+      default: queue_stack(plain_stack(2, 1, 0, 0, 128));
+    endcase
+  endfunction
+
+  // Measure a repeating group of packets against the line rate
+  // The budget counts 20 bytes of preamble and gap a packet at 200 Gb/s, in
+  // cycles of 1.06 GHz.
+  task automatic measure_mix(string figure, int groups, int first, int second, int third);
+    int shape [3];
+    real budget;
+    real measured;
+    int start;
+    int packets;
+    shape = '{first, second, third};
+    budget = 0.0;
+    foreach (shape[i])
+      budget += real'(((shape[i] == 6) ? 128 : 64) + 20) * 8.0 / 200.0 * 1.06;
+    measure_vectors = 1;
+    vector_edges.delete();
+    for (int g = 0; g < groups; g++)
+      foreach (shape[i])
+        queue_states(shape[i]);
+    drain();
+    measure_vectors = 0;
+    packets = 3 * groups;
+    if (vector_edges.size() != packets) begin
+      fail($sformatf("%s: %0d vectors for %0d packets", figure, vector_edges.size(), packets));
+    end else begin
+      start = 3 * (groups / 4);
+      measured = cycles_per_vector(start, start + 3 * (groups / 2));
+      $display("FIGURE %s %0.3f", figure, measured);
+      $display("%s: %0.3f cycles a packet against a line-rate budget of %0.3f", figure, measured, budget / 3.0);
+      if (measured > budget / 3.0)
+        fail($sformatf("%s: %0.3f cycles a packet is below line rate", figure, measured));
+    end
+  endtask
+
   task automatic run_workload();
     $display("workload: protocol table");
     load_stack_table();
@@ -918,6 +971,8 @@ module maturin_prs_tb;
     measure_stream("cycles_per_packet_64b", 320, 0, 3.0);
     measure_stream("cycles_per_packet_128b", 200, 1, 6.0);
     measure_stream("cycles_per_packet_mixed", 320, 2, 4.5);
+    measure_mix("cycles_per_packet_mix_6_3_2", 100, 6, 3, 2);
+    measure_mix("cycles_per_packet_mix_1_1_6", 100, 1, 1, 6);
     check_counters("workload streams");
   endtask
 
@@ -1438,6 +1493,69 @@ module maturin_prs_tb;
     drain();
     check_counters("long headers");
     clear_errors();
+
+    // The first state sees the first beat alone, also when the block has to
+    // issue it again behind a stalled output.
+    $display("limits: first key across the first beat");
+    sink_mode = 1;
+    sink_percent = 30;
+    begin
+      row_builder row;
+      row = new();
+      row.key(31, 0);
+      row.entry(0, 16'hAB00, 16'hFFFF, 8'hC1);
+      row.entry(1, 16'hABCD, 16'hFFFF, 8'hC2);
+      row.otherwise(8'hC3);
+      row.fixed_length(14);
+      row.valid(32'h0001_0000);
+      write_row(8'hC0, row.bits);
+      row = new();
+      row.key(30, 4);
+      row.entry(0, 16'h5AB0, 16'hFFFF, 8'hC1);
+      row.entry(1, 16'h5ABC, 16'hFFFF, 8'hC2);
+      row.otherwise(8'hC3);
+      row.fixed_length(14);
+      row.valid(32'h0010_0000);
+      write_row(8'hC4, row.bits);
+      row = new();
+      row.key(31, 7);
+      row.entry(0, 16'h8000, 16'hFFFF, 8'hC1);
+      row.entry(1, 16'h8000, 16'h8000, 8'hC2);
+      row.otherwise(8'hC3);
+      row.fixed_length(14);
+      row.valid(32'h0020_0000);
+      write_row(8'hC5, row.bits);
+      for (int leaf = 1; leaf < 4; leaf++) begin
+        row = new();
+        row.otherwise(END_STATE);
+        row.valid(32'h1 << (16 + leaf));
+        row.field(0, 28, 32, 40 + leaf);
+        row.field(1, 32, 32, 43 + leaf);
+        write_row(8'hC0 + 8'(leaf), row.bits);
+      end
+    end
+    for (int start_index = 0; start_index < 3; start_index++) begin
+      logic [7:0] start;
+      start = (start_index == 0) ? 8'hC0 : (start_index == 1) ? 8'hC4 : 8'hC5;
+      configure(1, start, 16, 6'h2A);
+      for (int p = 0; p < 60; p++) begin
+        logic [7:0] bytes [];
+        int length;
+        length = random_range(33, 300);
+        bytes = new[length];
+        foreach (bytes[n])
+          bytes[n] = 8'(random32());
+        bytes[30] = chance(80) ? 8'h35 : bytes[30];
+        bytes[31] = chance(80) ? 8'hAB : bytes[31];
+        bytes[32] = chance(70) ? 8'hCD : bytes[32];
+        if (start == 8'hC5)
+          bytes[31][0] = chance(80);
+        queue_packet(make_packet(bytes, length));
+      end
+      drain();
+    end
+    sink_mode = 0;
+    check_counters("first key");
 
     $display("limits: start state inside the stack");
     configure(1, S_IPV4, 16, 6'h2A);
