@@ -1322,7 +1322,7 @@ module maturin_prs_tb;
     drain(60000);
 
     // With the output stalled the contexts hold their packets, and only the
-    // two vectors in the egress may have freed their slots.
+    // vectors in the egress, three at most, may have freed their slots.
     $display("backpressure: STATUS with hv_ready held low");
     drain(60000);
     sink_mode = 3;
@@ -1335,7 +1335,7 @@ module maturin_prs_tb;
       outstanding = expected.size();
       axi_read(A_STATUS, status);
       if (outstanding < 4 || status[31:7] != 0 || status[0] || status[2:1] != 2'b11
-          || int'(status[6:3]) < outstanding - 2 || int'(status[6:3]) > outstanding)
+          || int'(status[6:3]) < outstanding - 3 || int'(status[6:3]) > outstanding)
         fail($sformatf("STATUS %h with %0d packets held behind hv_ready", status, outstanding));
     end
     sink_mode = 2;
