@@ -118,7 +118,7 @@ module maturin_prs
   logic [1:0]      lead_valid1;
   logic [1:0]      lead_early1;
   logic [1:0][2:0] lead_slot;
-  logic [1:0][2:0] lead_index;
+  logic [1:0][3:0] lead_index;
 
   // Header buffer reads
   logic            read_enable;
@@ -168,10 +168,10 @@ module maturin_prs
   logic [1:0][7:0]               context_alternate_address;
 
   // Egress
-  logic [2:0]                    tail_index;
-  logic [2:0]                    head_index;
+  logic [3:0]                    tail_index;
+  logic [3:0]                    head_index;
   logic [1:0]                    vector_offer;
-  logic [1:0][2:0]               vector_index;
+  logic [1:0][3:0]               vector_index;
   logic [1:0][2:0]               vector_slot;
   logic [1:0][VECTOR_BITS-1:0]   vector_data;
   logic [1:0][VALID_BITS-1:0]    vector_valid;

@@ -20,7 +20,7 @@ module prs_context
   input  logic                      lead_valid1,
   input  logic                      lead_early1,
   input  logic [2:0]                lead_slot,
-  input  logic [2:0]                lead_index,
+  input  logic [3:0]                lead_index,
 
   input  logic [7:0][3:0]           slot_count,
   input  logic [7:0]                slot_closed,
@@ -74,13 +74,13 @@ module prs_context
   input  logic                      error_key_beyond,
 
   output logic                      vector_offer,
-  output logic [2:0]                vector_index,
+  output logic [3:0]                vector_index,
   output logic [2:0]                vector_slot,
   output logic [VECTOR_BITS-1:0]    vector_data,
   output logic [VALID_BITS-1:0]     vector_valid,
   output logic                      vector_error,
   input  logic                      vector_taken,
-  input  logic [2:0]                head_index,
+  input  logic [3:0]                head_index,
 
   output logic                      ev_key_past_end,
   output logic                      ev_state_limit,
@@ -118,7 +118,7 @@ module prs_context
 
   logic                       claim_q;
   logic [2:0]                 current_slot_q;
-  logic [2:0]                 current_index_q;
+  logic [3:0]                 current_index_q;
 
   logic [255:0]               window0_q;
   logic                       window0_valid_q;
@@ -161,7 +161,7 @@ module prs_context
   logic                       error_q;
   logic                       vector_written_q;
   logic [2:0]                 vector_slot_q;
-  logic [2:0]                 vector_index_q;
+  logic [3:0]                 vector_index_q;
 
   logic [1:0][3:0]            want_beat;
   logic [1:0]                 fill_valid;
@@ -193,7 +193,7 @@ module prs_context
   logic [8:0]                 packet_room;
   logic [8:0]                 end_room;
   logic                       vector_pending;
-  logic [2:0]                 vector_distance;
+  logic [3:0]                 vector_distance;
   logic                       vector_clear;
   logic                       vector_clear_q;
 
@@ -705,13 +705,13 @@ module prs_context
   assign vector_error = error_q;
 
   // Let a new packet write only when the old vector surely leaves by then
-  // Egress holds the two oldest vectors, so a vector within two of the head is taken by the
+  // Egress holds the three oldest vectors, so a vector within three of the head is taken by the
   // cycle after it is complete. The check is made in L1, since a position only falls, and
   // registered for L2 to keep it off the table address.
   // A packet whose first fields are written in this cycle owns the vector from the next one.
   assign vector_pending = vector_written_q | (stage_valid_q & (stage_last_q | stage_fresh_q)) | (second_q & ending_q);
   assign vector_distance = ((stage_valid_q & stage_fresh_q) ? current_index_q : vector_index_q) - head_index;
-  assign vector_clear = ~vector_pending | (vector_distance <= 3'd1);
+  assign vector_clear = ~vector_pending | (vector_distance <= 4'd2);
 
   always_ff @(posedge clk) begin
     if (l1_slot) begin

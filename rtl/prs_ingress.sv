@@ -47,10 +47,10 @@ module prs_ingress
   output logic [1:0]          lead_valid1,
   output logic [1:0]          lead_early1,
   output logic [1:0][2:0]     lead_slot,
-  output logic [1:0][2:0]     lead_index,
+  output logic [1:0][3:0]     lead_index,
   output logic [1:0][2:0]     claim_slot,
   output logic                order_push,
-  input  logic [2:0]          order_tail,
+  input  logic [3:0]          order_tail,
 
   input  logic [7:0]          release_slots,
 
@@ -108,7 +108,7 @@ module prs_ingress
 
   logic [1:0]             entry_has_q;
   logic [1:0][2:0]        entry_slot_q;
-  logic [1:0][2:0]        entry_index_q;
+  logic [1:0][3:0]        entry_index_q;
   logic [1:0][1:0][255:0] entry_beat_q;
   logic [1:0][1:0]        entry_valid_q;
   logic                   entry_older_q;
