@@ -55,7 +55,7 @@ Units
    * - ``prs_state_table``
      - four 256x128 SRAMs used as one table of 256 rows of 512 bits
    * - ``prs_egress``
-     - packet numbers in arrival order (the order queue) and the two
+     - packet numbers in arrival order (the order queue) and the three
        finished-vector registers that drive the ``hv_`` ports
    * - ``prs_regs``
      - registers in the core domain, row staging register, table commands,
@@ -271,7 +271,10 @@ the L2 that ends its last parse or a turn in which it was idle. The first L1
 of the new packet selects its key and length from the first lead beat alone
 at base 0, while the crossbar still extracts the second half of the old
 packet's last state from the old window. The window takes the two lead beats
-at the end of that L1, and the pool entry is freed.
+at the end of that L1, and the pool entry is freed. A first state that is
+issued again after that L1 finds both lead beats in the window, so the
+context clears the key bytes past byte 31 for as long as the packet has no
+state behind it.
 
 Binding late lets each packet go to whichever context is free first. With a
 lead in each context, a packet could wait behind a context that the egress
@@ -285,8 +288,8 @@ context, and the 64-byte line rate would be lost (see Throughput).
 Each context has one vector register. The first L2 of a new packet, whose
 fields clear the register, therefore waits until the old vector has left or
 is sure to leave in time. That is the case when the egress will take it
-within a cycle, which holds for a vector that is next or second in packet
-order.
+within a cycle, which holds for a vector that is one of the next three in
+packet order.
 
 Header buffer and packet order
 ------------------------------
@@ -308,17 +311,29 @@ since such a beat is taken from the ingress instead, and an assertion in
 
 Packets that find the lead pool full wait in arrival order, in a queue of
 slot numbers in the ingress. As a packet enters the pool it gets the next of
-eight packet numbers. These numbers are the order queue: they record the
-arrival order, and the egress sends the vector whose number is next.
+sixteen packet numbers (4 bits). These numbers are the order queue: they
+record the arrival order, and the egress sends the vector whose number is
+next. At most nine packets hold a number at once, three in the egress, two in
+each context and two in the lead pool.
 
 A context offers its finished vector to the egress as soon as the vector is
 complete, whether or not the packet's last beat has arrived. The egress has
-two finished-vector registers. The head register drives ``hv_valid``,
+three finished-vector registers. The head register drives ``hv_valid``,
 ``hv_data``, ``hv_hdr_valid`` and ``hv_error``. It loads whenever it is empty
-or ``hv_ready`` is high, taking the vector that is next in order. The second
-register takes the vector after it when that one is finished ahead of its
-turn, so that its context can go on. Vectors thus leave in packet order
-whatever order the contexts finish in.
+or ``hv_ready`` is high, taking the vector that is next in order. Apart
+from this load enable, ``hv_ready`` only feeds a flip-flop, from which the
+rest of the egress learns of a transfer. The two parking registers take the two
+vectors after it when they are finished ahead of their turn, so that their
+contexts can go on. Either parking register takes a vector from either
+context. Vectors thus leave in packet order whatever order the contexts
+finish in.
+
+With only one register behind the head, a context's first L2 could not
+commit while its old vector was third in order, behind a long packet still
+parsing in the other context. A stream that repeats two 64-byte packets of
+one state and a 128-byte packet of six states then took 17 cycles a group
+against 13.40 at line rate. With two parking registers it takes 10 cycles a
+group when the packets are offered back to back.
 
 Strict alternation between the contexts was not chosen. On a stream that
 alternates short and long packets it puts every long packet on one context,
