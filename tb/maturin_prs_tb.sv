@@ -1760,6 +1760,9 @@ module maturin_prs_tb;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    // Start the control clock in either phase, by the seed
+    ctl_clk_en = seed[0];
     errors += prs_model_check_pkg::check_model();
 
     empty_model = new();
