@@ -34,7 +34,7 @@ step() {
 }
 
 step tools "" make tools
-step signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench,mutants --out build/signoff/ci -j "$threads"
+step signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$threads"
 step reset-rtl "tools" make xcheck
 step synth "tools" make synth
 step place "synth" make place
