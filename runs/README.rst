@@ -53,6 +53,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,350.4
+   * - r05
+     - eadb91a (layout), working tree (RTL)
+     - whole sign-off: FAIL on ir, rtl, record
+     - +56.9 (SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,364.3
 
 The records:
 
@@ -62,3 +71,4 @@ The records:
 * r03_table_path_margin.rst: the synthesis margin on the table SRAM paths.
 * r04_first_route.rst: the first layout from floorplan to GDS, with the
   clock tree's macro offsets and the worst loop paths.
+* r05_first_signoff.rst: the first whole sign-off run and its three misses.
