@@ -8,7 +8,7 @@ routed in ``build/layout/dev``), with the RTL of the working tree at about
     signoff run signoff/maturin_prs.toml -D layout=build/layout/dev -j 6
 
 It took 78 minutes on six cores while other runs shared the machine, most of
-it in the constraint audits of the two modes (26 minutes each) and in
+it in the constraint audits of the two modes (about 30 minutes, side by side) and in
 crossings (24 minutes). The verdict was SIGNOFF FAIL, with 26 checks passed
 and three failed::
 
