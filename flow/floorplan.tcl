@@ -54,8 +54,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set row_length [expr {($width * $rows * $row_height - $macro_area) / $row_height}]
   set tap_estimate [expr {(2.0 * $rows + $row_length / (2.0 * $tap_distance)) * $tap_area}]
 }
-set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($width / $site_width))}]
+puts [format "floorplan: the netlist alone asks for %d rows of %d sites at %.0f %%" $rows $sites \
+  [expr {100.0 * $core_utilization}]]
+
+# Keep the outline frozen with the RTL, so that the bumps and the feed points stay where sign-off has them
+set rows $core_rows
+set sites $core_sites
+set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

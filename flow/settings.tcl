@@ -1,7 +1,11 @@
 # Layout settings
 
 # Floorplan
+# The core is frozen at the outline that 48 % gave for the netlist of the frozen RTL. The floorplan still derives
+# the size from the netlist and prints it, and the utilization it reports must stay near 48 %.
 set core_utilization 0.48
+set core_rows 408
+set core_sites 4120
 set die_aspect 2.0
 set core_margin 1.08
 set tap_master TAPCELL_ASAP7_75t_R
@@ -45,6 +49,8 @@ set strap_pitch_m7 10.8
 set strap_width_m8 1.6
 set strap_pitch_m8 10.0
 set strap_width_m9 1.6
+set regfile_strap_width 0.216
+set regfile_strap_pitch 1.08
 
 # Placement
 set place_density 0.60
@@ -76,6 +82,9 @@ set eco_nets {u_engine.key_hit* u_engine.take_default u_regs.error_clear*}
 set setup_margin 10
 set hold_margin 10
 set sram_setup_reserve 60
+
+# Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
+set electrical_margin 15
 
 # Routing
 # Global routing keeps the full track count. With about 30 % of the tracks in use, a derating only turns the crowd
