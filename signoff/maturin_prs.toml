@@ -12,8 +12,8 @@ gds = "$layout/final.gds"
 
 # bump feed points on the M9 straps, as the power grid stage writes them to build/layout/power_sources.toml
 [power]
-sources.VDD = [["M9", 19.080, 4.540], ["M9", 19.080, 8.540], ["M9", 19.080, 12.540], ["M9", 19.080, 36.540], ["M9", 19.080, 40.540], ["M9", 19.080, 44.540], ["M9", 19.080, 48.540], ["M9", 19.080, 52.540], ["M9", 19.080, 76.540], ["M9", 19.080, 80.540], ["M9", 19.080, 84.540], ["M9", 19.080, 88.540], ["M9", 19.080, 92.540], ["M9", 59.080, 4.540], ["M9", 59.080, 8.540], ["M9", 59.080, 12.540], ["M9", 59.080, 36.540], ["M9", 59.080, 40.540], ["M9", 59.080, 44.540], ["M9", 59.080, 48.540], ["M9", 59.080, 52.540], ["M9", 59.080, 76.540], ["M9", 59.080, 80.540], ["M9", 59.080, 84.540], ["M9", 59.080, 88.540], ["M9", 59.080, 92.540], ["M9", 99.080, 4.540], ["M9", 99.080, 8.540], ["M9", 99.080, 12.540], ["M9", 99.080, 36.540], ["M9", 99.080, 40.540], ["M9", 99.080, 44.540], ["M9", 99.080, 48.540], ["M9", 99.080, 52.540], ["M9", 99.080, 76.540], ["M9", 99.080, 80.540], ["M9", 99.080, 84.540], ["M9", 99.080, 88.540], ["M9", 99.080, 92.540], ["M9", 139.080, 4.540], ["M9", 139.080, 8.540], ["M9", 139.080, 12.540], ["M9", 139.080, 36.540], ["M9", 139.080, 40.540], ["M9", 139.080, 44.540], ["M9", 139.080, 48.540], ["M9", 139.080, 52.540], ["M9", 139.080, 76.540], ["M9", 139.080, 80.540], ["M9", 139.080, 84.540], ["M9", 139.080, 88.540], ["M9", 139.080, 92.540], ["M9", 179.080, 4.540], ["M9", 179.080, 8.540], ["M9", 179.080, 12.540], ["M9", 179.080, 36.540], ["M9", 179.080, 40.540], ["M9", 179.080, 44.540], ["M9", 179.080, 48.540], ["M9", 179.080, 52.540], ["M9", 179.080, 76.540], ["M9", 179.080, 80.540], ["M9", 179.080, 84.540], ["M9", 179.080, 88.540], ["M9", 179.080, 92.540]]
-sources.VSS = [["M9", 39.080, 16.540], ["M9", 39.080, 20.540], ["M9", 39.080, 24.540], ["M9", 39.080, 28.540], ["M9", 39.080, 32.540], ["M9", 39.080, 56.540], ["M9", 39.080, 60.540], ["M9", 39.080, 64.540], ["M9", 39.080, 68.540], ["M9", 39.080, 72.540], ["M9", 39.080, 96.540], ["M9", 39.080, 100.540], ["M9", 39.080, 104.540], ["M9", 79.080, 16.540], ["M9", 79.080, 20.540], ["M9", 79.080, 24.540], ["M9", 79.080, 28.540], ["M9", 79.080, 32.540], ["M9", 79.080, 56.540], ["M9", 79.080, 60.540], ["M9", 79.080, 64.540], ["M9", 79.080, 68.540], ["M9", 79.080, 72.540], ["M9", 79.080, 96.540], ["M9", 79.080, 100.540], ["M9", 79.080, 104.540], ["M9", 119.080, 16.540], ["M9", 119.080, 20.540], ["M9", 119.080, 24.540], ["M9", 119.080, 28.540], ["M9", 119.080, 32.540], ["M9", 119.080, 56.540], ["M9", 119.080, 60.540], ["M9", 119.080, 64.540], ["M9", 119.080, 68.540], ["M9", 119.080, 72.540], ["M9", 119.080, 96.540], ["M9", 119.080, 100.540], ["M9", 119.080, 104.540], ["M9", 159.080, 16.540], ["M9", 159.080, 20.540], ["M9", 159.080, 24.540], ["M9", 159.080, 28.540], ["M9", 159.080, 32.540], ["M9", 159.080, 56.540], ["M9", 159.080, 60.540], ["M9", 159.080, 64.540], ["M9", 159.080, 68.540], ["M9", 159.080, 72.540], ["M9", 159.080, 96.540], ["M9", 159.080, 100.540], ["M9", 159.080, 104.540], ["M9", 199.080, 16.540], ["M9", 199.080, 20.540], ["M9", 199.080, 24.540], ["M9", 199.080, 28.540], ["M9", 199.080, 32.540], ["M9", 199.080, 56.540], ["M9", 199.080, 60.540], ["M9", 199.080, 64.540], ["M9", 199.080, 68.540], ["M9", 199.080, 72.540], ["M9", 199.080, 96.540], ["M9", 199.080, 100.540], ["M9", 199.080, 104.540]]
+sources.VDD = [["M9", 22.320, 2.160], ["M9", 22.320, 6.160], ["M9", 22.320, 10.160], ["M9", 22.320, 14.160], ["M9", 22.320, 38.160], ["M9", 22.320, 42.160], ["M9", 22.320, 46.160], ["M9", 22.320, 50.160], ["M9", 22.320, 54.160], ["M9", 22.320, 78.160], ["M9", 22.320, 82.160], ["M9", 22.320, 86.160], ["M9", 22.320, 90.160], ["M9", 22.320, 94.160], ["M9", 62.320, 2.160], ["M9", 62.320, 6.160], ["M9", 62.320, 10.160], ["M9", 62.320, 14.160], ["M9", 62.320, 38.160], ["M9", 62.320, 42.160], ["M9", 62.320, 46.160], ["M9", 62.320, 50.160], ["M9", 62.320, 54.160], ["M9", 62.320, 78.160], ["M9", 62.320, 82.160], ["M9", 62.320, 86.160], ["M9", 62.320, 90.160], ["M9", 62.320, 94.160], ["M9", 102.320, 2.160], ["M9", 102.320, 6.160], ["M9", 102.320, 10.160], ["M9", 102.320, 14.160], ["M9", 102.320, 38.160], ["M9", 102.320, 42.160], ["M9", 102.320, 46.160], ["M9", 102.320, 50.160], ["M9", 102.320, 54.160], ["M9", 102.320, 78.160], ["M9", 102.320, 82.160], ["M9", 102.320, 86.160], ["M9", 102.320, 90.160], ["M9", 102.320, 94.160], ["M9", 142.320, 2.160], ["M9", 142.320, 6.160], ["M9", 142.320, 10.160], ["M9", 142.320, 14.160], ["M9", 142.320, 38.160], ["M9", 142.320, 42.160], ["M9", 142.320, 46.160], ["M9", 142.320, 50.160], ["M9", 142.320, 54.160], ["M9", 142.320, 78.160], ["M9", 142.320, 82.160], ["M9", 142.320, 86.160], ["M9", 142.320, 90.160], ["M9", 142.320, 94.160], ["M9", 182.320, 2.160], ["M9", 182.320, 6.160], ["M9", 182.320, 10.160], ["M9", 182.320, 14.160], ["M9", 182.320, 38.160], ["M9", 182.320, 42.160], ["M9", 182.320, 46.160], ["M9", 182.320, 50.160], ["M9", 182.320, 54.160], ["M9", 182.320, 78.160], ["M9", 182.320, 82.160], ["M9", 182.320, 86.160], ["M9", 182.320, 90.160], ["M9", 182.320, 94.160]]
+sources.VSS = [["M9", 42.320, 18.160], ["M9", 42.320, 22.160], ["M9", 42.320, 26.160], ["M9", 42.320, 30.160], ["M9", 42.320, 34.160], ["M9", 42.320, 58.160], ["M9", 42.320, 62.160], ["M9", 42.320, 66.160], ["M9", 42.320, 70.160], ["M9", 42.320, 74.160], ["M9", 42.320, 98.160], ["M9", 42.320, 102.160], ["M9", 42.320, 106.160], ["M9", 42.320, 110.160], ["M9", 82.320, 18.160], ["M9", 82.320, 22.160], ["M9", 82.320, 26.160], ["M9", 82.320, 30.160], ["M9", 82.320, 34.160], ["M9", 82.320, 58.160], ["M9", 82.320, 62.160], ["M9", 82.320, 66.160], ["M9", 82.320, 70.160], ["M9", 82.320, 74.160], ["M9", 82.320, 98.160], ["M9", 82.320, 102.160], ["M9", 82.320, 106.160], ["M9", 82.320, 110.160], ["M9", 122.320, 18.160], ["M9", 122.320, 22.160], ["M9", 122.320, 26.160], ["M9", 122.320, 30.160], ["M9", 122.320, 34.160], ["M9", 122.320, 58.160], ["M9", 122.320, 62.160], ["M9", 122.320, 66.160], ["M9", 122.320, 70.160], ["M9", 122.320, 74.160], ["M9", 122.320, 98.160], ["M9", 122.320, 102.160], ["M9", 122.320, 106.160], ["M9", 122.320, 110.160], ["M9", 162.320, 18.160], ["M9", 162.320, 22.160], ["M9", 162.320, 26.160], ["M9", 162.320, 30.160], ["M9", 162.320, 34.160], ["M9", 162.320, 58.160], ["M9", 162.320, 62.160], ["M9", 162.320, 66.160], ["M9", 162.320, 70.160], ["M9", 162.320, 74.160], ["M9", 162.320, 98.160], ["M9", 162.320, 102.160], ["M9", 162.320, 106.160], ["M9", 162.320, 110.160], ["M9", 202.320, 18.160], ["M9", 202.320, 22.160], ["M9", 202.320, 26.160], ["M9", 202.320, 30.160], ["M9", 202.320, 34.160], ["M9", 202.320, 58.160], ["M9", 202.320, 62.160], ["M9", 202.320, 66.160], ["M9", 202.320, 70.160], ["M9", 202.320, 74.160], ["M9", 202.320, 98.160], ["M9", 202.320, 102.160], ["M9", 202.320, 106.160], ["M9", 202.320, 110.160]]
 
 [[mode]]
 name = "func"
