@@ -932,3 +932,15 @@ power at typical             50 mW                                 not run
 The first synthesis (run r01) counted 46,822 cells at ``EXTRACTORS`` = 6,
 6% under the planned 50,000. A smaller ``EXTRACTORS`` would move the count
 further away, so the parameter stays at 6 and the planned size stands.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e5ff72c, which adds the second parking register
+of the egress (review finding R15) to the datapath of the first routed runs.
+At that commit the bench passes all twelve runs, synthesis gives 50,445
+standard cells (10,357 flip-flops, 7,747 um2) and meets its estimate of the
+0.943 ns clock, and the outline is fixed at 408 rows of 4,120 sites (a core
+of 222.48 x 110.16 um), which the standard cells fill to 47.7% at the
+floorplan. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and CI measures coverage with every landing.
