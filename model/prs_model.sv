@@ -111,6 +111,7 @@ package prs_model_pkg;
     logic [7:0] start_state;
     logic [4:0] state_limit;
     logic [5:0] stack_limit;
+    bit         revision_b0;
 
     protected logic [7:0] packet [BUFFER_BYTES];
     protected int         length;
@@ -121,6 +122,7 @@ package prs_model_pkg;
       start_state = 8'd0;
       state_limit = 5'd16;
       stack_limit = 6'h2A;
+      revision_b0 = 0;
     endfunction
 
     // Read a packet byte, 0 past the length or the buffer
@@ -209,6 +211,10 @@ package prs_model_pkg;
           if (key_mask(row, i) != 16'h0 && ((key ^ key_value(row, i)) & key_mask(row, i)) == 16'h0)
             next = int'(entry_next(row, i));
         end
+
+        // Take the default branch on a key past the end in the B0 stepping
+        if (revision_b0 && key_address >= length && key_address < BUFFER_BYTES)
+          next = int'(default_next(row));
 
         // Compute the header length
         header_length = ((int'(window_byte(base + int'(len_offset(row)), window_end)) & int'(len_mask(row)))

@@ -30,6 +30,7 @@ module maturin_prs_tb;
   localparam logic [7:0] E_KEY_PAST_END  = 8'h04;
   localparam logic [7:0] E_STATE_LIMIT   = 8'h08;
   localparam logic [7:0] E_BEYOND_BUFFER = 8'h10;
+  localparam logic [7:0] E_STACK_OVERFLOW = 8'h80;
 
   localparam logic [15:0] UNMAPPED [12] = '{16'h0014, 16'h0018, 16'h001C, 16'h0030, 16'h003C, 16'h0048,
                                              16'h00FC, 16'h0140, 16'h0200, 16'h1000, 16'h8104, 16'hFFFC};
@@ -119,6 +120,7 @@ module maturin_prs_tb;
   // Read the run settings
   string       test_name = "workload";
   int unsigned seed = 1;
+  string       revision = "a0";
   real         period_ns = 0.943;
   int          errors = 0;
   longint      cycle = 0;
@@ -323,6 +325,8 @@ module maturin_prs_tb;
       expect_error_bits |= E_STATE_LIMIT;
     if (result.beyond_buffer)
       expect_error_bits |= E_BEYOND_BUFFER;
+    if (result.stack_overflow && revision == "b0")
+      expect_error_bits |= E_STACK_OVERFLOW;
 
     if (measure_vectors)
       vector_edges.push_back(cycle);
@@ -1326,8 +1330,17 @@ module maturin_prs_tb;
     $display("backpressure: STATUS with hv_ready held low");
     drain(60000);
     sink_mode = 3;
-    for (int p = 0; p < 14; p++)
-      queue_stack(plain_stack(p % 2, 0, 0, 1, 64 + 32 * (p % 3)));
+    for (int p = 0; p < 14; p++) begin
+      stack_t spec;
+      spec = plain_stack(p % 2, 0, p % 3 != 0, 1, 64 + 32 * (p % 3));
+      if (spec.ipv6) begin
+        spec.extensions = 2;
+        spec.extension_length[0] = random_range(4, 10);
+        spec.extension_length[1] = random_range(4, 10);
+        spec.length = random_range(200, 256);
+      end
+      queue_stack(spec);
+    end
     wait_cycles(300);
     begin
       logic [31:0] status;
@@ -1758,14 +1771,16 @@ module maturin_prs_tb;
     prs_model empty_model;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%s", revision));
     seed_random(seed);
-    $display("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+    $display("run %s, seed %0d, revision %s, clock %0.3f ns", test_name, seed, revision, period_ns);
 
     // Start the control clock in either phase, by the seed
     ctl_clk_en = seed[0];
     errors += prs_model_check_pkg::check_model();
 
     empty_model = new();
+    empty_model.revision_b0 = revision == "b0";
     snapshots.push_back(empty_model);
     foreach (staging[w])
       staging[w] = 0;

@@ -151,8 +151,27 @@ package prs_model_check_pkg;
     result = model.parse(bytes, 120);
     failures += compare("first key", result, '{'{0, 32'h0}}, 32'h0000_0020, 1'b0, 2);
 
+    // Branch on a key past the end as read in A0, and by default in B0
+    row = new();
+    row.key(20);
+    row.entry(0, 16'h0000, 16'hFFFF, 8'h35);
+    row.otherwise(8'h36);
+    model.rows[8'h34] = row.bits;
+    for (int leaf = 0; leaf < 2; leaf++) begin
+      row = new();
+      row.otherwise(END_STATE);
+      row.valid(32'h2 << leaf);
+      model.rows[8'h35 + 8'(leaf)] = row.bits;
+    end
+    model.start_state = 8'h34;
+    result = model.parse(bytes, 16);
+    failures += compare("key past end, A0", result, '{'{0, 32'h0}}, 32'h0000_0002, 1'b0, 2);
+    model.revision_b0 = 1;
+    result = model.parse(bytes, 16);
+    failures += compare("key past end, B0", result, '{'{0, 32'h0}}, 32'h0000_0004, 1'b0, 2);
+
     if (failures == 0)
-      $display("model check: 5 hand-computed packets agree");
+      $display("model check: 7 hand-computed packets agree");
     return failures;
   endfunction
 
