@@ -294,7 +294,7 @@ module maturin_prs_tb;
     end
     if (!matched) begin
       string line;
-      line = $sformatf("packet %0d (length %0d%s, %0d states:", packet.id, packet.length,
+      line = $sformatf("packet %0d (length %0d%0s, %0d states:", packet.id, packet.length,
                        packet.cut ? ", cut" : "", first.states);
       for (int s = 0; s < first.states; s++)
         line = {line, $sformatf(" %02h", first.path[s])};
