@@ -558,6 +558,21 @@ registers when the core enters reset completes with the response SLVERR
 ``pkt_sop``, so the stage that takes the vectors must be reset with this
 block's core.
 
+Revision B0
+-----------
+
+The metal-only stepping B0 changes two things that you can see, and nothing
+else.
+
+* A state whose key's first byte lies at or past the packet's length (and
+  below 256) takes ``default_next``, whatever the entries hold.
+  ``ERROR.KEY_PAST_END`` is still set.
+* ``ERROR[7]`` becomes STACK_OVERFLOW. It is set by every descriptor that
+  finds its stack full, and it is cleared by writing 1, like the other bits.
+
+``ID`` is the same in both revisions.
+
+
 Scan
 ----
 
