@@ -68,8 +68,9 @@ are named by their stage, and their records are in ``runs/``.
        values and masks in L1, so that L2 compares the key bytes as they
        stand, and the length byte is read in L2. The plan estimates L1 at
        685 ps and L2 at 620 ps with the B0 reserve.
-     - Placed timing at SS, with the worst L1 and L2 paths in the run
-       record. Routed timing at sign-off confirms it.
+     - Placed timing at SS with the worst L1 and L2 paths (runs r02, r03),
+       routed timing of the loop groups (run r04: L1 +85.8 ps, L2 +128.9
+       ps) and the sign-off run r05 (setup +56.9 ps at SS).
    * - R5
      - The extraction path from descriptor to container in one cycle came to
        about 1,000 ps in LVT, and closing it with SLVT would have taken a
@@ -77,8 +78,9 @@ are named by their stage, and their records are in ``runs/``.
      - serious
      - Extractor outputs are registered and written into the containers
        in the next cycle. Byte addresses are formed in L1.
-     - Placed timing at SS on the crossbar paths, and the SLVT share of the
-       routed netlist.
+     - Placed timing at SS on the crossbar paths (run r02: select +12.4 ps,
+       write +96.0 ps), routed timing (run r04: select +71.3 ps) and the SLVT
+       share of the routed netlist (2.4%, run r04).
    * - R6
      - A core reset in mid-traffic dropped packets already taken and
        vectors already finished without a trace, so the match-action stage
@@ -117,8 +119,9 @@ are named by their stage, and their records are in ``runs/``.
        ``key_hit[3:0]`` and ``take_default`` are kept, and L2 keeps 60 ps of
        slack. B0 then needs about six gates.
      - A0: the nets in the routed netlist, and at least 60 ps of slack on
-       the L2 next-state paths at routed timing. B0: the ECO script, its own
-       sign-off and its bench case.
+       the L2 next-state paths at routed timing (run r04: +158.4 ps). B0:
+       the ECO script, its own sign-off and its bench case
+       (``+revision=b0``), not yet written.
    * - R9
      - B0 change 2 needs a spare flip-flop. One on a ``ctl_clk`` leaf or a
        gated leaf would miss overflow pulses, and moving it to another
@@ -126,7 +129,9 @@ are named by their stage, and their records are in ``runs/``.
      - serious
      - Every spare flip-flop is clocked from the ungated core clock.
      - The CI check of floorplan and scan, which checks each spare
-       flip-flop's clock source. B0: a bench case with overflows in both
+       flip-flop's clock source, and the clock check of the routed layout
+       (run r04: all 255 spare flip-flops on leaves of the ungated tree). B0:
+       the bench with ``+revision=b0``, whose stack overflows come from both
        contexts.
    * - R10
      - IPv4 with an IHL of 12 to 15 gives a header of 48 to 60 bytes, which
