@@ -53,8 +53,8 @@ are named by their stage, and their records are in ``runs/``.
        header buffer filled, and the block ran at 82% of line rate.
      - serious
      - The first free context takes each packet. The egress numbers the
-       packets in arrival order, sends the vectors by number, and holds two
-       finished vectors.
+       packets in arrival order, sends the vectors by number, and holds
+       finished vectors (two at first, three since finding R15).
      - ``cycles_per_packet_mixed`` from ``+test=workload``, at most 4.91
        (sign-off goal).
    * - R4
