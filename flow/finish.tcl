@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] read_design.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-read_db $layout_dir/11_routed.odb
+read_db $layout_dir/12_repaired_routed.odb
 set ::clock_tree_built 1
 read_constraints $::env(SYNTH_SDC)
 set_propagated_clock [all_clocks]

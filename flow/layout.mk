@@ -116,11 +116,17 @@ $(STAMPS)/detail_route.sha: $(LAYOUT_DIR)/10_global_route.odb
 $(LAYOUT_DIR)/11_routed.odb: $(STAMPS)/detail_route.sha
 	$(call layout_stage,detail_route)
 
+# Timing repair on the extracted routes, and the reroute of what it changed
+STAMP_repair_routed := $(LAYOUT_DIR)/11_routed.odb flow/repair_routed.tcl $(LAYOUT_COMMON)
+$(STAMPS)/repair_routed.sha: $(LAYOUT_DIR)/11_routed.odb
+$(LAYOUT_DIR)/12_repaired_routed.odb: $(STAMPS)/repair_routed.sha
+	$(call layout_stage,repair_routed)
+
 # Fill, final database, DEF, netlist and parasitics, then the merged GDS
 layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
-STAMP_finish := $(LAYOUT_DIR)/11_routed.odb flow/finish.tcl $(LAYOUT_COMMON)
-$(STAMPS)/finish.sha: $(LAYOUT_DIR)/11_routed.odb
+STAMP_finish := $(LAYOUT_DIR)/12_repaired_routed.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(STAMPS)/finish.sha: $(LAYOUT_DIR)/12_repaired_routed.odb
 $(FINAL_ODB): $(STAMPS)/finish.sha
 	$(call layout_stage,finish)
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
