@@ -28,4 +28,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/final.spef
 }
 report_figures "finish: extracted"
+
+# Count the pins over their slew or load limit on the extracted wires
+foreach check {-max_slew -max_capacitance} {
+  tee -quiet -variable text [list report_check_types $check -violators]
+  puts "finish: [regexp -all -line {VIOLATED} $text] pins over the $check limit"
+}
 check_constrained

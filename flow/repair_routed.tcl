@@ -10,28 +10,39 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $layout_dir/reports
 file mkdir $reports
+lassign [split $signal_layers -] bottom_layer top_layer
 
-# Time the routed wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/routed.spef
+# Extract the routed wires and time them at both corners
+proc extract_routes {} {
+  global platform layout_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout_dir/routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/routed.spef
+  }
 }
+extract_routes
 report_figures "repair routed: before"
 
-# Repair on the extracted parasitics, then reroute the nets that changed
+# Repair on the extracted wires and reroute what changed, in two rounds
+# A buffer that repair adds has no route yet and is priced by placement, so the second round repairs the slews of
+# the new wires, which can run long around the register files.
 reserve_sram_setup
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/repair_routed_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set violations [detailed_route_num_drvs]
-puts "repair routed: $violations violations left by the router"
+foreach round {1 2} {
+  if {$round > 1} { extract_routes }
+  global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports/repair_routed_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  puts "repair routed: round $round, [detailed_route_num_drvs] violations left by the router"
+}
 
 # Write the database before extraction, which drops the router's patches
 global_connect
@@ -43,9 +54,9 @@ write_db $layout_dir/12_repaired_routed.odb
 set ::clock_tree_built 1
 read_constraints $::env(SYNTH_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/routed.spef
-}
+extract_routes
 report_figures "repair routed: after"
+foreach check {-max_slew -max_capacitance} {
+  tee -quiet -variable text [list report_check_types $check -violators]
+  puts "repair routed: [regexp -all -line {VIOLATED} $text] pins over the $check limit"
+}
