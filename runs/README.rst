@@ -62,6 +62,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,364.3
+   * - r06
+     - e5ff72c (frozen)
+     - whole sign-off: FAIL on electrical (slew), OPEN on ir
+     - +10.5 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 9,925.2
 
 The records:
 
@@ -72,3 +81,7 @@ The records:
 * r04_first_route.rst: the first layout from floorplan to GDS, with the
   clock tree's macro offsets and the worst loop paths.
 * r05_first_signoff.rst: the first whole sign-off run and its three misses.
+* r06_frozen_signoff.rst: the whole sign-off run of the frozen RTL.
+
+``signoff.csv`` holds the main figures of run r06, written by the sign-off
+command with ``--record``.

@@ -1,0 +1,20 @@
+name,figure,value
+maturin_prs,bench_cycles_per_packet_128b,6
+maturin_prs,bench_cycles_per_packet_64b,3
+maturin_prs,bench_cycles_per_packet_mix_1_1_6,3.333
+maturin_prs,bench_cycles_per_packet_mix_6_3_2,4
+maturin_prs,bench_cycles_per_packet_mixed,4.5
+maturin_prs,bench_latency_over_bound,-2
+maturin_prs,cell_area_um2,9925.16
+maturin_prs,core_area_um2,24508.4
+maturin_prs,die_area_um2,25231.6
+maturin_prs,excepted_endpoints,8
+maturin_prs,exceptions,6
+maturin_prs,hold_slack_ns,0.009168
+maturin_prs,max_delays_ns,10.943
+maturin_prs,period_ns,0.943
+maturin_prs,power_mw,82.512
+maturin_prs,setup_slack_ns,0.010503
+maturin_prs,synth_cells,50445
+maturin_prs,timed_endpoints,48344
+maturin_prs,wire_length_um,697157
