@@ -19,66 +19,71 @@ in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The figures below come from the runs named in the last column, whose records
-are in [runs/](runs/README.rst). Run r05 is the first whole sign-off run, on
-the layout of RTL commit eadb91a; the bench figures come from the sign-off
-command's bench check on the frozen RTL, commit e5ff72c.
+are in [runs/](runs/README.rst). Run r06 is the whole sign-off run of the
+frozen RTL (commit e5ff72c) on the layout that the flow of commit 5ee3afe
+built; runs r04 and r05 are the first routed layout and its sign-off, on RTL
+commit eadb91a.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | +56.9 ps | r05 |
-| hold at FF (and SS) | slack at least 0 | +9.8 ps (+23.5 ps) | r05 |
-| control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | r05 |
-| scan shift at 100 MHz | setup and hold met | +5,499.6 ps, +9.8 ps | r05 |
-| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | r05 |
-| outline | rectangle twice as wide as tall | 219.24 x 109.62 um die | r04 |
-| utilization at the start | 48% | 47.99% at the floorplan | r04 |
-| pin sides | packet north, vector south, control west | as required, checked in CI | r04 |
-| layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | r05 |
-| SLVT share | at most 32% of cells | 2.4% | r04 |
-| static IR drop | at most 3% a rail | 3.02% VDD, 3.76% VSS | r05, open |
-| spare cells | about 2%, a cluster within 15 um | 1.96%, 13.3 um | r04 |
-| line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | bench, e5ff72c |
-| line rate, 128-byte packets of six states | at most 6.27 | 6.000 | bench, e5ff72c |
-| line rate, the two alternating | at most 4.91 | 4.500 | bench, e5ff72c |
-| latency, cycles over 2H + 7 | at most 0 | -2 | bench, e5ff72c |
-| cells | about 50,000 | 50,445 at synthesis | frozen RTL, e5ff72c |
-| B0 reserve on the L2 next-state paths | 60 ps | +158.4 ps | r04 |
+| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | +10.5 ps, TNS 0 | r06 |
+| hold at FF (and SS) | slack at least 0 | +9.2 ps (+28.9 ps) | r06 |
+| control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | r06 |
+| scan shift at 100 MHz | setup and hold met | +5,439.9 ps, +9.2 ps | r06 |
+| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | r06 |
+| slew, capacitance, fanout | Liberty's limits | 12 pins over the slew limit at SS (0.381 ns, limit 0.32) | r06, open |
+| outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | r06 |
+| utilization at the start | 48% | 47.69% at the floorplan (8,502 um2 of scan cells) | r06 |
+| pin sides | packet north, vector south, control west | as required, checked in CI | r06 |
+| layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | r06 |
+| SLVT share | at most 32% of cells | 3.0% | r06 |
+| static IR drop | at most 3% a rail | 3.26% VDD, 2.98% VSS | r06, open |
+| spare cells | about 2%, a cluster within 15 um | 1.99% in 55 clusters, 13.7 um | r06 |
+| line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | r06 (bench) |
+| line rate, 128-byte packets of six states | at most 6.27 | 6.000 | r06 (bench) |
+| line rate, the two alternating | at most 4.91 | 4.500 | r06 (bench) |
+| latency, cycles over 2H + 7 | at most 0 | -2 | r06 (bench) |
+| cells | about 50,000 | 50,445 at synthesis | r06 |
+| B0 reserve on the L2 next-state paths | 60 ps | +158.4 ps (r04); +111.8 ps by the router on the frozen layout | r04 |
 | B0 metal-only stepping | both changes, signed off | not started | open |
 
 ## What is closed and what is open
 
-The block is not signed off. The sign-off command has not yet given SIGNOFF
-PASS on any layout, and the B0 stepping is not started.
+The block is not signed off. The sign-off command has not given SIGNOFF PASS
+on any layout, and the B0 stepping is not started.
 
 Closed:
 
 * The RTL is complete at full size (two contexts, six extractors a context,
   48 containers, four table SRAMs and four register files) and frozen at
   commit e5ff72c.
-* The bench passes all twelve runs on the RTL and, in run r05, on the
-  synthesized and routed netlists from four starts. Coverage is 100% of
-  lines and branches, and the bench catches 29 of 30 mutants and 20 of 20
-  in control logic.
+* The bench passes all twelve runs on the RTL and, in run r06, on the
+  synthesized and routed netlists from four starts. Coverage is 99.6% of
+  lines and 99.7% of branches, and the bench catches 30 of 30 mutants and
+  20 of 20 in control logic in run r06.
 * The layout runs from floorplan to GDS with no overflow and no router, DRC
-  or LVS violation. In the first whole sign-off run (r05), 26 checks passed,
-  among them setup and hold in both modes at every corner, clocks,
-  electrical rules, equivalence, crossings, power and gate-level
-  simulation.
-* The project's own checks run and each was seen to fail on a bad input:
+  or LVS violation. In run r06, 25 checks passed, among them setup and hold
+  in both modes at every corner, clocks, equivalence, the RTL comparison,
+  crossings, power and gate-level simulation.
+* The project's own checks run, and each was seen to fail on a bad input:
   the scan shift simulation through all 16 chains, the four-state reset
   simulation, the floorplan and scan check, the clock tree check, the Vt
   share and the bump feed points.
 
 Open, each with a row in [signoff/pending](signoff/pending):
 
-* Static IR drop was 3.76% on VSS and 3.02% on VDD at the register files in
-  run r05, over the 3% limit. The layout of the frozen RTL has a denser grid
-  over the register files, which its whole sign-off run measures.
-* The rtl check of run r05 compared an older layout with newer RTL. The
-  layout of the frozen RTL is compared in its whole run.
-* The record check needs a whole run made with `--record`.
+* Static IR drop on VDD is 3.26% in run r06, over the 3% limit. Two grid
+  changes have been tried (r05, r06). The north strip under the packet pins
+  is fed from a VDD bump row below it only.
+* Slew is over Liberty's limit on 12 pins in run r06. The flow now repairs
+  slews on the extracted routes (commits f90816b and 7b3a4bc), which clears
+  them by the router's extraction, but no whole sign-off run has judged that
+  layout yet.
 * The B0 metal-only stepping: its two changes, ECO scripts, sign-off
   configuration, layer XOR and list of spare cells used.
+
+CI (`make ci`) takes about 30 minutes on this machine, over the 20 that the
+requirements aim at, most of it in the mutants and the early sign-off.
 
 ## Building and testing
 
