@@ -93,3 +93,6 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) $
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff
+
+# Revision B0, built by a metal-only ECO on the A0 database
+include eco/b0.mk
