@@ -49,11 +49,15 @@ add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m
 add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 -offset 2.0
 
-# Put the M9 straps under the bump columns
-foreach net {VDD VSS} {
-  set first [lindex [lsort -real [dict get $bump_columns $net]] 0]
-  add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width_m9 -pitch $bump_pitch \
-    -offset [expr {$first - $core_lx}]
+# Lay M9 in pairs on a pitch that puts a strap of the right net under every bump column
+# One strap per bump column left the strip north of the last VDD bump row fed through 1.6 um of M9 at 40 um
+# spacing, and its drop was 3.26 %. M9 carries no signals, so each net now has a strap every 8 um, five for each
+# bump column.
+set first_vdd [lindex [lsort -real [dict get $bump_columns VDD]] 0]
+set m9_offset [expr {fmod($first_vdd - $core_lx, $strap_pitch_m9)}]
+foreach {net shift} [list VDD 0.0 VSS [expr {$strap_pitch_m9 / 2.0}]] {
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width_m9 -pitch $strap_pitch_m9 \
+    -offset [expr {$m9_offset + $shift}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -49,6 +49,7 @@ set strap_pitch_m7 10.8
 set strap_width_m8 1.6
 set strap_pitch_m8 10.0
 set strap_width_m9 1.6
+set strap_pitch_m9 8.0
 set regfile_strap_width 0.216
 set regfile_strap_pitch 1.08
 
