@@ -131,7 +131,9 @@ The block handles these stream faults:
    * - a beat with ``pkt_sop`` while a packet is open
      - the open packet ends at its previous beat, with a length of 32 bytes
        for each beat it has, ``ERROR.SOP_IN_PACKET`` is set, and the new
-       packet starts with this beat
+       packet starts with this beat. The open packet's vector is parsed
+       with that length, and its ``hv_error`` is not set by the fault, so
+       it is the same whether the vector left before the cut or after it
    * - a beat without ``pkt_sop`` while no packet is open
      - the beat is dropped, ``ERROR.STRAY_BEAT`` is set and ``DROP_COUNT``
        is incremented

@@ -166,9 +166,10 @@ L2 (decide)
    when the parse ends, the start state for the context's next packet. A
    table command from software has priority on the address. Meanwhile the
    context reads the length byte from its window, masks and shifts it, and
-   adds it to the sum from L1, which gives the next base. It ORs
-   ``valid_set`` into its validity bits and advances the stack that the row
-   names. The first ``EXTRACTORS`` descriptors are extracted in this cycle.
+   adds it to the sum from L1, which gives the next base. It stages
+   ``valid_set``, which reaches the validity bits one cycle later with the
+   state's first fields, and advances the stack that the row names. The
+   first ``EXTRACTORS`` descriptors are extracted in this cycle.
 
 A parse that ends only because the next base lies at 256 or beyond is
 known too late for the table address, which has already gone out with the
