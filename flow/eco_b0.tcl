@@ -22,12 +22,18 @@ set a0_instances [dict create]
 foreach inst [$block getInsts] {
   dict set a0_instances [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+set spare_names [dict create]
 proc clock_net_pins {} {
+  global spare_names
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} { continue }
     set names {}
-    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $spare_names $name]} { set name [dict get $spare_names $name] }
+      lappend names $name/[[$iterm getMTerm] getName]
+    }
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
@@ -316,8 +322,17 @@ set read_value_n [[$read_mux findITerm B1] getNet]
 # The flop stores the bit and gives it inverted on QN, which also carries on the scan chain it already sits on.
 set clear_strobe [$block findNet "u_regs.error_clear\[7\]"]
 set point [location [driver $clear_strobe]]
-set sticky [take_spare SDFHx1 $point 2 "u_regs.stack_overflow_q, sticky STACK_OVERFLOW"]
+set sticky [take_spare SDFHx1 $point 2 "sticky STACK_OVERFLOW, renamed u_regs.stack_overflow_q"]
 set sticky_n [[$sticky findITerm QN] getNet]
+
+# Give the flop the name of its RTL register, so that the equivalence checks pair the two
+# Without the name, the checker found no relation between the registers of the two designs.
+set spare_name [$sticky getName]
+set register_name {u_regs.stack_overflow_q$_DFF_P_}
+if {![$sticky rename $register_name]} { error "eco: cannot rename $spare_name to $register_name" }
+dict set a0_instances $register_name [dict get $a0_instances $spare_name]
+dict unset a0_instances $spare_name
+dict set spare_names $register_name $spare_name
 set no_event [new_net b0_no_stack_overflow]
 add_gate 2 "no overflow pulse in either context" NOR2x1 $point [list A [lindex $events 0] B [lindex $events 1]] $no_event
 set keep [new_net b0_stack_overflow_keep]
@@ -375,6 +390,7 @@ global_connect
 check_placement -verbose
 
 # Check that no instance was added, removed, moved, turned or resized, and that the clock nets kept their pins
+# The renamed spare flop is compared under its new name.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -413,7 +429,9 @@ set rows {}
 foreach entry $used_spares {
   lassign $entry inst change function
   lassign [location $inst] x y
-  lappend rows [list [$inst getName] [[$inst getMaster] getName] [format "%.3f, %.3f" $x $y] $change $function]
+  set name [$inst getName]
+  if {[dict exists $spare_names $name]} { set name [dict get $spare_names $name] }
+  lappend rows [list $name [[$inst getMaster] getName] [format "%.3f, %.3f" $x $y] $change $function]
 }
 set rows [lsort -integer -index 3 [lsort -dictionary -index 0 $rows]]
 set header {instance master {location (um)} change function}
