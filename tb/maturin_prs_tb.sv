@@ -205,6 +205,9 @@ module maturin_prs_tb;
   bit         ctl_entry;
   bit         ctl_was_acting = 0;
   bit         ctl_started = 0;
+  bit         core_closing = 0;
+  longint     core_entry_cycle = -1;
+  longint     core_exit_cycle = -1;
 
   // Keep a snapshot of the table and settings for each change
   prs_model   snapshots [$];
@@ -243,10 +246,13 @@ module maturin_prs_tb;
   int          sink_mode = 0;
   int          sink_percent = 100;
   int          sink_stall = 0;
+  bit          sink_pattern [$];
+  int          sink_phase = 0;
   bit          hv_last_valid = 0;
   bit          hv_last_taken = 0;
   logic [928:0] hv_last_value;
   bit          last_core_acting = 0;
+  longint      hv_rise_cycle = -1;
 
   // Collect the figures
   bit          measure_vectors = 0;
@@ -316,6 +322,33 @@ module maturin_prs_tb;
       result = first;
     end
 
+    // Apply the packet's own checks
+    if (packet.tag >= 0) begin
+      logic [15:0] tag_value;
+      tag_value = hv_data[container_lsb(16) +: 16];
+      if (tag_value !== 16'(packet.tag))
+        fail($sformatf("vector of packet %0d holds tag %h in container 16, want %h (order or mix)",
+                       packet.id, tag_value, 16'(packet.tag)));
+      tag_value = hv_data[container_lsb(24) +: 16];
+      if (packet.tag_tail && tag_value !== 16'(packet.tag))
+        fail($sformatf("vector of packet %0d holds tag %h in container 24, want %h (fields of two packets)",
+                       packet.id, tag_value, 16'(packet.tag)));
+    end
+    if (packet.no_error && hv_error)
+      fail($sformatf("vector of packet %0d has hv_error set", packet.id));
+    if ((hv_hdr_valid & packet.forbid_valid) != 0)
+      fail($sformatf("vector of packet %0d sets validity bits %h that bytes past its end cannot select",
+                     packet.id, hv_hdr_valid & packet.forbid_valid));
+    for (int c = 0; c < CONTAINERS; c++) begin
+      logic [31:0] got;
+      got = 0;
+      for (int b = 0; b < container_width(c); b++)
+        got[b] = hv_data[container_lsb(c) + b];
+      if (packet.zero_containers[c] && got !== 0)
+        fail($sformatf("vector of packet %0d holds %h in container %0d, which must be 0", packet.id, got, c));
+    end
+    packet.sent_edge = cycle;
+
     expect_hv_count++;
     if (hv_error)
       expect_hv_error_count++;
@@ -345,6 +378,7 @@ module maturin_prs_tb;
       expect_pkt_count++;
       if (dut_open) begin
         expect_error_bits |= E_SOP_IN_PACKET;
+        dut_open_packet.cut_edge = cycle;
         if (!dut_open_packet.cut)
           fail($sformatf("packet %0d cut by a pkt_sop the bench did not plan", dut_open_packet.id));
       end
@@ -400,6 +434,17 @@ module maturin_prs_tb;
         && (s_axil_awready || s_axil_wready || s_axil_arready))
       fail($sformatf("AXI4-Lite ready high in reset (awready %b wready %b arready %b, %s reset)",
                      s_axil_awready, s_axil_wready, s_axil_arready, ctl_acting ? "control" : "core"));
+
+    // The readies close at the first control edge at or after the third clk
+    // edge of a core reset, so they must be low at every later control edge of it.
+    if (ctl_started && core_started && core_closing && (core_acting || !core_sync[1])
+        && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail($sformatf("AXI4-Lite ready high after the core reset closed the port (awready %b wready %b arready %b)",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+    if (!core_sync[1])
+      core_closing = 1;
+    else if (!core_acting)
+      core_closing = 0;
 
     // Check that responses hold until taken
     if (ctl_started && !ctl_acting) begin
@@ -504,8 +549,12 @@ module maturin_prs_tb;
     core_entry = core_acting && !core_was_acting;
     ctl_acting = control_edge && !ctl_sync[2];
     ctl_entry = ctl_acting && !ctl_was_acting;
-    if (core_entry)
+    if (core_entry) begin
       core_started = 1;
+      core_entry_cycle = cycle;
+    end
+    if (core_was_acting && !core_acting)
+      core_exit_cycle = cycle;
     if (ctl_entry)
       ctl_started = 1;
 
@@ -537,6 +586,8 @@ module maturin_prs_tb;
         fail("hv_valid high with no packet outstanding");
       end
     end
+    if (hv_valid && !hv_last_valid)
+      hv_rise_cycle = cycle;
     hv_last_valid = hv_valid;
     hv_last_taken = hv_taken;
     hv_last_value = {hv_error, hv_hdr_valid, hv_data};
@@ -584,6 +635,10 @@ module maturin_prs_tb;
       0: next_hv_ready = 1;
       1: next_hv_ready = chance(sink_percent);
       3: next_hv_ready = 0;
+      4: begin
+        next_hv_ready = sink_pattern[sink_phase % sink_pattern.size()];
+        sink_phase++;
+      end
       default: begin
         if (sink_stall > 0) begin
           sink_stall--;
@@ -759,7 +814,7 @@ module maturin_prs_tb;
 
   // Queue the beats of a packet, a cut one with 32 bytes a beat and no pkt_eop
   function automatic void queue_packet(packet_record packet, int gap = 0, int inner_gap_percent = 0,
-                                       int inner_gap_max = 3);
+                                       int inner_gap_max = 3, int pad = -1);
     int beats;
     beats = (packet.length + 31) / 32;
     for (int b = 0; b < beats; b++) begin
@@ -767,7 +822,10 @@ module maturin_prs_tb;
       for (int i = 0; i < 32; i++) begin
         int n;
         n = 32 * b + i;
-        beat.data[8*i +: 8] = (n < packet.length && n < packet.bytes.size()) ? packet.bytes[n] : 8'(random32());
+        if (n < packet.length && n < packet.bytes.size())
+          beat.data[8*i +: 8] = packet.bytes[n];
+        else
+          beat.data[8*i +: 8] = (pad >= 0) ? 8'(pad) : 8'(random32());
       end
       beat.sop = b == 0;
       beat.eop = !packet.cut && b == beats - 1;
@@ -814,6 +872,67 @@ module maturin_prs_tb;
     spec.length = 32 * beats + random_range(1, 64);
     build_stack_packet(spec, bytes, length);
     queue_packet(make_packet(bytes, 32 * beats, 1), gap);
+  endfunction
+
+  // Queue a tagged packet that must parse without error
+  function automatic packet_record queue_tagged(stack_t spec, int gap = 0);
+    logic [7:0] bytes [];
+    int length;
+    packet_record packet;
+    build_stack_packet(spec, bytes, length, packets_made & 16'hFFFF);
+    packet = make_packet(bytes, length);
+    packet.tag = packet.id & 16'hFFFF;
+    packet.tag_tail = spec.l4 <= 1;
+    packet.zero_containers[24] = spec.l4 >= 2;
+    packet.no_error = 1;
+    queue_packet(packet, gap);
+    return packet;
+  endfunction
+
+  function automatic packet_record queue_cut_tagged(stack_t spec, int beats);
+    logic [7:0] bytes [];
+    int length;
+    packet_record packet;
+    spec.length = 32 * beats + random_range(1, 64);
+    build_stack_packet(spec, bytes, length, packets_made & 16'hFFFF);
+    packet = make_packet(bytes, 32 * beats, 1);
+    packet.tag = packet.id & 16'hFFFF;
+    packet.tag_tail = spec.l4 <= 1;
+    packet.zero_containers[24] = spec.l4 >= 2;
+    packet.no_error = 1;
+    queue_packet(packet);
+    return packet;
+  endfunction
+
+  // Queue a packet whose probe state reads near or past its end
+  // Bytes inside the packet are the fill pattern or random, and the empty bytes
+  // of the last beat always carry the pattern.
+  function automatic packet_record queue_probe(int length, int probe, int base, bit filled);
+    logic [7:0] bytes [];
+    packet_record packet;
+    int key_address;
+    int key_last;
+    bytes = new[length];
+    foreach (bytes[n])
+      bytes[n] = filled ? FILL_BYTE : 8'(random32());
+    bytes[0] = (probe < 3) ? 8'(probe + 1) : FILL_BYTE;
+    if (length < 2)
+      base = 0;
+    else
+      bytes[1] = 8'(base);
+    packet = make_packet(bytes, length);
+
+    // Forbid the branches that past-end bytes cannot select
+    key_address = base + PROBE_OFFSET[probe];
+    key_last = key_address + ((PROBE_SHIFT[probe] != 0) ? 2 : 1);
+    if (key_last >= length)
+      packet.forbid_valid = V_STALE;
+    if (key_address >= length && key_address < BUFFER_BYTES)
+      packet.forbid_valid = (revision == "b0") ? (V_STALE | V_ZERO | V_PARTIAL) : (V_STALE | V_PARTIAL | V_OTHER);
+    if (base + 2 >= length)
+      packet.zero_containers = LEAF_CONTAINERS;
+    queue_packet(packet, 0, 0, 3, FILL_BYTE);
+    return packet;
   endfunction
 
   // Wait until every offered packet has its vector
@@ -1227,6 +1346,146 @@ module maturin_prs_tb;
       axi_write(A_TABLE_ADDR, 32'h77);
       axi_write(A_ROW_DATA + 16'd4, 32'h1234_5678);
     end
+
+    // Sweep a write, then a read, across the core reset's entry, so that one
+    // is taken on the last control edge before the readies close
+    $display("core reset: one access swept across the reset's entry");
+    sink_mode = 0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        int last_open;
+        int hits;
+        int errors_seen;
+        string line;
+        last_open = phase ? 4 : 3;
+        hits = 0;
+        errors_seen = 0;
+        line = "";
+        for (int offset = -6; offset <= 6; offset++) begin
+          int taken_edge;
+          bit slverr;
+          sweep_access(write[0], phase[0], offset, taken_edge, slverr);
+          line = {line, $sformatf(" %0d%0s", taken_edge, slverr ? "E" : "")};
+          if (taken_edge == last_open)
+            hits++;
+          if (slverr)
+            errors_seen++;
+        end
+        $display("core reset: %0s, readies close after edge %0d, taken at edges%0s (E: SLVERR)",
+                 write ? "write" : "read", last_open, line);
+        if (hits == 0)
+          fail($sformatf("no swept %0s was taken on edge %0d, the last before the readies close",
+                         write ? "write" : "read", last_open));
+      end
+    end
+
+    $display("core reset: traffic after the sweep");
+    configure(1, S_ETH, 16, 6'h2A);
+    for (int p = 0; p < 40; p++)
+      queue_stack(random_stack());
+    drain();
+    check_counters("after the reset sweep");
+  endtask
+
+  // Start one register access a given number of cycles from the fall of
+  // core_rst_n, and check its response, its effect and the first access after
+  // the reset. Edges are counted from the fall, the reset acting from edge 4.
+  task automatic sweep_access(bit write, bit phase, int offset, output int taken_edge, output bit slverr);
+    axi_request request;
+    axi_request follow;
+    longint fall_cycle;
+    longint push_cycle;
+    int exit_edge;
+    int last_open;
+    int first_control;
+    int follow_edge;
+    int first_after;
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [31:0] data;
+
+    value = 32'h0000_0080 + 32'(offset + 16);
+    axi_write(A_TABLE_ADDR, 32'h0000_005A);
+    wait_cycles(4);
+
+    // Drop core_rst_n after a control edge in one phase, after a plain edge in the other
+    @(posedge clk);
+    while (control_edge != phase)
+      @(posedge clk);
+    fork
+      begin
+        wait_cycles(12);
+        fall_cycle = cycle;
+        next_core_rst_n = 0;
+        wait_cycles(12);
+        next_core_rst_n = 1;
+        follow = new(1, 0, A_ROW_DATA + 16'd12, 32'hF00D_0000 + 32'(offset + 16));
+        axi_queue.push_back(follow);
+      end
+      begin
+        wait_cycles(12 + offset);
+        request = new(write, !write, A_TABLE_ADDR, value);
+        push_cycle = cycle;
+        axi_queue.push_back(request);
+      end
+    join
+
+    // Wait for both responses
+    while (!(request.done && follow.done) && cycle - push_cycle < 120)
+      @(posedge clk);
+    if (!request.done || !follow.done) begin
+      fail($sformatf("no response to a %0s started %0d cycles from the core reset, or to the write after it",
+                     write ? "write" : "read", offset));
+      taken_edge = -100;
+      slverr = 0;
+      return;
+    end
+
+    // Classify the access by the edge that took it
+    exit_edge = int'(core_exit_cycle - fall_cycle);
+    last_open = phase ? 4 : 3;
+    first_control = ((exit_edge + 1) % 2 == 0) == phase ? exit_edge + 1 : exit_edge + 2;
+    if (write)
+      taken_edge = int'(((request.aw_edge > request.w_edge) ? request.aw_edge : request.w_edge) - fall_cycle);
+    else
+      taken_edge = int'(request.ar_edge - fall_cycle);
+    follow_edge = int'(((follow.aw_edge > follow.w_edge) ? follow.aw_edge : follow.w_edge) - fall_cycle);
+    response = write ? request.bresp : request.rresp;
+    slverr = response == SLVERR;
+    if (core_entry_cycle - fall_cycle != 4 || exit_edge != 16)
+      fail($sformatf("core reset acted from edge %0d to %0d, want 4 to 16", core_entry_cycle - fall_cycle, exit_edge));
+
+    if (taken_edge > last_open && taken_edge < exit_edge) begin
+      fail($sformatf("%0s taken at edge %0d of the core reset", write ? "write" : "read", taken_edge));
+    end else if (taken_edge <= last_open) begin
+      if (response != OKAY && response != SLVERR)
+        fail($sformatf("access taken before the core reset answered %b", response));
+      if (!write && response == OKAY && request.rdata !== 32'h5A)
+        fail($sformatf("read taken at edge %0d answered OKAY with %h, want the value before the reset 0000005a",
+                       taken_edge, request.rdata));
+      if (!write && response == SLVERR && request.rdata !== 0)
+        fail($sformatf("read taken at edge %0d answered SLVERR with %h, want 0", taken_edge, request.rdata));
+    end else begin
+      if (response != OKAY)
+        fail($sformatf("access taken at edge %0d after the core reset answered %b", taken_edge, response));
+      if (!write && request.rdata !== 0)
+        fail($sformatf("read after the core reset returned %h, want the reset value 0", request.rdata));
+    end
+
+    // The first access after the reset is taken in the first control cycle
+    first_after = (taken_edge >= exit_edge) ? taken_edge : follow_edge;
+    if (first_after > first_control)
+      fail($sformatf("first access after the core reset taken at edge %0d, want %0d", first_after, first_control));
+    if (follow.bresp != OKAY)
+      fail($sformatf("write after the core reset answered %b", follow.bresp));
+    staging[3] = follow.data;
+
+    // Check the effect of both accesses
+    axi_read(A_TABLE_ADDR, data);
+    if (data !== ((write && taken_edge >= exit_edge) ? value : 32'h0))
+      fail($sformatf("TABLE_ADDR reads %h after a write taken at edge %0d, want %h", data, taken_edge,
+                     (write && taken_edge >= exit_edge) ? value : 32'h0));
+    read_check(A_ROW_DATA + 16'd12, follow.data, "ROW_DATA3 written just after a core reset");
   endtask
 
   task automatic run_control_reset();
@@ -1362,6 +1621,94 @@ module maturin_prs_tb;
     set_enable(1);
     drain(60000);
     check_counters("backpressure");
+
+    // Younger short packets finish long before the ten-state packet ahead of
+    // them and must wait for it, in their context when the egress is full.
+    $display("backpressure: ten-state packet ahead of three-state packets");
+    sink_mode = 0;
+    for (int lead = 0; lead < 3; lead++) begin
+      packet_record long_packet;
+      packet_record last_packet;
+      for (int p = 0; p < lead; p++)
+        void'(queue_tagged(plain_stack(0, 0, 0, p % 2, 64)));
+      long_packet = queue_tagged(ten_state_stack());
+      for (int p = 0; p < 8; p++)
+        last_packet = queue_tagged(plain_stack(0, 0, 0, p % 2, 64));
+      drain(400);
+      if (long_packet.sent_edge < 0 || last_packet.sent_edge < 0) begin
+        fail("no vector for the ten-state packet or the last short one behind it");
+      end else begin
+        $display("backpressure: %0d short ahead, ten-state vector after %0d cycles, last short one after %0d",
+                 lead, long_packet.sent_edge - long_packet.first_edge, last_packet.sent_edge - long_packet.first_edge);
+        if (last_packet.sent_edge - long_packet.first_edge > 120)
+          fail($sformatf("eight short packets behind a ten-state one took %0d cycles",
+                         last_packet.sent_edge - long_packet.first_edge));
+      end
+    end
+
+    $display("backpressure: hv_ready low across the ten-state packet's end");
+    for (int hold = 10; hold <= 46; hold += 4) begin
+      sink_mode = 3;
+      void'(queue_tagged(ten_state_stack()));
+      for (int p = 0; p < 8; p++)
+        void'(queue_tagged(plain_stack(0, 0, 0, p % 2, 64)));
+      wait_cycles(hold);
+      sink_mode = 0;
+      drain(400);
+    end
+
+    $display("backpressure: two ten-state packets and a run of short ones");
+    for (int hold = 0; hold <= 90; hold += 15) begin
+      sink_mode = 3;
+      void'(queue_tagged(ten_state_stack()));
+      if (hold % 30 == 15)
+        void'(queue_tagged(plain_stack(0, 0, 0, 1, 64)));
+      void'(queue_tagged(ten_state_stack()));
+      for (int p = 0; p < 10; p++)
+        void'(queue_tagged(plain_stack(0, 0, 0, p % 2, 64)));
+      wait_cycles(hold);
+      sink_mode = 0;
+      drain(600);
+    end
+
+    $display("backpressure: long and short packets with random hv_ready");
+    sink_mode = 1;
+    sink_percent = 40;
+    for (int p = 0; p < 120; p++)
+      void'(queue_tagged(chance(30) ? ten_state_stack() : plain_stack(0, 0, 0, p % 2, 64)));
+    drain(3000);
+    sink_mode = 0;
+    check_counters("long ahead of short");
+
+    // A finished vector waits in its context while the next packet in that
+    // context starts, so the output is stalled around each vector's end.
+    $display("backpressure: hv_ready held low, then released");
+    for (int hold = 16; hold <= 76; hold += 12) begin
+      sink_mode = 3;
+      for (int p = 0; p < 16; p++)
+        void'(queue_tagged(plain_stack(p % 5 == 4, 0, p % 4 == 3, p % 3, 64)));
+      wait_cycles(hold);
+      sink_mode = 0;
+      drain(600);
+    end
+
+    $display("backpressure: hv_ready low for one to three cycles in turn");
+    for (int low = 1; low <= 3; low++) begin
+      for (int high = 1; high <= 4; high++) begin
+        sink_pattern.delete();
+        for (int i = 0; i < low; i++)
+          sink_pattern.push_back(0);
+        for (int i = 0; i < high; i++)
+          sink_pattern.push_back(1);
+        sink_phase = 0;
+        sink_mode = 4;
+        for (int p = 0; p < 20; p++)
+          void'(queue_tagged(plain_stack(0, 0, 0, p % 3, 64)));
+        drain(1000);
+      end
+    end
+    sink_mode = 0;
+    check_counters("vector completion");
   endtask
 
   task automatic run_stream_errors();
@@ -1413,6 +1760,60 @@ module maturin_prs_tb;
     queue_stack(plain_stack(0, 0, 0, 1, 1));
     drain();
     check_counters("back-to-back faults");
+    clear_errors();
+
+    // A three-state packet's vector is done long before a pkt_sop cuts it at
+    // its sixteenth beat, and the cut must not change hv_error.
+    $display("stream errors: pkt_sop after the vector has left");
+    begin
+      packet_record cut_packet;
+      packet_record next_packet;
+      logic [31:0] error_bits;
+      cut_packet = queue_cut_tagged(plain_stack(0, 0, 0, 0, 0), 15);
+      next_packet = queue_tagged(plain_stack(0, 0, 0, 1, 64));
+      drain();
+      $display("stream errors: vector sent %0d cycles after the first beat, pkt_sop cut after %0d",
+               cut_packet.sent_edge - cut_packet.first_edge, cut_packet.cut_edge - cut_packet.first_edge);
+      if (cut_packet.cut_edge < 0 || cut_packet.sent_edge < 0 || cut_packet.sent_edge >= cut_packet.cut_edge)
+        fail("the vector of the cut packet did not leave before the cut");
+      if (next_packet.sent_edge < 0)
+        fail("no vector for the packet that made the cut");
+      axi_read(A_ERROR, error_bits);
+      if (!error_bits[0])
+        fail($sformatf("ERROR %h lacks SOP_IN_PACKET after a cut", error_bits));
+      check_counters("cut after the vector");
+      clear_errors();
+    end
+
+    $display("stream errors: pkt_sop while the vector waits for hv_ready");
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      packet_record cut_packet;
+      longint start;
+      logic [31:0] error_bits;
+      sink_mode = 3;
+      if (ahead == 1)
+        void'(queue_tagged(ten_state_stack()));
+      cut_packet = queue_cut_tagged(plain_stack(0, 0, 0, 0, 0), 15);
+      void'(queue_tagged(plain_stack(0, 0, 0, 1, 64)));
+      start = cycle;
+      while (cut_packet.cut_edge < 0 && cycle - start < 300)
+        @(posedge clk);
+      wait_cycles(8);
+      if (cut_packet.cut_edge < 0)
+        fail("the cut packet was never cut");
+      else if (ahead == 0 && (!hv_valid || hv_rise_cycle >= cut_packet.cut_edge))
+        fail("no vector waited at the output when the pkt_sop cut the packet");
+      axi_read(A_ERROR, error_bits);
+      if (!error_bits[0])
+        fail($sformatf("ERROR %h lacks SOP_IN_PACKET while the vector waits", error_bits));
+      $display("stream errors: %0s, hv_ready released %0d cycles after the cut",
+               ahead ? "ten-state packet ahead" : "alone", cycle - cut_packet.cut_edge);
+      sink_mode = 0;
+      drain();
+      if (cut_packet.sent_edge <= cut_packet.cut_edge)
+        fail("the cut packet's vector left before the cut although hv_ready was low");
+    end
+    check_counters("cut while the vector waits");
   endtask
 
   task automatic run_limits();
@@ -1587,6 +1988,70 @@ module maturin_prs_tb;
     end
     drain();
     check_counters("start state");
+    clear_errors();
+
+    // Fill every header-buffer slot and the contexts' beat registers with a
+    // pattern that the probes' first entries match, then send short packets
+    // whose keys, length fields and fields lie at or past their end.
+    $display("limits: bytes past the end");
+    begin
+      prs_model table_model;
+      logic [7:0] states [$];
+      int lengths [] = '{1, 2, 20, 31, 32, 33, 40, 50, 63, 64, 65, 90, 96, 100, 127, 128, 160, 200, 230};
+      logic [31:0] error_bits;
+      int past;
+      int straddling;
+      table_model = new current_model();
+      build_past_end_table(table_model, states);
+      program_rows(table_model, states);
+      configure(1, S_PAST_START, 16, 6'h2A);
+
+      $display("limits: pattern in every slot");
+      sink_mode = 3;
+      for (int p = 0; p < 10; p++)
+        void'(queue_probe(256, 3, FILL_BYTE, 1));
+      wait_cycles(200);
+      sink_mode = 0;
+      drain();
+      clear_errors();
+
+      $display("limits: key at bytes 64 and 65 of a 64-byte packet");
+      for (int p = 0; p < 6; p++)
+        void'(queue_probe(64, 0, 62, 1));
+      drain();
+      axi_read(A_ERROR, error_bits);
+      if (!error_bits[2])
+        fail($sformatf("ERROR %h lacks KEY_PAST_END after keys at bytes 64 and 65 of 64-byte packets", error_bits));
+
+      $display("limits: probes at and past the end");
+      sink_mode = 1;
+      sink_percent = 60;
+      past = 0;
+      straddling = 0;
+      for (int p = 0; p < 160; p++) begin
+        packet_record packet;
+        int length;
+        int probe;
+        int base;
+        if (p % 40 == 20) begin
+          void'(queue_probe(256, 3, FILL_BYTE, 1));
+          void'(queue_probe(256, 3, FILL_BYTE, 1));
+        end
+        length = lengths[random_range(0, lengths.size() - 1)];
+        probe = random_range(0, 3);
+        base = length - PROBE_OFFSET[probe] + random_range(-3, 6);
+        base = (base < 0) ? 0 : (base > 250) ? 250 : base;
+        packet = queue_probe(length, probe, base, chance(50));
+        if (packet.forbid_valid == V_STALE)
+          straddling++;
+        else if (packet.forbid_valid != 0)
+          past++;
+      end
+      drain();
+      $display("limits: %0d probes with the key past the end, %0d with its last byte past the end", past, straddling);
+      sink_mode = 0;
+      check_counters("past the end");
+    end
   endtask
 
   task automatic run_table_update();

@@ -473,9 +473,13 @@ package prs_tb_pkg;
   endfunction
 
   // Build the bytes of a stacked packet, cut or padded to its length
-  function automatic void build_stack_packet(stack_t spec, output logic [7:0] bytes [], output int length);
+  // A tag of 0 or more goes into the destination MAC's first two bytes and the
+  // first two bytes of the L4 header, so that a vector shows whose fields it holds.
+  function automatic void build_stack_packet(stack_t spec, output logic [7:0] bytes [], output int length,
+                                             input int tag = -1);
     packet_builder packet;
     logic [15:0] l3_type;
+    int l4_start;
     packet = new();
 
     l3_type = spec.ipv6 ? 16'h86DD : 16'h0800;
@@ -504,6 +508,7 @@ package prs_tb_pkg;
       packet.ipv4(spec.ihl, l4_protocol(spec.l4, 1'b0));
     end
 
+    l4_start = packet.bytes.size();
     case (spec.l4)
       0: packet.tcp();
       1: packet.udp();
@@ -516,6 +521,15 @@ package prs_tb_pkg;
       length = packet.bytes.size() + random_range(0, 40);
     while (packet.bytes.size() < length)
       packet.bytes.push_back(8'(random32()));
+
+    // Tag the packet
+    if (tag >= 0) begin
+      packet.bytes[0] = 8'(tag >> 8);
+      packet.bytes[1] = 8'(tag);
+      packet.bytes[l4_start] = 8'(tag >> 8);
+      packet.bytes[l4_start + 1] = 8'(tag);
+    end
+
     bytes = new[length];
     foreach (bytes[n])
       bytes[n] = packet.bytes[n];
@@ -551,6 +565,90 @@ package prs_tb_pkg;
     spec.length = length;
     spec.whole = 0;
     return spec;
+  endfunction
+
+  // Build the ten-state packet: two VLAN tags, two MPLS labels, IPv6 with two
+  // extension headers, and TCP
+  function automatic stack_t ten_state_stack();
+    stack_t spec;
+    spec = plain_stack(2, 2, 1, 0, 128);
+    spec.extensions = 2;
+    return spec;
+  endfunction
+
+  // Number the states of the table that reads past the packet's end
+  // The start state takes the probe's base from byte 1 and picks the probe by
+  // byte 0. Each probe branches on its key to a leaf of its own, and stale bytes
+  // of the fill pattern would take the first entry.
+  localparam logic [7:0] S_PAST_START = 8'hD0;
+  localparam logic [7:0] S_PROBE [4] = '{8'hD1, 8'hD2, 8'hD3, 8'hD4};
+  localparam int PROBE_OFFSET [4] = '{2, 0, 31, 13};
+  localparam int PROBE_SHIFT [4] = '{0, 0, 0, 3};
+  localparam logic [7:0] S_LEAF [4] = '{8'hD8, 8'hD9, 8'hDA, 8'hDB};
+  localparam logic [31:0] V_STALE = 32'h0000_0100;
+  localparam logic [31:0] V_ZERO = 32'h0000_0200;
+  localparam logic [31:0] V_PARTIAL = 32'h0000_0400;
+  localparam logic [31:0] V_OTHER = 32'h0000_0800;
+  localparam logic [7:0] FILL_BYTE = 8'hC3;
+  localparam logic [47:0] LEAF_CONTAINERS = (48'hF << 40) | (48'h1 << 26) | (48'h1 << 13);
+
+  function automatic void build_past_end_table(prs_model model, output logic [7:0] states [$]);
+    row_builder row;
+    logic [23:0] fill;
+    states.delete();
+    fill = {3{FILL_BYTE}};
+
+    row = new();
+    row.key(0);
+    for (int i = 0; i < 3; i++)
+      row.entry(i, 16'((i + 1) << 8), 16'hFF00, S_PROBE[i]);
+    row.otherwise(S_PROBE[3]);
+    row.length_field(1, 8'hFF, 0, 0);
+    row.valid(32'h0000_0001);
+    row.field(0, 2, 16, 30);
+    model.rows[S_PAST_START] = row.bits;
+    states.push_back(S_PAST_START);
+
+    for (int i = 0; i < 4; i++) begin
+      int offset;
+      logic [15:0] stale;
+      offset = PROBE_OFFSET[i];
+      stale = 16'(fill >> (8 - PROBE_SHIFT[i]));
+      row = new();
+      row.key(offset, PROBE_SHIFT[i]);
+      row.entry(0, stale, 16'hFFFF, S_LEAF[0]);
+      row.entry(1, 16'h0000, 16'hFFFF, S_LEAF[1]);
+      row.entry(2, stale & 16'hFF00, 16'hFF00, S_LEAF[2]);
+      row.otherwise(S_LEAF[3]);
+      row.length_field(offset < 31 ? offset + 1 : 31, 8'h1F, 2, 0);
+      row.valid(32'h2 << i);
+      row.field(0, offset < 4 ? 0 : offset - 4, 32, 32);
+      row.field(1, offset < 2 ? 0 : offset - 2, 32, 33);
+      row.field(2, offset, 32, 34);
+      row.field(3, offset + 2, 32, 35);
+      row.field(4, offset + 1, 8, 12);
+      row.field(5, offset < 1 ? 0 : offset - 1, 16, 28, 5);
+      row.field(6, offset + 3, 13, 29, 3);
+      row.field(7, offset + 6, 32, 36);
+      model.rows[S_PROBE[i]] = row.bits;
+      states.push_back(S_PROBE[i]);
+    end
+
+    for (int leaf = 0; leaf < 4; leaf++) begin
+      row = new();
+      row.key(1);
+      row.otherwise(END_STATE);
+      row.fixed_length(4);
+      row.valid(V_STALE << leaf);
+      row.field(0, 0, 32, 40);
+      row.field(1, 4, 32, 41);
+      row.field(2, 8, 32, 42);
+      row.field(3, 12, 32, 43);
+      row.field(4, 1, 16, 26, 4);
+      row.field(5, 3, 8, 13);
+      model.rows[S_LEAF[leaf]] = row.bits;
+      states.push_back(S_LEAF[leaf]);
+    end
   endfunction
 
   // Build a random parse table over a few rows
@@ -662,6 +760,9 @@ package prs_tb_pkg;
   endfunction
 
   // Record a packet as offered
+  // The directed cases add checks of their own: a tag that containers 16 and,
+  // with tag_tail, 24 must hold, hv_error that must stay low, validity bits
+  // that must stay clear and containers that must hold 0.
   class packet_record;
     int          id;
     logic [7:0]  bytes [];
@@ -669,6 +770,13 @@ package prs_tb_pkg;
     bit          cut;
     int          low_epoch;
     longint      first_edge;
+    longint      cut_edge = -1;
+    longint      sent_edge = -1;
+    int          tag = -1;
+    bit          tag_tail = 0;
+    bit          no_error = 0;
+    logic [31:0] forbid_valid = '0;
+    logic [47:0] zero_containers = '0;
   endclass
 
   typedef struct {
