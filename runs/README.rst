@@ -71,6 +71,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,925.2
+   * - r07
+     - e5ff72c (frozen)
+     - whole sign-off: misses of r06 closed, FAIL only on their stale pending rows
+     - +28.0 (SS)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 10,025.0
 
 The records:
 
@@ -82,6 +91,8 @@ The records:
   clock tree's macro offsets and the worst loop paths.
 * r05_first_signoff.rst: the first whole sign-off run and its three misses.
 * r06_frozen_signoff.rst: the whole sign-off run of the frozen RTL.
+* r07_m9_mesh_signoff.rst: the dense M9 mesh and the routed repair, which
+  closed the drop and slew misses of r06.
 
 ``signoff.csv`` holds the main figures of run r06, written by the sign-off
 command with ``--record``.
