@@ -32,6 +32,15 @@ check clock-final make check-clock-final
 check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads"
 grep -h "^SIGNOFF" "$log_dir/sign-off.log" || true
 
+# Revision B0, the ECO on that layout
+layout_b0=${LAYOUT_B0_DIR:-build/layout_b0}
+check b0-power-sources python3 scripts/check_power_sources.py signoff/maturin_prs_b0.toml "$layout/power_sources.toml"
+check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
+check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
+check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v"
+check b0-sign-off signoff run signoff/maturin_prs_b0.toml -D layout="$layout_b0" -D start="$layout" -j "$threads"
+grep -h "^SIGNOFF" "$log_dir/b0-sign-off.log" || true
+
 if [ ${#failed[@]} -eq 0 ]; then
     echo "OWN CHECKS PASS"
 else
