@@ -37,7 +37,7 @@ layout_b0=${LAYOUT_B0_DIR:-build/layout_b0}
 check b0-power-sources python3 scripts/check_power_sources.py signoff/maturin_prs_b0.toml "$layout/power_sources.toml"
 check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
-check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v"
+check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs
 check b0-sign-off signoff run signoff/maturin_prs_b0.toml -D layout="$layout_b0" -D start="$layout" -j "$threads"
 grep -h "^SIGNOFF" "$log_dir/b0-sign-off.log" || true
 
