@@ -261,3 +261,89 @@ specification with a cycle model of its rules, which reproduced the measured
      - The plan gives the mix and the count as the layout builds them: 21
        cells a cluster, five of them flip-flops, 51 clusters.
      - The spare-cell stage's log of each layout run.
+
+A further reading of the plan, from the requirements and the plan alone, gave
+the five cases below. Each held against the plan as first written. None of
+them failed on the RTL as built, so the design was not changed for them. The
+specification now states the outcome of each where it had left it open, and
+each has a directed section in a bench run that was seen to fail on a
+scratch copy of the RTL with the fault put in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R20
+     - A packet of ten states in one context, followed by three-state
+       packets in the other. Two younger vectors finish first and fill both
+       finished-vector registers of the plan, the older vector finds none
+       free, and the younger ones may not leave before it, so the port
+       hangs.
+     - serious
+     - Already so in the design: the head register takes only the oldest
+       unsent vector, the two parking registers take only the two after
+       it, and a context whose vector is further back keeps it and starts
+       no new packet (see the plan, Header buffer and packet order).
+     - ``+test=backpressure``: a ten-state packet ahead of short ones, with
+       ``hv_ready`` high and with ``hv_ready`` low across its end, and two
+       ten-state packets with a run of short ones; every vector tagged with
+       its packet number and checked for order.
+   * - R21
+     - An AXI4-Lite write taken on the last control edge before the readies
+       close for a core reset reaches the registers when they are in reset.
+       The slave is not reset, and either never answers or answers OKAY for
+       a lost write.
+     - serious
+     - Already so in the design: the slave answers SLVERR (``rdata`` 0) for
+       a request that the core dropped. The interface specification now
+       states that every taken transfer gets a response, OKAY with effect or
+       SLVERR without, and when the readies open again.
+     - ``+test=core_reset``: one write and one read swept from six cycles
+       before to six after ``core_rst_n`` falls, in both control phases,
+       each checked for a response and its effect, and an access at the
+       first control edge after the reset.
+   * - R22
+     - A 64-byte packet whose state keys at bytes 64 and 65. The plan gave
+       no value to bytes past the end, so hardware could compare a beat
+       left in the header buffer by an earlier packet, and so could
+       extractions and empty bytes.
+     - serious
+     - Already so in the design and the specification: every byte at or
+       past the packet's length reads as 0, for keys, lengths and fields,
+       in both revisions.
+     - ``+test=limits``: every header-buffer slot filled with a pattern
+       that the table's keys match, then short packets with keys, lengths
+       and fields at and past their end and empty bytes holding the
+       pattern, checked against the model (also run as B0 on the patched
+       RTL).
+   * - R23
+     - A 20-beat packet cut by a ``pkt_sop`` at beat 15, after its vector
+       has left. The plan set ``hv_error`` on every packet with an error,
+       which the vector can no longer carry, and changing it while the
+       vector waits would break the handshake.
+     - minor
+     - Already so in the design: a cut sets ``ERROR.SOP_IN_PACKET`` only.
+       The interface specification now states that the cut packet's
+       ``hv_error`` is as parsed, whenever its vector leaves.
+     - ``+test=stream_errors``: a three-state packet cut after its vector
+       left, and cut while its vector waits behind ``hv_ready`` low.
+   * - R24
+     - A packet's last L2 in cycle 10 and the next packet's first L2 in the
+       same context in cycle 12. With validity bits written in L2, egress
+       would copy the old containers with the new packet's validity bits,
+       and with egress full the new packet's first fields would land in the
+       old vector.
+     - serious
+     - Already so in the design: validity and error bits land with the
+       state's first fields, one cycle after L2, and a packet's first L2
+       waits until the old vector has left or is sure to leave within a
+       cycle. The plan's text on L2 now says so.
+     - ``+test=backpressure``: packets alternating between contexts with
+       ``hv_ready`` held low and in twelve short patterns around vector
+       completion, each vector tagged in two containers, and the RTL
+       assertion ``vector_kept``.

@@ -554,9 +554,16 @@ no port takes a transfer. ``pkt_ready`` is low from the third rising edge of
 the third rising edge of ``clk`` after ``core_rst_n`` falls until the core
 reset ends, and from the third control edge after ``ctl_rst_n`` falls until
 the control reset ends. ``hv_valid`` can fall without a
-transfer only when the core enters reset. A transfer in flight to the
-registers when the core enters reset completes with the response SLVERR
-(``rdata`` 0). After a core reset, the block drops beats until the next
+transfer only when the core enters reset.
+
+Every transfer that the AXI4-Lite slave takes gets a response, whatever a
+core reset does meanwhile. A transfer taken in the few control cycles before
+the readies close for a core reset completes either with OKAY, having taken
+effect before the reset acted, or with SLVERR (``rdata`` 0), having had no
+effect. Which of the two it gets depends on how far the request had gone
+when the reset acted. The readies are high again from the first control edge
+after the core reset ends, and a transfer taken there is served normally.
+After a core reset, the block drops beats until the next
 ``pkt_sop``, so the stage that takes the vectors must be reset with this
 block's core.
 
