@@ -1,0 +1,96 @@
+Revision B0
+===========
+
+Revision B0 is the metal-only stepping of the A0 layout. It adds the two
+changes that the interface specification lists under Revision B0: a key past
+the packet's end forces the default branch, and ``ERROR[7]`` holds a sticky
+STACK_OVERFLOW bit. Both are made from spare cells that A0 already carries,
+so every cell of A0 keeps its master, place and orientation, the clock tree
+is unchanged, and the masks below M1 are those of A0.
+
+The changes
+-----------
+
+The RTL change is the patch ``eco/b0.patch``. It is applied to a copy of the
+RTL in ``build/b0/rtl``, so A0 still builds from ``rtl/`` as it stands. The
+layout change is the script ``flow/eco_b0.tcl``, which runs on the routed A0
+database and rewires spare cells in place.
+
+Change 1 gates each of the four hit nets ``u_engine.key_hit[3:0]``. The cell
+that computed the hit now drives a new net, and a NAND and an inverter form
+the hit again from that net and the inverted output of
+``u_engine.key_past_end_q``. Every load of the hit keeps its connection. The
+default select ``u_engine.take_default`` is the NOR of the four hits in A0,
+so it goes high without a change when the key lies past the end.
+
+Change 2 rebuilds each context's overflow pulse beside the context, from
+the overflow bits of the six fields being selected and from the context's
+select. Synthesis had merged the A0 pulse into the ``hv_error`` term. A spare
+flip-flop beside ``u_regs.error_clear[7]`` holds the sticky bit. It is set by
+either pulse, cleared by the write-one-to-clear strobe of bit 7 when no pulse
+comes in the same cycle, and cleared by the core reset. Three gates beside
+``u_regs.read_data_q[7]`` put the bit on the read data of an ERROR read. The
+flip-flop was already clocked from an ungated leaf of ``clk`` and stays on
+its scan chain. It takes the name ``u_regs.stack_overflow_q$_DFF_P_`` of its
+RTL register, so that the equivalence checks pair the two.
+
+=========  ===========  ============================================
+change     spare cells  cells
+=========  ===========  ============================================
+1          8            4 NAND2, 4 inverters
+2          20           6 NAND2, 6 NOR2, 4 inverters, 3 AOI22,
+                        1 scan flip-flop
+=========  ===========  ============================================
+
+Each change may use at most 30 cells. The script stops if it needs more,
+if any instance was added, removed, moved, turned or given another master,
+or if any clock net lost or gained a pin. Only the nets whose pins changed
+are rerouted, on incremental global routes, and the router may move
+neighbouring wires to make room.
+
+Building B0
+-----------
+
+Build A0 first (``make layout``). These targets then build B0 from the A0
+database in ``build/layout``. Set ``B0_START_DIR`` to start from a copy of it
+elsewhere, and ``LAYOUT_B0_DIR`` to write B0 elsewhere.
+
+==============  ==============================================================
+target          result
+==============  ==============================================================
+``rtl-b0``      patched RTL in ``build/b0/rtl`` and ``build/b0/design.json``,
+                which names it and runs every bench line with
+                ``+revision=b0``
+``synth-b0``    synthesis of the patched RTL in ``build/b0/synth``
+``layout-b0``   the ECO, with ``final.odb``, ``final.def``, ``final.v``,
+                ``final.spef``, ``final.gds`` and the list of spare cells
+                used in ``build/layout_b0``
+``eq-b0``       proof that the B0 netlist equals the patched RTL
+``xor-b0``      layer XOR of the A0 and B0 GDS in ``build/layout_b0/xor.rst``
+``doc-b0``      copies the spare list and the XOR result into ``doc/``
+==============  ==============================================================
+
+``make signoff`` builds B0 as well, and ``scripts/signoff.sh`` checks both
+revisions. The B0 sign-off configuration is ``signoff/maturin_prs_b0.toml``.
+It has the limits of A0, judges the patched RTL through
+``build/b0/design.json``, and compares the B0 layout with the A0 DEF in its
+``[frozen]`` table.
+
+Spare cells used
+----------------
+
+The ECO script writes this list. The locations are the lower left corners of
+the cells.
+
+.. include:: b0_spares.rst
+
+Layer XOR
+---------
+
+The XOR compares every layer of the two GDS files. Metal and via layers from
+M1 up may differ. Every other layer (wells, fins, implants, active, gates,
+local interconnect, V0, threshold layers, cell boundaries, die area and
+placement blockages) must be identical, and ``scripts/xor_gds.py`` fails if
+one is not.
+
+.. include:: b0_xor.rst
