@@ -89,3 +89,9 @@ doc-b0: $(B0_ODB) $(B0_XOR)
 
 # Build B0 with the full sign-off, whose script judges both revisions
 signoff: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)
+
+# Remove the B0 build along with the rest
+.PHONY: clean-b0
+clean: clean-b0
+clean-b0:
+	rm -rf $(B0_DIR) $(LAYOUT_B0_DIR) $(EQ_B0_DIR)
