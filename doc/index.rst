@@ -7,4 +7,5 @@ Maturin-PRS documents
    interface
    plan
    integration
+   b0
    design_review

@@ -840,6 +840,14 @@ of the RTL, so that A0 still rebuilds from the unchanged sources. The B0
 netlist is proved equivalent to the patched RTL and signed off to the same
 limits as A0, with the A0 database as its frozen start.
 
+The ECO is the stage ``flow/eco_b0.tcl``. It uses 8 spare cells for change 1
+and 20 for change 2. Synthesis had merged the A0 overflow pulse into the
+``hv_error`` term, so change 2 rebuilds each context's pulse from the
+overflow bits of the fields being selected. The spare flip-flop of change 2
+takes the name of its RTL register, ``u_regs.stack_overflow_q``, so that the
+equivalence checks pair the two. The revision B0 document lists the spare
+cells used and the XOR result.
+
 A layer XOR of the A0 and B0 GDS may show differences on M1 and the layers
 above it only. The wells, implants, active, gate and contact layers must be
 identical. The XOR result and the list of spare cells used are delivered

@@ -80,6 +80,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 10,025.0
+   * - r08
+     - e5ff72c with the B0 patch
+     - B0 ECO on the r07 layout to GDS, partial sign-off
+     - +28.0 (SS)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 10,025.0 (no cell added)
 
 The records:
 
@@ -93,6 +102,7 @@ The records:
 * r06_frozen_signoff.rst: the whole sign-off run of the frozen RTL.
 * r07_m9_mesh_signoff.rst: the dense M9 mesh and the routed repair, which
   closed the drop and slew misses of r06.
+* r08_b0_eco.rst: the B0 ECO on the A0 layout, its proof and layer XOR.
 
 ``signoff.csv`` holds the main figures of run r06, written by the sign-off
 command with ``--record``.
