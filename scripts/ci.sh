@@ -33,8 +33,47 @@ step() {
     echo "ci: $name ${result[$name]} in $(( $(date +%s) - begin )) s, log $log_dir/$name.log"
 }
 
+# Start a step in the background, for steps that share no files with the rest
+background_pids=()
+background_names=()
+start_background() {
+    local name=$1
+    shift
+    order+=("$name")
+    echo "ci: $name started at $(date +%T), in the background"
+    ( begin=$(date +%s); "$@" > "$log_dir/$name.log" 2>&1; code=$?
+      echo "$code $(( $(date +%s) - begin ))" > "$log_dir/$name.exit" ) &
+    background_pids+=($!)
+    background_names+=("$name")
+}
+
+# Collect the background steps
+finish_background() {
+    local k name code seconds
+    for k in "${!background_pids[@]}"; do
+        name=${background_names[$k]}
+        wait "${background_pids[$k]}"
+        if ! read -r code seconds < "$log_dir/$name.exit"; then
+            code=unknown
+            seconds=?
+        fi
+        if [ "$code" = 0 ]; then
+            result[$name]=PASS
+        else
+            result[$name]="FAIL (exit $code)"
+            tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+        fi
+        echo "ci: $name ${result[$name]} in $seconds s, log $log_dir/$name.log"
+    done
+}
+
+# Run the bench, coverage and mutants beside the flow, which they share nothing with
+# They compile the bench many times, so they get more threads than the flow's steps.
+rm -f "$log_dir"/*.exit
 step tools "" make tools
-step signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$threads"
+bench_threads=${BENCH_THREADS:-8}
+start_background signoff-bench signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci -j "$bench_threads"
 step reset-rtl "tools" make xcheck
 step synth "tools" make synth
 step place "synth" make place
@@ -42,6 +81,7 @@ step scan-reset "place" make scan-check xcheck-netlist
 step equivalence "place" make eq
 step early "place" make early
 step floorplan "place" make check-floorplan
+finish_background
 
 # Summarize
 total=$(( $(date +%s) - started ))

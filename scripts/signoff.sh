@@ -5,6 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 layout=${LAYOUT_DIR:-build/layout}
 threads=${THREADS:-3}
+
+# Write the figures of each run into runs/signoff.csv when RECORD is set
+record=()
+[ -z "${RECORD:-}" ] || record=(--record)
 log_dir=build/signoff/own
 mkdir -p "$log_dir"
 failed=()
@@ -29,7 +33,7 @@ check power-sources python3 scripts/check_power_sources.py signoff/maturin_prs.t
 check reset-rtl make xcheck
 check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
 check clock-final make check-clock-final
-check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads"
+check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads" "${record[@]}"
 grep -h "^SIGNOFF" "$log_dir/sign-off.log" || true
 
 # Revision B0, the ECO on that layout
@@ -38,7 +42,8 @@ check b0-power-sources python3 scripts/check_power_sources.py signoff/maturin_pr
 check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs
-check b0-sign-off signoff run signoff/maturin_prs_b0.toml -D layout="$layout_b0" -D start="$layout" -j "$threads"
+check b0-sign-off signoff run signoff/maturin_prs_b0.toml -D layout="$layout_b0" -D start="$layout" -j "$threads" \
+    "${record[@]}"
 grep -h "^SIGNOFF" "$log_dir/b0-sign-off.log" || true
 
 if [ ${#failed[@]} -eq 0 ]; then
