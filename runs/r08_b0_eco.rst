@@ -153,7 +153,19 @@ reset check (11 control bits known after reset). The run counted 63 rerouted
 nets, four more than the script's 59, which are neighbours that the router
 moved.
 
-No whole sign-off of B0 has been run, so coverage, mutants, gate-level
-simulation, equiv, rtl, structure, crossings, power, drop, DRC and LVS are
-unchecked by sign-off on B0, and ``runs/signoff.csv`` has no B0 figures for
-the record check yet.
+A whole sign-off run of B0 on this layout was then made by ``make signoff``,
+after the A0 run r07, with a configuration read before the ``except`` entry
+was added (70 minutes)::
+
+    FAIL  frozen       9 of 11 items passed
+            fail placement: 1 changes: spare_54_SDFHx1_3 (removed)
+            fail clock_tree: 2 changes: spare_54_SDFHx1_3 (removed), u_regs.stack_overflow_q$_DFF_P_ (added)
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL maturin_prs_b0 (not signed off): 28 passed; failed: frozen, record
+
+Both failures were expected: the first is the renamed flip-flop before its
+``except`` entry, and the second is ``runs/signoff.csv``, which has no B0 row
+until a run with ``--record``. Every other check passed on B0, among them
+bench, coverage (99.6% of lines, 99.7% of branches), mutants, gate-level
+simulation, equiv, rtl, crossings, slack, electrical, power (82.6 mW), drop
+(2.858% VDD, 2.536% VSS, as A0), DRC (0) and LVS.
