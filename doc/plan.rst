@@ -740,9 +740,16 @@ offset from the VDD bumps by 20 um in both directions. Each bump lands on a
 16 um pad on the M9 straps under it. The model centres the two arrays on the
 core, with VDD 10 um below and left of the centre and VSS 10 um above and
 right of it. On the first floorplan's core that puts 13 bumps of each rail
-over the block. An M9 strap of each net runs under every bump column of that net, and
-M8 straps of 1.6 um every 10 um spread the current across. Each pad is given
-to sign-off as five feed points, 4 um apart, on the strap under it.
+over the block. M9 straps of 1.6 um run every 8 um for each net, on a pitch
+that puts a strap of the right net under every bump column, and M8 straps of
+1.6 um every 10 um spread the current across. Each pad is given to sign-off
+as five feed points, 4 um apart, on the strap under its centre.
+
+The north strip under the packet pins lies beyond the last VDD bump row, so
+its current reaches it along M9 from that row. With a single M9 strap for
+each bump column the drop there was 3.26% (run r06). The dense M9 straps
+took it to 2.86% on VDD and 2.54% on VSS (run r07). Both still peak at the
+register files, where the current comes down to their M4 pins.
 
 The static drop must stay within 3% of the supply on each rail, with every
 256x128 SRAM taken at 3 mW and every 64x64 register file at 2 mW. The macros
