@@ -13,7 +13,8 @@ Hand-off views
 
 ``make views`` builds every view from a clean checkout, through synthesis and
 layout, and leaves them in ``build/layout/views/``. Two revisions are
-delivered, A0 and the metal-only B0, and each has the full set.
+delivered, A0 and the metal-only B0, and each has the full set. ``make
+views-b0`` writes B0's in ``build/layout_b0/views/`` with the same script.
 
 =====================================  ===============================================
 file                                   contents
@@ -31,7 +32,8 @@ file                                   contents
 
 The GDS holds the two macros as empty cells, since the kit gives them as
 abstracts only, and the chip's GDS merge must supply them. The LEF and the
-pins are the same in A0 and B0, and B0 differs from A0 only on M1 and the
+pins are the same in A0 and B0 (the two LEF files written from the layouts of
+runs r07 and r08 are identical), and B0 differs from A0 only on M1 and the
 layers above it.
 
 Clocks

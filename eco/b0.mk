@@ -14,7 +14,7 @@ B0_XOR := $(LAYOUT_B0_DIR)/xor.rst
 EQ_B0_DIR := $(BUILD)/eq_b0
 ASAP7_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-.PHONY: rtl-b0 synth-b0 layout-b0 eq-b0 xor-b0 doc-b0
+.PHONY: rtl-b0 synth-b0 layout-b0 eq-b0 xor-b0 doc-b0 views-b0
 
 # Patch a copy of the RTL, and describe it with a bench that runs as B0
 rtl-b0: $(B0_DESIGN)
@@ -51,6 +51,20 @@ $(B0_ODB): $(B0_START_DIR)/final.odb $(B0_START_DIR)/final.spef $(SYNTH_SDC) flo
 	grep -h "^eco: " $(LAYOUT_B0_DIR)/eco_b0.log; \
 	echo "layout-b0: done in $$(( $$(date +%s) - start )) s"
 $(B0_VIEWS): $(B0_ODB)
+
+# Write B0's hand-off views with the script that writes A0's
+B0_VIEWS_DIR := $(LAYOUT_B0_DIR)/views
+views-b0: $(B0_VIEWS_DIR)/$(TOP)_slow.lib $(B0_VIEWS_DIR)/$(TOP)_fast.lib $(B0_GDS)
+	@cp $(B0_GDS) $(B0_VIEWS_DIR)/$(TOP).gds
+	@ls $(B0_VIEWS_DIR)
+
+$(B0_VIEWS_DIR)/$(TOP)_%.lib: $(B0_ODB) flow/views.tcl
+	@mkdir -p $(B0_VIEWS_DIR)
+	@echo "views-b0: $* corner, log in $(B0_VIEWS_DIR)/views_$*.log"
+	@VIEW_CORNER=$* LAYOUT_DIR=$(LAYOUT_B0_DIR) $(LAYOUT_ENV) $(PNR_CMD) -exit flow/views.tcl \
+	    > $(B0_VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(B0_VIEWS_DIR)/views_$*.log; echo "views-b0: $* FAIL"; exit 1; }
+	@grep -h "^views: " $(B0_VIEWS_DIR)/views_$*.log
 
 $(B0_GDS): $(LAYOUT_B0_DIR)/final.def flow/gds_merge.py
 	@echo "layout-b0: gds merge started"
