@@ -89,6 +89,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 10,025.0 (no cell added)
+   * - r09
+     - e5ff72c, and B0 with its patch
+     - clean checkout of 986816d to GDS, whole sign-off of both: SIGNOFF PASS for A0 and B0
+     - +28.0 (SS)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 10,025.0
 
 The records:
 
@@ -103,6 +112,8 @@ The records:
 * r07_m9_mesh_signoff.rst: the dense M9 mesh and the routed repair, which
   closed the drop and slew misses of r06.
 * r08_b0_eco.rst: the B0 ECO on the A0 layout, its proof and layer XOR.
+* r09_release_signoff.rst: both revisions rebuilt from a clean checkout and
+  signed off.
 
-``signoff.csv`` holds the main figures of run r06, written by the sign-off
-command with ``--record``.
+``signoff.csv`` holds the main figures of run r09 for both revisions,
+written by the sign-off command with ``--record``.
