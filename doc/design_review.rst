@@ -120,8 +120,9 @@ are named by their stage, and their records are in ``runs/``.
        slack. B0 then needs about six gates.
      - A0: the nets in the routed netlist, and at least 60 ps of slack on
        the L2 next-state paths at routed timing (run r04: +158.4 ps). B0:
-       the ECO script, its own sign-off and its bench case
-       (``+revision=b0``), not yet written.
+       8 spare cells in ``flow/eco_b0.tcl``, +70.8 ps left on those paths,
+       and B0's own sign-off with every bench run as ``+revision=b0`` (run
+       r09).
    * - R9
      - B0 change 2 needs a spare flip-flop. One on a ``ctl_clk`` leaf or a
        gated leaf would miss overflow pulses, and moving it to another
