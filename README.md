@@ -77,9 +77,9 @@ Nothing stands in [signoff/pending](signoff/pending).
 
 The macros have typical-only timing views, and their power is what the
 requirements give, so paths that touch them, the power and the drop are
-estimates. CI took 32 minutes on this machine with the bench at three
-threads, over the 20 minutes that the requirements aim at, and now gives the
-bench eight.
+estimates. CI took 25 minutes on this machine on a clean clone of commit
+55353af, over the 20 minutes that the requirements aim at. Most of it is the
+bench's compilation for the mutants, which runs beside the flow's steps.
 
 ## Building and testing
 
