@@ -97,3 +97,8 @@ max = 0
 [[goal]]
 figure = "bench_cycles_per_packet_mixed"
 max = 4.91
+
+# outline frozen with the RTL at 48% starting utilization: 224.64 x 112.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 25232
