@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
 puts "clock tree: [dict size $macro_groups] groups of macro clock pins taken off the tree"
 
 # Build the tree from clk through the clock gates
+# Without a skew limit the branches below the clock gates from synthesis, which hold most flops, are balanced
+# against the rest only coarsely.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
 
 # Re-read the constraints, so that port budgets count from the mean flop arrival
 set ::clock_tree_built 1

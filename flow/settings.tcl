@@ -66,9 +66,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_trim {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Limits of the clock check: skew between flops of a domain, and a macro pin's distance from its plan, in ps
-# Repair moves some leaves for slack, so the skew limit leaves room above the tree's own 25 to 30 ps.
-set clock_skew_limit 60
+# Skew limit between flops of a domain, for the tree and its check, and a macro pin's distance from its plan, in ps
+set clock_skew_limit 40
 set macro_clock_tolerance 15
 
 # Macro clock pins and their arrival against the mean flop, in ps at the slow corner
