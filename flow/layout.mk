@@ -162,12 +162,16 @@ $(VIEWS_DIR)/maturin_prs_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; echo "views: $* FAIL"; exit 1; }
 	@grep -h "^views: " $(VIEWS_DIR)/views_$*.log
 
-# Clock skew, insertion delay and macro clock arrivals, on the repaired tree or on the extracted final layout
+# Clock skew, insertion delay and macro clock arrivals, on the repaired tree or on the extracted final layout, one
+# corner a session
+CLOCK_CHECK = for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner $(LAYOUT_ENV) $(PNR_CMD) -exit scripts/check_clock_tree.tcl 2>&1 \
+	        | grep -v "^read \|^\[INFO\|^\[WARNING STA-11" || exit 1; \
+	done
 check-clock: $(LAYOUT_DIR)/9_repaired.odb
-	CLOCK_DB=$(LAYOUT_DIR)/9_repaired.odb $(LAYOUT_ENV) $(PNR_CMD) -exit scripts/check_clock_tree.tcl 2>&1 | grep -v "^read \|^\[INFO\|^\[WARNING STA-11"
+	@export CLOCK_DB=$(LAYOUT_DIR)/9_repaired.odb; $(CLOCK_CHECK)
 check-clock-final: $(FINAL_ODB) $(FINAL_SPEF)
-	CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) $(LAYOUT_ENV) $(PNR_CMD) -exit scripts/check_clock_tree.tcl 2>&1 \
-	    | grep -v "^read \|^\[INFO\|^\[WARNING STA-11"
+	@export CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF); $(CLOCK_CHECK)
 
 # Picture of the routed layout
 picture-routed: $(FINAL_DEF)

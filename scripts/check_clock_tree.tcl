@@ -1,7 +1,5 @@
 # Clock tree check
 
-source [file join [file dirname [info script]] .. flow read_design.tcl]
-
 set failures 0
 
 proc fail {message} {
@@ -14,7 +12,12 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-# Read the layout and its parasitics
+# Read the layout and its parasitics, at one corner
+# With both corners in one session the fast corner takes the slow latency of the divided clock up to its gate, so
+# each corner gets a session of its own.
+set corner $::env(CLOCK_CORNER)
+set timing_corners [list $corner]
+source [file join [file dirname [info script]] .. flow read_design.tcl]
 set database $::env(CLOCK_DB)
 if {![file exists $database]} { error "clock check: no database $database" }
 read_db $database
@@ -22,35 +25,62 @@ set ::clock_tree_built 1
 read_sdc $::env(SYNTH_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  foreach corner {slow fast} { read_spef -corner $corner $::env(CLOCK_SPEF) }
+  read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }
-puts "clock check: $database with $parasitics"
+puts "clock check: $database at the $corner corner with $parasitics"
 set block [ord::get_db_block]
 
 # Return the arrival of a clock's rising edge at a pin, midway between early and late
-proc arrival {pin clock corner} {
-  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+proc arrival {pin clock} {
+  tee -quiet -variable text [list report_arrival -scene $::corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
 }
 
-# Sort the flops by domain, leaving out clock gates and macros
-set flops [dict create clk {} ctl_clk {}]
-foreach pin [all_registers -clock_pins] {
-  set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
-  if {[string match ICG* [$master getName]] || [$master isBlock]} { continue }
-  if {[arrival $pin ctl_clk slow] ne ""} {
-    dict lappend flops ctl_clk $pin
-  } else {
-    dict lappend flops clk $pin
+# Tell whether a clock net lies below a clock gate
+proc gated {net} {
+  global gated_nets
+  if {[info exists gated_nets($net)]} { return $gated_nets($net) }
+  set result 0
+  if {[llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set result 1
+      } elseif {[set input [$driver findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+        set result [gated [$input getNet]]
+      }
+    }
   }
+  set gated_nets($net) $result
+  return $result
+}
+
+# Sort the flops by domain and by branch, leaving out clock gates and macros
+set flops [dict create clk {} ctl_clk {}]
+set branches [dict create ungated {} gated {} control {}]
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]] || [$master isBlock]} { continue }
+  if {[set time [arrival $pin ctl_clk]] ne ""} {
+    dict lappend flops ctl_clk $time
+    dict lappend branches control $time
+    continue
+  }
+  set time [arrival $pin clk]
+  if {$time eq ""} { error "clock check: no clock arrival at [get_full_name $pin] at the $corner corner" }
+  dict lappend flops clk $time
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  dict lappend branches [expr {[gated $net] ? "gated" : "ungated"}] $time
 }
 
 # Collect the macro clock pins that the tree plans, with their planned offsets
@@ -80,50 +110,61 @@ if {$on_port > 0} {
   pass "tree: no flop on the clk port net"
 }
 
-# Measure insertion delay and skew at each corner
-foreach corner {slow fast} {
-  set means {}
-  foreach domain {clk ctl_clk} {
-    set times {}
-    foreach pin [dict get $flops $domain] {
-      set time [arrival $pin $domain $corner]
-      if {$time eq ""} { error "clock check: no $domain arrival at [get_full_name $pin] at the $corner corner" }
-      lappend times $time
-    }
-    if {[llength $times] == 0} { continue }
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict set means $domain $mean
-    set message [format "%s: %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d flops" \
-      $corner $domain $low $high $mean [expr {$high - $low}] [llength $times]]
-    if {$high - $low > $clock_skew_limit} { fail "$message, over $clock_skew_limit" } else { pass $message }
-  }
+# Give the latency of a list of arrivals
+proc spread {times} {
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  list $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 
-  # Hold each macro clock pin to its planned offset from the mean flop, at the slow corner
-  foreach kind [dict keys $plans] {
-    set pins [expr {[dict exists $macro_pins $kind] ? [dict get $macro_pins $kind] : {}}]
-    if {[llength $pins] == 0} {
-      fail "$corner: no $kind clock pin found"
-      continue
-    }
-    set offsets {}
-    foreach pin $pins {
-      set time [arrival $pin clk $corner]
-      if {$time eq ""} { error "clock check: no clk arrival at [get_full_name $pin] at the $corner corner" }
-      lappend offsets [expr {$time - [dict get $means clk]}]
-    }
-    set low [tcl::mathfunc::min {*}$offsets]
-    set high [tcl::mathfunc::max {*}$offsets]
-    set plan [dict get $plans $kind]
-    set message [format "%s: %s (%d) %.1f to %.1f ps from the mean flop" $corner $kind [llength $pins] $low $high]
-    if {$corner ne "slow"} {
-      pass $message
-    } elseif {$low < $plan - $macro_clock_tolerance || $high > $plan + $macro_clock_tolerance} {
-      fail "$message, planned $plan +- $macro_clock_tolerance"
-    } else {
-      pass "$message, planned $plan"
-    }
+# Report each branch of the tree
+dict for {branch times} $branches {
+  if {[llength $times] == 0} { continue }
+  lassign [spread $times] low high mean
+  puts [format "info %s: %s flops, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d flops" \
+    $corner $branch $low $high $mean [expr {$high - $low}] [llength $times]]
+}
+
+# Hold the flops of each domain within the skew limit
+set means {}
+foreach domain {clk ctl_clk} {
+  set times [dict get $flops $domain]
+  if {[llength $times] == 0} { continue }
+  lassign [spread $times] low high mean
+  dict set means $domain $mean
+  set message [format "%s: %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d flops" \
+    $corner $domain $low $high $mean [expr {$high - $low}] [llength $times]]
+  if {$high - $low > $clock_skew_limit} { fail "$message, over $clock_skew_limit" } else { pass $message }
+}
+puts [format "info %s: ctl_clk mean arrival %+.1f ps from the clk mean" $corner \
+  [expr {[dict get $means ctl_clk] - [dict get $means clk]}]]
+
+# Hold each macro clock pin to its planned offset from the mean flop, at the slow corner
+foreach kind [dict keys $plans] {
+  set pins [expr {[dict exists $macro_pins $kind] ? [dict get $macro_pins $kind] : {}}]
+  if {[llength $pins] == 0} {
+    fail "$corner: no $kind clock pin found"
+    continue
+  }
+  set offsets {}
+  set arrivals {}
+  foreach pin $pins {
+    set time [arrival $pin clk]
+    if {$time eq ""} { error "clock check: no clk arrival at [get_full_name $pin] at the $corner corner" }
+    lappend arrivals $time
+    lappend offsets [expr {$time - [dict get $means clk]}]
+  }
+  lassign [spread $offsets] low high
+  lassign [spread $arrivals] first last
+  set plan [dict get $plans $kind]
+  set message [format "%s: %s (%d) insertion %.1f to %.1f ps, %.1f to %.1f ps from the mean flop" \
+    $corner $kind [llength $pins] $first $last $low $high]
+  if {$corner ne "slow"} {
+    pass $message
+  } elseif {$low < $plan - $macro_clock_tolerance || $high > $plan + $macro_clock_tolerance} {
+    fail "$message, planned $plan +- $macro_clock_tolerance"
+  } else {
+    pass "$message, planned $plan"
   }
 }
 
