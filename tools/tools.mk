@@ -9,7 +9,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 PNR_CMD = laypnr
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
 
-# Simulation: [--gates] TOP FILELIST [+PLUSARGS]
+# Simulation: [--gates] [--verdict WORD]... TOP FILELIST [+PLUSARGS]
 SIM_CMD = poppy
 SIMULATE = tools/simulate.sh
 
