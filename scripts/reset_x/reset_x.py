@@ -20,7 +20,7 @@ def simulate(work, gates, files, phase, timeout):
     list_path = work / "files.f"
     list_path.write_text("\n".join(files) + "\n")
     command = shlex.split(os.environ["SIMULATE"]) + (["--gates"] if gates else [])
-    command += ["reset_x_tb", str(list_path), f"+phase={phase}"]
+    command += ["--verdict", "XCHECK", "reset_x_tb", str(list_path), f"+phase={phase}"]
     log_path = work / f"phase{phase}.log"
     try:
         with open(log_path, "w") as log:
@@ -30,7 +30,7 @@ def simulate(work, gates, files, phase, timeout):
         return False
     log_text = log_path.read_text()
     for line in log_text.splitlines():
-        if line.startswith(("reset_x", "XCHECK")) or "error" in line.lower():
+        if line.startswith(("reset_x", "XCHECK", "simulate")) or "error" in line.lower():
             print(f"  {line}")
     return code == 0 and bool(re.search(r"^XCHECK PASS", log_text, re.M)) \
         and not re.search(r"^XCHECK FAIL", log_text, re.M)

@@ -123,14 +123,14 @@ def main():
         print("scan_shift: SIMULATE is not set (the simulator command of tools/tools.mk)")
         print("SCAN FAIL")
         return 1
-    command = shlex.split(simulate) + ["--gates", "scan_shift_tb", str(work / "files.f")] + plusargs
+    command = shlex.split(simulate) + ["--gates", "--verdict", "SCAN", "scan_shift_tb", str(work / "files.f")] + plusargs
     print(f"scan_shift: simulating {len(scan_flops)} flops, log {work / 'simulation.log'}")
     try:
         with open(work / "simulation.log", "w") as log:
             process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             for line in process.stdout:
                 log.write(line)
-                if line.startswith(("scan_shift", "SCAN")) or "error" in line.lower():
+                if line.startswith(("scan_shift", "SCAN", "simulate")) or "error" in line.lower():
                     print(line, end="")
             code = process.wait(timeout=args.timeout)
     except subprocess.TimeoutExpired:
