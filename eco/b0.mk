@@ -104,6 +104,11 @@ doc-b0: $(B0_ODB) $(B0_XOR)
 # Build B0 with the full sign-off, whose script judges both revisions
 signoff: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)
 
+# Run B0's bench with unknown macro read data
+.PHONY: xmacro-b0
+xmacro-b0: $(B0_DESIGN)
+	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(B0_DESIGN) --work $(B0_DIR)/vs/macro_x
+
 # Remove the B0 build along with the rest
 .PHONY: clean-b0
 clean: clean-b0

@@ -4,7 +4,7 @@ SIMULATE ?= tools/simulate.sh
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DIR := $(BUILD)/vs
 
-.PHONY: scan-check xcheck xcheck-netlist
+.PHONY: scan-check xcheck xcheck-netlist xmacro
 
 # Shift a pattern through every chain of the netlist
 scan-check: $(CHECK_NETLIST)
@@ -20,3 +20,7 @@ xcheck-netlist: $(CHECK_NETLIST)
 	@test -n "$(CHECK_NETLIST)" || { echo "xcheck-netlist: no netlist, set CHECK_NETLIST"; exit 1; }
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_x/reset_x.py --netlist $(CHECK_NETLIST) \
 	    --work $(CHECK_DIR)/reset_x_netlist
+
+# Run the bench with unknown macro read data outside enabled reads
+xmacro:
+	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --work $(CHECK_DIR)/macro_x

@@ -75,6 +75,7 @@ bench_threads=${BENCH_THREADS:-8}
 start_background signoff-bench signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci -j "$bench_threads"
 step reset-rtl "tools" make xcheck
+step macro-x "tools" make xmacro
 step synth "tools" make synth
 step place "synth" make place
 step scan-reset "place" make scan-check xcheck-netlist

@@ -74,6 +74,10 @@ Nothing stands in [signoff/pending](signoff/pending).
   the scan shift simulation through all 16 chains, the four-state reset
   simulation, the floorplan and scan check, the clock tree check, the Vt
   share, the bump feed points, the B0 placement check and the layer XOR.
+  The bench runs with unknown macro read data (`make xmacro` and
+  `make xmacro-b0`) came after run r09. All twelve runs pass on the RTL of
+  each revision, and the check was seen to fail on a table wrapper that
+  skips repeated reads.
 
 The macros have typical-only timing views, and their power is what the
 requirements give, so paths that touch them, the power and the drop are
@@ -88,7 +92,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
-reset simulation of the RTL, synthesis, the layout through placement, the
+reset simulation of the RTL, the bench runs with unknown macro read data,
+synthesis, the layout through placement, the
 scan shift and reset simulations of the placed netlist, the equivalence check
 of that netlist against the RTL, the early sign-off of the placed design, and
 the floorplan and scan check. `make layout` builds the routed database, DEF,
