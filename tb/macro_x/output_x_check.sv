@@ -51,7 +51,8 @@ module output_x_check (
 
   // Check the outputs before each edge, as the bench samples them
   // The vector registers have no reset and are loaded while hv_valid is low, so the vector is
-  // checked only while it is offered. Its unknown idle cycles are counted for the log.
+  // checked only while it is offered. Its unknown idle cycles are counted, and the run script
+  // compares their number with a run on the holding macro models.
   always @(negedge clk) begin
     if (core_reset_seen && control_reset_seen) begin
       string unknown;
