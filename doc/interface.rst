@@ -488,6 +488,11 @@ command is done, which takes a few core cycles whatever the traffic. While it
 is set, writes to ``TABLE_CMD``, ``TABLE_ADDR`` and ``ROW_DATA`` are ignored.
 A write of 3 to ``TABLE_CMD`` does nothing.
 
+The table's contents are unknown after power-up, and a core reset keeps
+them. Write every row that a parse can reach before you set
+``CONTROL.ENABLE``, since a packet that reaches an unwritten row gets an
+undefined vector.
+
 A command takes one slot of the parse engine, and the context whose slot it
 takes waits one turn. Every state reads a whole row, either all of it before a
 write or all of it after. Rows can be written during traffic, and a packet
@@ -508,7 +513,7 @@ Requests that meet
    * - a table command and a context's state read in one engine slot
      - the command takes the slot, and the context's state waits one turn
    * - a beat written into the header buffer and a read of that beat in the
-     same cycle
+       same cycle
      - never happens; the context takes that beat from the input register
    * - two descriptors of one state to one container in one cycle
      - the higher descriptor number wins

@@ -86,6 +86,51 @@ Both macros give their read data registered on the rising edge of their
 clock. Bank ``b`` of the table holds row bits ``[128*b+127:128*b]``, and bank
 ``b`` of the header buffer holds bytes ``8*b`` to ``8*b+7`` of each beat.
 
+The design takes read data only in the cycle after an enabled read, and
+writes whole words. The table has an enable in every cycle once the core
+reset has acted, because a context that has no state to run reads the start
+state in each of its turns. The table below gives what the design needs of
+each macro, where "not used" means that the RTL never lets that read data
+reach a register that it later uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - table SRAM (``fakeram_256x128``)
+     - header buffer (``fakeregfile_64x64``)
+   * - read data in the cycle after an enabled read
+     - the addressed word as stored
+     - the addressed word as stored
+   * - read data after a cycle without a read enable
+     - not used (the case does not occur after reset)
+     - not used, since a read is taken only with ``read_valid``
+   * - read data after a write cycle
+     - not used, since ``tbl_rdata`` is taken only for a read command, and
+       the context whose turn the write took has no L1 in the next cycle
+     - not applicable (separate ports)
+   * - a read and a write to one address in one cycle
+     - not possible (one port)
+     - never issued, and the read data would not be used (the beat comes
+       from the ingress, and an assertion in ``prs_header_buffer`` checks
+       this)
+   * - a read and a write to different addresses in one cycle
+     - not possible (one port)
+     - the read gives the stored word
+   * - a write
+     - replaces the whole 128-bit word
+     - replaces the whole 64-bit word (``wmask_in`` is tied high)
+   * - contents at power-up
+     - unknown, and kept by a core reset. Rows that a parse can reach must be
+       written first (Maturin-PRS interface, Table access)
+     - unknown, never read, since a beat is read only after it has been
+       written for the packet in its slot
+
+The simulation models in ``macros/`` hold their read data through a cycle
+without a read and give the old word on a table write cycle. The design does
+not rely on either, and ``make xmacro`` checks this with other models (see
+Verification).
+
 Packet flow
 -----------
 
@@ -921,6 +966,50 @@ netlist (``make scan-check``), and a four-state simulation of the RTL or a
 netlist through the shortest reset of both domains, in which no ready, valid
 or response code may be unknown afterwards (``make xcheck`` and
 ``make xcheck-netlist``).
+
+Unknown macro read data
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xmacro`` runs the twelve bench runs in the four-state simulator with
+the macro models of ``tb/macro_x`` in place of those in ``macros/``. Their
+read data is unknown in every case that the macro table in Units marks as not
+used or unknown. That is after a cycle without a read enable, after a table
+write, on a buffer read of the word being written, and from power-up, when
+the contents are unknown too. An enable, write or address that is itself
+unknown also makes the read data unknown, and spoils the words that a write
+could reach. ``make xmacro-b0`` does the same for B0's patched RTL.
+
+A checker bound into ``maturin_prs`` (``tb/macro_x/output_x_check.sv``)
+samples the outputs before every rising edge of ``clk`` once both resets have
+acted. It fails the run when ``pkt_ready``, ``hv_valid``, any AXI4-Lite ready,
+valid or response code, ``s_axil_rdata`` or ``scan_out`` is unknown, or when
+``hv_data``, ``hv_hdr_valid`` or ``hv_error`` is unknown while ``hv_valid`` is
+high. The bench still compares every vector and register read with the
+model. The vector registers have no reset, so the vector is partly unknown in
+some cycles while ``hv_valid`` is low, mostly before the first vectors. The
+script therefore runs each bench run with the models of ``macros/`` as well,
+and fails when the two runs differ in the number of such cycles.
+
+On the frozen RTL all twelve runs pass for A0 and for B0. For A0 they cover
+124,064 cycles after reset, 7,885 vectors, 1,238 register reads and 3,937
+write responses, and the idle vector is partly unknown in 1,887 to 8,699
+cycles a run with either set of models. The table is read or written in every cycle
+after reset, so its read data is unknown only after its 17 to 35 writes a
+run. The header buffer has no read in 4,989 to 13,934 cycles a run, and no
+read meets a write to its word. The whole check takes about 26 s.
+
+The check was seen to fail on two scratch copies of the RTL. In the first,
+the table wrapper left ``ce_in`` low for a read of the row read in the cycle
+before, relying on the macro to hold it. All twelve runs passed with the
+models of ``macros/`` and all twelve failed with the unknown read data, with
+the parse stalled and ``s_axil_rdata`` unknown on the reads of ``ERROR`` that
+followed. In the second, the top level drove ``hv_data`` from the table's read
+data while ``hv_valid`` was low. Three runs (``table_update`` and random seeds
+1 and 2) failed on the count of unknown idle cycles.
+
+Note that the simulator takes an ``if`` whose condition is unknown as false,
+so unknown read data that reaches only the condition of such a branch is not
+seen. The netlists have not been run with these models.
 
 Estimates and measured figures
 ------------------------------
