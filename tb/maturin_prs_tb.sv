@@ -1373,6 +1373,7 @@ module maturin_prs_tb;
         end
         $display("core reset: %0s, readies close after edge %0d, taken at edges%0s (E: SLVERR)",
                  write ? "write" : "read", last_open, line);
+        // Seen to fail on a scratch copy of this bench that swept offsets -6 to -3 only.
         if (hits == 0)
           fail($sformatf("no swept %0s was taken on edge %0d, the last before the readies close",
                          write ? "write" : "read", last_open));
@@ -1452,6 +1453,10 @@ module maturin_prs_tb;
     follow_edge = int'(((follow.aw_edge > follow.w_edge) ? follow.aw_edge : follow.w_edge) - fall_cycle);
     response = write ? request.bresp : request.rresp;
     slverr = response == SLVERR;
+
+    // Check the edge numbering that the classification below rests on
+    // Seen to fail on scratch copies of this bench that released core_rst_n one cycle early (edges 4
+    // to 15) or dropped it one cycle after fall_cycle (edges 5 to 17).
     if (core_entry_cycle - fall_cycle != 4 || exit_edge != 16)
       fail($sformatf("core reset acted from edge %0d to %0d, want 4 to 16", core_entry_cycle - fall_cycle, exit_edge));
 
