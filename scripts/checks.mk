@@ -4,7 +4,7 @@ SIMULATE ?= tools/simulate.sh
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DIR := $(BUILD)/vs
 
-.PHONY: scan-check xcheck xcheck-netlist xmacro
+.PHONY: scan-check xcheck xcheck-netlist xmacro xmacro-netlist
 
 # Shift a pattern through every chain of the netlist
 scan-check: $(CHECK_NETLIST)
@@ -24,3 +24,10 @@ xcheck-netlist: $(CHECK_NETLIST)
 # Run the bench with unknown macro read data outside enabled reads
 xmacro:
 	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --work $(CHECK_DIR)/macro_x
+
+# Run the bench on the netlist in the same way
+XMACRO_DESIGN ?= design.json
+xmacro-netlist: $(CHECK_NETLIST)
+	@test -n "$(CHECK_NETLIST)" || { echo "xmacro-netlist: no netlist, set CHECK_NETLIST"; exit 1; }
+	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(XMACRO_DESIGN) --netlist $(CHECK_NETLIST) \
+	    --work $(CHECK_DIR)/macro_x_netlist

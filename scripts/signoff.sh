@@ -31,7 +31,7 @@ check() {
 
 check power-sources python3 scripts/check_power_sources.py signoff/maturin_prs.toml "$layout/power_sources.toml"
 check reset-rtl make xcheck
-check macro-x make xmacro
+check macro-x make xmacro xmacro-netlist CHECK_NETLIST="$layout/final.v"
 check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
 check clock-final make check-clock-final
 check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads" "${record[@]}"
@@ -43,7 +43,8 @@ check b0-power-sources python3 scripts/check_power_sources.py signoff/maturin_pr
 check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs
-check b0-macro-x make xmacro-b0
+check b0-macro-x make xmacro-b0 xmacro-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs \
+    XMACRO_DESIGN=build/b0/design.json
 check b0-sign-off signoff run signoff/maturin_prs_b0.toml -D layout="$layout_b0" -D start="$layout" -j "$threads" \
     "${record[@]}"
 grep -h "^SIGNOFF" "$log_dir/b0-sign-off.log" || true

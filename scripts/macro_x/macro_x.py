@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from gate_netlist import MODEL_DIR  # noqa: E402
+from gate_netlist import MODEL_DIR, Netlist, NetlistError, model_paths, read_models  # noqa: E402
 
 MACROS = ["fakeram_256x128", "fakeregfile_64x64"]
 FINISHED = re.compile(r"^run \S+ finished after (\d+) cycles with (\d+) errors", re.M)
@@ -28,20 +28,17 @@ def run_name(plusargs):
     return re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_")
 
 
-def write_list(path, macro_dir, root, design, checker):
+def write_list(path, macro_dir, design_files, bench_files, checker):
     """Write the file list of one set of macro models and return the files that are missing."""
-    files = [str(MODEL_DIR / "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
-    files += [str(macro_dir / f"{macro}.sv") for macro in MACROS]
-    files += [str(root / name) for name in design["files"] + design["bench"]["files"]]
-    files.append(str(checker))
+    files = [str(macro_dir / f"{macro}.sv") for macro in MACROS] + design_files + bench_files + [str(checker)]
     path.write_text("\n".join(files) + "\n")
     return [name for name in files if not Path(name).is_file()]
 
 
-def simulate(log_path, top, list_path, plusargs, timeout, unknown_models):
+def simulate(log_path, top, list_path, plusargs, timeout, unknown_models, gates):
     """Run one plusargs set and return its figures, or None when it fails."""
-    command = shlex.split(os.environ["SIMULATE"]) + ["--verdict", "BENCH", "--verdict", "XMACRO", top,
-                                                      str(list_path)] + shlex.split(plusargs)
+    command = shlex.split(os.environ["SIMULATE"]) + (["--gates"] if gates else [])
+    command += ["--verdict", "BENCH", "--verdict", "XMACRO", top, str(list_path)] + shlex.split(plusargs)
     started = time.time()
     try:
         with open(log_path, "w") as log:
@@ -89,6 +86,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
     parser.add_argument("--only", action="append", default=[], help="run only the plusargs sets that hold this")
     parser.add_argument("--holding", action="store_true", help="run only with the macro models of macros/")
+    parser.add_argument("--netlist", help="simulate this netlist instead of the RTL")
     args = parser.parse_args()
     started = time.time()
     work = Path(args.work)
@@ -108,11 +106,26 @@ def main():
         return 1
     design = json.loads(design_path.read_text())
     bench = design["bench"]
+    if args.netlist:
+        try:
+            netlist = Netlist(args.netlist)
+            netlist.write_simulation_copy(read_models(), work / "netlist.v", work / "delayed_cells.v")
+        except NetlistError as error:
+            print(f"xmacro: {error}")
+            print("XMACRO FAIL")
+            return 1
+        design_files = model_paths() + [str(work / "delayed_cells.v"), str(work / "netlist.v")]
+        source = f"netlist {args.netlist}, {len(netlist.instances)} instances"
+    else:
+        design_files = [str(MODEL_DIR / "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
+        design_files += [str(root / name) for name in design["files"]]
+        source = f"RTL of {design_path}"
+    bench_files = [str(root / name) for name in bench["files"]]
     checker = models / "output_x_check.sv"
     holding_list = work / "files_holding.f"
     unknown_list = work / "files.f"
-    missing = write_list(holding_list, root / "macros", root, design, checker)
-    missing += write_list(unknown_list, models, root, design, checker)
+    missing = write_list(holding_list, root / "macros", design_files, bench_files, checker)
+    missing += write_list(unknown_list, models, design_files, bench_files, checker)
     if missing:
         print(f"xmacro: missing {', '.join(sorted(set(missing)))}")
         print("XMACRO FAIL")
@@ -122,7 +135,7 @@ def main():
         print(f"xmacro: no plusargs set holds {', '.join(args.only)}")
         print("XMACRO FAIL")
         return 1
-    print(f"xmacro: {len(runs)} of {len(bench['plusargs'])} bench runs, RTL of {design_path}, "
+    print(f"xmacro: {len(runs)} of {len(bench['plusargs'])} bench runs, {source}, "
           f"{'holding macro models only' if args.holding else 'holding and unknown-data macro models'}")
 
     # Run each plusargs set with the holding models, then with unknown read data
@@ -132,14 +145,16 @@ def main():
     for plusargs in runs:
         name = run_name(plusargs)
         print(f"xmacro: {name}: started")
-        holding = simulate(work / f"{name}_holding.log", bench["top"], holding_list, plusargs, args.timeout, False)
+        holding = simulate(work / f"{name}_holding.log", bench["top"], holding_list, plusargs, args.timeout, False,
+                           bool(args.netlist))
         if holding is None:
             failed.append(name)
             continue
         if args.holding:
             result = holding
         else:
-            result = simulate(work / f"{name}.log", bench["top"], unknown_list, plusargs, args.timeout, True)
+            result = simulate(work / f"{name}.log", bench["top"], unknown_list, plusargs, args.timeout, True,
+                              bool(args.netlist))
             if result is None:
                 failed.append(name)
                 continue

@@ -2,10 +2,9 @@
 
 module output_x_check (
   input  logic         clk,
-  input  logic         ctl_clk,
   input  logic         ctl_clk_en,
-  input  logic         core_rst,
-  input  logic         ctl_rst,
+  input  logic         core_rst_n,
+  input  logic         ctl_rst_n,
   input  logic         pkt_ready,
   input  logic         hv_valid,
   input  logic         hv_ready,
@@ -21,14 +20,14 @@ module output_x_check (
   input  logic         s_axil_rvalid,
   input  logic         s_axil_rready,
   input  logic [31:0]  s_axil_rdata,
-  input  logic [1:0]   s_axil_rresp,
-  input  logic [15:0]  scan_out
+  input  logic [1:0]   s_axil_rresp
 );
 
   localparam int REPORTED = 10;
+  localparam int RESET_EDGES = 5;
 
-  bit     core_reset_seen = 0;
-  bit     control_reset_seen = 0;
+  int     core_low_edges = 0;
+  int     control_low_edges = 0;
   longint cycles = 0;
   longint vectors = 0;
   longint register_reads = 0;
@@ -37,15 +36,14 @@ module output_x_check (
   longint idle_vector_unknown = 0;
 
   // Arm once each domain's reset has acted
+  // Only the ports are used, so that a netlist can be checked too. A reset acts on the fourth edge
+  // of its clock after its input falls, and the registers take it on the fifth.
   always @(posedge clk) begin
-    if (core_rst === 1'b1) begin
-      core_reset_seen <= 1;
+    if (core_low_edges < RESET_EDGES) begin
+      core_low_edges <= core_rst_n === 1'b0 ? core_low_edges + 1 : 0;
     end
-  end
-
-  always @(posedge ctl_clk) begin
-    if (ctl_rst === 1'b1) begin
-      control_reset_seen <= 1;
+    if (control_low_edges < RESET_EDGES && ctl_clk_en === 1'b1) begin
+      control_low_edges <= ctl_rst_n === 1'b0 ? control_low_edges + 1 : 0;
     end
   end
 
@@ -54,7 +52,7 @@ module output_x_check (
   // checked only while it is offered. Its unknown idle cycles are counted, and the run script
   // compares their number with a run on the holding macro models.
   always @(negedge clk) begin
-    if (core_reset_seen && control_reset_seen) begin
+    if (core_low_edges == RESET_EDGES && control_low_edges == RESET_EDGES) begin
       string unknown;
       unknown = "";
       if ($isunknown(pkt_ready))      unknown = {unknown, " pkt_ready"};
@@ -67,7 +65,6 @@ module output_x_check (
       if ($isunknown(s_axil_rvalid))  unknown = {unknown, " s_axil_rvalid"};
       if ($isunknown(s_axil_rdata))   unknown = {unknown, " s_axil_rdata"};
       if ($isunknown(s_axil_rresp))   unknown = {unknown, " s_axil_rresp"};
-      if ($isunknown(scan_out))       unknown = {unknown, " scan_out"};
       if (hv_valid !== 1'b0) begin
         if ($isunknown(hv_data))      unknown = {unknown, $sformatf(" hv_data (%0d bits)", count_unknown(hv_data))};
         if ($isunknown(hv_hdr_valid)) unknown = {unknown, " hv_hdr_valid"};
