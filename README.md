@@ -74,10 +74,10 @@ Nothing stands in [signoff/pending](signoff/pending).
   the scan shift simulation through all 16 chains, the four-state reset
   simulation, the floorplan and scan check, the clock tree check, the Vt
   share, the bump feed points, the B0 placement check and the layer XOR.
-  The bench runs with unknown macro read data (`make xmacro` and
-  `make xmacro-b0`) came after run r09. All twelve runs pass on the RTL of
-  each revision, and the check was seen to fail on a table wrapper that
-  skips repeated reads.
+  The bench runs with unknown macro read data (`make xmacro`,
+  `make xmacro-b0` and `make xmacro-netlist`) came after run r09. All twelve
+  runs pass on the RTL of each revision and on the placed A0 netlist, and
+  the check was seen to fail on a table wrapper that skips repeated reads.
 
 The macros have typical-only timing views, and their power is what the
 requirements give, so paths that touch them, the power and the drop are
