@@ -982,29 +982,29 @@ could reach. ``make xmacro-b0`` does the same for B0's patched RTL, and
 
 A checker bound into ``maturin_prs`` (``tb/macro_x/output_x_check.sv``)
 watches the ports alone, so it serves the RTL and a netlist alike. It samples
-the outputs before every rising edge of ``clk`` once each reset input has
-been low for five edges of its clock, one more than the reset needs to act.
-It fails the run when ``pkt_ready``,
-``hv_valid``, any AXI4-Lite ready, valid or response code or
-``s_axil_rdata`` is unknown, or when ``hv_data``, ``hv_hdr_valid`` or
-``hv_error`` is unknown while ``hv_valid`` is high. ``scan_out`` is left out,
-since in a netlist it shows the last flip-flop of a chain. The bench still compares every vector and register read with the
-model. The vector registers have no reset, so the vector is partly unknown in
-some cycles while ``hv_valid`` is low, mostly before the first vectors. The
-script therefore runs each bench run with the models of ``macros/`` as well,
-and fails when the two runs differ in the number of such cycles.
+the outputs before every rising edge of ``clk`` once each reset input has been
+low for five edges of its clock, one more than the reset needs to act. It
+fails the run when ``pkt_ready``, ``hv_valid``, any AXI4-Lite ready, valid or
+response code or ``s_axil_rdata`` is unknown, or when ``hv_data``,
+``hv_hdr_valid`` or ``hv_error`` is unknown while ``hv_valid`` is high.
+``scan_out`` is left out, since in a netlist it shows the last flip-flop of a
+chain. The bench still compares every vector and register read with the model.
+The vector registers have no reset, so the vector is partly unknown in some
+cycles while ``hv_valid`` is low, mostly before the first vectors. The script
+therefore runs each bench run with the models of ``macros/`` as well, and
+fails when the two runs differ in the number of such cycles.
 
 On the frozen RTL all twelve runs pass for A0 and for B0. For A0 they cover
 124,040 cycles after reset, 7,885 vectors, 1,238 register reads and 3,937
 write responses, and the idle vector is partly unknown in 1,885 to 8,697
-cycles a run with either set of models. The table is read or written in every cycle
-after reset, so its read data is unknown only after its 17 to 35 writes a
-run. The header buffer has no read in 4,989 to 13,934 cycles a run, and no
-read meets a write to its word. The whole check takes about 25 s. The
-placed netlist of the frozen RTL (58,303 instances, from the layout flow
-through scan stitching) passes all twelve runs with the same figures in about
-140 s. The full sign-off script runs the check on the RTL and the routed
-netlist of each revision, which has not been done yet.
+cycles a run with either set of models. The table is read or written in every
+cycle after reset, so its read data is unknown only after its 17 to 35 writes
+a run. The header buffer has no read in 4,989 to 13,934 cycles a run, and no
+read meets a write to its word. The whole check takes about 25 s. The placed
+netlist of the frozen RTL (58,303 instances, ``build/layout/placed.v``) passes
+all twelve runs with the same cycle, vector and register counts in about 140
+s. The full sign-off script runs the check on the RTL and the routed netlist
+of each revision, which has not been done yet.
 
 The check was seen to fail on two scratch copies of the RTL. In the first,
 the table wrapper left ``ce_in`` low for a read of the row read in the cycle
