@@ -7,3 +7,13 @@ generated, not drawn: ``make picture`` renders the placed DEF with
 
 ``routed.png`` is the routed layout, fill included, drawn the same way from
 the final DEF by ``make picture-routed``.
+
+``floorplan.png`` is the floorplan of the routed layout, drawn from the final
+DEF by ``make picture-floorplan`` with ``flow/floorplan_picture.py``. The
+standard cells are coloured by unit, the eight macros are named, the pins
+are ticks on their edges and the M9 straps are drawn over the cells.
+Synthesis keeps hierarchical names only on the flip-flops and the
+instantiated cells, so an unnamed logic cell or inferred clock gate takes the
+unit that most of its nearest wired neighbours have. The script prints the
+cells and area of each unit, and how many of them got their unit from their
+wiring.
