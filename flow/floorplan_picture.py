@@ -323,6 +323,16 @@ def main():
     print(f"floorplan picture: {'group':36s} {'cells':>7s} {'by wiring':>9s} {'area um2':>9s}")
     for key, title, _ in UNITS + NEUTRALS:
         print(f"floorplan picture: {title:36s} {count[key]:7d} {wired[key]:9d} {area[key]:9.1f}")
+    kinds = defaultdict(int)
+    for cell in cells:
+        if cell["category"] == "rest":
+            kind = "buffers and unnamed cells"
+            if cell["master"].startswith("FILLER"):
+                kind = "fill"
+            elif cell["master"].startswith("TAPCELL"):
+                kind = "taps"
+            kinds[kind] += 1
+    print("floorplan picture: neutral cells, " + ", ".join(f"{kind} {kinds[kind]}" for kind in sorted(kinds)))
     print(f"floorplan picture: {'total':36s} {sum(count.values()):7d} {sum(wired.values()):9d} "
           f"{sum(area.values()):9.1f}")
 
@@ -389,7 +399,7 @@ def main():
     for cell in cells:
         if cell["category"] == "clock":
             x0, y0, x1, y1 = cell["box"]
-            svg.append(svg_box(to_x((x0 + x1) / 2) - 1, to_y((y0 + y1) / 2) - 1, 2, 2, colour_of["clock"]))
+            svg.append(svg_box(to_x((x0 + x1) / 2) - 0.75, to_y((y0 + y1) / 2) - 0.75, 1.5, 1.5, colour_of["clock"]))
 
     # Draw the macros with their names
     for cell in sorted(macros, key=lambda cell: cell["name"]):
@@ -425,7 +435,7 @@ def main():
 
     # Write the legend, one group a line, by columns
     entries = [(title, colour, "box") for _, title, colour in UNITS + NEUTRALS]
-    entries.append(("SRAM and RF macros", MACRO_FILL, "box"))
+    entries.append(("state table SRAMs, header buffer RFs", MACRO_FILL, "box"))
     entries += [(f"{net} straps on M9", colour, "line") for net, colour in SUPPLY_COLOURS.items()]
     entries += [(title, colour, "tick") for _, title, colour in PIN_GROUPS]
     column_width = (WIDTH - 2 * MARGIN_SIDE) / LEGEND_COLUMNS
