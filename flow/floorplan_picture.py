@@ -236,6 +236,9 @@ def spread_units(cells, nets):
 
     # Pass units through repair buffers too, which are drawn neutral all the same
     label = {number: cell["category"] for number, cell in enumerate(cells) if cell["category"] in UNIT_COLOURS}
+    for number, cell in enumerate(cells):
+        if cell["category"] == "macro":
+            label[number] = name_category(cell["name"], cell["master"])[0]
     waiting = {number for number, cell in enumerate(cells)
                if cell["category"] is None or (cell["category"] == "rest" and not cell["named"])}
     rounds = 0
