@@ -51,3 +51,28 @@ reason = "asynchronous reset pins; each enters a three-stage synchronizer whose 
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words at word addresses, and the protection bits are ignored"
+
+# faults planted in a copy on every whole run, each against one of the project's own checks
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/cases/faults/break_chain.py build/layout/final.v"
+command = "env SIMULATE=tools/simulate.sh python3 scripts/scan_shift/scan_shift.py build/layout/final.v --work build/fault/scan_shift"
+says = "SCAN FAIL"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "slvt_heavy_netlist"
+build = "python3 tests/cases/faults/slvt_heavy.py build/layout/final.v"
+command = "python3 scripts/cell_mix.py build/layout/final.v"
+says = "FAIL, SLVT share"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+patch = "tests/cases/faults/moved_feed_point.patch"
+command = "python3 scripts/check_power_sources.py signoff/maturin_prs.toml build/layout/power_sources.toml"
+says = "check_power_sources: FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/unreset_hv_valid.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
