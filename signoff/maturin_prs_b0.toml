@@ -60,3 +60,20 @@ reason = "asynchronous reset pins; each enters a three-stage synchronizer whose 
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words at word addresses, and the protection bits are ignored"
+
+# spare list and layer XOR in the documents, as this run's ECO and XOR wrote them
+[[rebuilt]]
+committed = "doc/b0_spares.rst"
+built = "$layout/spare_cells_used.rst"
+
+[[rebuilt]]
+committed = "doc/b0_xor.rst"
+built = "$layout/xor.rst"
+
+# a base layer drawn into B0, planted in a copy on every whole run
+[[fault]]
+name = "b0_base_layer_shape"
+build = "python3 tests/cases/faults/base_layer_shape.py build/layout_b0/final.gds"
+command = "python3 scripts/xor_gds.py --layer-map $PDK_ROOT/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap --top maturin_prs --threads 3 --layer 235/0=DIEAREA --layer 31/0=PLACEMENT_BLOCKAGE --out build/layout_b0/xor_fault.rst build/layout/final.gds build/layout_b0/final.gds"
+says = "xor: FAIL, base layers differ"
+needs = ["build/layout/final.gds", "build/layout_b0/final.gds"]
