@@ -708,13 +708,16 @@ orientation with their pins facing west, towards context 0, and the eastern
 two are mirrored (MY) with their pins facing east, towards context 1. A
 channel of 4.32 um lies in front of the pins of each inner bank.
 
-The engine sits against the pin edge of the table, with the staging register
-of ``prs_regs`` beside it. Context 1 lies west of the engine and context 0
-west of context 1. Each context has its window at the centre of its
-crossbar, with the header buffer above it and the egress strip below. The
-egress strip runs along the south edge under the vector pins. The AXI4-Lite
-slave, the rest of ``prs_regs``, the clock gate and the synchronizers sit at
-the west edge.
+The floorplan script places only the macros, pins, grid and spare cells. The
+logic is placed by the timing-driven placer without regions, and the
+floorplan picture at the head of the README (drawn by ``make
+picture-floorplan`` from the routed layout) shows where it went. The engine
+and the registers sit against the pin edge of the table and above it. The
+ingress lies under the packet pins, and the egress along the south edge
+under the vector pins and up the west edge. The two contexts are not two
+blocks side by side, as first planned, but interleave across the middle of
+the core, each with its crossbar, between the register files and the egress.
+The few cells of the AXI4-Lite slave sit near the registers that they reach.
 
 Pins
 ~~~~
@@ -813,7 +816,9 @@ branch below it is balanced with the rest, so that ``ctl_clk`` reaches the
 AXI4-Lite slave at the same time as ``clk`` reaches the flip-flops around
 it. Because that gate is clocked early, ``ctl_clk_en`` has about 300 ps to
 reach its enable. Clock gates from synthesis sit at the head of their
-branches. The flip-flops of a domain must lie within 40 ps of each other.
+branches. The flip-flops of a domain must lie within 40 ps of each other at
+either corner, and the tree stage gives the builder that limit (see Skew
+limit).
 
 The macros' clock pins are taken off the tree and hung on buffers of their
 own, each at a planned arrival against the mean arrival at the flip-flops:
@@ -837,6 +842,66 @@ plan.
 
 The registers on port paths must lie within 30 ps of the mean clock arrival,
 and the clock slew at the typical corner within 60 ps.
+
+Skew limit
+~~~~~~~~~~
+
+A path loses at most the whole skew of its domain, when it is launched from
+the latest leaf and captured at the earliest, and a path in the other
+direction gains it. The 40 ps limit is set from the two budgets that this
+touches.
+
+* Setup, at SS. The tightest flip-flop to flip-flop stage of the budgets is
+  the extraction select cycle, about 760 ps of logic and wire with 85 ps of
+  setup, uncertainty and variation (as in L1), which leaves 98 ps of the
+  943 ps period. The tree takes 40 ps of it. The other 58 ps cover the
+  routed wires, which are longer than the placement's estimate: in the
+  layout of run r11 the worst path went from +22.3 ps after repair on the
+  placement's estimate to -8.1 ps on the extracted routes, a loss of 30 ps,
+  before the routed repair took it to +44.5 ps.
+* Hold, at FF. The shortest flip-flop to flip-flop path is a scan link
+  between neighbours, 28.8 ps from clock to ``QN`` in LVT at the smallest
+  load (27.4 ps with the 5% early derate) against a hold time of -4.2 ps on
+  ``SI``. With 8 ps of uncertainty a link holds 23.6 ps of skew without a
+  delay cell. The tree's skew at FF is about 0.7 of its skew at SS in these
+  layouts, so 40 ps at SS is about 28 ps at FF, and a link across the widest
+  skew needs at most 5 ps of delay, one delay cell of hold repair.
+
+The clock check (``make check-clock-final``, run by ``make signoff``) holds
+every flip-flop of ``clk`` and of ``ctl_clk`` to this limit, at SS and at FF,
+each corner read in a session of its own, and reports the branches below.
+
+The layouts up to run r09 built the tree without a limit, and the check was
+held to 60 ps. Their tree spread 41.2 ps at SS once routed. Most flip-flops
+(8,641 of 10,518 on ``clk``) hang below one of the 1,341 clock gates from
+synthesis, with a buffer or two under each gate, and the tree balanced these
+branches against the ungated ones only coarsely. Timing repair moves no
+leaf: the placed tree spread 35.1 ps after the tree stage and the same
+35.1 ps after repair. With the limit, the placed tree spread 26.2 ps for
+6 ps more latency. Setup at SS after the global route's repair went from
+-43.1 ps to +45.4 ps, the detailed route took 223 s instead of 782 s, and
+the routed layout has 255 fewer cells and ends at +44.5 ps by the router's
+extraction instead of +9.9 ps (run r11).
+
+The clock check gave these figures on the extracted layouts, as insertion
+delay from the ``clk`` pin (ps) with the skew after it, and for the macro pins
+as the distance from the mean flip-flop. The first columns are the flow of
+run r09, rebuilt at commit f946985, and the others run r11.
+
+===============================  ==================  ==================  ==================  ==================
+branch                           SS, r09 flow        SS, r11             FF, r09 flow        FF, r11
+===============================  ==================  ==================  ==================  ==================
+``clk``, ungated (1,877 flops)   242.3-277.0, 34.7   249.8-274.0, 24.3   145.7-166.6, 20.8   149.4-164.5, 15.1
+``clk``, gated (8,641 flops)     235.7-276.3, 40.6   243.4-279.3, 35.9   139.1-167.9, 28.7   142.7-167.0, 24.4
+``clk``, all 10,518 flops        235.7-277.0, 41.2   243.4-279.3, 35.9   139.1-167.9, 28.7   142.7-167.0, 24.4
+``ctl_clk`` (114 flops)          240.9-264.6, 23.7   251.5-265.2, 13.7   143.1-162.6, 19.4   148.2-159.4, 11.1
+table SRAMs, ``clk`` (4)         -54.0 to -49.0      -56.1 to -52.0      -29.7 to -24.5      -28.9 to -27.0
+register files, ``wclk`` (4)     -51.5 to -43.5      -55.8 to -42.7      -28.4 to -20.2      -30.7 to -22.5
+register files, ``rclk`` (4)     -7.0 to 2.2         -6.1 to 5.5         -1.8 to 3.7         -1.8 to 6.3
+===============================  ==================  ==================  ==================  ==================
+
+The mean ``ctl_clk`` flip-flop lies within 6 ps of the mean ``clk`` flip-flop
+in every column.
 
 Scan
 ----
