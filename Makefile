@@ -26,11 +26,15 @@ FORCE:
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when their hashes change, so that a new date
 # alone redoes nothing. Each stamp lists its files in STAMP_<name> and may add a line in STAMP_<name>_NOTE.
+# Every make call hashes into a file of its own, because CI runs make calls side by side and they all check the
+# stamps of the stages they share.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@echo "$(STAMP_$*_NOTE)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	sha256sum $(STAMP_$*) > $$new || { rm -f $$new; exit 1; }; \
+	echo "$(STAMP_$*_NOTE)" >> $$new; \
+	chmod 644 $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: inputs of $* changed"; fi
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -79,8 +83,10 @@ $(EQ_DIR)/pass: $(STAMPS)/eq.sha
 	@touch $@
 
 # Constraints and taps on the placed design
+EARLY_THREADS ?= $(THREADS)
+
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(EARLY_THREADS)
 
 # Continuous integration
 ci:
