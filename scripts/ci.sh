@@ -33,13 +33,20 @@ step() {
     echo "ci: $name ${result[$name]} in $(( $(date +%s) - begin )) s, log $log_dir/$name.log"
 }
 
-# Start a step in the background, for steps that share no files with the rest
+# Start a step in the background, for steps that write no files that the rest read
 background_pids=()
 background_names=()
 start_background() {
-    local name=$1
-    shift
+    local name=$1 needs=$2
+    shift 2
     order+=("$name")
+    for need in $needs; do
+        if [ "${result[$need]:-}" != PASS ]; then
+            result[$name]="FAIL (not run, $need failed)"
+            echo "ci: $name FAIL, not run because $need failed"
+            return
+        fi
+    done
     echo "ci: $name started at $(date +%T), in the background"
     ( begin=$(date +%s); "$@" > "$log_dir/$name.log" 2>&1; code=$?
       echo "$code $(( $(date +%s) - begin ))" > "$log_dir/$name.exit" ) &
@@ -72,15 +79,19 @@ finish_background() {
 rm -f "$log_dir"/*.exit
 step tools "" make tools
 bench_threads=${BENCH_THREADS:-8}
-start_background signoff-bench signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants \
+start_background signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci -j "$bench_threads"
 step reset-rtl "tools" make xcheck
 step macro-x "tools" make xmacro
 step synth "tools" make synth
 step place "synth" make place
+
+# The early sign-off is the longest step after placement, so it starts first and runs beside the others.
+# Six jobs let its six timing runs (two modes at three corners) go side by side.
+early_threads=${EARLY_THREADS:-6}
+start_background early "place" make early EARLY_THREADS="$early_threads"
 step scan-reset "place" make scan-check xcheck-netlist
 step equivalence "place" make eq
-step early "place" make early
 step floorplan "place" make check-floorplan
 finish_background
 
