@@ -81,8 +81,6 @@ step tools "" make tools
 bench_threads=${BENCH_THREADS:-8}
 start_background signoff-bench "" signoff run signoff/maturin_prs.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci -j "$bench_threads"
-step reset-rtl "tools" make xcheck
-step macro-x "tools" make xmacro
 step synth "tools" make synth
 step place "synth" make place
 
@@ -93,6 +91,10 @@ start_background early "place" make early EARLY_THREADS="$early_threads"
 step scan-reset "place" make scan-check xcheck-netlist
 step equivalence "place" make eq
 step floorplan "place" make check-floorplan
+
+# The RTL simulations need no layout, so they wait here instead of delaying synthesis
+step reset-rtl "tools" make xcheck
+step macro-x "tools" make xmacro
 finish_background
 
 # Summarize
