@@ -98,6 +98,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 10,025.0
+   * - r10
+     - e5ff72c (frozen)
+     - CI on clean clones of cd8d231 and 4c3eae8, through detailed placement: 1,774 s, then 551 s
+     -
+     -
+     -
+     -
+     -
+     - 7,747.1 (synthesis)
 
 The records:
 
@@ -114,6 +123,8 @@ The records:
 * r08_b0_eco.rst: the B0 ECO on the A0 layout, its proof and layer XOR.
 * r09_release_signoff.rst: both revisions rebuilt from a clean checkout and
   signed off.
+* r10_ci_time.rst: the CI time, its cause in the bench's compilation and the
+  early sign-off's place in the sequence, and the fix.
 
 ``signoff.csv`` holds the main figures of run r09 for both revisions,
 written by the sign-off command with ``--record``.

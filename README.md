@@ -81,9 +81,10 @@ Nothing stands in [signoff/pending](signoff/pending).
 
 The macros have typical-only timing views, and their power is what the
 requirements give, so paths that touch them, the power and the drop are
-estimates. CI took 25 minutes on this machine on a clean clone of commit
-55353af, over the 20 minutes that the requirements aim at. Most of it is the
-bench's compilation for the mutants, which runs beside the flow's steps.
+estimates. CI took 551 s (9 minutes) on this machine on a clean clone of
+commit 4c3eae8, within the 20 minutes that the requirements aim at, where the
+clone of cd8d231 took 1,774 s (run r10). Most of it is now the early sign-off
+of the placed design.
 
 ## Building and testing
 
