@@ -2,9 +2,9 @@ CI time on a clean clone
 ========================
 
 CI took 1,816 s on a clean clone of commit f946985, against the 20 minutes
-that the requirements aim at. Every figure
-below comes from one run of ``time .ci/run`` with an empty home folder, on a
-fresh clone with its build folder inside it, on this 15-core machine. The
+that the requirements aim at. Every figure below comes from one run of
+``time .ci/run`` with an empty home folder, on a fresh clone with its build
+folder inside it, on this 15-core machine. The
 machine was shared with layout and simulation jobs, so the one-minute load
 average was read every 30 s. Those readings include the CI run's own
 processes.
@@ -25,9 +25,10 @@ into the C++ compiler. The simulator copies a module task into every call.
 The run tasks make about 260 calls of the access and check tasks, which call
 further tasks, so the initial block of each run became one coroutine of up to
 66,486 lines, and one build was 31 MB of C++. On the loaded machine the
-compiler spent over seven minutes at ``-O1`` on a single file of it. The bench and coverage builds ran
-side by side from 11:45:53 to 12:00:11, the mutant build ended at 12:12:36,
-and the mutant runs and proofs took the last three minutes.
+compiler spent over seven minutes at ``-O1`` on a single file of it. The
+bench and coverage builds ran side by side from 11:45:53 to 12:00:11, the
+mutant build ended at 12:12:36, and the mutant runs and proofs took the last
+three minutes.
 
 The flow's steps ran one after another, with the early sign-off last but one.
 It took 766 s with three jobs, because its six timing runs (two modes at
@@ -59,10 +60,9 @@ Results
 
 The first pair of clones was measured on commit f946985 and on 9b49aa2,
 which held the changes of 245b881, dfe4093 and abbb0f9 before they were
-rebased on main. The second pair was measured after
-the branch was rebased on main, on commit cd8d231 (which adds the
-unknown-macro simulation to CI) and on 4c3eae8. Times are in seconds, as CI
-prints them. A step marked (bg) runs in the background.
+rebased on main. The second pair was measured on main at commit cd8d231
+(which adds the unknown-macro simulation to CI) and on 4c3eae8. Times are in
+seconds, as CI prints them. A step marked (bg) runs in the background.
 
 =========================  =========  =========  =========  =========
 step                       f946985    9b49aa2    cd8d231    4c3eae8
@@ -85,8 +85,8 @@ load, median (max)         11.7 (19)  16.0 (26)  7.8 (18)   6.2 (16)
 =========================  =========  =========  =========  =========
 
 A second run before the rebase (commit f8e44f8, the same changes with one
-comment reworded) took 661 s at a median load of 14.3. On the
-second pair the whole run fell from 29 min 34 s to 9 min 11 s by ``time``.
+comment reworded) took 661 s at a median load of 14.3. On the second pair the
+whole run fell from 29 min 34 s to 9 min 11 s by ``time``.
 The early sign-off is now the path that sets the time: placement ends after
 140 s, and the early run takes the next 411 s, 150 s of it for the six timing
 runs side by side and four minutes for its two audits. The background checks
@@ -103,13 +103,21 @@ reached. The same 52 mutants are drawn, with the same verdicts (30 of 30 and
 was also run under all twelve runs on the mutant builds of cd8d231 and
 4c3eae8, and the 624 logs are identical. Only the column of ``mutants.csv``
 that names the catching run moves, because it names the first failing run to
-finish, and it moved as much between the two clones of the old bench. The 24
-logs of ``make xmacro`` are identical apart from file paths and the order of
-the simulator's warnings.
+finish. It also differs between the two clones of the old bench (mutant 0 was
+caught first by ``test=latency`` in one and by ``test=stream_errors`` in the
+other). The 24 logs of ``make xmacro`` are identical apart from file paths
+and the order of the simulator's warnings.
+
+The sign-off command's gate-level check, which runs the same bench on the
+synthesized and routed netlists, passed with the new bench on the clone of
+4c3eae8, with ``-D layout=`` naming a routed layout of the frozen RTL built
+the same day::
+
+    signoff run signoff/maturin_prs.toml --only gatesim -D layout=... -j 4
+    PASS  gatesim      24 of 24 items passed, 533 s
 
 Not checked
 -----------
 
-CI was not measured on an idle machine, which is what CI runs on. The whole
-sign-off, which also runs the bench on the synthesized and routed netlists,
-was not run with the new bench.
+CI was not measured on an idle machine, which is what CI runs on, and the
+whole sign-off was not run with the new bench.
