@@ -107,6 +107,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      -
      -
      - 7,747.1 (synthesis)
+   * - r11
+     - e5ff72c (frozen)
+     - layout of 11b374c to GDS with the tree bounded at 40 ps, B0 ECO, sign-off's timing, power and drop checks
+     - +58.2 (SS, sign-off)
+     - 0
+     - +12.2 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 10,014.9
 
 The records:
 
@@ -125,6 +134,8 @@ The records:
   signed off.
 * r10_ci_time.rst: the CI time, its cause in the bench's compilation and the
   early sign-off's place in the sequence, and the fix.
+* r11_clock_skew_limit.rst: the cause of the clock tree's skew, the limit
+  derived in the plan and the tree built to it.
 
 ``signoff.csv`` holds the main figures of run r09 for both revisions,
 written by the sign-off command with ``--record``.

@@ -71,3 +71,11 @@ instance and clock net as in A0, 0 router violations. The next-state paths
 through the hit nets keep +136.4 ps in A0 and +66.7 ps in B0 by the router's
 extraction. The spare list and the layer XOR were written again (commit
 7648b46). The whole sign-off of this layout is the release run.
+
+The sign-off command's timing, clock, power and drop checks on this layout
+(``signoff run signoff/maturin_prs.toml --only
+slack,clocks,electrical,power,ir,placement,goals``, 6 jobs) passed each of
+them: setup +58.2 ps at SS (+28.0 ps in r09), hold +12.2 ps at FF, clock skew
+37.6 ps by its own measure, 0 pins over slew or load, 82.4 mW, drop 2.858% on
+VDD, and the die area goal at 25,232 um2. Its bench goals had no figures in
+that partial run.
