@@ -52,19 +52,11 @@ $(B0_ODB): $(B0_START_DIR)/final.odb $(B0_START_DIR)/final.spef $(SYNTH_SDC) flo
 	echo "layout-b0: done in $$(( $$(date +%s) - start )) s"
 $(B0_VIEWS): $(B0_ODB)
 
-# Write B0's hand-off views with the script that writes A0's
-B0_VIEWS_DIR := $(LAYOUT_B0_DIR)/views
-views-b0: $(B0_VIEWS_DIR)/$(TOP)_slow.lib $(B0_VIEWS_DIR)/$(TOP)_fast.lib $(B0_GDS)
-	@cp $(B0_GDS) $(B0_VIEWS_DIR)/$(TOP).gds
-	@ls $(B0_VIEWS_DIR)
+# Write B0's hand-off views and check them with A0's rules
+views-b0: $(call view_files,$(LAYOUT_B0_DIR))
+	@ls $(LAYOUT_B0_DIR)/views
 
-$(B0_VIEWS_DIR)/$(TOP)_%.lib: $(B0_ODB) flow/views.tcl
-	@mkdir -p $(B0_VIEWS_DIR)
-	@echo "views-b0: $* corner, log in $(B0_VIEWS_DIR)/views_$*.log"
-	@VIEW_CORNER=$* LAYOUT_DIR=$(LAYOUT_B0_DIR) $(LAYOUT_ENV) $(PNR_CMD) -exit flow/views.tcl \
-	    > $(B0_VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(B0_VIEWS_DIR)/views_$*.log; echo "views-b0: $* FAIL"; exit 1; }
-	@grep -h "^views: " $(B0_VIEWS_DIR)/views_$*.log
+$(eval $(call view_rules,$(LAYOUT_B0_DIR)))
 
 $(B0_GDS): $(LAYOUT_B0_DIR)/final.def flow/gds_merge.py
 	@echo "layout-b0: gds merge started"

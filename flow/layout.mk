@@ -149,19 +149,64 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
 layout-report: $(FINAL_ODB) $(FINAL_SPEF)
 	$(call layout_stage,report_layout)
 
-# Hand-off views: a timing model per corner, each in a session of its own, then the LEF abstract, netlist,
-# parasitics and constraints
-VIEWS_DIR := $(LAYOUT_DIR)/views
-views: $(VIEWS_DIR)/maturin_prs_slow.lib $(VIEWS_DIR)/maturin_prs_fast.lib $(FINAL_GDS)
-	@cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
-	@ls $(VIEWS_DIR)
+# Hand-off views of a revision, from its final database and parasitics
+# The timing model of each corner and the constraints of each mode are written in sessions of their own, and the
+# netlist, parasitics and GDS are copied. The constraints are resolved in a plain OpenROAD session, since sign-off
+# times its modes there, and the router's reading picks other reference registers (in shift mode, one behind the
+# control clock gate, which OpenROAD leaves unclocked). The checks time the routed netlist with the written
+# constraints beside the project's own, and the slow model in a wrapper, also in OpenROAD.
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_CHECK_TIMER ?= $(OPENROAD)
+VIEW_SDC_TOLERANCE := 3.5
+VIEW_MODEL_TOLERANCE := 1.0
+VIEW_MODEL_PESSIMISM := 10.0
+VIEW_CHECKS := scripts/views/check_views.py scripts/views/block_timing.tcl scripts/views/model_timing.tcl \
+    scripts/views/interfaces.tcl flow/read_routed.tcl
 
-$(VIEWS_DIR)/maturin_prs_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	@echo "views: $* corner, log in $(VIEWS_DIR)/views_$*.log"
-	@VIEW_CORNER=$* $(LAYOUT_ENV) $(PNR_CMD) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$*.log; echo "views: $* FAIL"; exit 1; }
-	@grep -h "^views: " $(VIEWS_DIR)/views_$*.log
+# Files of the views of one layout folder
+view_files = $(addprefix $(1)/views/$(TOP),$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc) .lef .v .spef .gds) \
+    $(1)/views/checks/pass
+
+define view_rules
+$(1)/views/$(TOP)_%.lib: $(1)/final.odb $(1)/final.spef flow/views.tcl constraints/func.sdc
+	@mkdir -p $$(@D)
+	@echo "views: $$* corner of $(1), log in $$(@D)/views_$$*.log"
+	@VIEW_CORNER=$$* VIEW_SDC=constraints/func.sdc LAYOUT_DIR=$(1) $(LAYOUT_ENV) $(PNR_CMD) -exit flow/views.tcl \
+	    > $$(@D)/views_$$*.log 2>&1 || { tail -20 $$(@D)/views_$$*.log; echo "views: $$* FAIL"; exit 1; }
+	@grep -h "^views: " $$(@D)/views_$$*.log
+
+$(1)/views/$(TOP).lef: $(1)/views/$(TOP)_slow.lib
+
+$(1)/views/$(TOP)_%.sdc: $(1)/final.v $(1)/final.spef flow/views_sdc.tcl flow/read_routed.tcl constraints/%.sdc
+	@mkdir -p $$(@D)
+	@echo "views: $$* mode of $(1), log in $$(@D)/views_$$*.log"
+	@VIEW_CORNER="$(VIEW_CORNERS)" VIEW_SDC=constraints/$$*.sdc VIEW_NETLIST=$(1)/final.v VIEW_SPEF=$(1)/final.spef VIEW_OUT=$$@ \
+	    TOP=$(TOP) $(OPENROAD) -exit flow/views_sdc.tcl > $$(@D)/views_$$*.log 2>&1 \
+	    || { tail -20 $$(@D)/views_$$*.log; echo "views: $$* FAIL"; exit 1; }
+	@grep -h "^views: " $$(@D)/views_$$*.log
+
+$(addprefix $(1)/views/$(TOP).,v spef gds): $(1)/views/$(TOP).%: $(1)/final.%
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+# Read the written constraints back, then time the slow model against the block
+$(1)/views/checks/pass: $(filter-out %/pass,$(call view_files,$(1))) $(VIEW_CHECKS) constraints/func.sdc constraints/shift.sdc
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	@python3 scripts/views/check_views.py constraints --views $(1)/views --work $$(@D) --timer "$(VIEW_CHECK_TIMER)" \
+	    $(foreach mode,$(VIEW_MODES),--mode $(mode)=constraints/$(mode).sdc) --corners $(VIEW_CORNERS) \
+	    --jobs $(THREADS) --tolerance $(VIEW_SDC_TOLERANCE) | tee $$(@D)/constraints.txt
+	@python3 scripts/views/check_views.py model --views $(1)/views --work $$(@D) --timer "$(VIEW_CHECK_TIMER)" \
+	    --model $(1)/views/$(TOP)_slow.lib --corner slow --tolerance $(VIEW_MODEL_TOLERANCE) \
+	    --pessimism $(VIEW_MODEL_PESSIMISM) | tee $$(@D)/model.txt
+	@touch $$@
+endef
+
+views: $(call view_files,$(LAYOUT_DIR))
+	@ls $(LAYOUT_DIR)/views
+
+$(eval $(call view_rules,$(LAYOUT_DIR)))
 
 # Clock skew, insertion delay and macro clock arrivals, on the repaired tree or on the extracted final layout, one
 # corner a session

@@ -11,16 +11,16 @@ file mkdir $views
 read_db $layout_dir/final.odb
 read_spef $layout_dir/final.spef
 
-# Read the constraints without the ports' driving cells, which a timing model would count into every arc
-set constraints [open $::env(SYNTH_SDC)]
+# Read the functional constraints as sign-off reads them, less the ports' driving cells
+# A driving cell would be counted into every arc of the timing model, and the chip puts its own drivers there.
+set constraints [open $::env(VIEW_SDC)]
 set text [read $constraints]
 close $constraints
-set copy [open $views/constraints_$corner.sdc w]
+set copy [open $views/model_constraints_$corner.sdc w]
 puts $copy [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $copy
 set ::clock_tree_built 1
-read_constraints $views/constraints_$corner.sdc
-set_case_analysis 0 [get_ports scan_en]
+read_constraints $views/model_constraints_$corner.sdc
 set_propagated_clock [all_clocks]
 report_figures "views: $corner"
 
@@ -28,11 +28,8 @@ report_figures "views: $corner"
 write_timing_model -corner $corner -library_name maturin_prs_$corner $views/maturin_prs_$corner.lib
 puts "views: wrote $views/maturin_prs_$corner.lib"
 
-# Write the corner-free views once, with the slow corner
+# Write the LEF abstract once, with the slow corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/maturin_prs.lef
-  write_sdc $views/maturin_prs.sdc
-  file copy -force $layout_dir/final.v $views/maturin_prs.v
-  file copy -force $layout_dir/final.spef $views/maturin_prs.spef
-  puts "views: wrote the LEF abstract, constraints, netlist and parasitics in $views"
+  puts "views: wrote $views/maturin_prs.lef"
 }
