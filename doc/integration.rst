@@ -11,10 +11,12 @@ interface specification, and the design in the specification.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, through synthesis and
-layout, and leaves them in ``build/layout/views/``. Two revisions are
-delivered, A0 and the metal-only B0, and each has the full set. ``make
-views-b0`` writes B0's in ``build/layout_b0/views/`` with the same script.
+``make views`` builds every view of A0 from a clean checkout, through
+synthesis and layout, and leaves them in ``build/layout/views/``. ``make
+views-b0`` writes the same set for the metal-only B0 in
+``build/layout_b0/views/``. Both derive the views from the final database and
+parasitics of their revision, and both end with the checks described below,
+whose logs stand in ``views/checks/``.
 
 =====================================  ===============================================
 file                                   contents
@@ -27,7 +29,8 @@ file                                   contents
 ``maturin_prs.v``                      routed netlist, with the scan chains stitched
 ``maturin_prs.spef``                   parasitics of the routed block (the kit has one
                                        set of extraction rules)
-``maturin_prs.sdc``                    the block's functional constraints
+``maturin_prs_func.sdc``               constraints of the functional mode
+``maturin_prs_shift.sdc``              constraints of the scan shift mode
 =====================================  ===============================================
 
 The GDS holds the two macros as empty cells, since the kit gives them as
@@ -35,6 +38,173 @@ abstracts only, and the chip's GDS merge must supply them. The LEF and the
 pins are the same in A0 and B0 (the two LEF files written from the layouts of
 runs r07 and r08 are identical), and B0 differs from A0 only on M1 and the
 layers above it.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC holds the constraints that sign-off times in that mode, read on the
+routed netlist and parasitics and written back with every figure resolved. In
+the project's own constraints the port budgets count from the mean clock
+arrival at the block's registers, through a helper of the sign-off command.
+The written files name instead the clock pin of one reference register for
+each clock, the one nearest that mean over both corners, and give each budget
+against it. They hold SDC commands alone, with no variable, procedure or
+sourced file, so any SDC timer reads them. ``set_case_analysis`` holds
+``scan_en`` at 0 in the functional file and at 1 in the shift file, and both
+set the clocks propagated, as they apply to the routed netlist.
+
+The table gives the reference registers of A0 and their clock arrival, early
+and late, from the ``clk`` pin. The block's own timing counts an input budget
+from the late arrival for setup and from the early one for hold.
+
+=======  ===========  ==========================================  ===============  ===============
+mode     clock        reference register                          SS (ps)          FF (ps)
+=======  ===========  ==========================================  ===============  ===============
+func     ``clk``      ``u_egress.parked_data_q[576]$_DFFE_PP_``   230.7 to 278.7   138.0 to 163.8
+func     ``ctl_clk``  ``u_axil_slave.w_data_q[31]$_DFFE_PP_``     231.7 to 276.8   139.6 to 163.7
+shift    ``clk``      ``u_engine.key_mask_q[34]$_DFF_P_``         242.5 to 287.7   147.8 to 172.3
+=======  ===========  ==========================================  ===============  ===============
+
+``make views`` reads each written SDC back on the routed netlist, one corner
+to a session, beside the project's SDC read the way sign-off reads it, and
+compares the worst setup and hold slack, the total negative slack and the
+worst setup and hold path of each interface. The two readings must agree
+within 3.5 ps. They differ at all only because sign-off takes the register
+nearest the mean at each corner alone, while one file must name one register
+for both. On A0 (the layout of run r11) the largest differences were these:
+
+=======  ========  ===================  =========================================
+mode     corner    largest difference   where
+=======  ========  ===================  =========================================
+func     SS        0.9 ps               AXI4-Lite setup, the other ports 0.6 ps
+func     FF        1.5 ps               AXI4-Lite setup, the other ports 0.9 ps
+shift    SS        1.1 ps               worst setup, at a port
+shift    FF        0.0 ps               every figure
+=======  ========  ===================  =========================================
+
+On B0 the largest differences were the same in the functional mode, 0.9 ps
+at SS and 1.5 ps at FF, and at most 0.2 ps in the shift mode, whose reference
+register is ``u_regs.row_data_q[3][19]$_DFFE_PP_`` there.
+
+In the shift mode a plain OpenROAD session gives no clock to the registers
+behind clock gates, because ``scan_en`` holds the gates' test enables, and
+none of the 16 ``scan_in`` ports reached a timed register there. The check
+therefore compares what that reading times, and sign-off times them all.
+
+The check was seen to fail on constraints that still source the helper (the
+project's own ``constraints/func.sdc`` given as the written file) and, before
+the constraints were written in OpenROAD, on a shift SDC whose reference
+register sat behind the control clock gate and timed no input.
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty file models the block as one cell, ``maturin_prs``, at one
+corner. Its arcs all count from ``clk``: setup and hold checks on the
+inputs, ``clk`` to output arcs on the outputs, and the block's internal clock
+latency is inside every arc. The models are written from the functional
+constraints as sign-off reads them, without the ports' driving cells, so
+that your own drivers are timed into them.
+
+The setup and hold arcs include the block's derates (5%, and 10% on the
+memory macros). The ``clk`` to output arcs are nominal delays. Put your cell
+delay derate on the model instance, as on every cell, and no check derate
+(``-cell_check``). With the block's own 5% on cell delays, the model matches
+the block as the check below shows. Without it, ``hv_data[861]`` arrived
+28.6 ps early in the model on an earlier layout of the same RTL.
+
+``make views`` checks the slow model against the routed block at SS. A
+wrapper netlist holds the block once, as a cell of the model, and reads the
+functional SDC restated against the ``clk`` pin, as you would constrain it:
+each input delay is moved by the reference register's late arrival for setup
+and its early arrival for hold, each output delay the other way, the
+AXI4-Lite ports move to ``clk`` with the multicycle of the next section, and
+the 5% cell delay derate stays. For every port, the check then compares what
+it asks of the outside in the model and in the block, both counted from the
+edge of ``clk`` at the driver that the constraints assume: for an input, the
+latest arrival that meets setup and the earliest that meets hold, and for an
+output, its latest and earliest arrival. These figures do not depend on the
+port delays or the reference register. The model may be at most 1 ps
+optimistic at any port. It may be up to 10 ps pessimistic, because it keeps
+for each input the worst of its registers at each table point, and because
+your driver sees the port's net as one capacitance. The resets are left out,
+since their bound ends at the first synchronizer stage, which the model does
+not show.
+
+On A0 the slow model was at most 0.7 ps optimistic (``s_axil_wdata[23]``,
+hold) and at most 5.9 ps pessimistic (``s_axil_rready``, setup), and on B0
+the same to within 0.01 ps. The check was seen to fail on a copy of the model
+with the ``clk`` to ``hv_data[861]`` arc scaled by 0.9, which made that port
+56.4 ps optimistic. The fast model is not compared.
+
+The worst path of each interface, with the budgets restated as above, reads
+as follows at SS. The block's AXI4-Lite figures include a credit of 24.3 ps
+for the clock path that the reference register and the register at the other
+end share below the control clock gate. The model cannot hold that credit,
+and your registers do not share that path, so its AXI4-Lite input figures
+are the lower ones. On the outputs the block's own timing takes the
+reference register's arrival with the gate's early delay, which removes the
+same amount, so block and model agree there.
+
+=================  =======  ============  ===========  ============
+interface          check    block (ps)    credit (ps)  model (ps)
+=================  =======  ============  ===========  ============
+packet input       setup    204.8         0            204.8
+packet input       hold     70.5          0            70.6
+header vector      setup    170.5         0            170.1
+header vector      hold     124.1         0            123.9
+AXI4-Lite input    setup    285.4         24.3         260.7
+AXI4-Lite input    hold     99.6          24.3         75.3
+AXI4-Lite output   setup    326.5         24.3         326.1
+AXI4-Lite output   hold     136.6         24.3         136.5
+``ctl_clk_en``     setup    158.4         0            158.3
+``ctl_clk_en``     hold     120.8         0            120.8
+=================  =======  ============  ===========  ============
+
+AXI4-Lite against the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block the AXI4-Lite registers run on ``ctl_clk``, the output of
+the clock gate in ``u_ctl_clock``, which passes every other rising edge of
+``clk`` as ``ctl_clk_en`` selects. The model has no such clock. Its
+AXI4-Lite arcs count from ``clk``, and the latency of the gate and of the
+control clock tree is inside them. The block samples the inputs and changes
+the outputs only on the edges that the gate passes, one control period
+(1,886 ps) apart. Constrain the ports against the model as follows:
+
+* Clock the AXI4-Lite master from your control clock, a clock generated from
+  your ``clk`` with the edges 1, 2 and 5, made with the same ``ctl_clk_en``,
+  so that its edges are the edges that the block's gate passes.
+* From the master to the ``s_axil_*`` inputs, set a multicycle of 2 for
+  setup and 1 for hold, both counted at the end
+  (``set_multicycle_path 2 -setup -end`` and ``set_multicycle_path 1 -hold
+  -end``). Reason: the model's setup arcs relate to every edge of ``clk``,
+  but a value launched on a control edge is captured on the next one, two
+  ``clk`` cycles later, and its hold is checked at the launching edge.
+* From the ``s_axil_*`` outputs to the master, set a multicycle of 2 for
+  setup and 1 for hold, both counted at the start
+  (``set_multicycle_path 2 -setup -start`` and ``set_multicycle_path 1
+  -hold -start``). Reason: the model launches the outputs on every edge of
+  ``clk``, but they change only on a control edge and are taken on the next.
+* If you time the ports by their budgets instead, put the input delays on
+  ``clk`` at 1,040 ps plus the reference register's late arrival
+  (1,316.8 ps at SS) for setup and at its early arrival (231.7 ps) for hold,
+  and the output delays at 1,040 ps less the late arrival (763.2 ps) and at
+  the negative early arrival (-231.7 ps), with the same multicycles. The
+  check does exactly this.
+
+Counted from the ``clk`` edge on which a transfer is launched, the model
+asks this of the AXI4-Lite ports at SS, uncertainty included:
+
+==================  ==================================================  ============  ==============
+ports               figure                                              model (ps)    block (ps)
+==================  ==================================================  ============  ==============
+inputs              latest arrival for setup at the next control edge   1,577.5       1,577.9
+                    (``s_axil_wdata[24]``)
+inputs              earliest arrival for hold (``s_axil_awaddr[7]``)    156.4         156.3
+outputs             latest arrival (``s_axil_rdata[11]``)               766.7         766.3
+outputs             earliest arrival (``s_axil_bresp[0]``)              376.1         376.3
+==================  ==================================================  ============  ==============
 
 Clocks
 ------
@@ -99,7 +269,8 @@ transfer. ``pkt_ready`` never depends on ``pkt_valid`` in the same cycle, and
 ``hv_valid`` never waits for ``hv_ready``.
 
 The budgets below count from the mean clock arrival at the block's registers.
-The block assumes a driver like ``BUFx2_ASAP7_75t_R`` on each input and
+The written SDCs and the timing model give them as figures (see Hand-off
+views). The block assumes a driver like ``BUFx2_ASAP7_75t_R`` on each input and
 10 fF on each output.
 
 ===================  =====  =================  ========================================

@@ -99,8 +99,9 @@ scan shift and reset simulations of the placed netlist, the equivalence check
 of that netlist against the RTL, the early sign-off of the placed design, and
 the floorplan and scan check. `make layout` builds the routed database, DEF,
 netlist, parasitics and GDS under `build/layout`, `make views` writes the
-hand-off views (LEF, Liberty at each corner, netlist, SPEF, SDC) and
-`make views-b0` those of B0, and
+hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, and the SDC
+of the functional and scan shift modes) and checks the SDC and the slow
+Liberty against the routed block, `make views-b0` does the same for B0, and
 `make signoff` rebuilds both revisions from a clean checkout and runs the
 sign-off command and the project's own checks on each (`RECORD=1` also writes
 their figures into `runs/signoff.csv`). The B0 targets are described in
