@@ -38,6 +38,7 @@ check macro-x make xmacro xmacro-netlist CHECK_NETLIST="$layout/final.v"
 check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
 check clock-final make check-clock-final
 check vt-share python3 scripts/cell_mix.py "$layout/final.v"
+check views make views LAYOUT_DIR="$layout"
 check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads" "${options[@]}"
 grep -h "^SIGNOFF" "$log_dir/sign-off.log" || true
 
@@ -47,6 +48,7 @@ check b0-power-sources python3 scripts/check_power_sources.py signoff/maturin_pr
 check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-vt-share python3 scripts/cell_mix.py "$layout_b0/final.v"
+check b0-views make views-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
 check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs
 check b0-macro-x make xmacro-b0 xmacro-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs \
     XMACRO_DESIGN=build/b0/design.json
