@@ -86,10 +86,24 @@ On B0 the largest differences were the same in the functional mode, 0.9 ps
 at SS and 1.5 ps at FF, and at most 0.2 ps in the shift mode, whose reference
 register is ``u_regs.row_data_q[3][19]$_DFFE_PP_`` there.
 
+Read on the parasitics that sign-off extracts itself (``signoff run
+signoff/maturin_prs.toml --only slack`` on the same A0 layout), the written
+functional SDC gives sign-off's own figures: setup +58.2 ps and hold +33.5 ps
+at SS, and hold +12.2 ps at FF. Setup at FF came out 1.1 ps below sign-off's
++311.9 ps, where sign-off's reference register for that corner differs.
+
 In the shift mode a plain OpenROAD session gives no clock to the registers
 behind clock gates, because ``scan_en`` holds the gates' test enables, and
 none of the 16 ``scan_in`` ports reached a timed register there. The check
-therefore compares what that reading times, and sign-off times them all.
+therefore compares what that reading times. Sign-off times them all, so its
+shift setup slack at SS (+5,424.2 ps) is lower than what a plain session
+reads from either SDC (+5,581.6 ps on sign-off's parasitics), while the hold
+figures agree. Time the shift mode with a timer that passes a clock gate
+whose test enable is held at 1.
+
+Times in the written files are in ps and loads in fF, the units of the ASAP7
+libraries, as in the project's own constraints. Sign-off also times a typical
+corner, which the views do not cover.
 
 The check was seen to fail on constraints that still source the helper (the
 project's own ``constraints/func.sdc`` given as the written file) and, before
