@@ -718,6 +718,12 @@ under the vector pins and up the west edge. The two contexts are not two
 blocks side by side, as first planned, but interleave across the middle of
 the core, each with its crossbar, between the register files and the egress.
 The few cells of the AXI4-Lite slave sit near the registers that they reach.
+The routed layout itself, wires included, is drawn below (``make
+picture-routed``).
+
+.. image:: images/routed.png
+   :width: 800
+   :alt: Routed layout of A0
 
 Pins
 ~~~~
