@@ -3,8 +3,9 @@ Maturin-PRS integration notes
 
 Maturin-PRS is the header parser of one 200GbE ingress port, and the switch
 carries 64 copies of it, one for each port. It is delivered as a hardened
-block in ASAP7 of 216.0 x 108.0 um (first floorplan) with its own power grid
-up to M9. This page tells you what the chip must provide around each copy and
+block in ASAP7 of 224.64 x 112.32 um (25,232 um2) with its own power grid up
+to M9. The figures on this page come from the release run r12 unless they
+name another run. This page tells you what the chip must provide around each copy and
 what you get with it. The ports, registers and parse rules are given in the
 interface specification, and the design in the specification.
 
@@ -35,9 +36,8 @@ file                                   contents
 
 The GDS holds the two macros as empty cells, since the kit gives them as
 abstracts only, and the chip's GDS merge must supply them. The LEF and the
-pins are the same in A0 and B0 (the two LEF files written from the layouts of
-runs r07 and r08 are identical), and B0 differs from A0 only on M1 and the
-layers above it.
+pins are the same in A0 and B0 (the two LEF files of run r12 are
+identical), and B0 differs from A0 only on M1 and the layers above it.
 
 Constraints
 ~~~~~~~~~~~
@@ -71,7 +71,7 @@ compares the worst setup and hold slack, the total negative slack and the
 worst setup and hold path of each interface. The two readings must agree
 within 3.5 ps. They differ at all only because sign-off takes the register
 nearest the mean at each corner alone, while one file must name one register
-for both. On A0 (the layout of run r11) the largest differences were these:
+for both. On A0 (run r12) the largest differences were these:
 
 =======  ========  ===================  =========================================
 mode     corner    largest difference   where
@@ -324,15 +324,35 @@ The static drop limit of 3% of the supply on each rail is the block's share.
 It counts from the pads on M9 to the cells' rails, with each 256x128 SRAM at
 3 mW and each 64x64 register file at 2 mW. The drop in the package, the bumps
 and the chip's own wiring down to those pads adds to it, so your chip's total
-static budget must hold its own share on top of the block's 3%. The block's
-power is estimated at 50 mW at the typical corner (plan estimate) until the
-workload run measures it.
+static budget must hold its own share on top of the block's 3%. In run r12
+the drop was 2.86% on VDD (20.0 mV, at the header buffer's register files) and 2.54% on VSS.
+
+Power and area of the switch
+----------------------------
+
+The block draws 82.4 mW at the typical corner and 0.943 ns on the sign-off
+workload (``+test=workload``, back-to-back packets), of which the eight
+macros take 56.1 mW at the power that the requirements give them and the
+clock tree 10.4 mW. The macro figures are estimates, so the totals are too.
+The switch's 64 copies come to these figures:
+
+=======================  ===================  ======================
+figure                   one block            64 blocks
+=======================  ===================  ======================
+die area                 25,232 um2           1.615 mm2
+standard cells           63,720 placed        4,078,080
+power at TT, workload    82.4 mW              5.28 W
+=======================  ===================  ======================
+
+The 64 blocks' power assumes every port at line rate with the workload's
+packet mix, and leaves out the chip's own wiring between blocks.
 
 Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-596 or 597 flip-flops each (first placement). Hold ``scan_en`` high to shift
+664 or 665 flip-flops each in the routed netlist of either revision, spare
+flip-flops included. Hold ``scan_en`` high to shift
 at up to 100 MHz on ``clk``, and low in functional mode. ``scan_en`` also
 opens the control clock gate, so every flip-flop shifts on ``clk``.
 
