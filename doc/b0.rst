@@ -76,11 +76,22 @@ It has the limits of A0, judges the patched RTL through
 ``build/b0/design.json``, and compares the B0 layout with the A0 DEF in its
 ``[frozen]`` table.
 
+Timing
+------
+
+Change 1 lies on the next-state paths of L2, for which A0 keeps 60 ps of
+setup slack at SS. By the router's extraction in run r12 those paths keep
++136.4 ps in A0 and +66.7 ps in B0, and the sign-off command gave B0 a setup
+slack of +47.3 ps at SS and a hold slack of +12.2 ps at FF over the whole
+block.
+
 Spare cells used
 ----------------
 
-The ECO script writes this list. The locations are the lower left corners of
-the cells.
+The ECO script writes this list, and ``make doc-b0`` copies it here. The
+B0 sign-off compares this copy and the XOR result below with the files that
+its own run wrote (``[[rebuilt]]``), so both belong to the signed-off layout.
+The locations are the lower left corners of the cells.
 
 .. include:: b0_spares.rst
 

@@ -8,4 +8,5 @@ Maturin-PRS documents
    plan
    integration
    b0
+   release
    design_review

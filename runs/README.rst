@@ -116,6 +116,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0 (router)
      - 10,014.9
+   * - r12
+     - e5ff72c, and B0 with its patch
+     - release run: clean checkout of 00a2774 to GDS, views, whole sign-off of both under the release bars: SIGNOFF PASS for A0 and B0
+     - +58.2 (SS); B0 +47.3
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 10,014.9
 
 The records:
 
@@ -136,6 +145,10 @@ The records:
   early sign-off's place in the sequence, and the fix.
 * r11_clock_skew_limit.rst: the cause of the clock tree's skew, the limit
   derived in the plan and the tree built to it.
+* r12_release_signoff.rst: the release run of release 1.0, both revisions
+  signed off under the release bars.
 
-``signoff.csv`` holds the main figures of run r09 for both revisions,
-written by the sign-off command with ``--record``.
+``signoff.csv`` holds the main figures of both revisions, written by the
+sign-off command with ``--record``: those of run r09, with the slack, cell
+area and wire length renewed on the layout of run r11 before run r12, which
+found every figure within 2% of them.

@@ -1,0 +1,96 @@
+Maturin-PRS release 1.0
+=======================
+
+Release 1.0 delivers the header parser in two revisions, A0 and the
+metal-only stepping B0, with the hand-off views of each. The release is
+commit 00a2774 of this repository, tagged ``v1.0``. Its sign-off is run
+r12, made from a clean clone of that commit with an empty build folder. The
+commits after it add the run's record and these documents, and change
+nothing that is built.
+
+Building
+--------
+
+From a clean checkout, with the tools that the README names:
+
+========================  ====================================================
+command                   result
+========================  ====================================================
+``make layout``           A0 from the RTL to GDS in ``build/layout``
+``make layout-b0``        B0 from the A0 database in ``build/layout_b0``
+``make views``            A0's hand-off views in ``build/layout/views``
+``make views-b0``         B0's hand-off views in ``build/layout_b0/views``
+release sign-off          both revisions built, their views checked and both
+                          judged under the release bars
+                          (``RELEASE=1 make signoff``)
+========================  ====================================================
+
+Revisions
+---------
+
+=========  ==========================================  =====================================
+revision   built from                                  sign-off configuration
+=========  ==========================================  =====================================
+A0         the RTL frozen at commit e5ff72c, by the    ``signoff/maturin_prs.toml``
+           flow in ``flow/``
+B0         the A0 database, by the ECO stage           ``signoff/maturin_prs_b0.toml``, with
+           ``flow/eco_b0.tcl``, and the RTL patch      A0's DEF as its frozen start
+           ``eco/b0.patch`` for its proofs
+=========  ==========================================  =====================================
+
+B0 adds the two changes of the interface specification's section on
+revision B0, from 28 spare cells, and moves no cell. Its spare list and layer
+XOR are in the revision B0 document, and run r12's sign-off compared both
+with the files that its own ECO and XOR wrote.
+
+Sign-off
+--------
+
+``RELEASE=1 make signoff THREADS=10`` rebuilt both revisions and
+gave:
+
+==========  =============================================================
+revision    verdict
+==========  =============================================================
+A0          SIGNOFF PASS, 30 checks passed; antenna, frozen, rebuilt and
+            levels not applicable
+B0          SIGNOFF PASS, 32 checks passed; antenna and levels not
+            applicable
+==========  =============================================================
+
+The project's own checks passed, 16 of 16, among them the scan shift and
+reset simulations of each routed netlist, the bench runs with unknown macro
+read data, the clock tree check, B0's equivalence and layer XOR, and the
+checks of the hand-off views. Every figure lay within 2% of the record in
+``runs/signoff.csv``. The run record gives the figures, and the README's
+table the targets against them.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-b0`` write, for each revision, the GDS, the
+LEF abstract, Liberty timing models at the slow and fast corners, the routed
+netlist, the SPEF and the constraints of the functional and scan shift modes,
+and check the constraints and the slow model against the block's own timing.
+Run r12 built both sets inside the sign-off run, and both checks passed.
+The integration notes list the files and say how to use them.
+
+Estimates
+---------
+
+* The SRAM and register-file macros have typical-only timing views. Paths
+  that touch them carry a 10% derate in place of 5%, and their timing is an
+  estimate.
+* The macros' power is what the requirements give, 3 mW for each 256x128
+  SRAM and 2 mW for each 64x64 register file. The power (82.4 mW at TT on the
+  workload) and the static drop (2.86% on VDD, 2.54% on VSS, against 3%)
+  rest on it.
+* The GDS holds the macros as empty cells, since the kit gives them as
+  abstracts only.
+
+Open items
+----------
+
+Nothing is open: ``signoff/pending`` is empty, and both revisions passed
+under the release bars. The limits of the figures above are estimates, not
+open items.

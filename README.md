@@ -8,52 +8,60 @@ Each context extracts up to twelve fields a state into its own header vector
 of 48 containers and 32 validity bits, and the vectors leave in packet order
 for the first match-action stage. Tables and registers are written over
 AXI4-Lite. The block is built flat in ASAP7 and closed at 1.06 GHz at the
-slow corner, with a metal-only B0 stepping built on the A0 database. Both
-revisions are signed off.
+slow corner, with a metal-only B0 stepping built on the A0 database. Release
+1.0 delivers both revisions, each signed off in run r12.
 
-![Routed layout](doc/images/routed.png)
+![Floorplan of the routed A0 layout](doc/images/floorplan.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the chip team's notes are
-in [doc/integration.rst](doc/integration.rst).
+The picture shows the routed A0 layout of run r12, its cells coloured by unit,
+with the eight macros, the pins on their edges and the M9 straps
+(`make picture-floorplan`). The specification is [doc/plan.rst](doc/plan.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst), the
+chip team's notes are in [doc/integration.rst](doc/integration.rst), and the
+release is described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, whose records
-are in [runs/](runs/README.rst). Run r09 is the release run: a clean clone of
-commit 986816d built both revisions from the frozen RTL (commit e5ff72c) and
-judged each with `make signoff`. Run r08 is the first build of the B0 ECO.
+The figures below come from run r12, the release run, unless the last column
+names another. Its record is in [runs/](runs/README.rst): a clean clone of
+commit 00a2774, with an empty build folder, built both revisions from the
+frozen RTL (commit e5ff72c) and judged each with `RELEASE=1 make signoff`,
+that is with the sign-off command's release bars, which also compare the
+run's figures with `runs/signoff.csv`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | +28.0 ps, TNS 0 (A0 and B0) | r09 |
-| hold at FF (and SS) | slack at least 0 | +13.3 ps (+33.1 ps) | r09 |
-| control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | r09 |
-| scan shift at 100 MHz | setup and hold met | +5,440.9 ps, +13.3 ps | r09 |
-| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | r09 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.259 ns against 0.32 | r09 |
-| outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | r09 |
-| utilization at the start | 48% | 47.69% at the floorplan (8,502 um2 of scan cells) | r09 |
-| pin sides | packet north, vector south, control west | as required, checked in CI | r09 |
-| layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | r09 |
-| SLVT share | at most 32% of cells | 3.0% | r07 |
-| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | r09 |
+| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | r12 |
+| setup at TT and FF | slack at least 0 | A0 +243.7 ps and +311.9 ps | r12 |
+| hold at FF (and SS) | slack at least 0 | +12.2 ps (+33.5 ps), A0 and B0 | r12 |
+| control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | r12 |
+| scan shift at 100 MHz | setup and hold met | +5,424.2 ps, +12.2 ps | r12 |
+| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | r12 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.257 ns against 0.32 | r12 |
+| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 35.9 ps at SS, 24.4 ps at FF | r12 |
+| outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | r12 |
+| outline goal | die area at most 25,232 um2 | 25,232 um2 (A0 and B0) | r12 |
+| utilization at the start | 48% | 47.69% at the floorplan (8,502 um2 of scan cells) | r12 |
+| pin sides | packet north, vector south, control west | as required, checked in CI | r12 |
+| layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | r12 |
+| SLVT share | at most 32% of cells | 3.0% of the routed cells | r12 |
+| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | r12 |
 | spare cells | about 2%, a cluster within 15 um | 1.99% in 55 clusters, 13.7 um | r07 |
-| line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | r09 (bench) |
-| line rate, 128-byte packets of six states | at most 6.27 | 6.000 | r09 (bench) |
-| line rate, the two alternating | at most 4.91 | 4.500 | r09 (bench) |
-| latency, cycles over 2H + 7 | at most 0 | -2 | r09 (bench) |
-| cells | about 50,000 | 50,445 at synthesis | r09 |
-| B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | r09 |
-| B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | r09 |
-| B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | r09 |
-| B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | r09 |
-| B0 next-state paths | the B0 reserve of 60 ps spent at most | +70.8 ps left by the router's extraction, from +111.3 ps in A0 | r08 |
+| line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | r12 (bench) |
+| line rate, 128-byte packets of six states | at most 6.27 | 6.000 | r12 (bench) |
+| line rate, the two alternating | at most 4.91 | 4.500 | r12 (bench) |
+| latency, cycles over 2H + 7 | at most 0 | -2 | r12 (bench) |
+| cells | about 50,000 | 50,445 at synthesis, 63,720 placed | r12 |
+| B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | r12 |
+| B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | r12 |
+| B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | r12 |
+| B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | r12 |
+| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | r12 |
 
 ## What is closed and what is open
 
-Both revisions are signed off: in run r09 the sign-off command gave SIGNOFF
-PASS for A0 (`signoff/maturin_prs.toml`) and for B0
+Both revisions are signed off: in run r12 the sign-off command gave SIGNOFF
+PASS under its release bars for A0 (`signoff/maturin_prs.toml`) and for B0
 (`signoff/maturin_prs_b0.toml`), and the project's own checks passed on each.
 Nothing stands in [signoff/pending](signoff/pending).
 
@@ -61,30 +69,80 @@ Nothing stands in [signoff/pending](signoff/pending).
   48 containers, four table SRAMs and four register files) and frozen at
   commit e5ff72c. B0's RTL is the patch `eco/b0.patch` on a copy of it.
 * The bench passes all twelve runs on the RTL and on the synthesized and
-  routed netlists of each revision. Coverage is 99.6% of lines and 99.7% of
-  branches, and the bench catches every mutant that sign-off draws. The five
-  cases of the latest plan review (R20 to R24 in the design review) have
-  directed sections in the bench, each seen to fail on a copy of the RTL with
-  the fault put in.
+  routed netlists of each revision. Coverage is 99.6% of lines and 99.7%
+  of branches, and the bench catches every mutant that sign-off draws. The
+  bench runs again with macro models whose read data is unknown outside an
+  enabled read (`make xmacro`), on the RTL and the routed netlist of each
+  revision, and no port, register read or vector field depends on it.
+* The clock tree is built to the skew limit that the plan derives from the
+  setup and hold budgets (40 ps), and the clock check holds both domains to
+  it at SS and FF, each corner read on its own (run r11).
 * B0 is built from the routed A0 database by a script that rewires 28 spare
   cells, proved equal to the patched RTL, and its layer XOR differs on M2 to
   M7 and V1 to V6 only. [doc/b0.rst](doc/b0.rst) lists the spare cells used
-  and the XOR result.
-* The project's own checks run, and each was seen to fail on a bad input:
-  the scan shift simulation through all 16 chains, the four-state reset
-  simulation, the floorplan and scan check, the clock tree check, the Vt
-  share, the bump feed points, the B0 placement check and the layer XOR.
-  The bench runs with unknown macro read data (`make xmacro`,
-  `make xmacro-b0` and `make xmacro-netlist`) came after run r09. All twelve
-  runs pass on the RTL of each revision and on the placed A0 netlist, and
-  the check was seen to fail on a table wrapper that skips repeated reads.
+  and the XOR result, and B0's sign-off compares both with the files that
+  its own run wrote.
+* The hand-off views of each revision are built and checked in the sign-off
+  run: the SDC of both modes read back on the routed netlist, and the slow
+  timing model against the block's own timing at every port.
+* The project's own checks run in every whole sign-off, and each was seen to
+  fail on a bad input: the scan shift simulation through all 16 chains, the
+  four-state reset simulation of the RTL and of the routed netlist, the bench
+  runs with unknown macro read data, the floorplan and scan check, the clock
+  tree check, the SLVT share, the bump feed points, the B0 placement check,
+  the layer XOR and the views checks.
 
-The macros have typical-only timing views, and their power is what the
-requirements give, so paths that touch them, the power and the drop are
-estimates. CI took 551 s (9 minutes) on this machine on a clean clone of
-commit 4c3eae8, within the 20 minutes that the requirements aim at, where the
-clone of cd8d231 took 1,774 s (run r10). Most of it is now the early sign-off
-of the placed design.
+### Checks that sign-off did not apply
+
+In run r12 the sign-off command ran every one of its checks on each
+revision and gave these as not applicable, with the reasons that it printed:
+
+| check | revision | the command's reason | in plain words |
+| --- | --- | --- | --- |
+| antenna | A0, B0 | the kit has no antenna rules | ASAP7 sets no antenna ratios, so nothing is checked; nothing stands in |
+| levels | A0, B0 | no macro is a hardened block with a gds and no netlist | the block is flat; its macros are the kit's SRAM and register-file abstracts, not blocks of this project |
+| frozen | A0 | the configuration freezes nothing | A0 is the first layout and has no earlier database to match; B0's configuration freezes A0 and its frozen check passed |
+| rebuilt | A0 | no [[rebuilt]] view is listed | the repository commits no built view of A0 (GDS, LEF, Liberty and netlists are built, not committed); B0's configuration compares the committed spare list and XOR result, and that check passed |
+
+Run r09 also gave lock, faults and record as not applicable. In run r12 the
+lock check ran in the release clone and passed, both configurations planted
+their faults, and the release bars compared every figure with the record,
+which passed.
+
+### Faults planted on every whole run
+
+Each whole sign-off run plants these faults in a copy of the project and its
+build, and passes only if the project's own check fails on each (run r12:
+4 of 4 caught on A0 and 1 of 1 on B0).
+
+| fault | what is planted | the check that must fail |
+| --- | --- | --- |
+| `broken_scan_chain` | one scan input of the routed A0 netlist left open | the scan shift simulation |
+| `slvt_heavy_netlist` | every cell of the routed A0 netlist made SLVT | the SLVT share |
+| `moved_feed_point` (patch) | one VDD feed point of the sign-off configuration moved 2 um | the feed point check |
+| `unreset_hv_valid` (patch) | the register behind `hv_valid` kept through a core reset | the four-state reset simulation |
+| `b0_base_layer_shape` | a 1 um square of Active drawn into B0's GDS | the layer XOR |
+
+The scripts and patches are in [tests/cases/faults/](tests/cases/faults/).
+Some checks have no fault entry. A moved instance in B0 is judged by
+sign-off's own frozen check on every B0 run, and the ECO script's check of
+the same sits inside the ECO stage, where a planted fault would have make
+rebuild the layout in the copy. A bad clock tree needs a layout stage to
+make; the clock check failed on the tree of the old flow (41.2 ps, run r11).
+The views checks take several OpenROAD sessions each; they were seen to fail
+on a model with one arc scaled by 0.9 and on constraints that source the
+sign-off helper. The bench's faults are sign-off's mutants.
+
+### Estimates and limits of the figures
+
+The macros have typical-only timing views, so paths that touch them carry a
+10% derate and are estimates. Their power is what the requirements give
+(3 mW for each 256x128 SRAM and 2 mW for each 64x64 register file), so the
+power and the static drop are estimates too. The drop of VDD, 2.86% against
+3%, leaves the thinnest margin of all targets. CI took 539 s on a clean
+clone of commit 7280d25 on this machine, within the 20 minutes that the
+requirements aim at (run r10 gives the cause of the earlier 30 minutes and
+the fix).
 
 ## Building and testing
 
@@ -92,20 +150,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-reset simulation of the RTL, the bench runs with unknown macro read data,
-synthesis, the layout through placement, the
-scan shift and reset simulations of the placed netlist, the equivalence check
-of that netlist against the RTL, the early sign-off of the placed design, and
-the floorplan and scan check. `make layout` builds the routed database, DEF,
-netlist, parasitics and GDS under `build/layout`, `make views` writes the
-hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, and the SDC
-of the functional and scan shift modes) and checks the SDC and the slow
-Liberty against the routed block, `make views-b0` does the same for B0, and
-`make signoff` rebuilds both revisions from a clean checkout and runs the
-sign-off command and the project's own checks on each (`RECORD=1` also writes
-their figures into `runs/signoff.csv`). The B0 targets are described in
-[doc/b0.rst](doc/b0.rst).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, synthesis, the layout through placement, the early sign-off of the
+placed design, the scan shift and reset simulations of the placed netlist,
+the equivalence check of that netlist against the RTL, the floorplan and scan
+check, and the reset simulation and the bench runs with unknown macro read
+data on the RTL. `make layout` builds the routed database, DEF, netlist,
+parasitics and GDS under `build/layout`. `make views` and `make views-b0`
+write the hand-off views of each revision, which
+[doc/integration.rst](doc/integration.rst) lists. `make signoff` rebuilds
+both revisions from a clean checkout and runs the sign-off command and the
+project's own checks on each. `RECORD=1` also writes their figures into
+`runs/signoff.csv`, and `RELEASE=1` judges by the release bars and compares
+the figures with that file. The command takes one of the two in a run, not
+both. The B0
+targets are described in [doc/b0.rst](doc/b0.rst).
 
 The project needs these tools on the path:
 
@@ -114,8 +173,8 @@ The project needs these tools on the path:
 * the synthesis, place-and-route, simulation and equivalence tools that
   [tools/README.rst](tools/README.rst) names, with their versions and the
   step that each runs;
-* OpenROAD, KLayout (with its Python module), Verilator and Yosys, and the
-  ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+* OpenROAD, KLayout (with its Python module), ImageMagick, Verilator and
+  Yosys, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 `build/` holds everything that is built. Make it a link to a folder outside
 the checkout if you want builds to survive a fresh clone.
@@ -126,12 +185,13 @@ the checkout if you want builds to survive a fresh clone.
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
 | `macros/` | simulation models of the two memory macros |
-| `model/`, `tb/` | the reference model and the self-checking testbench |
-| `tests/` | test inputs and the testbenches of the project's own checks |
+| `model/`, `tb/` | the reference model, the self-checking testbench and the macro models with unknown read data |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout's stages, from floorplan to GDS and the hand-off views |
+| `flow/` | the layout's stages from floorplan to GDS, the B0 ECO stage, the hand-off views and the pictures |
+| `eco/` | the B0 patch of the RTL and its make targets |
 | `tools/` | the tool commands, the synthesis script and the tools guide |
 | `scripts/` | the project's own checks and the CI and sign-off sequences |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, review table and integration notes |
+| `tests/cases/` | the faults that sign-off plants in a copy of the project |
+| `signoff/` | the sign-off configurations, the locked limits and the open items |
+| `doc/` | specification, interface, review table, integration notes, B0 and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
