@@ -19,7 +19,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth eq early ci signoff clean FORCE
+.PHONY: all synth eq early ci signoff signoff-outline clean FORCE
 all: synth
 FORCE:
 
@@ -28,13 +28,34 @@ FORCE:
 # alone redoes nothing. Each stamp lists its files in STAMP_<name> and may add a line in STAMP_<name>_NOTE.
 # Every make call hashes into a file of its own, because CI runs make calls side by side and they all check the
 # stamps of the stages they share.
-$(STAMPS)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@new=$$(mktemp $@.XXXXXX); \
-	sha256sum $(STAMP_$*) > $$new || { rm -f $$new; exit 1; }; \
-	echo "$(STAMP_$*_NOTE)" >> $$new; \
-	chmod 644 $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: inputs of $* changed"; fi
+define stamp_rule
+$(1)/%.sha: FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	sha256sum $$(STAMP_$$*) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	echo "$$(STAMP_$$*_NOTE)" >> $$$$new; \
+	chmod 644 $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: inputs of $$* changed"; fi
+endef
+$(eval $(call stamp_rule,$(STAMPS)))
+
+# Outline of the layout: empty for release 1.0's die, or the name of a derivative's outline, whose settings are in
+# flow/outline_NAME.tcl and whose builds have a folder of their own
+OUTLINE ?=
+ifeq ($(OUTLINE),)
+OUTLINE_BUILD := $(BUILD)
+OUTLINE_SETTINGS :=
+CONFIG := $(TOP)
+else
+OUTLINE_BUILD := $(BUILD)/$(OUTLINE)
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+CONFIG := $(TOP)_$(OUTLINE)
+endif
+export OUTLINE
+LAYOUT_STAMPS := $(OUTLINE_BUILD)/stamps
+ifneq ($(LAYOUT_STAMPS),$(STAMPS))
+$(eval $(call stamp_rule,$(LAYOUT_STAMPS)))
+endif
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -63,21 +84,21 @@ $(SYNTH_SDC): $(STAMPS)/sdc.sha
 	@{ echo "set flow_scan_free 1"; cat constraints/func.sdc; } > $@
 
 # Layout stages
-export LAYOUT_DIR := $(BUILD)/layout
+export LAYOUT_DIR := $(OUTLINE_BUILD)/layout
 -include flow/layout.mk
 -include scripts/checks.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 EQ_NETLIST ?= $(PLACED_NETLIST)
-EQ_DIR := $(BUILD)/eq
+EQ_DIR := $(OUTLINE_BUILD)/eq
 STAMP_eq := design.json $(RTL) $(EQ_NETLIST) $(SYNTH_HINTS)/hints.lec tools/equivalence.sh scripts/remove_port.py
 STAMP_eq_NOTE := $(EQ_VERSION)
 
 eq: $(EQ_DIR)/pass
 
-$(STAMPS)/eq.sha: $(EQ_NETLIST) $(SYNTH_NETLIST)
+$(LAYOUT_STAMPS)/eq.sha: $(EQ_NETLIST) $(SYNTH_NETLIST)
 
-$(EQ_DIR)/pass: $(STAMPS)/eq.sha
+$(EQ_DIR)/pass: $(LAYOUT_STAMPS)/eq.sha
 	@rm -f $@
 	@$(EQUIVALENCE) $(EQ_DIR)/work $(EQ_NETLIST) $(SYNTH_HINTS) $(RTL)
 	@touch $@
@@ -86,19 +107,30 @@ $(EQ_DIR)/pass: $(STAMPS)/eq.sha
 EARLY_THREADS ?= $(THREADS)
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(EARLY_THREADS)
+	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$(CONFIG) -j $(EARLY_THREADS)
 
 # Continuous integration
 ci:
 	@scripts/ci.sh
 
-# Full sign-off
+# Full sign-off of each outline, release 1.0's first, with its B0 stepping
 # The project's own checks and the sign-off command all run, and a failure of one does not stop the others.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) $(SYNTH_NETLIST) $(PLACED_NETLIST)
+# OUTLINES names the outlines to sign off, and "default" stands for release 1.0's.
+OUTLINES ?= default compact
+
+signoff:
+	@status=0; \
+	for outline in $(OUTLINES); do \
+	    [ "$$outline" != default ] || outline=; \
+	    $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline || status=1; \
+	done; \
+	exit $$status
+
+signoff-outline: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	scripts/signoff.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(STAMPS) $(LAYOUT_STAMPS) $(BUILD)/signoff
 
 # Revision B0, built by a metal-only ECO on the A0 database
 include eco/b0.mk

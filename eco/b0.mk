@@ -6,12 +6,12 @@ B0_DESIGN := $(B0_DIR)/design.json
 B0_SYNTH_DIR := $(B0_DIR)/synth
 B0_SYNTH_NETLIST := $(B0_SYNTH_DIR)/$(TOP).v
 B0_START_DIR ?= $(LAYOUT_DIR)
-LAYOUT_B0_DIR ?= $(BUILD)/layout_b0
+LAYOUT_B0_DIR ?= $(OUTLINE_BUILD)/layout_b0
 B0_ODB := $(LAYOUT_B0_DIR)/final.odb
 B0_VIEWS := $(addprefix $(LAYOUT_B0_DIR)/final.,def v spef)
 B0_GDS := $(LAYOUT_B0_DIR)/final.gds
 B0_XOR := $(LAYOUT_B0_DIR)/xor.rst
-EQ_B0_DIR := $(BUILD)/eq_b0
+EQ_B0_DIR := $(OUTLINE_BUILD)/eq_b0
 ASAP7_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
 .PHONY: rtl-b0 synth-b0 layout-b0 eq-b0 xor-b0 doc-b0 views-b0
@@ -94,7 +94,7 @@ doc-b0: $(B0_ODB) $(B0_XOR)
 	cp $(B0_XOR) doc/b0_xor.rst
 
 # Build B0 with the full sign-off, whose script judges both revisions
-signoff: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)
+signoff-outline: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)
 
 # Run B0's bench with unknown macro read data
 .PHONY: xmacro-b0

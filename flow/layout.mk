@@ -2,7 +2,7 @@
 
 OPENROAD ?= openroad
 CONVERT ?= convert
-LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl flow/checks.tcl
+LAYOUT_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/read_design.tcl flow/checks.tcl
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 FINAL_ODB := $(LAYOUT_DIR)/final.odb
@@ -11,7 +11,7 @@ FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_SPEF := $(LAYOUT_DIR)/final.spef
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP)
+LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP) OUTLINE=$(OUTLINE)
 
 .PHONY: place place-report check-floorplan picture cts route layout layout-report views check-clock check-clock-final picture-routed \
 	picture-floorplan
@@ -32,44 +32,44 @@ place: $(PLACED_DEF) $(PLACED_NETLIST)
 # Floorplan: outline, macros, taps and pins
 STAMP_floorplan := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/floorplan.tcl $(LAYOUT_COMMON)
 STAMP_floorplan_NOTE := $(PNR_VERSION)
-$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SYNTH_SDC)
-$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+$(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SYNTH_SDC)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	$(call layout_stage,floorplan)
 
 # Power grid
 STAMP_power_grid := $(LAYOUT_DIR)/1_floorplan.odb flow/power_grid.tcl $(LAYOUT_COMMON)
-$(STAMPS)/power_grid.sha: $(LAYOUT_DIR)/1_floorplan.odb
-$(LAYOUT_DIR)/2_power_grid.odb: $(STAMPS)/power_grid.sha
+$(LAYOUT_STAMPS)/power_grid.sha: $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_power_grid.odb: $(LAYOUT_STAMPS)/power_grid.sha
 	$(call layout_stage,power_grid)
 
 # Scan flop swap
 STAMP_scan_swap := $(LAYOUT_DIR)/2_power_grid.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
-$(STAMPS)/scan_swap.sha: $(LAYOUT_DIR)/2_power_grid.odb
-$(LAYOUT_DIR)/3_scan_swap.odb: $(STAMPS)/scan_swap.sha
+$(LAYOUT_STAMPS)/scan_swap.sha: $(LAYOUT_DIR)/2_power_grid.odb
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_STAMPS)/scan_swap.sha
 	$(call layout_stage,scan_swap)
 
 # Global placement
 STAMP_global_place := $(LAYOUT_DIR)/3_scan_swap.odb flow/global_place.tcl $(LAYOUT_COMMON)
-$(STAMPS)/global_place.sha: $(LAYOUT_DIR)/3_scan_swap.odb
-$(LAYOUT_DIR)/4_global_place.odb: $(STAMPS)/global_place.sha
+$(LAYOUT_STAMPS)/global_place.sha: $(LAYOUT_DIR)/3_scan_swap.odb
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_STAMPS)/global_place.sha
 	$(call layout_stage,global_place)
 
 # Spare cells
 STAMP_spare_cells := $(LAYOUT_DIR)/4_global_place.odb flow/spare_cells.tcl $(LAYOUT_COMMON)
-$(STAMPS)/spare_cells.sha: $(LAYOUT_DIR)/4_global_place.odb
-$(LAYOUT_DIR)/5_spare_cells.odb: $(STAMPS)/spare_cells.sha
+$(LAYOUT_STAMPS)/spare_cells.sha: $(LAYOUT_DIR)/4_global_place.odb
+$(LAYOUT_DIR)/5_spare_cells.odb: $(LAYOUT_STAMPS)/spare_cells.sha
 	$(call layout_stage,spare_cells)
 
 # Scan chain stitching
 STAMP_scan_stitch := $(LAYOUT_DIR)/5_spare_cells.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
-$(STAMPS)/scan_stitch.sha: $(LAYOUT_DIR)/5_spare_cells.odb
-$(LAYOUT_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+$(LAYOUT_STAMPS)/scan_stitch.sha: $(LAYOUT_DIR)/5_spare_cells.odb
+$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_STAMPS)/scan_stitch.sha
 	$(call layout_stage,scan_stitch)
 
 # Detailed placement, with the placed DEF and netlist
 STAMP_detail_place := $(LAYOUT_DIR)/6_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
-$(STAMPS)/detail_place.sha: $(LAYOUT_DIR)/6_scan_stitch.odb
-$(LAYOUT_DIR)/7_placed.odb: $(STAMPS)/detail_place.sha
+$(LAYOUT_STAMPS)/detail_place.sha: $(LAYOUT_DIR)/6_scan_stitch.odb
+$(LAYOUT_DIR)/7_placed.odb: $(LAYOUT_STAMPS)/detail_place.sha
 	$(call layout_stage,detail_place)
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_placed.odb
 
@@ -94,41 +94,41 @@ picture: $(PLACED_DEF)
 cts: $(LAYOUT_DIR)/9_repaired.odb
 
 STAMP_clock_tree := $(LAYOUT_DIR)/7_placed.odb flow/clock_tree.tcl $(LAYOUT_COMMON)
-$(STAMPS)/clock_tree.sha: $(LAYOUT_DIR)/7_placed.odb
-$(LAYOUT_DIR)/8_clock_tree.odb: $(STAMPS)/clock_tree.sha
+$(LAYOUT_STAMPS)/clock_tree.sha: $(LAYOUT_DIR)/7_placed.odb
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_STAMPS)/clock_tree.sha
 	$(call layout_stage,clock_tree)
 
 # Timing repair at both corners
 STAMP_repair_timing := $(LAYOUT_DIR)/8_clock_tree.odb flow/repair_timing.tcl $(LAYOUT_COMMON)
-$(STAMPS)/repair_timing.sha: $(LAYOUT_DIR)/8_clock_tree.odb
-$(LAYOUT_DIR)/9_repaired.odb: $(STAMPS)/repair_timing.sha
+$(LAYOUT_STAMPS)/repair_timing.sha: $(LAYOUT_DIR)/8_clock_tree.odb
+$(LAYOUT_DIR)/9_repaired.odb: $(LAYOUT_STAMPS)/repair_timing.sha
 	$(call layout_stage,repair_timing)
 
 # Global and detailed route
 route: $(LAYOUT_DIR)/11_routed.odb
 
 STAMP_global_route := $(LAYOUT_DIR)/9_repaired.odb flow/global_route.tcl $(LAYOUT_COMMON)
-$(STAMPS)/global_route.sha: $(LAYOUT_DIR)/9_repaired.odb
-$(LAYOUT_DIR)/10_global_route.odb: $(STAMPS)/global_route.sha
+$(LAYOUT_STAMPS)/global_route.sha: $(LAYOUT_DIR)/9_repaired.odb
+$(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_STAMPS)/global_route.sha
 	$(call layout_stage,global_route)
 
 STAMP_detail_route := $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON)
-$(STAMPS)/detail_route.sha: $(LAYOUT_DIR)/10_global_route.odb
-$(LAYOUT_DIR)/11_routed.odb: $(STAMPS)/detail_route.sha
+$(LAYOUT_STAMPS)/detail_route.sha: $(LAYOUT_DIR)/10_global_route.odb
+$(LAYOUT_DIR)/11_routed.odb: $(LAYOUT_STAMPS)/detail_route.sha
 	$(call layout_stage,detail_route)
 
 # Timing repair on the extracted routes, and the reroute of what it changed
 STAMP_repair_routed := $(LAYOUT_DIR)/11_routed.odb flow/repair_routed.tcl $(LAYOUT_COMMON)
-$(STAMPS)/repair_routed.sha: $(LAYOUT_DIR)/11_routed.odb
-$(LAYOUT_DIR)/12_repaired_routed.odb: $(STAMPS)/repair_routed.sha
+$(LAYOUT_STAMPS)/repair_routed.sha: $(LAYOUT_DIR)/11_routed.odb
+$(LAYOUT_DIR)/12_repaired_routed.odb: $(LAYOUT_STAMPS)/repair_routed.sha
 	$(call layout_stage,repair_routed)
 
 # Fill, final database, DEF, netlist and parasitics, then the merged GDS
 layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
 STAMP_finish := $(LAYOUT_DIR)/12_repaired_routed.odb flow/finish.tcl $(LAYOUT_COMMON)
-$(STAMPS)/finish.sha: $(LAYOUT_DIR)/12_repaired_routed.odb
-$(FINAL_ODB): $(STAMPS)/finish.sha
+$(LAYOUT_STAMPS)/finish.sha: $(LAYOUT_DIR)/12_repaired_routed.odb
+$(FINAL_ODB): $(LAYOUT_STAMPS)/finish.sha
 	$(call layout_stage,finish)
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
 
@@ -237,3 +237,13 @@ picture-floorplan: $(FLOORPLAN_DEF) flow/floorplan_picture.py
 	$(CONVERT) $(LAYOUT_DIR)/floorplan.svg \
 	    -set comment "Floorplan of the routed layout, generated by make picture-floorplan (flow/floorplan_picture.py)" \
 	    -define png:exclude-chunks=date,time PNG8:doc/images/floorplan.png
+
+# Static drop estimate of the grid, with each cell's power from an earlier sign-off run of release 1.0's layout
+DROP_DB ?= $(LAYOUT_DIR)/10_global_route.odb
+DROP_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+.PHONY: drop-estimate
+drop-estimate: $(DROP_DB) flow/drop_estimate.tcl
+	@DROP_DB=$(DROP_DB) DROP_POWER=$(DROP_POWER) DROP_SOURCES=$(LAYOUT_DIR)/power_sources.toml DROP_OUT=$(LAYOUT_DIR)/drop \
+	    $(LAYOUT_ENV) $(PNR_CMD) -exit flow/drop_estimate.tcl > $(LAYOUT_DIR)/drop_estimate.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/drop_estimate.log; echo "drop estimate: FAIL"; exit 1; }
+	@grep "^drop estimate" $(LAYOUT_DIR)/drop_estimate.log

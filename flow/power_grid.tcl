@@ -82,6 +82,13 @@ define_pdn_grid -name regfiles -macro -cells $regfile_master -voltage_domains CO
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -pitch $regfile_strap_pitch -offset 0.54
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+foreach {layer width pitch offset} $regfile_upper_straps {
+  add_pdn_stripe -grid regfiles -layer $layer -width $width -pitch $pitch -offset $offset
+}
+if {[lsearch $regfile_upper_straps M7] >= 0} {
+  add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid regfiles -layers {M7 M8}
+}
 
 pdngen
 

@@ -6,6 +6,7 @@
 set core_utilization 0.48
 set core_rows 408
 set core_sites 4120
+set die_area_goal 25232
 set die_aspect 2.0
 set core_margin 1.08
 set tap_master TAPCELL_ASAP7_75t_R
@@ -52,6 +53,7 @@ set strap_width_m9 1.6
 set strap_pitch_m9 8.0
 set regfile_strap_width 0.216
 set regfile_strap_pitch 1.08
+set regfile_upper_straps {}
 
 # Placement
 set place_density 0.60
@@ -114,3 +116,8 @@ set spare_anchors {
   error_register {u_regs.error_q* u_regs.error_clear* u_regs.read_data_q?7?*}
 }
 set clock_port clk
+
+# Outline of a derivative, whose settings replace those above
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  source [file join [file dirname [info script]] outline_$::env(OUTLINE).tcl]
+}

@@ -96,20 +96,37 @@ foreach {anchor patterns} $spare_anchors {
   puts [format "spare cells: cluster beside %s (%d cells) at %.2f %.2f" $anchor [llength $members] {*}$point]
 }
 
-# Check the reach of the clusters over every row
-set farthest 0.0
-foreach box $row_boxes {
-  lassign $box lx ly ux uy
-  for {set x $lx} {$x <= $ux} {set x [expr {$x + 1.0}]} {
-    set nearest 1e9
-    foreach centre $centres {
-      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $ly))}]
+# Find the row point farthest from every cluster
+proc farthest_row_point {} {
+  global row_boxes centres
+  set farthest 0.0
+  set worst {}
+  foreach box $row_boxes {
+    lassign $box lx ly ux uy
+    for {set x $lx} {$x <= $ux} {set x [expr {$x + 1.0}]} {
+      set nearest 1e9
+      foreach centre $centres {
+        set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $ly))}]
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set worst [list $x $ly]
+      }
     }
-    set farthest [expr {max($farthest, $nearest)}]
   }
+  return [list $farthest $worst]
+}
+
+# Add a cluster at the farthest row point until every row point is within reach
+# Grid sites that fall on the macros merge where they move off, and on a core barely taller than the SRAMs that
+# leaves holes beside them, so each hole gets a cluster of its own.
+lassign [farthest_row_point] farthest worst
+while {$farthest > $spare_reach} {
+  lappend centres [nearest_row_point {*}$worst]
+  puts [format "spare cells: cluster added at %.2f %.2f, %.2f um from the nearest" {*}[lindex $centres end] $farthest]
+  lassign [farthest_row_point] farthest worst
 }
 puts [format "spare cells: every row point within %.2f um of a cluster" $farthest]
-if {$farthest > $spare_reach} { error "spare cells: a row point lies $farthest um from the nearest cluster" }
 
 # Size each cluster for the share of instances
 set instances 0

@@ -17,7 +17,12 @@ proc pass {message} {
 }
 
 # Hold the flow's settings to the targets
-if {$core_utilization != 0.48} { fail "settings: core utilization $core_utilization, not 0.48" } else { pass "settings: core utilization 0.48" }
+# Release 1.0's outline starts at 48 %, and a derivative's outline is held to its die area goal instead
+if {$die_area_goal == 25232 && $core_utilization != 0.48} {
+  fail "settings: core utilization $core_utilization, not 0.48"
+} else {
+  pass "settings: core utilization $core_utilization"
+}
 if {$die_aspect != 2.0} { fail "settings: die aspect $die_aspect, not 2" } else { pass "settings: die aspect 2" }
 if {![regexp {^M(\d)-M(\d)$} $signal_layers -> low high] || $low < 1 || $high > 7} {
   fail "settings: signal layers $signal_layers leave M1 to M7"
@@ -52,6 +57,11 @@ if {abs($die_width - 2.0 * $die_height) > 0.054} {
 } else {
   pass [format "outline: %.3f x %.3f um" $die_width $die_height]
 }
+if {$die_width * $die_height > $die_area_goal} {
+  fail [format "outline: die area %.1f um2 over the goal of %d um2" [expr {$die_width * $die_height}] $die_area_goal]
+} else {
+  pass [format "outline: die area %.1f um2, goal at most %d um2" [expr {$die_width * $die_height}] $die_area_goal]
+}
 
 # Collect instances by kind
 set macros {}
@@ -76,11 +86,12 @@ foreach inst [$block getInsts] {
   if {![$master isBlock] && [$inst getPlacementStatus] eq "NONE"} { fail "placement: [$inst getName] unplaced" }
 }
 
-# Utilization: 48 % of the core less macros at the start, at most 6 points more from placement repair
+# Utilization: the outline's starting figure, at most 6 points more from placement repair
 set free_area [expr {[$core dx] * [$core dy] / $dbu / $dbu - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {$utilization < 100.0 * $core_utilization - 0.5 || $utilization > 100.0 * $core_utilization + 6.0} {
-  fail [format "utilization: %.2f %% of the core less macros, outside 47.5 to 54 %%" $utilization]
+  fail [format "utilization: %.2f %% of the core less macros, outside %.1f to %.1f %%" $utilization \
+    [expr {100.0 * $core_utilization - 0.5}] [expr {100.0 * $core_utilization + 6.0}]]
 } else {
   pass [format "utilization: %.2f %% of the core less macros without spares" $utilization]
 }

@@ -1,0 +1,22 @@
+# Compact outline
+
+# Floorplan
+# The die is the largest twice-as-wide-as-tall rectangle of whole rows within 21,447 um2: 375 rows of 3,790 sites,
+# 206.82 x 103.41 um. The netlist then fills about 60 % of the core less the macros at the start.
+set core_utilization 0.60
+set core_rows 375
+set core_sites 3790
+set die_area_goal 21447
+
+# Power grid
+# The register files' current comes down through the one M7 strap of each net that crosses a bank, and an M8
+# strap every 10 um gives it few vias to M7. M7 straps over the banks every 2.16 um and M8 straps every 5.4 um take
+# the estimated drop at the banks from 3.2 % to about 2.2 %. A pitch of 5.4 um leaves 1.1 um between the 1.6 um
+# straps of the two nets, and M8 wants 1.0 um beside wires that wide.
+set strap_pitch_m8 5.4
+set regfile_upper_straps {M7 0.544 2.16 1.08}
+
+# Placement
+# A target density just above the utilization spreads the crossbars evenly, which leaves fewer crowded gcells than
+# a target of 0.70.
+set place_density 0.63
