@@ -2,9 +2,9 @@
 
 SIMULATE ?= tools/simulate.sh
 CHECK_NETLIST ?= $(PLACED_NETLIST)
-CHECK_DIR := $(BUILD)/vs
+CHECK_DIR := $(OUTLINE_BUILD)/vs
 
-.PHONY: scan-check xcheck xcheck-netlist xmacro xmacro-netlist
+.PHONY: scan-check xcheck xcheck-netlist xmacro xmacro-netlist check-spares
 
 # Shift a pattern through every chain of the netlist
 scan-check: $(CHECK_NETLIST)
@@ -31,3 +31,9 @@ xmacro-netlist: $(CHECK_NETLIST)
 	@test -n "$(CHECK_NETLIST)" || { echo "xmacro-netlist: no netlist, set CHECK_NETLIST"; exit 1; }
 	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(XMACRO_DESIGN) --netlist $(CHECK_NETLIST) \
 	    --work $(CHECK_DIR)/macro_x_netlist
+
+# Spare cells of a routed layout, with the spares that B0 used when their list lies beside the DEF or SPARE_USED names it
+SPARE_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_USED ?=
+check-spares: $(SPARE_DEF)
+	SPARE_DEF=$(SPARE_DEF) SPARE_USED=$(SPARE_USED) $(OPENROAD) -exit scripts/check_spares.tcl 2>&1 | grep -v "^\[INFO ODB"
