@@ -88,10 +88,11 @@ $(B0_XOR): $(B0_START_DIR)/final.gds $(B0_GDS) scripts/xor_gds.py
 	    --layer 235/0=DIEAREA --layer 31/0=PLACEMENT_BLOCKAGE --out $@.tmp $(B0_START_DIR)/final.gds $(B0_GDS)
 	@mv $@.tmp $@
 
-# Copy the spare list and the XOR result into the documents
+# Copy the spare list and the XOR result into the documents, under the outline's name for a derivative
+B0_DOC := doc/b0$(if $(OUTLINE),_$(OUTLINE))
 doc-b0: $(B0_ODB) $(B0_XOR)
-	cp $(LAYOUT_B0_DIR)/spare_cells_used.rst doc/b0_spares.rst
-	cp $(B0_XOR) doc/b0_xor.rst
+	cp $(LAYOUT_B0_DIR)/spare_cells_used.rst $(B0_DOC)_spares.rst
+	cp $(B0_XOR) $(B0_DOC)_xor.rst
 
 # Build B0 with the full sign-off, whose script judges both revisions
 signoff-outline: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)

@@ -88,9 +88,16 @@ step place "synth" make place
 # Six jobs let its six timing runs (two modes at three corners) go side by side.
 early_threads=${EARLY_THREADS:-6}
 start_background early "place" make early EARLY_THREADS="$early_threads"
+
+# The compact outline goes as far as its early sign-off, the floorplan check and equivalence, its placement
+# between the two early runs so that they overlap
+step place-compact "synth" make place OUTLINE=compact
+start_background early-compact "place-compact" make early OUTLINE=compact EARLY_THREADS="$early_threads"
 step scan-reset "place" make scan-check xcheck-netlist
 step equivalence "place" make eq
 step floorplan "place" make check-floorplan
+step floorplan-compact "place-compact" make check-floorplan OUTLINE=compact
+step equivalence-compact "place-compact" make eq OUTLINE=compact
 
 # The RTL simulations need no layout, so they wait here instead of delaying synthesis
 step reset-rtl "tools" make xcheck
@@ -102,7 +109,7 @@ total=$(( $(date +%s) - started ))
 failed=()
 echo "ci: summary"
 for name in "${order[@]}"; do
-    printf 'ci:   %-14s %s\n' "$name" "${result[$name]}"
+    printf 'ci:   %-20s %s\n' "$name" "${result[$name]}"
     [ "${result[$name]}" = PASS ] || failed+=("$name")
 done
 passed=$(( ${#order[@]} - ${#failed[@]} ))

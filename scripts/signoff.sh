@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
-# Full sign-off of the routed block
+# Full sign-off of one outline's routed block and its B0 stepping
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-layout=${LAYOUT_DIR:-build/layout}
+outline=${OUTLINE:-}
+build=build${outline:+/$outline}
+config=maturin_prs${outline:+_$outline}
+layout=${LAYOUT_DIR:-$build/layout}
+layout_b0=${LAYOUT_B0_DIR:-$build/layout_b0}
 threads=${THREADS:-3}
 
 # Write the figures of each run into runs/signoff.csv when RECORD is set
@@ -12,54 +16,86 @@ options=()
 
 # Judge by the release bars when RELEASE is set
 [ -z "${RELEASE:-}" ] || options+=(--release)
-log_dir=build/signoff/own
+log_dir=build/signoff/own_$config
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-failed=()
-passed=0
 
 # Run one check of the project's own and go on after a failure
+# Each check leaves its verdict in a file, so that checks may run in a background group.
 check() {
     local name=$1
     shift
     echo "signoff: $name started at $(date +%T)"
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo PASS > "$log_dir/$name.result"
         echo "signoff: $name PASS"
     else
-        failed+=("$name")
+        echo FAIL > "$log_dir/$name.result"
         tail -15 "$log_dir/$name.log" | sed 's/^/    /'
         echo "signoff: $name FAIL, log $log_dir/$name.log"
     fi
 }
 
-check power-sources python3 scripts/check_power_sources.py signoff/maturin_prs.toml "$layout/power_sources.toml"
-check reset-rtl make xcheck
-check macro-x make xmacro xmacro-netlist CHECK_NETLIST="$layout/final.v"
-check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
-check clock-final make check-clock-final
-check vt-share python3 scripts/cell_mix.py "$layout/final.v"
-check views make views LAYOUT_DIR="$layout"
-check sign-off signoff run signoff/maturin_prs.toml -D layout="$layout" -j "$threads" "${options[@]}"
-grep -h "^SIGNOFF" "$log_dir/sign-off.log" || true
+# Own checks of A0
+own_a0() {
+    check power-sources python3 scripts/check_power_sources.py "signoff/$config.toml" "$layout/power_sources.toml"
+    check reset-rtl make xcheck
+    check macro-x make xmacro xmacro-netlist CHECK_NETLIST="$layout/final.v"
+    check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
+    check clock-final make check-clock-final
+    check vt-share python3 scripts/cell_mix.py "$layout/final.v"
+    check spares make check-spares SPARE_DEF="$layout/final.def"
+    check views make views LAYOUT_DIR="$layout"
+}
 
-# Revision B0, the ECO on that layout
-layout_b0=${LAYOUT_B0_DIR:-build/layout_b0}
-check b0-power-sources python3 scripts/check_power_sources.py signoff/maturin_prs_b0.toml "$layout/power_sources.toml"
-check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
-check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
-check b0-vt-share python3 scripts/cell_mix.py "$layout_b0/final.v"
-check b0-views make views-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
-check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs
-check b0-macro-x make xmacro-b0 xmacro-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR=build/b0/vs \
-    XMACRO_DESIGN=build/b0/design.json
-check b0-sign-off signoff run signoff/maturin_prs_b0.toml -D layout="$layout_b0" -D start="$layout" -j "$threads" \
-    "${options[@]}"
-grep -h "^SIGNOFF" "$log_dir/b0-sign-off.log" || true
+# Own checks of B0, the ECO on that layout
+own_b0() {
+    check b0-power-sources python3 scripts/check_power_sources.py "signoff/${config}_b0.toml" "$layout/power_sources.toml"
+    check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
+    check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
+    check b0-vt-share python3 scripts/cell_mix.py "$layout_b0/final.v"
+    check b0-spares make check-spares SPARE_DEF="$layout_b0/final.def"
+    check b0-views make views-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
+    check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR="$build/b0_vs"
+    check b0-macro-x make xmacro-b0 xmacro-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR="$build/b0_vs" \
+        XMACRO_DESIGN=build/b0/design.json
+}
 
-if [ ${#failed[@]} -eq 0 ]; then
-    echo "OWN CHECKS PASS"
+# Run a revision's own checks beside its sign-off run, or before it when OWN_BESIDE is 0
+revision() {
+    local own=$1 name=$2
+    shift 2
+    if [ "${OWN_BESIDE:-1}" = 1 ]; then
+        "$own" &
+        local own_pid=$!
+        check "$name" "$@"
+        wait "$own_pid"
+    else
+        "$own"
+        check "$name" "$@"
+    fi
+    grep -h "^SIGNOFF" "$log_dir/$name.log" || true
+}
+
+revision own_a0 sign-off signoff run "signoff/$config.toml" -D layout="$layout" -j "$threads" "${options[@]}"
+revision own_b0 b0-sign-off signoff run "signoff/${config}_b0.toml" -D layout="$layout_b0" -D start="$layout" \
+    -j "$threads" "${options[@]}"
+
+# Summarize
+failed=()
+passed=0
+for result in "$log_dir"/*.result; do
+    name=$(basename "$result" .result)
+    if [ "$(cat "$result")" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed+=("$name")
+    fi
+done
+if [ ${#failed[@]} -eq 0 ] && [ "$passed" -gt 0 ]; then
+    echo "OWN CHECKS PASS ($config)"
 else
-    echo "OWN CHECKS FAIL: ${failed[*]}"
+    echo "OWN CHECKS FAIL ($config): ${failed[*]}"
 fi
 echo "$passed passed, ${#failed[@]} failed"
-[ ${#failed[@]} -eq 0 ]
+[ ${#failed[@]} -eq 0 ] && [ "$passed" -gt 0 ]

@@ -76,3 +76,10 @@ says = "check_power_sources: FAIL"
 patch = "tests/cases/faults/unreset_hv_valid.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+[[fault]]
+name = "moved_spare_cluster"
+build = "python3 tests/cases/faults/moved_spare_cluster.py build/layout/final.def"
+command = "env SPARE_DEF=build/layout/final.def PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -exit scripts/check_spares.tcl"
+says = "FAIL reach"
+needs = ["build/layout/final.def"]
