@@ -91,6 +91,30 @@ proc driver {net} {
   error "eco: net [$net getName] has no driving cell"
 }
 
+# Give a net with the nets that repeat it through buffers or pairs of inverters, which timing repair may insert
+proc same_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} { continue }
+    set next [[$cell findITerm Y] getNet]
+    if {$next eq "NULL"} { continue }
+    if {[string match BUF* $master]} {
+      lappend found {*}[same_nets $next]
+      continue
+    }
+    foreach second [$next getITerms] {
+      if {![$second isOutputSignal] && [string match INV* [[[$second getInst] getMaster] getName]]} {
+        set far [[[$second getInst] findITerm Y] getNet]
+        if {$far ne "NULL"} { lappend found {*}[same_nets $far] }
+      }
+    }
+  }
+  return $found
+}
+
 proc expect_master {inst pattern what} {
   set master [[$inst getMaster] getName]
   if {![string match $pattern $master]} { error "eco: $what is [$inst getName] ($master), not $pattern" }
@@ -285,16 +309,18 @@ foreach context {0 1} {
 # Find the ERROR read select, active low, as the one net that gates every ERROR bit into the read data
 set error_select {}
 foreach bit {0 1 2 3 4} {
-  set state [[[find_inst "u_regs.error_q\[$bit\]*"] findITerm QN] getNet]
+  set states [same_nets [[[find_inst "u_regs.error_q\[$bit\]*"] findITerm QN] getNet]]
   set nets {}
-  foreach iterm [$state getITerms] {
-    set gate [$iterm getInst]
-    if {![string match OA* [[$gate getMaster] getName]]} { continue }
-    set group [string index [[$iterm getMTerm] getName] 0]
-    foreach other [$gate getITerms] {
-      set pin [[$other getMTerm] getName]
-      if {[string index $pin 0] eq $group && [$other getNet] ne $state && ![$other isOutputSignal]} {
-        lappend nets [$other getNet]
+  foreach state $states {
+    foreach iterm [$state getITerms] {
+      set gate [$iterm getInst]
+      if {![string match OA* [[$gate getMaster] getName]]} { continue }
+      set group [string index [[$iterm getMTerm] getName] 0]
+      foreach other [$gate getITerms] {
+        set pin [[$other getMTerm] getName]
+        if {[string index $pin 0] eq $group && [$other getNet] ni $states && ![$other isOutputSignal]} {
+          lappend nets [$other getNet]
+        }
       }
     }
   }
