@@ -112,6 +112,23 @@ proc reserve_sram_setup {} {
   puts "constraints: setup uncertainty [expr {$sram_setup_reserve - $uncertainty}] ps at [llength $clock_pins] SRAM clock pins"
 }
 
+# Keep further setup slack on the paths into the registers that a metal-only change lengthens
+# Each entry of register_setup_reserve names registers and the slack in ps that their paths keep above the margin.
+proc reserve_register_setup {} {
+  global register_setup_reserve
+  foreach {pattern reserve} $register_setup_reserve {
+    set cells [get_cells $pattern]
+    if {[llength $cells] == 0} { error "constraints: no register matches $pattern" }
+    set clock_pins [get_pins -of_objects $cells -filter "is_clock"]
+    tee -quiet -variable text [list report_checks -path_delay max -to $cells]
+    if {![regexp -line {^\s*(-[0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $text -> uncertainty]} {
+      error "constraints: no clock uncertainty on the paths into $pattern"
+    }
+    set_clock_uncertainty -setup [expr {$reserve - $uncertainty}] $clock_pins
+    puts "constraints: setup uncertainty [expr {$reserve - $uncertainty}] ps at [llength $clock_pins] clock pins of $pattern"
+  }
+}
+
 # Print a stage's figures: worst slack at each corner, total negative slack, cells and area
 proc report_figures {stage} {
   global timing_corners

@@ -20,6 +20,18 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 
+# Hold the spare cells where they were legalized, so that later stages do not spread the clusters
+if {$spare_firm} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "detailed placement: $count spare cells held in place"
+}
+
 global_connect
 check_constrained
 check_macros

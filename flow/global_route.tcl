@@ -25,6 +25,7 @@ report_figures "global route: routed"
 
 # Repair on the routes' parasitics, then reroute what moved
 reserve_sram_setup
+reserve_register_setup
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -10,11 +10,22 @@ set die_area_goal 21447
 
 # Power grid
 # The register files' current comes down through the one M7 strap of each net that crosses a bank, and an M8
-# strap every 10 um gives it few vias to M7. M7 straps over the banks every 2.16 um and M8 straps every 5.4 um take
-# the estimated drop at the banks from 3.2 % to about 2.2 %. A pitch of 5.4 um leaves 1.1 um between the 1.6 um
-# straps of the two nets, and M8 wants 1.0 um beside wires that wide.
+# strap every 10 um gives it few vias to M7. M7 straps over the banks every 4.32 um and M8 straps every 5.4 um take
+# the estimated drop at the banks from 3.2 % to about 2.1 %. M7 straps every 2.16 um gained 0.1 % more but left
+# too few M7 tracks over the banks for the router. A pitch of 5.4 um leaves 1.1 um between the 1.6 um M8 straps of
+# the two nets, and M8 wants 1.0 um beside wires that wide.
 set strap_pitch_m8 5.4
-set regfile_upper_straps {M7 0.544 2.16 1.08}
+set regfile_upper_straps {M7 0.544 4.32 1.08}
+
+# Spare cells
+# On this core, legalization after the clock tree and repair moved spare cells up to 22 um from their cluster and
+# left row points 28 um from the nearest cluster, so the clusters are held once placed.
+set spare_firm 1
+
+# Timing repair
+# Change 2 of B0 puts two spare gates in front of the read mux of ERROR bit 7, about 40 ps, and the compact layout
+# left that path 21 ps of slack, so A0 keeps 60 ps more on it, as it does on the next-state paths for change 1.
+set register_setup_reserve {u_regs.read_data_q\[7\]* 60}
 
 # Placement
 # A target density just above the utilization spreads the crossbars evenly, which leaves fewer crowded gcells than

@@ -28,6 +28,7 @@ report_figures "repair routed: before"
 # A buffer that repair adds has no route yet and is priced by placement, so the second round repairs the slews of
 # the new wires, which can run long around the register files.
 reserve_sram_setup
+reserve_register_setup
 foreach round {1 2} {
   if {$round > 1} { extract_routes }
   global_route -start_incremental

@@ -14,6 +14,7 @@ report_figures "repair timing: before"
 
 # Repair setup, then hold at both corners with a margin
 reserve_sram_setup
+reserve_register_setup
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 report_figures "repair timing: repaired"

@@ -84,6 +84,7 @@ set eco_nets {u_engine.key_hit* u_engine.take_default u_regs.error_clear*}
 set setup_margin 10
 set hold_margin 10
 set sram_setup_reserve 60
+set register_setup_reserve {}
 
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15
@@ -111,6 +112,7 @@ set spare_reach 15.0
 set spare_vt L
 set spare_mix {NAND2x1 2 NOR2x1 2 INVx1 3 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 2 SDFHx1 4}
 set spare_tie TIELOx1
+set spare_firm 0
 set spare_anchors {
   engine {u_engine.key_hit* u_engine.take_default u_engine.key_past_end_q*}
   error_register {u_regs.error_q* u_regs.error_clear* u_regs.read_data_q?7?*}
