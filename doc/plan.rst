@@ -680,10 +680,11 @@ wide as it is tall, and the core is inset by 1.08 um (four rows) on each side
 for the pins. The core is therefore ``2*H + 2.16`` um wide for a height
 ``H``, and ``H`` is rounded to an even number of rows. The first floorplan
 made the core 213.84 x 105.84 um (392 rows of 0.27 um) and the die
-216.0 x 108.0 um, at 48.3%. The height must stay above 98 um, because the
-strip of rows above the 84 um SRAMs gets taps only if it is at least 14 um
-tall. The floorplan script repeats this sum on every netlist that it reads,
-so the outline follows the design until the floorplan is frozen.
+216.0 x 108.0 um, at 48.3%. The core must be taller than the 84 um SRAMs
+and their halo. Row pieces narrower than 14 um get no taps, which blocks the
+channels between the macros; the rows above the SRAMs are wide and get taps
+at any height. The floorplan script repeats this sum on every netlist that
+it reads, so the outline follows the design until the floorplan is frozen.
 
 Macro places
 ~~~~~~~~~~~~
@@ -806,10 +807,12 @@ took it to 2.86% on VDD and 2.54% on VSS (run r07). Both still peak at the
 register files, where the current comes down to their M4 pins.
 
 The static drop must stay within 3% of the supply on each rail, with every
-256x128 SRAM taken at 3 mW and every 64x64 register file at 2 mW. The macros
-then draw 20 mW. The logic is estimated at about 30 mW at the typical corner,
-so each rail carries about 70 mA, or about 6 mA a pad. The workload run gives
-the measured power, which replaces this estimate.
+256x128 SRAM taken at 3 mW and every 64x64 register file at 2 mW on top of
+the power that its Liberty view gives on the workload. The first estimate
+counted the 20 mW of the specification alone. On the workload of run r12 the
+macros draw 56.1 mW (each register file about 7.9 mW, each SRAM about
+6.1 mW) and the whole block 82.4 mW, about 118 mA a rail, or about 8 mA a
+pad.
 
 Clock tree
 ----------
@@ -975,6 +978,145 @@ A layer XOR of the A0 and B0 GDS may show differences on M1 and the layers
 above it only. The wells, implants, active, gate and contact layers must be
 identical. The XOR result and the list of spare cells used are delivered
 with B0.
+
+Compact outline
+---------------
+
+The switch carries 64 copies of the block, so its die is paid for 64 times.
+The compact outline builds the same frozen RTL, with the same bench, clocks,
+modes, port budgets, layers, threshold voltages, drop limit and spare rules,
+on a die of at most 85% of release 1.0's 25,232 um2, that is 21,447 um2. The
+die stays twice as wide as tall, with the packet input on the north edge,
+the header vector on the south edge and control on the west edge. Only the
+starting utilization rises. ``make layout OUTLINE=compact`` builds it in
+``build/compact`` from ``flow/outline_compact.tcl``, which sets what differs
+from release 1.0, and its sign-off configurations are
+``signoff/maturin_prs_compact.toml`` (A0) and
+``signoff/maturin_prs_compact_b0.toml`` (B0).
+
+Outline
+~~~~~~~
+
+The core is inset by 1.08 um on each side, so a core of ``n`` rows of
+0.27 um is ``0.27 n`` tall and ``0.54 n + 2.16`` wide, a whole number of
+0.054 um sites. The largest such die within 21,447 um2 has 375 rows:
+
+=====================================  =====================  =====================
+item                                   release 1.0            compact
+=====================================  =====================  =====================
+rows and sites                         408 x 4,120            375 x 3,790
+core (um)                              222.48 x 110.16        204.66 x 101.25
+die (um)                               224.64 x 112.32        206.82 x 103.41
+die area (um2)                         25,232                 21,387 (84.8%)
+core less the macros (um2)             17,954                 14,168
+scan cells and taps (um2)              8,562                  8,552
+utilization at the floorplan           47.7%                  60.4%
+=====================================  =====================  =====================
+
+The height follows from the area goal, since a die of 376 rows would be
+21,499 um2. The table SRAMs are 84.0 um tall and stand on the south edge of
+the core, raised 0.024 um to put their pins on the M4 tracks, with a halo of
+1.08 um above them, so the strip of rows above them is
+101.25 - 84.024 - 1.08 = 16.15 um tall. Its rows are 120 um wide and get
+taps, since only row pieces narrower than 14 um go without. The strip holds
+the engine, the registers and the table's spare clusters, about 1,900 um2 of
+rows.
+
+Macro places
+~~~~~~~~~~~~
+
+The macros keep the places that the data flow gave release 1.0. The table
+row stands against the east edge, flush with the south edge, and takes
+79.84 um of the width, so 123.74 um of the south edge remain for the logic
+and the vector pins. The register files stand in a row under the north edge,
+from x 41.90 to 83.98 um, centred over the boundary between the contexts at
+62.95 um, halfway between the west core edge and the table's halo. The
+engine and the registers stand against the table's pin edge and in the strip
+above it, and the contexts and their crossbars fill the rest, as in release
+1.0.
+
+Pins
+~~~~
+
+The pin groups and edges are those of release 1.0, in the same order along
+each edge. The 931 vector pins now share the 123.74 um of the south edge west
+of the table. Alternating between M5 and M7, each layer carries about 466
+pins, against 1,289 places on M5 and 967 on M7 at two tracks a pin. The 265
+packet pins spread along the 204.66 um of the north edge and the 157 west
+pins along its 101.25 um.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump arrays are laid as in release 1.0, 40 um apart for each rail and
+centred on the core, which puts 15 bumps of each rail over the compact core
+(VDD columns at x 13.4 to 173.4 um and rows at y 1.7, 41.7 and 81.7 um, VSS
+20 um up and right of them). Each pad gives sign-off five feed points on the
+M9 strap under it, 65 in all on each rail, since the pads on the south and
+north rows stand partly off the core.
+
+The drop was estimated before the first layout with the flow's own solver
+(``make drop-estimate``, the script ``flow/drop_estimate.tcl``). It gives
+each cell the power that release 1.0's sign-off run measured for it on the
+workload, gives new cells the mean power per area, and adds the
+specification's macro power, and it feeds each rail at the feed points
+only. On release 1.0's routed layout it reads 2.92% on VDD and 2.73% on VSS,
+against sign-off's 2.86% and 2.54%, so it is about 0.1 to 0.2 points
+pessimistic. On the compact layout with release 1.0's grid it reads 3.22%
+and 3.06% (run r14).
+
+The worst drop lies at the header-buffer register files, not where the
+logic is densest. Each register file draws about 7.9 mW on the workload
+(5.9 mW by its Liberty view and the 2 mW that the specification adds) in
+234 um2, about 11 mA, and takes it through its M4 supply pins. On release
+1.0's grid only one M7 strap of each net crosses a bank, 8.36 um wide under
+M7 straps every 10.8 um, and M8 straps every 10 um meet it at three vias or
+fewer, so most of the current reaches the bank through one M7 strap and a
+few M7 to M8 vias. The smaller die raises the logic's own current density by
+about 27%, since the macros keep their area (17,954 against 14,168 um2 of
+core less the macros), but the open logic reads 0.4 to 1.0% in 20 um tiles
+on either outline, which leaves the banks the worst place by far.
+
+The compact grid therefore adds M7 straps of 0.544 um every 4.32 um over the
+register files, in their macro grid, and lays the M8 straps of 1.6 um every
+5.4 um instead of every 10 um. M8 carries no signals, and 5.4 um leaves
+1.1 um between the straps of the two nets, where M8 wants 1.0 um beside
+wires wider than 1 um (a trial at 5.0 um left 0.9 um gaps, which the router
+found). M7 straps every 2.16 um gained 0.1 point more, but took about 79 of
+the 130 M7 tracks over a bank, and a trial's router gave up over the first
+bank. With 4.32 um they take about 45. On the same layout the estimate fell
+from 3.22% to 2.10% on VDD and from 3.06% to 1.74% on VSS (run r14). M5 and
+M6 straps, M9 straps and the bumps are as in release 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters are laid as in release 1.0, on a grid of at most 21 um
+pitch, here 10 columns by 5 rows at 20.47 x 20.25 um. Of the 50 grid sites,
+16 fall on the table and 2 on the register files' channels, and those moved
+off the macros merge, which leaves 37 clusters, with two more beside the
+engine and the error register for B0. On this core the merged sites left row
+points up to 18.4 um from a cluster, under the north edge, so the spare stage
+now adds a cluster at the farthest row point until every row point is within
+15 um. That adds three, 42 clusters in all, with every row point within
+14.8 um at the spare stage. Each cluster holds the mix of release 1.0, sized
+to 2% of the instances at that stage.
+
+The clusters are held in place once the placed design is legalized. Without
+that, the legalization after the clock tree and after repair moved spare
+cells up to 22 um from their cluster on this denser core, and the routed
+layout had row points 28 um from the nearest cluster. The spare check of the
+routed layout (``make check-spares``) measures the reach from the mean place
+of each cluster's cells.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.0, with the skew limit of 40 ps that the
+plan derives in the clock tree section, and the macro clock pins hang at the
+same planned arrivals. The derivation does not depend on the outline: the
+extraction select cycle and the scan link are the same logic, and the wires
+of the compact core are no longer than release 1.0's.
 
 Verification
 ------------

@@ -1,0 +1,76 @@
+Compact outline: first placements
+=================================
+
+The compact outline (206.82 x 103.41 um, 21,387 um2) was built from the
+frozen netlist (RTL e5ff72c) with the flow of release 1.0 and only the
+outline changed, and judged at global route. The netlist fills 60.4% of the
+core less the macros at the floorplan, against 47.7% on release 1.0's die.
+
+Trial 1 kept release 1.0's grid and set the placement density to 0.70.
+Trial 2 set it to 0.63, just above the utilization. Both ran ``make
+build/compact/layout/10_global_route.odb OUTLINE=compact`` with 8 and 7
+threads on the working tree after commit 9bd8665.
+
+Trial 1
+-------
+
+The placer's routing estimate stayed high, and it raised its own target
+density twice to fit the inflated cells::
+
+    [INFO GPL-0047] Routing estimate: top 1% at 1.394 of the target, top 5% 1.261 horizontal, 1.064 vertical
+    [INFO GPL-0079] New target density: 0.7852
+
+The first routes overflowed on 9,599 gcell edges, three times as much of the
+die as on release 1.0, and the router's rip-up cleared them with detours::
+
+    [INFO GRT-9038] Overflow of the first routes: 22647 tracks on 9599 gcell edges
+    [INFO GRT-9011] Tightest area (42.2, 92.3) (44.5, 94.6) um: 123% of what detailed routing can fill; 21.0% of the die is above 100%.
+
+The detours took setup at SS to -350.2 ps on the global routes. The worst
+path runs from ``u_ingress.empty_q[1]`` to ``u_context[1].beat_q[206]``
+through an INVx1 left by repair that drives 42.6 fF, a wire of about 200 um
+where the placement had a short one. Repair on the global routes reached
+-132.2 ps.
+
+Trial 2
+-------
+
+At 0.63 the placer spread the crossbars more evenly. It still raised its
+target to 0.82 as it inflated cells, but the first routes overflowed on
+7,097 edges and 12.6% of the die, close to release 1.0, and the wire was 6%
+shorter. Repair on the global routes reached -24.0 ps. The worst path is now
+an extraction select of context 0, ``window0_q[112]`` to
+``u_crossbar.value_q[183]``, whose launch register's gated branch ends
+40 ps after the capture register's (294 against 254 ps).
+
+Figures
+-------
+
+=====================================  ==============  ==============  ==============
+figure                                 release 1.0     trial 1         trial 2
+                                       (run r12)
+=====================================  ==============  ==============  ==============
+placement density                      0.60            0.70            0.63
+overflow of the first routes (tracks)  16,744          22,647          16,719
+gcell edges short of tracks            6,983           9,599           7,097
+die above 100%, router's measure       6.2%            21.0%           12.6%
+tracks used after rip-up               29.4%           37.8%           35.7%
+global route wire (um)                 845,892         888,950         839,184
+setup at SS on the global routes       -98.9 ps        -350.2 ps       -94.8 ps
+the same after repair                  +45.4 ps        -132.2 ps       -24.0 ps
+hold at FF after repair                +10.2 ps        +9.7 ps         +0.3 ps
+=====================================  ==============  ==============  ==============
+
+The congestion maps (``make congestion-map``) show the usage of each gcell
+after the rip-up. In both outlines the fullest area lies at the pin edge of
+the west register file, and the crowded logic is the crossbar area under the
+register files. On the compact outline 9.8% of the gcells of trial 2 lie
+above 80% of their tracks, against 5.8% on release 1.0.
+
+.. image:: images/r13_congestion_trial2.png
+   :width: 800
+   :alt: Congestion map of trial 2 at global route
+
+Both trials still had the drop of release 1.0's grid, estimated at 3.2% on
+VDD (run r14), and neither was routed in detail. Trial 2's density went
+into the compact outline's settings.
