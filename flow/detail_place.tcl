@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 read_db $layout_dir/6_scan_stitch.odb
 read_constraints $::env(SYNTH_SDC)
+router_options
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Put a buffer between each port and its logic

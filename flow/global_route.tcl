@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] checks.tcl]
 read_db $layout_dir/9_repaired.odb
 set ::clock_tree_built 1
 read_constraints $::env(SYNTH_SDC)
+router_options
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $layout_dir/reports

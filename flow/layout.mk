@@ -2,7 +2,7 @@
 
 OPENROAD ?= openroad
 CONVERT ?= convert
-LAYOUT_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/read_design.tcl flow/checks.tcl
+LAYOUT_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/read_design.tcl flow/checks.tcl $(PNR_HOOK)
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 FINAL_ODB := $(LAYOUT_DIR)/final.odb
@@ -11,7 +11,7 @@ FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_SPEF := $(LAYOUT_DIR)/final.spef
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP) OUTLINE=$(OUTLINE)
+LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP) OUTLINE=$(OUTLINE) PNR_HOOK=$(PNR_HOOK)
 
 .PHONY: place place-report check-floorplan picture cts route layout layout-report views check-clock check-clock-final picture-routed \
 	picture-floorplan

@@ -33,3 +33,10 @@ foreach corner $timing_corners {
 # Set wire parasitics and cells kept out of repair
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG* *DFFASRHQN*}
+
+# Read the router's own options, which the tools folder keeps, as the proc router_options
+# A stage that repairs calls it once the design is read.
+proc router_options {} {}
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}

@@ -86,6 +86,11 @@ set hold_margin 10
 set sram_setup_reserve 60
 set register_setup_reserve {}
 
+# Cell area, in percent, that repair may spend for 1 % of the period, and the repair's effort; empty for the
+# router's defaults
+set repair_area_for_speed {}
+set repair_effort {}
+
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15
 
