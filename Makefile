@@ -115,15 +115,31 @@ ci:
 
 # Full sign-off of each outline, release 1.0's first, with its B0 stepping
 # The project's own checks and the sign-off command all run, and a failure of one does not stop the others.
-# OUTLINES names the outlines to sign off, and "default" stands for release 1.0's.
+# OUTLINES names the outlines to sign off, and "default" stands for release 1.0's. With OUTLINES_TOGETHER=1 the
+# outlines run side by side, each with half the threads and its output in build/signoff/NAME.log.
 OUTLINES ?= default compact
+OUTLINES_TOGETHER ?= 0
 
 signoff:
-	@status=0; \
+	@mkdir -p $(BUILD)/signoff
+	@status=0; pids=; \
 	for outline in $(OUTLINES); do \
+	    name=$$outline; \
 	    [ "$$outline" != default ] || outline=; \
-	    $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline || status=1; \
+	    if [ "$(OUTLINES_TOGETHER)" = 1 ]; then \
+	        $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline THREADS=$$(( ($(THREADS) + 1) / 2 )) \
+	            > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    else \
+	        $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline || status=1; \
+	    fi; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ "$(OUTLINES_TOGETHER)" = 1 ]; then \
+	    for outline in $(OUTLINES); do \
+	        echo "signoff: outline $$outline"; \
+	        grep -h "^signoff: \|^SIGNOFF\|^OWN CHECKS\|passed, .* failed$$" $(BUILD)/signoff/$$outline.log; \
+	    done; \
+	fi; \
 	exit $$status
 
 signoff-outline: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) $(SYNTH_NETLIST) $(PLACED_NETLIST)

@@ -95,12 +95,14 @@ doc-b0: $(B0_ODB) $(B0_XOR)
 	cp $(B0_XOR) $(B0_DOC)_xor.rst
 
 # Build B0 with the full sign-off, whose script judges both revisions
+# The outlines share the patched RTL and its synthesis, which are built before they start.
 signoff-outline: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)
+signoff: $(B0_SYNTH_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 # Run B0's bench with unknown macro read data
 .PHONY: xmacro-b0
 xmacro-b0: $(B0_DESIGN)
-	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(B0_DESIGN) --work $(B0_DIR)/vs/macro_x
+	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(B0_DESIGN) --work $(CHECK_DIR)/macro_x_b0
 
 # Remove the B0 build along with the rest
 .PHONY: clean-b0

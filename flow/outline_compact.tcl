@@ -27,6 +27,14 @@ set spare_firm 1
 # left that path 21 ps of slack, so A0 keeps 60 ps more on it, as it does on the next-state paths for change 1.
 set register_setup_reserve {u_regs.read_data_q\[7\]* 60}
 
+# Timing repair effort
+# On this core the repair on the extracted routes stopped with a quarter of the core free, because by the router's
+# default price of area against speed further steps cost more than they gained, and the extraction selects of
+# context 0 ended at -41.6 ps. With a price of 10 % of cell area for 1 % of the period and a higher effort, the
+# same layout ends at +42.4 ps for 0.4 % more cell area.
+set repair_area_for_speed 10
+set repair_effort high
+
 # Placement
 # A target density just above the utilization spreads the crossbars evenly, which leaves fewer crowded gcells than
 # a target of 0.70.
