@@ -113,19 +113,31 @@ proc reserve_sram_setup {} {
 }
 
 # Keep further setup slack on the paths into the registers that a metal-only change lengthens
-# Each entry of register_setup_reserve names registers and the slack in ps that their paths keep above the margin.
+# Each entry of register_setup_reserve names registers, and each of net_setup_reserve nets whose loads reach
+# registers, with the slack in ps that their paths keep above the margin. The SRAMs keep their own reserve.
 proc reserve_register_setup {} {
-  global register_setup_reserve
+  global register_setup_reserve net_setup_reserve sram_master
+  set groups {}
   foreach {pattern reserve} $register_setup_reserve {
     set cells [get_cells $pattern]
     if {[llength $cells] == 0} { error "constraints: no register matches $pattern" }
+    lappend groups $pattern $cells $reserve
+  }
+  foreach {pattern reserve} $net_setup_reserve {
+    set nets [get_nets $pattern]
+    if {[llength $nets] == 0} { error "constraints: no net matches $pattern" }
+    set cells [get_cells -of_objects [get_fanout -from $nets -endpoints_only -flat] -filter "ref_name != $sram_master"]
+    if {[llength $cells] == 0} { error "constraints: no register behind $pattern" }
+    lappend groups "the registers behind $pattern" $cells $reserve
+  }
+  foreach {name cells reserve} $groups {
     set clock_pins [get_pins -of_objects $cells -filter "is_clock"]
     tee -quiet -variable text [list report_checks -path_delay max -to $cells]
     if {![regexp -line {^\s*(-[0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $text -> uncertainty]} {
-      error "constraints: no clock uncertainty on the paths into $pattern"
+      error "constraints: no clock uncertainty on the paths into $name"
     }
     set_clock_uncertainty -setup [expr {$reserve - $uncertainty}] $clock_pins
-    puts "constraints: setup uncertainty [expr {$reserve - $uncertainty}] ps at [llength $clock_pins] clock pins of $pattern"
+    puts "constraints: setup uncertainty [expr {$reserve - $uncertainty}] ps at [llength $clock_pins] clock pins of $name"
   }
 }
 

@@ -27,6 +27,11 @@ set spare_firm 1
 # left that path 21 ps of slack, so A0 keeps 60 ps more on it, as it does on the next-state paths for change 1.
 set register_setup_reserve {u_regs.read_data_q\[7\]* 60}
 
+# Change 1 gates the four hit nets, which also reach the contexts' registers and 16 clock gates, not only the
+# table. On trial 8 those paths kept about 45 ps in A0 and B0 ended at -1.0 ps, so every register behind the hit
+# nets keeps the 60 ps that the plan gives the next-state paths.
+set net_setup_reserve {u_engine.key_hit* 60}
+
 # Timing repair effort
 # On this core the repair on the extracted routes stopped with a quarter of the core free, because by the router's
 # default price of area against speed further steps cost more than they gained, and the extraction selects of

@@ -85,6 +85,7 @@ set setup_margin 10
 set hold_margin 10
 set sram_setup_reserve 60
 set register_setup_reserve {}
+set net_setup_reserve {}
 
 # Cell area, in percent, that repair may spend for 1 % of the period, and the repair's effort; empty for the
 # router's defaults
