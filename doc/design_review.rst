@@ -348,3 +348,84 @@ scratch copy of the RTL with the fault put in.
        ``hv_ready`` held low and in twelve short patterns around vector
        completion, each vector tagged in two containers, and the RTL
        assertion ``vector_kept``.
+
+Compact outline
+---------------
+
+The specification's section on the compact outline was reviewed in the same
+way once it was written, while its layout trials ran: the outline, pin,
+feed-point, drop, spare-reach and skew sums were worked again from the
+requirements, the section and the settings. Six sums held (outline and
+aspect, starting utilization, vector pin places, feed points, the M8 gap,
+the spare grid's reach). The faults found are below, each fixed in the
+section before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The section gave M7 straps every 2.16 um over the register files
+       while the settings had 4.32 um. At 2.16 um the straps take about 79
+       of the 130 M7 tracks over a bank, and the drop it quoted (2.2% and
+       1.6%) was that of the M8 pitch of 5.0 um, which it also rejected.
+     - serious
+     - The section now gives the grid that is built (M7 every 4.32 um over
+       the banks, M8 every 5.4 um) and its estimate, 2.10% and 1.74%.
+     - Run r14 (estimates), run r15 (trial 6's router gave up over the
+       first bank at 2.16 um), and the sign-off drop of the compact
+       revisions (run r16).
+   * - C2
+     - The logic's current density was said to rise by 18%, the die's
+       ratio. The macros keep their area, so the core less the macros
+       falls from 17,954 to 14,168 um2 and the density rises by 27%.
+     - minor
+     - Corrected, with the open logic's drop by 20 um tile as measured.
+     - Run r14.
+   * - C3
+     - Release 1.0's power grid section took the macros at 20 mW, which
+       the section's 7.9 mW a register file contradicts. Sign-off adds the
+       specification's power to the macros' Liberty power: 56.1 mW on the
+       workload of run r12.
+     - minor
+     - The release 1.0 paragraph now gives the measured macro power and the
+       current a rail and a pad.
+     - Sign-off's power and drop checks (runs r12 and r16).
+   * - C4
+     - Two spare grid sites fall on the register files' channels, not four,
+       so 18 sites move off the macros.
+     - minor
+     - Corrected.
+     - The spare stage's log and ``make check-spares`` (run r16).
+   * - C5
+     - The 14.8 um reach was measured at the spare stage, before later
+       legalization, which on this core moved spare cells up to 22 um and
+       left row points 28 um from a cluster.
+     - minor
+     - The spare cells are held once the placed design is legalized, and
+       the section says so and gives the reach of the routed layout.
+     - ``make check-spares`` on the routed compact A0 and B0 (run r16).
+   * - C6
+     - The tap rule of 14 um was read as a least height of the strip above
+       the SRAMs. It is the least width of a row piece, and the strip's
+       rows are 120 um wide, so the height follows from the area goal.
+     - minor
+     - The compact section and release 1.0's floorplan text now say so.
+     - The floorplan check (no short rows, every row with taps) and
+       sign-off's placement check.
+   * - C7
+     - The 60 ps kept for change 2 on the read path of ERROR bit 7 was not
+       in the section, and the branch of change 2 that starts at the ERROR
+       read select exists in B0 only, so no reserve in A0 bounds it.
+     - minor
+     - The section lists the three reserves with their reasons. The B0-only
+       branch is left to the ECO's report of the read bit paths and B0's
+       sign-off, since an A0 reserve on the read select's own loads (ERROR
+       bits 0 to 4) would bound a different path.
+     - The ECO's read bit figure and the B0 sign-off's setup slack (run
+       r16).

@@ -1118,6 +1118,44 @@ same planned arrivals. The derivation does not depend on the outline: the
 extraction select cycle and the scan link are the same logic, and the wires
 of the compact core are no longer than release 1.0's.
 
+B0 on the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 is built on the compact A0 database by the same ECO stage (``make
+layout-b0 OUTLINE=compact``) and signed off with
+``signoff/maturin_prs_compact_b0.toml``, which freezes the compact A0 DEF.
+The compact layout is denser than release 1.0's, and its repairs leave less
+slack on the paths that the two changes lengthen, so A0 reserves it:
+
+================================  ======================================  ==========
+paths                             lengthened by                           reserve
+================================  ======================================  ==========
+into the table's pins             change 1, in L2                         60 ps
+into every register and clock     change 1, whose gated hits also reach   60 ps
+gate behind the four hit nets     16 clock gates and the contexts
+into ``read_data_q[7]``           change 2, two gates before the read     60 ps
+                                  mux of ERROR bit 7
+================================  ======================================  ==========
+
+Release 1.0 reserves the first only, and its layout left the others
+enough (128.5 ps on the read path of bit 7). On the compact layout the read
+path kept 21.4 ps without a reserve, because the register block stands in
+the strip above the table, about 180 um from the AXI4-Lite slave, and B0
+then missed by 18.0 ps there. Each reserve is a setup uncertainty on the
+clock pins of those registers while the flow repairs, so the repair keeps the
+paths 60 ps longer than the margin. The branch of change 2 that starts at
+the ERROR read select exists in B0 only, and is judged by the ECO's report
+of the read bit paths and by B0's sign-off.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The compact layout's repair may spend up to 10% of cell area for 1% of the
+period, at a higher effort than release 1.0's. With the router's defaults the
+repair on the extracted routes stopped with a quarter of the core free and
+the extraction selects of context 0 at -41.6 ps, since by its measure of
+area against speed further steps cost more than they gained (run r15).
+
 Verification
 ------------
 

@@ -14,30 +14,28 @@ threads on the working tree after commit 9bd8665.
 Trial 1
 -------
 
-The placer's routing estimate stayed high, and it raised its own target
-density twice to fit the inflated cells::
+The placer's own routing estimate stayed high: its fullest 1% of gcells
+needed 1.39 times their tracks after three rounds of cell inflation, and it
+raised its target density to 0.785 to fit the inflated cells. The first
+routes overflowed by 22,647 tracks on 9,599 gcell edges, and the router
+counted 21.0% of the die above what detailed routing can fill (6.2% on
+release 1.0), with the tightest area at (42.2, 92.3) um at the pin edge of
+the west register file. Its rip-up cleared the overflow with detours::
 
-    [INFO GPL-0047] Routing estimate: top 1% at 1.394 of the target, top 5% 1.261 horizontal, 1.064 vertical
-    [INFO GPL-0079] New target density: 0.7852
+    global route: 37.84 % of the tracks used, overflow 0
+    global route: routed: setup slow -350.2, hold slow 13.0, setup fast 252.4, hold fast -2.3, ...
+    global route: repaired: setup slow -132.2, hold slow 27.8, setup fast 299.9, hold fast 9.7, ...
 
-The first routes overflowed on 9,599 gcell edges, three times as much of the
-die as on release 1.0, and the router's rip-up cleared them with detours::
-
-    [INFO GRT-9038] Overflow of the first routes: 22647 tracks on 9599 gcell edges
-    [INFO GRT-9011] Tightest area (42.2, 92.3) (44.5, 94.6) um: 123% of what detailed routing can fill; 21.0% of the die is above 100%.
-
-The detours took setup at SS to -350.2 ps on the global routes. The worst
-path runs from ``u_ingress.empty_q[1]`` to ``u_context[1].beat_q[206]``
-through an INVx1 left by repair that drives 42.6 fF, a wire of about 200 um
-where the placement had a short one. Repair on the global routes reached
--132.2 ps.
+The worst path on the global routes runs from ``u_ingress.empty_q[1]`` to
+``u_context[1].beat_q[206]`` through an INVx1 left by repair that drives
+42.6 fF, a wire of about 200 um where the placement had a short one.
 
 Trial 2
 -------
 
 At 0.63 the placer spread the crossbars more evenly. It still raised its
 target to 0.82 as it inflated cells, but the first routes overflowed on
-7,097 edges and 12.6% of the die, close to release 1.0, and the wire was 6%
+7,097 edges and 12.6% of the die, twice release 1.0's share, and the wire was 6%
 shorter. Repair on the global routes reached -24.0 ps. The worst path is now
 an extraction select of context 0, ``window0_q[112]`` to
 ``u_crossbar.value_q[183]``, whose launch register's gated branch ends
@@ -64,11 +62,21 @@ hold at FF after repair                +10.2 ps        +9.7 ps         +0.3 ps
 The congestion maps (``make congestion-map``) show the usage of each gcell
 after the rip-up. In both outlines the fullest area lies at the pin edge of
 the west register file, and the crowded logic is the crossbar area under the
-register files. On the compact outline 9.8% of the gcells of trial 2 lie
-above 80% of their tracks, against 5.8% on release 1.0.
+register files. Of the gcells, 14.0% lie above 80% of their tracks in trial
+1 and 9.8% in trial 2, against 5.8% on release 1.0. Trial 1's map was drawn
+from a rebuild of its settings up to the repaired tree (the first build's
+folder had been reused).
+
+.. image:: images/r13_congestion_release.png
+   :width: 600
+   :alt: Congestion map of release 1.0 at global route
+
+.. image:: images/r13_congestion_trial1.png
+   :width: 600
+   :alt: Congestion map of trial 1 at global route
 
 .. image:: images/r13_congestion_trial2.png
-   :width: 800
+   :width: 600
    :alt: Congestion map of trial 2 at global route
 
 Both trials still had the drop of release 1.0's grid, estimated at 3.2% on

@@ -59,11 +59,10 @@ The compact grid took M7 straps over the register files and M8 straps every
 5.0 um (trial 3). On its global routes the estimate read 1.99% on VDD and
 1.78% on VSS.
 
-Trial 3 routed, but the router left 39 spacing violations on M8, each
-between a VDD and a VSS strap::
+Trial 3 routed, but the router left 39 spacing violations on M8, each the
+full width of the core between a VDD and a VSS strap::
 
-    Violations left: 39 Metal Spacing on M8.
-      1 at ( 4.61 3.88 ) - ( 202.21 4.78 ): pins or wires hemmed in by obstructions or supply wires
+    detail route: 39 violations left by the router
 
 At 5.0 um the 1.6 um straps of the two nets stand 0.9 um apart, and the
 technology LEF wants 1.0 um beside wires over 1 um wide that run side by side
