@@ -1098,9 +1098,10 @@ off the macros merge, which leaves 37 clusters, with two more beside the
 engine and the error register for B0. On this core the merged sites left row
 points up to 18.4 um from a cluster, under the north edge, so the spare stage
 now adds a cluster at the farthest row point until every row point is within
-15 um. That adds three, 42 clusters in all, with every row point within
-14.8 um at the spare stage. Each cluster holds the mix of release 1.0, sized
-to 2% of the instances at that stage.
+15 um. In the layout of run r16 that adds two, 41 clusters in all, with every
+row point within 14.8 um at the spare stage. Each cluster holds the mix of
+release 1.0, sized to 2% of the instances at that stage (1,107 cells, 2.01%
+of 55,211).
 
 The clusters are held in place once the placed design is legalized. Without
 that, the legalization after the clock tree and after repair moved spare

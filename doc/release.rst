@@ -3,10 +3,11 @@ Maturin-PRS release 1.0
 
 Release 1.0 delivers the header parser in two revisions, A0 and the
 metal-only stepping B0, with the hand-off views of each. The release is
-commit 00a2774 of this repository, tagged ``v1.0``. Its sign-off is run
-r12, made from a clean clone of that commit with an empty build folder. The
-commits after it add the run's record and these documents, and change
-nothing that is built.
+commit 00a2774 of this repository: check out that commit to rebuild it. A
+clone of the delivered repository carries no tags, so the commit, not a tag,
+names the release. Its sign-off is run r12, made from a clean clone of that
+commit with an empty build folder. The commits after it add the run's record
+and these documents, and change nothing that is built.
 
 Building
 --------
@@ -91,6 +92,6 @@ Estimates
 Open items
 ----------
 
-Nothing is open: ``signoff/pending`` is empty, and both revisions passed
-under the release bars. The limits of the figures above are estimates, not
+Nothing was open: the list of open items was empty, and both revisions
+passed under the release bars. The limits of the figures above are estimates, not
 open items.
