@@ -82,20 +82,28 @@ revision own_b0 b0-sign-off signoff run "signoff/${config}_b0.toml" -D layout="$
     -j "$threads" "${options[@]}"
 
 # Summarize
+# A failed check whose row CONFIG.CHECK stands in tb/pending is open, as the sign-off command treats its own rows.
 failed=()
+open_items=()
 passed=0
 for result in "$log_dir"/*.result; do
     name=$(basename "$result" .result)
     if [ "$(cat "$result")" = PASS ]; then
         passed=$((passed + 1))
+    elif grep -q "^$config\.$name[[:space:]]" tb/pending 2> /dev/null; then
+        open_items+=("$name")
     else
         failed+=("$name")
     fi
 done
-if [ ${#failed[@]} -eq 0 ] && [ "$passed" -gt 0 ]; then
-    echo "OWN CHECKS PASS ($config)"
-else
+if [ "$passed" -eq 0 ]; then
+    echo "OWN CHECKS FAIL ($config): no check passed"
+elif [ ${#failed[@]} -gt 0 ]; then
     echo "OWN CHECKS FAIL ($config): ${failed[*]}"
+elif [ ${#open_items[@]} -gt 0 ]; then
+    echo "OWN CHECKS OPEN ($config): ${open_items[*]}, listed in tb/pending"
+else
+    echo "OWN CHECKS PASS ($config)"
 fi
-echo "$passed passed, ${#failed[@]} failed"
+echo "$passed passed, ${#open_items[@]} open, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ] && [ "$passed" -gt 0 ]

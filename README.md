@@ -9,61 +9,84 @@ of 48 containers and 32 validity bits, and the vectors leave in packet order
 for the first match-action stage. Tables and registers are written over
 AXI4-Lite. The block is built flat in ASAP7 and closed at 1.06 GHz at the
 slow corner, with a metal-only B0 stepping built on the A0 database. Release
-1.0 delivers both revisions, each signed off in run r12.
+1.0 (commit 00a2774) delivers both revisions on a die of 224.64 x 112.32 um.
+Release 1.1 adds the compact outline, the same design in both revisions on a
+die of 206.82 x 103.41 um, 15% smaller, for a switch that carries 64 copies.
 
-![Floorplan of the routed A0 layout](doc/images/floorplan.png)
+![Floorplan of the routed compact A0 layout](doc/images/floorplan_compact.png)
 
-The picture shows the routed A0 layout of run r12, its cells coloured by unit,
-with the eight macros, the pins on their edges and the M9 straps
-(`make picture-floorplan`). The specification is [doc/plan.rst](doc/plan.rst),
-the ports and registers are in [doc/interface.rst](doc/interface.rst), the
-chip team's notes are in [doc/integration.rst](doc/integration.rst), and the
-release is described in [doc/release.rst](doc/release.rst).
+The picture shows the routed compact A0 layout of run r16, its cells coloured
+by unit, with the eight macros, the pins on their edges and the M9 straps
+(`make picture-floorplan OUTLINE=compact`; release 1.0's is
+[doc/images/floorplan.png](doc/images/floorplan.png)). The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the chip team's notes are in
+[doc/integration.rst](doc/integration.rst), and the releases are described in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-The figures below come from run r12, the release run, unless the last column
-names another. Its record is in [runs/](runs/README.rst): a clean clone of
+Release 1.0's figures come from run r12, its release run: a clean clone of
 commit 00a2774, with an empty build folder, built both revisions from the
 frozen RTL (commit e5ff72c) and judged each with `RELEASE=1 make signoff`,
 that is with the sign-off command's release bars, which also compare the
-run's figures with `runs/signoff.csv`.
+run's figures with `runs/signoff.csv`. The compact outline's figures come
+from run r16: the sign-off command's checks and the project's own checks on
+the compact layout that the flow of commit 3a7f705 builds from the same RTL.
+A cell names another run where it differs. The records are in
+[runs/](runs/README.rst).
 
-| target | limit | measured | run |
+| target | limit | release 1.0 (r12) | compact outline (r16) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | r12 |
-| setup at TT and FF | slack at least 0 | A0 +243.7 ps and +311.9 ps | r12 |
-| hold at FF (and SS) | slack at least 0 | +12.2 ps (+33.5 ps), A0 and B0 | r12 |
-| control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | r12 |
-| scan shift at 100 MHz | setup and hold met | +5,424.2 ps, +12.2 ps | r12 |
-| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | r12 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.257 ns against 0.32 | r12 |
-| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 35.9 ps at SS, 24.4 ps at FF | r12 |
-| outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | r12 |
-| outline goal | die area at most 25,232 um2 | 25,232 um2 (A0 and B0) | r12 |
-| utilization at the start | 48% | 47.69% at the floorplan (8,502 um2 of scan cells) | r12 |
-| pin sides | packet north, vector south, control west | as required, checked in CI | r12 |
-| layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | r12 |
-| SLVT share | at most 32% of cells | 3.0% of the routed cells | r12 |
-| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | r12 |
-| spare cells | about 2%, a cluster within 15 um | 1.99% in 55 clusters, 13.7 um | r07 |
-| line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | r12 (bench) |
-| line rate, 128-byte packets of six states | at most 6.27 | 6.000 | r12 (bench) |
-| line rate, the two alternating | at most 4.91 | 4.500 | r12 (bench) |
-| latency, cycles over 2H + 7 | at most 0 | -2 | r12 (bench) |
-| cells | about 50,000 | 50,445 at synthesis, 63,720 placed | r12 |
-| B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | r12 |
-| B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | r12 |
-| B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | r12 |
-| B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | r12 |
-| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | r12 |
+| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | A0 +33.6 ps, B0 +33.6 ps, TNS 0 |
+| setup at TT and FF | slack at least 0 | A0 +243.7 ps and +311.9 ps | A0 +251.3 ps and +304.0 ps |
+| hold at FF (and SS) | slack at least 0 | +12.2 ps (+33.5 ps), A0 and B0 | A0 +8.7 ps, B0 +10.2 ps (+27.9 ps) |
+| control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | met, in the functional mode |
+| scan shift at 100 MHz | setup and hold met | +5,424.2 ps, +12.2 ps | +5,418.6 ps, +8.7 ps |
+| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | the same constraints; sdc check in the release run |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.257 ns against 0.32 | 0 pins over |
+| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 35.9 ps at SS, 24.4 ps at FF | 38.8 ps at SS, 28.9 ps at FF |
+| outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | 206.82 x 103.41 um die |
+| outline goal | die area at most 25,232 um2 (release 1.0), 21,447 um2 (compact) | 25,232 um2 | 21,387 um2 |
+| utilization at the start | 48% (the compact outline raises it) | 47.69% at the floorplan | 60.36% at the floorplan |
+| pin sides | packet north, vector south, control west | as required, checked in CI | as required, checked in CI |
+| layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | no signal above M7 |
+| SLVT share | at most 32% of cells | 3.0% of the routed cells | 4.7% of the routed cells |
+| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | 1.79%, the worse rail (estimate, typical-only macro views) |
+| spare cells | about 2%, a cluster within 15 um | 1.73% of 63,720 in 55 clusters, 13.85 um (spare check, r16) | 1.75% of 63,258 in 41 clusters, 14.69 um |
+| line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | 3.000 |
+| line rate, 128-byte packets of six states | at most 6.27 | 6.000 | 6.000 |
+| line rate, the two alternating | at most 4.91 | 4.500 | 4.500 |
+| latency, cycles over 2H + 7 | at most 0 | -2 | -2 |
+| cells | about 50,000 | 50,445 at synthesis, 63,720 placed | 50,445 at synthesis, 63,258 placed |
+| B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | 8 |
+| B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | 20 |
+| B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | as in A0, by the ECO's check and sign-off's frozen check |
+| B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | M2 to M7 and V1 to V6 only |
+| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | A0 +134.7 ps, B0 +31.5 ps, by the router's extraction |
 
 ## What is closed and what is open
 
-Both revisions are signed off: in run r12 the sign-off command gave SIGNOFF
-PASS under its release bars for A0 (`signoff/maturin_prs.toml`) and for B0
+Release 1.0 is signed off: in run r12 the sign-off command gave SIGNOFF PASS
+under its release bars for A0 (`signoff/maturin_prs.toml`) and for B0
 (`signoff/maturin_prs_b0.toml`), and the project's own checks passed on each.
-Nothing stands in [signoff/pending](signoff/pending).
+The flow still builds release 1.0's layout unchanged: at the compact
+outline's commits its final DEF is identical to run r12's.
+
+The compact outline is built and judged, but not yet signed off as a
+release. In run r16 the sign-off command passed every check that it ran on
+the compact A0 and B0 (`signoff/maturin_prs_compact.toml` and
+`signoff/maturin_prs_compact_b0.toml`): timing at every corner and mode,
+clocks, slew and load, placement, grid, routing, drop, power, DRC, LVS,
+frozen and rebuilt. The whole release run of all four configurations
+(release 1.1) is run r17. One own check fails on the compact outline and
+stands in [tb/pending](tb/pending):
+
+* The compact A0's slow timing model (`make views OUTLINE=compact`) is up to
+  9.1 ps optimistic for hold and 10.3 ps pessimistic for setup on 21 figures
+  of `s_axil_wdata` and `s_axil_wstrb`, against the check's 1.0 ps and
+  10.0 ps. Every other port lies within 1.2 ps, and the written SDCs read
+  back within tolerance. The cause is not found yet.
 
 * The RTL is complete at full size (two contexts, six extractors a context,
   48 containers, four table SRAMs and four register files) and frozen at
