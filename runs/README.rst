@@ -125,6 +125,42 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 10,014.9
+   * - r13
+     - e5ff72c (frozen), compact outline
+     - global route, trials 1 and 2 (placement density 0.70 and 0.63)
+     - -132.2, -24.0 (global routes, repaired)
+     -
+     - +9.7, +0.3 (FF)
+     - 0 after rip-up (22,647 and 16,719 tracks at first)
+     -
+     - 9,872.9, 9,834.1
+   * - r14
+     - e5ff72c (frozen), compact outline
+     - drop estimates of grid variants; trial 3 routed with 39 M8 spacing violations
+     - +29.4 (global routes, trial 3)
+     - 0
+     -
+     - 0
+     - 39 (router)
+     -
+   * - r15
+     - e5ff72c (frozen), compact outline
+     - routed trials 5 to 8; sign-off's slack, electrical and clocks on trial 5
+     - +25.8 (trial 5, sign-off); +42.4 (trial 8, router)
+     - 0
+     - +9.8 (trial 5, sign-off, FF)
+     - 0
+     - 0 (router, trials 5, 7, 8); 879 (trial 6)
+     - 9,926.2 (trial 5), 9,968.9 (trial 8)
+   * - r16
+     - e5ff72c, and B0 with its patch, compact outline
+     - layout of 3a7f705 to GDS, B0 ECO, sign-off's checks in parts with --record, own checks: all pass but the compact views
+     - +33.6 (SS, sign-off); B0 +33.6
+     - 0
+     - +8.7 (FF, shift); B0 +10.2
+     - 0
+     - 0
+     - 9,996.0
 
 The records:
 
@@ -147,8 +183,18 @@ The records:
   derived in the plan and the tree built to it.
 * r12_release_signoff.rst: the release run of release 1.0, both revisions
   signed off under the release bars.
+* r13_compact_placement.rst: the first placements of the compact outline,
+  their congestion and the placement density.
+* r14_compact_grid.rst: the drop estimate, the grid variants of the compact
+  outline and the M8 spacing.
+* r15_compact_timing.rst: the compact outline's routed trials, the B0 and
+  spare-cell faults found on them, and the repair's price and effort.
+* r16_compact_signoff.rst: the compact layout judged by the sign-off
+  command in parts and by the project's own checks, and the spare check of
+  release 1.0's layouts.
 
-``signoff.csv`` holds the main figures of both revisions, written by the
-sign-off command with ``--record``: those of run r09, with the slack, cell
-area and wire length renewed on the layout of run r11 before run r12, which
-found every figure within 2% of them.
+``signoff.csv`` holds the main figures of every configuration, written by
+the sign-off command with ``--record``: release 1.0's of run r09, with the
+slack, cell area and wire length renewed on the layout of run r11 before run
+r12, which found every figure within 2% of them, and the compact outline's
+of run r16.
