@@ -81,10 +81,13 @@ The views check times the slow model in a wrapper against the routed block.
 At ``s_axil_wdata`` and ``s_axil_wstrb`` the model asks up to 9.1 ps less of
 an input's hold and up to 10.3 ps more of its setup than the block, against
 the check's 1.0 ps and 10.0 ps; every other port lies within 1.2 ps, as on
-release 1.0. The shift of both bounds by about the same amount points at the
-clock arrival that the model gives these inputs' registers, which sit on a
-gated branch of the control clock, but the cause was not found, and the miss
-stands in ``tb/pending``.
+release 1.0. These ports' nets are long: ``s_axil_wdata[16]`` drives 22.2 fF
+from its pin to its input buffer, at 135.7 ps of slew at SS, against 3.5 fF
+and 25.5 ps on release 1.0's layout, because the layout placed the input
+buffers of the write data near the slave's registers rather than at the
+pins. At such slews the model's tables and the block's own timing part by
+about 9 ps. The miss stands in ``tb/pending``; holding each input buffer at
+its pin is the fix to try, and needs a new layout.
 
 The spare check was also run on release 1.0's routed A0 and B0 of run r12:
 1,100 spare cells, 1.73% of 63,720, in 55 clusters, 275 flops on 44 leaves

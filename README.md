@@ -85,8 +85,11 @@ stands in [tb/pending](tb/pending):
 * The compact A0's slow timing model (`make views OUTLINE=compact`) is up to
   9.1 ps optimistic for hold and 10.3 ps pessimistic for setup on 21 figures
   of `s_axil_wdata` and `s_axil_wstrb`, against the check's 1.0 ps and
-  10.0 ps. Every other port lies within 1.2 ps, and the written SDCs read
-  back within tolerance. The cause is not found yet.
+  10.0 ps. Those ports drive about 20 fF of wire to input buffers that
+  the layout placed far from their pins (under 4 fF on release 1.0), at up
+  to 136 ps of slew, and there the model and the timer part. Every other
+  port lies within 1.2 ps, and the written SDCs read back within tolerance.
+  Holding each input buffer at its pin is the fix to try.
 
 * The RTL is complete at full size (two contexts, six extractors a context,
   48 containers, four table SRAMs and four register files) and frozen at
