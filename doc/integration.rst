@@ -4,8 +4,9 @@ Maturin-PRS integration notes
 Maturin-PRS is the header parser of one 200GbE ingress port, and the switch
 carries 64 copies of it, one for each port. It is delivered as a hardened
 block in ASAP7 of 224.64 x 112.32 um (25,232 um2) with its own power grid up
-to M9. The figures on this page come from the release run r12 unless they
-name another run. This page tells you what the chip must provide around each copy and
+to M9, and from release 1.1 also in a compact outline of 206.82 x 103.41 um
+(21,387 um2), described at the end of this page. The figures on this page
+come from the release run r12 unless they name another run. This page tells you what the chip must provide around each copy and
 what you get with it. The ports, registers and parse rules are given in the
 interface specification, and the design in the specification.
 
@@ -360,3 +361,62 @@ The kit's scan flip-flops have an inverting output only, and each one feeds
 the next through it. A bit therefore comes out of a chain inverted once for
 every flip-flop that it passes. The order and length of each chain come with
 the netlist.
+
+Compact outline
+---------------
+
+Release 1.1 adds the same block on a die 15% smaller, for a switch that
+pays for 64 copies: 206.82 x 103.41 um (21,387 um2), again twice as wide as
+tall, in A0 and B0. Its ports, pin edges and pin order, clocks, resets,
+modes, budgets, registers and scan chains are those above, and this section
+gives only what differs. The specification's section on the compact outline
+derives its outline, grid and reserves.
+
+=====================================  ==========================================
+item                                   compact outline
+=====================================  ==========================================
+views of A0                            ``make views OUTLINE=compact``, in
+                                       ``build/compact/layout/views/``
+views of B0                            ``make views-b0 OUTLINE=compact``, in
+                                       ``build/compact/layout_b0/views/``
+sign-off configurations                ``signoff/maturin_prs_compact.toml`` and
+                                       ``signoff/maturin_prs_compact_b0.toml``
+die                                    206.82 x 103.41 um, core inset 1.08 um
+scan chains                            16, of 660 or 661 flip-flops
+=====================================  ==========================================
+
+The view files have the same names as release 1.0's, since the top module
+is the same, so keep the two outlines' views in folders of their own. The
+compact LEF differs from release 1.0's in its size and pin places, and the
+A0 and B0 LEF files of the compact outline are identical to each other.
+
+The bump model is that of release 1.0: a 40 um array for each rail centred
+on the core, VDD 10 um below and left of the centre and VSS 10 um above and
+right of it. On the compact core that puts 15 bumps of each rail over the
+block, VDD columns at x 13.41 to 173.41 um and rows at y 1.71, 41.71 and
+81.71 um (die coordinates), and 65 feed points on each rail's M9 straps.
+In run r16 the compact block drew 82.1 mW on the same workload, of which the
+macros took 56.1 mW and the clock tree 9.8 mW, and its static drop was
+1.79% on VDD (12.6 mV) and 1.61% on VSS, against the same 3% share. The
+grid over the register files is denser than release 1.0's (see the
+specification), so the drop is lower despite the smaller area.
+
+=======================  ============================  ============================
+figure                   release 1.0, 64 blocks        compact, 64 blocks
+=======================  ============================  ============================
+die area                 25,232 um2, 1.615 mm2         21,387 um2, 1.369 mm2
+standard cells placed    63,720, 4,078,080             63,258, 4,048,512
+power at TT, workload    82.4 mW, 5.28 W               82.1 mW, 5.25 W
+=======================  ============================  ============================
+
+The compact outline saves 0.246 mm2 of the switch, 15.2% of the blocks'
+area, at the same power. Its timing at the ports is that of release 1.0's
+budgets, and its views are built and checked the same way. In run r16 the
+written SDCs of the compact A0 read back within 2.3 ps of the project's own
+at both corners. Its slow timing model asks up to 9.1 ps less hold and
+10.3 ps more setup than the block at ``s_axil_wdata`` and ``s_axil_wstrb``,
+whose pins drive long wires to their input buffers in this layout. Every
+other port lies within 1.2 ps. Until that is mended, add 10 ps of hold
+margin at those inputs when you time the AXI4-Lite write channel against
+the compact model; the channel's budget of 1,040 ps in each direction and
+its multicycle timing leave ample room.
