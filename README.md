@@ -147,7 +147,11 @@ build, and passes only if the project's own check fails on each (run r12:
 | `slvt_heavy_netlist` | every cell of the routed A0 netlist made SLVT | the SLVT share |
 | `moved_feed_point` (patch) | one VDD feed point of the sign-off configuration moved 2 um | the feed point check |
 | `unreset_hv_valid` (patch) | the register behind `hv_valid` kept through a core reset | the four-state reset simulation |
+| `moved_spare_cluster` | the cells of spare cluster 0 moved 100 um east in the routed A0 DEF | the spare cell check |
 | `b0_base_layer_shape` | a 1 um square of Active drawn into B0's GDS | the layer XOR |
+
+The compact outline's configurations plant the same faults in its own
+layouts, with `moved_feed_point_compact.patch` against its own feed points.
 
 The scripts and patches are in [tests/cases/faults/](tests/cases/faults/).
 Some checks have no fault entry. A moved instance in B0 is judged by
@@ -177,20 +181,28 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis, the layout through placement, the early sign-off of the
-placed design, the scan shift and reset simulations of the placed netlist,
-the equivalence check of that netlist against the RTL, the floorplan and scan
-check, and the reset simulation and the bench runs with unknown macro read
-data on the RTL. `make layout` builds the routed database, DEF, netlist,
-parasitics and GDS under `build/layout`. `make views` and `make views-b0`
-write the hand-off views of each revision, which
-[doc/integration.rst](doc/integration.rst) lists. `make signoff` rebuilds
-both revisions from a clean checkout and runs the sign-off command and the
-project's own checks on each. `RECORD=1` also writes their figures into
-`runs/signoff.csv`, and `RELEASE=1` judges by the release bars and compares
-the figures with that file. The command takes one of the two in a run, not
-both. The B0
-targets are described in [doc/b0.rst](doc/b0.rst).
+checks, synthesis, and for each outline the layout through placement, the
+early sign-off of the placed design, the floorplan and scan check and the
+equivalence check of the placed netlist against the RTL, then the scan shift
+and reset simulations of release 1.0's placed netlist, and the reset
+simulation and the bench runs with unknown macro read data on the RTL. CI
+took 532 s on a clean clone of commit 88a1c66 on this machine, with other
+runs beside it, within the 20 minutes that the requirements aim at. It stops
+at placement: the compact outline's routed layout, its B0 and their views
+are built and judged by `make signoff`.
+
+`make layout` builds release 1.0's routed database, DEF, netlist,
+parasitics and GDS under `build/layout`, and `make layout OUTLINE=compact`
+the compact outline's under `build/compact/layout`; every layout target
+takes `OUTLINE=compact`. `make views` and `make views-b0` write the hand-off
+views of each revision, which [doc/integration.rst](doc/integration.rst)
+lists. `make signoff` rebuilds both outlines and both revisions of each from
+a clean checkout and runs the sign-off command and the project's own checks
+on all four configurations (`OUTLINES=compact` limits it to one outline).
+`RECORD=1` also writes their figures into `runs/signoff.csv`, and `RELEASE=1`
+judges by the release bars and compares the figures with that file. The
+command takes one of the two in a run, not both. The B0 targets are
+described in [doc/b0.rst](doc/b0.rst).
 
 The project needs these tools on the path:
 
@@ -211,13 +223,13 @@ the checkout if you want builds to survive a fresh clone.
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
 | `macros/` | simulation models of the two memory macros |
-| `model/`, `tb/` | the reference model, the self-checking testbench and the macro models with unknown read data |
+| `model/`, `tb/` | the reference model, the self-checking testbench, the macro models with unknown read data and the list of open items |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout's stages from floorplan to GDS, the B0 ECO stage, the hand-off views and the pictures |
+| `flow/` | the layout's stages from floorplan to GDS, the settings of each outline, the B0 ECO stage, the hand-off views, the drop estimate and the pictures |
 | `eco/` | the B0 patch of the RTL and its make targets |
 | `tools/` | the tool commands, the synthesis script and the tools guide |
 | `scripts/` | the project's own checks and the CI and sign-off sequences |
 | `tests/cases/` | the faults that sign-off plants in a copy of the project |
-| `signoff/` | the sign-off configurations, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of both outlines and the locked limits |
 | `doc/` | specification, interface, review table, integration notes, B0 and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
