@@ -1,7 +1,7 @@
 # Router options of the layout stages
 
 proc router_options {} {
-  global repair_area_for_speed repair_effort
+  global repair_area_for_speed repair_effort input_buffers_at_pins
 
   # Let timing repair spend more cell area for each step of speed, where the outline's settings ask for it
   if {$repair_area_for_speed ne ""} {
@@ -11,5 +11,10 @@ proc router_options {} {
   # Run more rounds of optimization, where the settings ask for it
   if {$repair_effort ne ""} {
     set_effort $repair_effort
+  }
+
+  # Keep each input's buffer at its pin, where the settings ask for it
+  if {$input_buffers_at_pins} {
+    set_opt_config -keep_port_buffers 1
   }
 }
