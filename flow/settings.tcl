@@ -91,6 +91,7 @@ set net_setup_reserve {}
 # router's defaults
 set repair_area_for_speed {}
 set repair_effort {}
+set input_buffers_at_pins 0
 
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15
