@@ -100,3 +100,19 @@ Not run here: the design, coverage, mutant, gate simulation, equivalence,
 structure, crossing, corner, parasitic, sdc and fault checks of the sign-off
 command, the bench with unknown macro data on the compact netlists, and the
 compact B0's views. Run r17 runs them all.
+
+A trial after this run
+----------------------
+
+The compact settings with input buffers held at their pins (``set
+input_buffers_at_pins 1`` in a copy of the outline's settings, commit
+0478afb) were built to GDS and their views checked. The write data pins
+then drive 0.9 to 2.8 fF to their buffers, and the layout ended at +30.2 ps
+by the router's extraction. The slow model's check at the AXI4-Lite write
+data was not reached, because the constraints check ahead of it now failed:
+the written SDCs read back 4.6 to 4.7 ps off the project's at SS at the
+packet input, vector output and ``ctl_clk_en`` interfaces, against the
+check's 3.5 ps, where the reference register that one written file names
+for both corners lies further from the mean than in the other layouts. The
+compact outline keeps the settings of run r16, and both misses stay for the
+next change.
