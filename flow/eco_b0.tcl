@@ -339,10 +339,22 @@ set inverter [driver [[$read_flop findITerm D] getNet]]
 expect_master $inverter INV* "the driver of [$read_flop getName]/D"
 set read_mux [driver [[$inverter findITerm A] getNet]]
 expect_master $read_mux OA33* "the read mux of [$read_flop getName]"
-if {[[$read_mux findITerm A2] getNet] ne [[$read_flop findITerm QN] getNet]} {
-  error "eco: [$read_mux getName] does not hold [$read_flop getName] on A2"
+set hold_nets [lmap pin {A1 A2 A3} {[$read_mux findITerm $pin] getNet}]
+if {[[$read_flop findITerm QN] getNet] ni $hold_nets} {
+  error "eco: [$read_mux getName] does not hold [$read_flop getName] on its A inputs"
 }
-set read_value_n [[$read_mux findITerm B1] getNet]
+
+# Take as the read value the one B input that feeds nothing else, since the other two are read controls that every
+# bit shares. Timing repair may swap the mux's B pins: on the compact layout the value came on B3.
+set read_pins {}
+foreach pin {B1 B2 B3} {
+  set net [[$read_mux findITerm $pin] getNet]
+  if {[llength [$net getITerms]] == 2} { lappend read_pins $pin }
+}
+if {[llength $read_pins] != 1} { error "eco: [$read_mux getName] has [llength $read_pins] B inputs of its own, not one" }
+set read_pin [lindex $read_pins 0]
+set read_value_n [[$read_mux findITerm $read_pin] getNet]
+puts "eco: read value of bit 7 on [$read_mux getName]/$read_pin"
 
 # Build the sticky bit on a spare flop beside the clear strobe
 # The flop stores the bit and gives it inverted on QN, which also carries on the scan chain it already sits on.
@@ -380,7 +392,7 @@ add_gate 2 "STACK_OVERFLOW on an ERROR read" NOR2x1 $point [list A $error_select
 set read_value_n_b0 [new_net b0_read_value_7_n]
 add_gate 2 "read data bit 7 with STACK_OVERFLOW, active low" NOR2x1 $point [list A $read_value B $error_read] \
   $read_value_n_b0
-connect_pin $read_mux B1 $read_value_n_b0
+connect_pin $read_mux $read_pin $read_value_n_b0
 
 # Hold each change to the gate limit
 foreach change {1 2} {
