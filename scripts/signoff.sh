@@ -77,9 +77,15 @@ revision() {
     grep -h "^SIGNOFF" "$log_dir/$name.log" || true
 }
 
-revision own_a0 sign-off signoff run "signoff/$config.toml" -D layout="$layout" -j "$threads" "${options[@]}"
-revision own_b0 b0-sign-off signoff run "signoff/${config}_b0.toml" -D layout="$layout_b0" -D start="$layout" \
-    -j "$threads" "${options[@]}"
+# REVISIONS names the revisions to judge, both by default
+revisions=${REVISIONS:-a0 b0}
+if [[ " $revisions " == *" a0 "* ]]; then
+    revision own_a0 sign-off signoff run "signoff/$config.toml" -D layout="$layout" -j "$threads" "${options[@]}"
+fi
+if [[ " $revisions " == *" b0 "* ]]; then
+    revision own_b0 b0-sign-off signoff run "signoff/${config}_b0.toml" -D layout="$layout_b0" -D start="$layout" \
+        -j "$threads" "${options[@]}"
+fi
 
 # Summarize
 # A failed check whose row CONFIG.CHECK stands in tb/pending is open, as the sign-off command treats its own rows.
