@@ -96,7 +96,8 @@ doc-b0: $(B0_ODB) $(B0_XOR)
 
 # Build B0 with the full sign-off, whose script judges both revisions
 # The outlines share the patched RTL and its synthesis, which are built before they start.
-signoff-outline: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST)
+# The layer XOR is made first as well, since B0's sign-off compares it while its own checks run beside it.
+signoff-outline: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST) $(B0_XOR)
 signoff: $(B0_SYNTH_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 # Run B0's bench with unknown macro read data
