@@ -1,5 +1,98 @@
-Maturin-PRS release 1.0
-=======================
+Maturin-PRS releases
+====================
+
+Each release is named by the commit of this repository that its release run
+built from a clean clone. A clone carries no tags, so check out the commit to
+rebuild a release.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the compact outline: the same frozen RTL (commit e5ff72c),
+bench and function in A0 and B0 on a die of 206.82 x 103.41 um (21,387 um2),
+15% smaller than release 1.0's, with release 1.0's two revisions unchanged.
+The release is commit 1ce7603. Its sign-off is split over two runs from
+clean clones with empty build folders, both under the release bars. Run r17
+judged all four configurations at commit ffc00a0 and found a fault in the
+compact B0's ECO; run r18 judged the compact B0 again at commit 1ce7603,
+which fixes it. At commit 1ce7603 the other three configurations build
+exactly as in run r17 (the same final DEFs), so their verdicts of run r17
+stand for it. The commits after 1ce7603 add the runs' records and these
+documents, and change nothing that is built.
+
+Building
+~~~~~~~~
+
+Release 1.0's commands build release 1.0's outline as before, and its final
+DEF is identical to run r12's. ``OUTLINE=compact`` selects the compact
+outline, whose builds go to ``build/compact``:
+
+=========================================  ==========================================
+command                                    result
+=========================================  ==========================================
+``make layout OUTLINE=compact``            compact A0 from the RTL to GDS in
+                                           ``build/compact/layout``
+``make layout-b0 OUTLINE=compact``         compact B0 in ``build/compact/layout_b0``
+``make views OUTLINE=compact``,            the hand-off views of each compact
+``make views-b0 OUTLINE=compact``          revision
+``RELEASE=1 make signoff``                 both outlines, each with its B0, built,
+                                           their views checked and all four judged
+                                           under the release bars
+=========================================  ==========================================
+
+Configurations
+~~~~~~~~~~~~~~
+
+==========================================  ==========================================
+configuration                               revision
+==========================================  ==========================================
+``signoff/maturin_prs.toml``                release 1.0's A0
+``signoff/maturin_prs_b0.toml``             release 1.0's B0
+``signoff/maturin_prs_compact.toml``        the compact A0, with the locked limits of
+                                            ``signoff/maturin_prs_compact.limits.toml``
+``signoff/maturin_prs_compact_b0.toml``     the compact B0, frozen on the compact A0
+==========================================  ==========================================
+
+Sign-off
+~~~~~~~~
+
+=====================================  ======  ===========================================
+configuration                          run     verdict
+=====================================  ======  ===========================================
+release 1.0's A0                       r17     SIGNOFF PASS, 30 checks passed; frozen,
+                                               antenna, rebuilt and levels not
+                                               applicable
+release 1.0's B0                       r17     SIGNOFF PASS, 32 checks passed; antenna and
+                                               levels not applicable
+the compact A0                         r17     SIGNOFF PASS, 29 checks passed; lock,
+                                               frozen, antenna, rebuilt and levels not
+                                               applicable
+the compact B0                         r17     SIGNOFF FAIL: gatesim, equiv, rtl (the
+                                               ECO's fault) and rebuilt (a race in the
+                                               sign-off sequence)
+the compact B0                         r18     SIGNOFF PASS, 32 checks passed; antenna and
+                                               levels not applicable
+=====================================  ======  ===========================================
+
+The project's own checks passed on each configuration but the compact
+outline's hand-off views, whose slow timing model misses at the AXI4-Lite
+write data inputs (see Open items), and in run r17 the compact B0's
+equivalence and unknown-macro runs, which the fix mends (run r18).
+
+Open items
+~~~~~~~~~~
+
+* ``maturin_prs_compact.views`` and ``maturin_prs_compact.b0-views`` in
+  ``tb/pending``: the compact slow timing model asks up to 9.1 ps less hold
+  and 10.3 ps more setup than the block at ``s_axil_wdata`` and
+  ``s_axil_wstrb``, whose pins drive long wires to their input buffers in
+  this layout. The integration notes say how to time those inputs until it
+  is mended.
+* Release 1.1 is not yet signed off by a single run of all four
+  configurations at its own commit, which takes about three hours.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers the header parser in two revisions, A0 and the
 metal-only stepping B0, with the hand-off views of each. The release is
@@ -10,7 +103,7 @@ commit with an empty build folder. The commits after it add the run's record
 and these documents, and change nothing that is built.
 
 Building
---------
+~~~~~~~~
 
 From a clean checkout, with the tools that the README names:
 
@@ -27,7 +120,7 @@ release sign-off          both revisions built, their views checked and both
 ========================  ====================================================
 
 Revisions
----------
+~~~~~~~~~
 
 =========  ==========================================  =====================================
 revision   built from                                  sign-off configuration
@@ -45,7 +138,7 @@ XOR are in the revision B0 document, and run r12's sign-off compared both
 with the files that its own ECO and XOR wrote.
 
 Sign-off
---------
+~~~~~~~~
 
 ``RELEASE=1 make signoff THREADS=10`` rebuilt both revisions and
 gave:
@@ -67,7 +160,7 @@ checks of the hand-off views. Every figure lay within 2% of the record in
 table the targets against them.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` and ``make views-b0`` write, for each revision, the GDS, the
 LEF abstract, Liberty timing models at the slow and fast corners, the routed
@@ -77,7 +170,7 @@ Run r12 built both sets inside the sign-off run, and both checks passed.
 The integration notes list the files and say how to use them.
 
 Estimates
----------
+~~~~~~~~~
 
 * The SRAM and register-file macros have typical-only timing views. Paths
   that touch them carry a 10% derate in place of 5%, and their timing is an
@@ -90,7 +183,7 @@ Estimates
   abstracts only.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing was open: the list of open items was empty, and both revisions
 passed under the release bars. The limits of the figures above are estimates, not

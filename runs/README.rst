@@ -161,6 +161,24 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,996.0
+   * - r17
+     - e5ff72c, and B0 with its patch, both outlines
+     - release run: clean checkout of ffc00a0 to GDS, views, whole sign-off of all four under the release bars: SIGNOFF PASS for both release 1.0 revisions and the compact A0, FAIL for the compact B0
+     - +58.2 (SS, release 1.0), +33.6 (SS, compact)
+     - 0
+     - +12.2, +8.7 (FF)
+     - 0
+     - 0
+     - 10,014.9, 9,996.0
+   * - r18
+     - e5ff72c with the B0 patch, compact outline
+     - clean checkout of 1ce7603 to GDS, whole sign-off of the compact B0 under the release bars: SIGNOFF PASS
+     - +26.8 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 9,996.0
 
 The records:
 
@@ -192,6 +210,10 @@ The records:
 * r16_compact_signoff.rst: the compact layout judged by the sign-off
   command in parts and by the project's own checks, and the spare check of
   release 1.0's layouts.
+* r17_release_signoff.rst: the release run of release 1.1, and the fault of
+  the compact B0's ECO that it found.
+* r18_compact_b0_signoff.rst: the compact B0 signed off again with the ECO
+  fixed.
 
 ``signoff.csv`` holds the main figures of every configuration, written by
 the sign-off command with ``--record``: release 1.0's of run r09, with the

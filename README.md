@@ -31,14 +31,15 @@ commit 00a2774, with an empty build folder, built both revisions from the
 frozen RTL (commit e5ff72c) and judged each with `RELEASE=1 make signoff`,
 that is with the sign-off command's release bars, which also compare the
 run's figures with `runs/signoff.csv`. The compact outline's figures come
-from run r16: the sign-off command's checks and the project's own checks on
-the compact layout that the flow of commit 3a7f705 builds from the same RTL.
-A cell names another run where it differs. The records are in
+from run r16, the sign-off command's checks and the project's own checks on
+the compact layout that the flow of commit 3a7f705 builds from the same RTL,
+confirmed by the release runs r17 (compact A0) and r18 (compact B0, whose
+ECO was fixed after r17). A cell names another run where it differs. The records are in
 [runs/](runs/README.rst).
 
 | target | limit | release 1.0 (r12) | compact outline (r16) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | A0 +33.6 ps, B0 +33.6 ps, TNS 0 |
+| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | A0 +33.6 ps, B0 +26.8 ps (r18), TNS 0 |
 | setup at TT and FF | slack at least 0 | A0 +243.7 ps and +311.9 ps | A0 +251.3 ps and +304.0 ps |
 | hold at FF (and SS) | slack at least 0 | +12.2 ps (+33.5 ps), A0 and B0 | A0 +8.7 ps, B0 +10.2 ps (+27.9 ps) |
 | control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | met, in the functional mode |
@@ -63,33 +64,36 @@ A cell names another run where it differs. The records are in
 | B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | 20 |
 | B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | as in A0, by the ECO's check and sign-off's frozen check |
 | B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | M2 to M7 and V1 to V6 only |
-| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | A0 +134.7 ps, B0 +31.5 ps, by the router's extraction |
+| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | A0 +134.7 ps, B0 +31.4 ps (r18), by the router's extraction |
 
 ## What is closed and what is open
 
-Release 1.0 is signed off: in run r12 the sign-off command gave SIGNOFF PASS
-under its release bars for A0 (`signoff/maturin_prs.toml`) and for B0
-(`signoff/maturin_prs_b0.toml`), and the project's own checks passed on each.
-The flow still builds release 1.0's layout unchanged: at the compact
-outline's commits its final DEF is identical to run r12's.
+Release 1.0 is signed off (run r12) and rebuilds unchanged: its final A0 and
+B0 DEFs at this commit are identical to run r12's.
 
-The compact outline is built and judged, but not yet signed off as a
-release. In run r16 the sign-off command passed every check that it ran on
-the compact A0 and B0 (`signoff/maturin_prs_compact.toml` and
-`signoff/maturin_prs_compact_b0.toml`): timing at every corner and mode,
-clocks, slew and load, placement, grid, routing, drop, power, DRC, LVS,
-frozen and rebuilt. The whole release run of all four configurations
-(release 1.1) is run r17. One own check fails on the compact outline and
-stands in [tb/pending](tb/pending):
+Release 1.1 adds the compact outline. Its release run r17, from a clean
+clone of commit ffc00a0 under the release bars, gave SIGNOFF PASS for
+release 1.0's A0 and B0 and for the compact A0, and SIGNOFF FAIL for the
+compact B0, whose ECO had taken a wrong net on the compact layout. The ECO
+was fixed, and run r18, from a clean clone of commit 1ce7603 under the
+release bars, gave the compact B0 SIGNOFF PASS. The fix changes no other
+configuration's build. So every configuration has a SIGNOFF PASS under the
+release bars, but not all four in one run: a single release run of commit
+1ce7603, about three hours, is still to be made.
 
-* The compact A0's slow timing model (`make views OUTLINE=compact`) is up to
-  9.1 ps optimistic for hold and 10.3 ps pessimistic for setup on 21 figures
-  of `s_axil_wdata` and `s_axil_wstrb`, against the check's 1.0 ps and
-  10.0 ps. Those ports drive about 20 fF of wire to input buffers that
+Two own checks fail and stand in [tb/pending](tb/pending), one on each
+compact revision's hand-off views:
+
+* The compact slow timing model (`make views OUTLINE=compact`) asks up to
+  9.1 ps less hold and 10.3 ps more setup than the routed block at 21
+  figures of `s_axil_wdata` and `s_axil_wstrb`, against the check's 1.0 ps
+  and 10.0 ps. Those ports drive about 20 fF of wire to input buffers that
   the layout placed far from their pins (under 4 fF on release 1.0), at up
   to 136 ps of slew, and there the model and the timer part. Every other
   port lies within 1.2 ps, and the written SDCs read back within tolerance.
-  Holding each input buffer at its pin is the fix to try.
+  A trial that held the input buffers at their pins cut that wire under
+  3 fF but moved the written SDCs 4.7 ps off at three interfaces (run r16).
+  The integration notes say how to time those inputs meanwhile.
 
 * The RTL is complete at full size (two contexts, six extractors a context,
   48 containers, four table SRAMs and four register files) and frozen at
@@ -120,26 +124,23 @@ stands in [tb/pending](tb/pending):
 
 ### Checks that sign-off did not apply
 
-In run r12 the sign-off command ran every one of its checks on each
-revision and gave these as not applicable, with the reasons that it printed:
+In runs r17 and r18 the sign-off command ran every one of its checks on each
+configuration and gave these as not applicable, with the reasons that it
+printed:
 
-| check | revision | the command's reason | in plain words |
+| check | configurations | the command's reason | in plain words |
 | --- | --- | --- | --- |
-| antenna | A0, B0 | the kit has no antenna rules | ASAP7 sets no antenna ratios, so nothing is checked; nothing stands in |
-| levels | A0, B0 | no macro is a hardened block with a gds and no netlist | the block is flat; its macros are the kit's SRAM and register-file abstracts, not blocks of this project |
-| frozen | A0 | the configuration freezes nothing | A0 is the first layout and has no earlier database to match; B0's configuration freezes A0 and its frozen check passed |
-| rebuilt | A0 | no [[rebuilt]] view is listed | the repository commits no built view of A0 (GDS, LEF, Liberty and netlists are built, not committed); B0's configuration compares the committed spare list and XOR result, and that check passed |
-
-Run r09 also gave lock, faults and record as not applicable. In run r12 the
-lock check ran in the release clone and passed, both configurations planted
-their faults, and the release bars compared every figure with the record,
-which passed.
+| antenna | all four | the kit has no antenna rules | ASAP7 sets no antenna ratios, so nothing is checked; nothing stands in |
+| levels | all four | no macro is a hardened block with a gds and no netlist | the block is flat; its macros are the kit's SRAM and register-file abstracts, not blocks of this project |
+| frozen | both A0s | the configuration freezes nothing | an A0 is the first layout and has no earlier database to match; each B0's configuration freezes its A0, and those frozen checks passed |
+| rebuilt | both A0s | no [[rebuilt]] view is listed | the repository commits no built view of an A0 (GDS, LEF, Liberty and netlists are built, not committed); each B0's configuration compares the committed spare list and XOR result |
+| lock | the compact A0 in r17 | there is no ../shared/lock | the clone stood where the locked files were not reachable when that run began; the lock check ran and passed in the three later configurations of r17 and in r18 |
 
 ### Faults planted on every whole run
 
 Each whole sign-off run plants these faults in a copy of the project and its
-build, and passes only if the project's own check fails on each (run r12:
-4 of 4 caught on A0 and 1 of 1 on B0).
+build, and passes only if the project's own check fails on each (run r17:
+5 of 5 caught on each A0; each B0's one fault in runs r17 and r18).
 
 | fault | what is planted | the check that must fail |
 | --- | --- | --- |
@@ -166,13 +167,14 @@ sign-off helper. The bench's faults are sign-off's mutants.
 ### Estimates and limits of the figures
 
 The macros have typical-only timing views, so paths that touch them carry a
-10% derate and are estimates. Their power is what the requirements give
-(3 mW for each 256x128 SRAM and 2 mW for each 64x64 register file), so the
-power and the static drop are estimates too. The drop of VDD, 2.86% against
-3%, leaves the thinnest margin of all targets. CI took 539 s on a clean
-clone of commit 7280d25 on this machine, within the 20 minutes that the
-requirements aim at (run r10 gives the cause of the earlier 30 minutes and
-the fix).
+10% derate and are estimates. Their power is what the requirements give on
+top of their Liberty power (3 mW for each 256x128 SRAM and 2 mW for each
+64x64 register file), so the power and the static drop are estimates too.
+On release 1.0 the drop of VDD, 2.86% against 3%, leaves the thinnest
+margin of all targets; the compact outline's denser grid over the register
+files brings it to 1.79%. On the compact outline the thinnest margins are
+the clock skew (38.8 ps at SS against 40 ps), the spare reach (14.69 um
+against 15 um) and hold at FF in shift mode (+8.7 ps).
 
 ## Building and testing
 
