@@ -113,16 +113,21 @@ The compact outline's B0 is built by the same ECO stage from the compact A0
 database (``make layout-b0 OUTLINE=compact``, in ``build/compact/layout_b0``)
 and signed off with ``signoff/maturin_prs_compact_b0.toml``, which freezes
 the compact A0 DEF and names its own sticky-bit flop. The ECO finds the same
-nets and hooks, and in run r16 it used 8 spare cells for change 1 and 20 for
-change 2, moved no instance and left every clock net as in A0. Only 57 nets
-were rerouted, and the router left no violation.
+nets and hooks, following buffers and pairs of inverters that repair put on
+them, and takes the read value of ERROR bit 7 as the one input of its read
+mux that feeds nothing else, since repair may swap the mux's inputs (on the
+compact layout it had, and the first compact B0 read STACK_OVERFLOW as 0,
+run r17). It used 8 spare cells for change 1 and 20 for change 2, moved no
+instance and left every clock net as in A0, and the router left no
+violation on the 57 nets it rerouted.
 
 The compact A0 keeps 60 ps of further setup slack on every register behind
 the hit nets and on the read path of ERROR bit 7, as the specification's
 section on the compact outline explains. By the router's extraction the
-next-state paths through the hit nets kept +134.7 ps in A0 and +31.5 ps in
-B0, and the read bit paths +118.6 ps in B0. The sign-off command gave B0 a
-setup slack of +33.6 ps at SS and a hold slack of +10.2 ps at FF (run r16).
+next-state paths through the hit nets kept +134.7 ps in A0 and +31.4 ps in
+B0, and the read bit paths +5.4 ps in B0. The sign-off command gave B0 a
+setup slack of +26.8 ps at SS and a hold slack of +10.2 ps at FF under the
+release bars (run r18).
 
 ``make doc-b0 OUTLINE=compact`` copies the spare list and the XOR result
 below, and the compact B0's sign-off compares them with its own run's.
