@@ -9,11 +9,12 @@ first::
 
     RELEASE=1 make signoff THREADS=10 OUTLINES="compact default"
 
-It took 158 minutes on this machine, the last 40 beside run r18. The clone stood where no ``../shared/lock`` was at first,
-so the compact A0's lock check was not applicable; the folder was made
+It took 158 minutes on this machine, the last 40 beside run r18. The clone
+stood where the sign-off command found no folder of locked files at first,
+so the compact A0's lock check was not applicable. The folder was made
 reachable during the run, and the lock check ran in the later three
-configurations. Peak memory was 44.2 GB, with each revision's own checks
-beside its sign-off run.
+configurations. Peak memory was 44.2 GB with run r18 beside it, and each
+revision's own checks ran beside its sign-off run.
 
 Verdicts
 --------

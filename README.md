@@ -134,7 +134,7 @@ printed:
 | levels | all four | no macro is a hardened block with a gds and no netlist | the block is flat; its macros are the kit's SRAM and register-file abstracts, not blocks of this project |
 | frozen | both A0s | the configuration freezes nothing | an A0 is the first layout and has no earlier database to match; each B0's configuration freezes its A0, and those frozen checks passed |
 | rebuilt | both A0s | no [[rebuilt]] view is listed | the repository commits no built view of an A0 (GDS, LEF, Liberty and netlists are built, not committed); each B0's configuration compares the committed spare list and XOR result |
-| lock | the compact A0 in r17 | there is no ../shared/lock | the clone stood where the locked files were not reachable when that run began; the lock check ran and passed in the three later configurations of r17 and in r18 |
+| lock | the compact A0 in r17 | the folder of locked files was not found | the clone stood where the locked files were not reachable when that run began; the lock check ran and passed in the three later configurations of r17, in r18, and afterwards on the compact A0 in the same clone |
 
 ### Faults planted on every whole run
 
