@@ -188,8 +188,9 @@ early sign-off of the placed design, the floorplan and scan check and the
 equivalence check of the placed netlist against the RTL, then the scan shift
 and reset simulations of release 1.0's placed netlist, and the reset
 simulation and the bench runs with unknown macro read data on the RTL. CI
-took 532 s on a clean clone of commit 88a1c66 on this machine, with other
-runs beside it, within the 20 minutes that the requirements aim at. It stops
+took 459 s on a clean clone of commit 345af05 on this machine (532 s on
+88a1c66 with other runs beside it), within the 20 minutes that the
+requirements aim at. It stops
 at placement: the compact outline's routed layout, its B0 and their views
 are built and judged by `make signoff`.
 
