@@ -49,7 +49,10 @@ the project's own constraints the port budgets count from the mean clock
 arrival at the block's registers, through a helper of the sign-off command.
 The written files name instead the clock pin of one reference register for
 each clock, the one nearest that mean over both corners, and give each budget
-against it. They hold SDC commands alone, with no variable, procedure or
+against it. The arrivals are measured at each corner in a session of its own,
+since a timing session that holds both corners gives the control clock the
+slow latency up to its gate at the fast corner too, and reads the parasitics
+into the first corner only. They hold SDC commands alone, with no variable, procedure or
 sourced file, so any SDC timer reads them. ``set_case_analysis`` holds
 ``scan_en`` at 0 in the functional file and at 1 in the shift file, and both
 set the clocks propagated, as they apply to the routed netlist.

@@ -153,8 +153,9 @@ layout-report: $(FINAL_ODB) $(FINAL_SPEF)
 # The timing model of each corner and the constraints of each mode are written in sessions of their own, and the
 # netlist, parasitics and GDS are copied. The constraints are resolved in a plain OpenROAD session, since sign-off
 # times its modes there, and the router's reading picks other reference registers (in shift mode, one behind the
-# control clock gate, which OpenROAD leaves unclocked). The checks time the routed netlist with the written
-# constraints beside the project's own, and the slow model in a wrapper, also in OpenROAD.
+# control clock gate, which OpenROAD leaves unclocked). Each corner's session measures the registers' arrivals, and
+# the reference register of each clock is the one nearest the mean at both. The checks time the routed netlist with
+# the written constraints beside the project's own, and the slow model in a wrapper, also in OpenROAD.
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 VIEW_CHECK_TIMER ?= $(OPENROAD)
@@ -178,13 +179,21 @@ $(1)/views/$(TOP)_%.lib: $(1)/final.odb $(1)/final.spef flow/views.tcl constrain
 
 $(1)/views/$(TOP).lef: $(1)/views/$(TOP)_slow.lib
 
-$(1)/views/$(TOP)_%.sdc: $(1)/final.v $(1)/final.spef flow/views_sdc.tcl flow/read_routed.tcl constraints/%.sdc
+$(1)/views/$(TOP)_%.sdc: $(1)/final.v $(1)/final.spef flow/views_sdc.tcl flow/views_reference.py flow/read_routed.tcl \
+    constraints/%.sdc
 	@mkdir -p $$(@D)
-	@echo "views: $$* mode of $(1), log in $$(@D)/views_$$*.log"
-	@VIEW_CORNER="$(VIEW_CORNERS)" VIEW_SDC=constraints/$$*.sdc VIEW_NETLIST=$(1)/final.v VIEW_SPEF=$(1)/final.spef VIEW_OUT=$$@ \
-	    TOP=$(TOP) $(OPENROAD) -exit flow/views_sdc.tcl > $$(@D)/views_$$*.log 2>&1 \
-	    || { tail -20 $$(@D)/views_$$*.log; echo "views: $$* FAIL"; exit 1; }
-	@grep -h "^views: " $$(@D)/views_$$*.log
+	@echo "views: $$* mode of $(1), logs in $$(@D)/views_$$*_*.log"
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$$$corner VIEW_SDC=constraints/$$*.sdc VIEW_NETLIST=$(1)/final.v VIEW_SPEF=$(1)/final.spef \
+	    VIEW_OUT=$$(@D)/$$*_$$$$corner.sdc VIEW_OFFSETS=$$(@D)/$$*_$$$$corner.offsets TOP=$(TOP) \
+	    $(OPENROAD) -exit flow/views_sdc.tcl > $$(@D)/views_$$*_$$$$corner.log 2>&1 & \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	    wait -n || { tail -20 $$(@D)/views_$$*_*.log; echo "views: $$* FAIL"; exit 1; }; \
+	done
+	@grep -h "^views: " $$(@D)/views_$$*_*.log
+	@python3 flow/views_reference.py --sdc $$(@D)/$$*_$(firstword $(VIEW_CORNERS)).sdc \
+	    $(foreach corner,$(VIEW_CORNERS),--offsets $(corner)=$$(@D)/$$*_$(corner).offsets) --out $$@
 
 $(addprefix $(1)/views/$(TOP).,v spef gds): $(1)/views/$(TOP).%: $(1)/final.%
 	@mkdir -p $$(@D)

@@ -27,6 +27,9 @@ foreach corner $corners {
 }
 
 # Read the netlist and its parasitics
+# Parasitics read once in a session of two corners reach the first corner alone.
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(TOP)
-read_spef $::env(VIEW_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(VIEW_SPEF)
+}
