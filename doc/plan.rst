@@ -1158,6 +1158,19 @@ repair on the extracted routes stopped with a quarter of the core free and
 the extraction selects of context 0 at -41.6 ps, since by its measure of
 area against speed further steps cost more than they gained (run r15).
 
+Input buffers
+~~~~~~~~~~~~~
+
+Every input's buffer is held at its pin in the compact layout. The AXI4-Lite
+slave stands at the west edge, but the write data registers stand beside
+the register block in the north-east strip, and repair had moved the buffers
+of ``s_axil_wdata`` and ``s_axil_wstrb`` up to 70 um towards them. Those
+ports then drove about 20 fF of wire at up to 136 ps of slew, and the slow
+timing model, which holds only the port's pin capacitance, asked up to
+9.1 ps less hold than the block (runs r16 and r17). With the buffers at the
+pins the ports drive under 3 fF, the long wire is driven by a buffer, and the
+model lies within 1 ps of the block (run r19).
+
 Verification
 ------------
 

@@ -40,6 +40,12 @@ set net_setup_reserve {u_engine.key_hit* 60}
 set repair_area_for_speed 10
 set repair_effort high
 
+# Input buffers
+# Repair moved the buffers of s_axil_wdata and s_axil_wstrb up to 70 um into the core, towards their registers beside
+# the register block, and left those ports about 20 fF of wire at up to 136 ps of slew. The slow timing model then
+# asked up to 9.1 ps less hold than the block at those ports. Every input's buffer is therefore held at its pin.
+set input_buffers_at_pins 1
+
 # Placement
 # A target density just above the utilization spreads the crossbars evenly, which leaves fewer crowded gcells than
 # a target of 0.70.
