@@ -124,10 +124,10 @@ violation on the 57 nets it rerouted.
 The compact A0 keeps 60 ps of further setup slack on every register behind
 the hit nets and on the read path of ERROR bit 7, as the specification's
 section on the compact outline explains. By the router's extraction the
-next-state paths through the hit nets kept +134.7 ps in A0 and +31.4 ps in
-B0, and the read bit paths +5.4 ps in B0. The sign-off command gave B0 a
-setup slack of +26.8 ps at SS and a hold slack of +10.2 ps at FF under the
-release bars (run r18).
+next-state paths through the hit nets kept +164.3 ps in A0 and +61.8 ps in
+B0, and the read bit paths +57.5 ps in B0. The sign-off command gave B0 a
+setup slack of +49.9 ps at SS and a hold slack of +9.2 ps at FF under the
+release bars (run r19).
 
 ``make doc-b0 OUTLINE=compact`` copies the spare list and the XOR result
 below, and the compact B0's sign-off compares them with its own run's.

@@ -1086,7 +1086,8 @@ found). M7 straps every 2.16 um gained 0.1 point more, but took about 79 of
 the 130 M7 tracks over a bank, and a trial's router gave up over the first
 bank. With 4.32 um they take about 45. On the same layout the estimate fell
 from 3.22% to 2.10% on VDD and from 3.06% to 1.74% on VSS (run r14), and
-sign-off measured 1.79% and 1.61% on the routed compact layout (run r16).
+sign-off measured 1.79% and 1.61% on the routed compact layout (run r16),
+and 1.90% and 1.61% on the release layout of run r19.
 M5 and M6 straps, M9 straps and the bumps are as in release 1.0.
 
 Spare cells
