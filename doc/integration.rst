@@ -64,9 +64,9 @@ from the late arrival for setup and from the early one for hold.
 =======  ===========  ==========================================  ===============  ===============
 mode     clock        reference register                          SS (ps)          FF (ps)
 =======  ===========  ==========================================  ===============  ===============
-func     ``clk``      ``u_egress.parked_data_q[576]$_DFFE_PP_``   230.7 to 278.7   138.0 to 163.8
+func     ``clk``      ``u_egress.parked_data_q[424]$_DFFE_PP_``   229.7 to 279.3   138.4 to 165.1
 func     ``ctl_clk``  ``u_axil_slave.w_data_q[31]$_DFFE_PP_``     231.7 to 276.8   139.6 to 163.7
-shift    ``clk``      ``u_engine.key_mask_q[34]$_DFF_P_``         242.5 to 287.7   147.8 to 172.3
+shift    ``clk``      ``spare_48_SDFHx1_0``                        242.6 to 287.8   147.9 to 172.5
 =======  ===========  ==========================================  ===============  ===============
 
 ``make views`` reads each written SDC back on the routed netlist, one corner
@@ -75,24 +75,25 @@ compares the worst setup and hold slack, the total negative slack and the
 worst setup and hold path of each interface. The two readings must agree
 within 3.5 ps. They differ at all only because sign-off takes the register
 nearest the mean at each corner alone, while one file must name one register
-for both. On A0 (run r12) the largest differences were these:
+for both. On A0 (run r19) the largest differences were these:
 
 =======  ========  ===================  =========================================
 mode     corner    largest difference   where
 =======  ========  ===================  =========================================
-func     SS        0.9 ps               AXI4-Lite setup, the other ports 0.6 ps
-func     FF        1.5 ps               AXI4-Lite setup, the other ports 0.9 ps
-shift    SS        1.1 ps               worst setup, at a port
-shift    FF        0.0 ps               every figure
+func     SS        0.9 ps               AXI4-Lite setup, the other ports 0.3 ps
+func     FF        1.5 ps               AXI4-Lite setup, the other ports 0.6 ps
+shift    SS        0.9 ps               worst setup, at a port
+shift    FF        0.1 ps               worst setup, at a port
 =======  ========  ===================  =========================================
 
 On B0 the largest differences were the same in the functional mode, 0.9 ps
 at SS and 1.5 ps at FF, and at most 0.2 ps in the shift mode, whose reference
-register is ``u_regs.row_data_q[3][19]$_DFFE_PP_`` there.
+register is ``u_engine.key_mask_q[34]$_DFF_P_`` there.
 
 Read on the parasitics that sign-off extracts itself (``signoff run
-signoff/maturin_prs.toml --only slack`` on the same A0 layout), the written
-functional SDC gives sign-off's own figures: setup +58.2 ps and hold +33.5 ps
+signoff/maturin_prs.toml --only slack`` on the same A0 layout), the
+functional SDC written in run r12, whose reference register for ``clk`` was
+``u_egress.parked_data_q[576]$_DFFE_PP_``, gave sign-off's own figures: setup +58.2 ps and hold +33.5 ps
 at SS, and hold +12.2 ps at FF. Setup at FF came out 1.1 ps below sign-off's
 +311.9 ps, where sign-off's reference register for that corner differs.
 
@@ -398,9 +399,9 @@ on the core, VDD 10 um below and left of the centre and VSS 10 um above and
 right of it. On the compact core that puts 15 bumps of each rail over the
 block, VDD columns at x 13.41 to 173.41 um and rows at y 1.71, 41.71 and
 81.71 um (die coordinates), and 65 feed points on each rail's M9 straps.
-In run r16 the compact block drew 82.1 mW on the same workload, of which the
+In run r19 the compact block drew 82.1 mW on the same workload, of which the
 macros took 56.1 mW and the clock tree 9.8 mW, and its static drop was
-1.79% on VDD (12.6 mV) and 1.61% on VSS, against the same 3% share. The
+1.90% on VDD (13.3 mV) and 1.61% on VSS, against the same 3% share. The
 grid over the register files is denser than release 1.0's (see the
 specification), so the drop is lower despite the smaller area.
 
@@ -408,18 +409,20 @@ specification), so the drop is lower despite the smaller area.
 figure                   release 1.0, 64 blocks        compact, 64 blocks
 =======================  ============================  ============================
 die area                 25,232 um2, 1.615 mm2         21,387 um2, 1.369 mm2
-standard cells placed    63,720, 4,078,080             63,258, 4,048,512
-power at TT, workload    82.4 mW, 5.28 W               82.1 mW, 5.25 W
+standard cells placed    63,720, 4,078,080             63,496, 4,063,744
+power at TT, workload    82.4 mW, 5.28 W               82.1 mW, 5.26 W
 =======================  ============================  ============================
 
 The compact outline saves 0.246 mm2 of the switch, 15.2% of the blocks'
 area, at the same power. Its timing at the ports is that of release 1.0's
-budgets, and its views are built and checked the same way. In run r16 the
-written SDCs of the compact A0 read back within 2.3 ps of the project's own
-at both corners. Its slow timing model asks up to 9.1 ps less hold and
-10.3 ps more setup than the block at ``s_axil_wdata`` and ``s_axil_wstrb``,
-whose pins drive long wires to their input buffers in this layout. Every
-other port lies within 1.2 ps. Until that is mended, add 10 ps of hold
-margin at those inputs when you time the AXI4-Lite write channel against
-the compact model; the channel's budget of 1,040 ps in each direction and
-its multicycle timing leave ample room.
+budgets, and its views are built and checked the same way. Every input's
+buffer stands at its pin in the compact layout, so that each port drives
+its pin capacitance and a short wire, as the timing model assumes. In run
+r19 the written SDCs of both compact revisions read back within 2.8 ps of
+the project's own at both corners, and their slow timing models lie at
+most 0.7 ps optimistic (``pkt_data[129]``, hold) and 5.4 ps pessimistic
+(``s_axil_rready``, setup) of the routed block at every port. The
+reference registers are ``u_ingress.entry_beat_q[526]$_DFF_P_`` for
+``clk`` and ``u_axil_slave.w_data_q[23]$_DFFE_PP_`` for ``ctl_clk`` in
+the functional mode, and ``u_engine.key_mask_q[6]$_DFF_P_`` in the shift
+mode.

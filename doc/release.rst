@@ -11,14 +11,18 @@ Release 1.1
 Release 1.1 adds the compact outline: the same frozen RTL (commit e5ff72c),
 bench and function in A0 and B0 on a die of 206.82 x 103.41 um (21,387 um2),
 15% smaller than release 1.0's, with release 1.0's two revisions unchanged.
-The release is commit 1ce7603. Its sign-off is split over two runs from
-clean clones with empty build folders, both under the release bars. Run r17
-judged all four configurations at commit ffc00a0 and found a fault in the
-compact B0's ECO; run r18 judged the compact B0 again at commit 1ce7603,
-which fixes it. At commit 1ce7603 the other three configurations build
-exactly as in run r17 (the same final DEFs), so their verdicts of run r17
-stand for it. The commits after 1ce7603 add the runs' records and these
-documents, and change nothing that is built.
+The release is commit 6f6e4f1. Its release run r19, from a clean clone of
+that commit with an empty build folder, built and judged all four
+configurations under the release bars. The commits after 6f6e4f1 add the
+run's record and these documents, and change nothing that is built.
+
+Two earlier candidates were judged and not released. Run r17 (commit
+ffc00a0) found a fault in the compact B0's ECO, which commit 1ce7603 fixed
+(run r18). At both commits the compact slow timing model missed at the
+AXI4-Lite write data inputs, which commit 32b1e20 mended by holding the
+compact layout's input buffers at their pins, after commit 09d7e13 had made
+the hand-off SDCs choose their reference registers from arrivals measured a
+corner a session.
 
 Building
 ~~~~~~~~
@@ -59,37 +63,30 @@ Sign-off
 =====================================  ======  ===========================================
 configuration                          run     verdict
 =====================================  ======  ===========================================
-release 1.0's A0                       r17     SIGNOFF PASS, 30 checks passed; frozen,
+release 1.0's A0                       r19     SIGNOFF PASS, 30 checks passed; frozen,
                                                antenna, rebuilt and levels not
                                                applicable
-release 1.0's B0                       r17     SIGNOFF PASS, 32 checks passed; antenna and
+release 1.0's B0                       r19     SIGNOFF PASS, 32 checks passed; antenna and
                                                levels not applicable
-the compact A0                         r17     SIGNOFF PASS, 29 checks passed; lock,
-                                               frozen, antenna, rebuilt and levels not
+the compact A0                         r19     SIGNOFF PASS, 30 checks passed; frozen,
+                                               antenna, rebuilt and levels not
                                                applicable
-the compact B0                         r17     SIGNOFF FAIL: gatesim, equiv, rtl (the
-                                               ECO's fault) and rebuilt (a race in the
-                                               sign-off sequence)
-the compact B0                         r18     SIGNOFF PASS, 32 checks passed; antenna and
+the compact B0                         r19     SIGNOFF PASS, 32 checks passed; antenna and
                                                levels not applicable
 =====================================  ======  ===========================================
 
-The project's own checks passed on each configuration but the compact
-outline's hand-off views, whose slow timing model misses at the AXI4-Lite
-write data inputs (see Open items), and in run r17 the compact B0's
-equivalence and unknown-macro runs, which the fix mends (run r18).
+The project's own checks passed on every configuration, the hand-off views
+of all four revisions among them. The run took 173 minutes, with a peak of
+27.8 GB. Release 1.0's layouts rebuild identical to run r12's, but its
+hand-off SDCs name other reference registers than at commit 00a2774, since
+they are now chosen from arrivals measured a corner a session (see the
+integration notes).
 
 Open items
 ~~~~~~~~~~
 
-* ``maturin_prs_compact.views`` and ``maturin_prs_compact.b0-views`` in
-  ``tb/pending``: the compact slow timing model asks up to 9.1 ps less hold
-  and 10.3 ps more setup than the block at ``s_axil_wdata`` and
-  ``s_axil_wstrb``, whose pins drive long wires to their input buffers in
-  this layout. The integration notes say how to time those inputs until it
-  is mended.
-* Release 1.1 is not yet signed off by a single run of all four
-  configurations at its own commit, which takes about three hours.
+None. ``tb/pending`` is empty. The thinnest margin of the compact outline is
+its clock skew at SS, 40.0 ps against the limit of 40 ps.
 
 Release 1.0
 -----------

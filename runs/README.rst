@@ -179,6 +179,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,996.0
+   * - r19
+     - e5ff72c, and B0 with its patch, both outlines
+     - release run: clean checkout of 6f6e4f1 to GDS, views, whole sign-off of all four under the release bars: SIGNOFF PASS for all four, own checks all pass
+     - +58.2 (SS, release 1.0), +49.9 (SS, compact)
+     - 0
+     - +12.2, +9.2 (FF)
+     - 0
+     - 0
+     - 10,014.9, 9,995.8
 
 The records:
 
@@ -214,9 +223,14 @@ The records:
   the compact B0's ECO that it found.
 * r18_compact_b0_signoff.rst: the compact B0 signed off again with the ECO
   fixed.
+* r19_release_signoff.rst: the release run of release 1.1, all four
+  configurations signed off, with the compact input buffers held at their
+  pins and the hand-off SDCs' reference registers measured a corner a
+  session.
 
 ``signoff.csv`` holds the main figures of every configuration, written by
 the sign-off command with ``--record``: release 1.0's of run r09, with the
 slack, cell area and wire length renewed on the layout of run r11 before run
 r12, which found every figure within 2% of them, and the compact outline's
-of run r16.
+of run r16, renewed on the compact layout with input buffers at the pins
+before run r19.

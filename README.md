@@ -10,12 +10,13 @@ for the first match-action stage. Tables and registers are written over
 AXI4-Lite. The block is built flat in ASAP7 and closed at 1.06 GHz at the
 slow corner, with a metal-only B0 stepping built on the A0 database. Release
 1.0 (commit 00a2774) delivers both revisions on a die of 224.64 x 112.32 um.
-Release 1.1 adds the compact outline, the same design in both revisions on a
-die of 206.82 x 103.41 um, 15% smaller, for a switch that carries 64 copies.
+Release 1.1 (commit 6f6e4f1) adds the compact outline, the same design in
+both revisions on a die of 206.82 x 103.41 um, 15% smaller, for a switch that
+carries 64 copies.
 
 ![Floorplan of the routed compact A0 layout](doc/images/floorplan_compact.png)
 
-The picture shows the routed compact A0 layout of run r16, its cells coloured
+The picture shows the routed compact A0 layout of run r19, its cells coloured
 by unit, with the eight macros, the pins on their edges and the M9 straps
 (`make picture-floorplan OUTLINE=compact`; release 1.0's is
 [doc/images/floorplan.png](doc/images/floorplan.png)). The specification is
@@ -30,70 +31,62 @@ Release 1.0's figures come from run r12, its release run: a clean clone of
 commit 00a2774, with an empty build folder, built both revisions from the
 frozen RTL (commit e5ff72c) and judged each with `RELEASE=1 make signoff`,
 that is with the sign-off command's release bars, which also compare the
-run's figures with `runs/signoff.csv`. The compact outline's figures come
-from run r16, the sign-off command's checks and the project's own checks on
-the compact layout that the flow of commit 3a7f705 builds from the same RTL,
-confirmed by the release runs r17 (compact A0) and r18 (compact B0, whose
-ECO was fixed after r17). A cell names another run where it differs. The records are in
-[runs/](runs/README.rst).
+run's figures with `runs/signoff.csv`. Run r19, the release run of release
+1.1 from a clean clone of commit 6f6e4f1, rebuilt release 1.0's layouts
+identical to run r12's and signed them off again, and built and signed off
+the compact outline, whose figures come from that run. A cell names another
+run where it differs. The records are in [runs/](runs/README.rst).
 
-| target | limit | release 1.0 (r12) | compact outline (r16) |
+| target | limit | release 1.0 (r12, r19) | compact outline (r19) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | A0 +33.6 ps, B0 +26.8 ps (r18), TNS 0 |
-| setup at TT and FF | slack at least 0 | A0 +243.7 ps and +311.9 ps | A0 +251.3 ps and +304.0 ps |
-| hold at FF (and SS) | slack at least 0 | +12.2 ps (+33.5 ps), A0 and B0 | A0 +8.7 ps, B0 +10.2 ps (+27.9 ps) |
+| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +58.2 ps, B0 +47.3 ps, TNS 0 | A0 +49.9 ps, B0 +49.9 ps, TNS 0 |
+| setup at TT and FF | slack at least 0 | A0 +243.7 ps and +311.9 ps | A0 +249.2 ps and +295.8 ps |
+| hold at FF (and SS) | slack at least 0 | +12.2 ps (+33.5 ps), A0 and B0 | +9.2 ps (+28.3 ps), A0 and B0 |
 | control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | met, in the functional mode |
-| scan shift at 100 MHz | setup and hold met | +5,424.2 ps, +12.2 ps | +5,418.6 ps, +8.7 ps |
-| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | the same constraints; sdc check in the release run |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.257 ns against 0.32 | 0 pins over |
-| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 35.9 ps at SS, 24.4 ps at FF | 38.8 ps at SS, 28.9 ps at FF |
+| scan shift at 100 MHz | setup and hold met | +5,424.2 ps, +12.2 ps | +5,413.3 ps, +9.2 ps |
+| uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | sign-off's sdc check passes |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.257 ns against 0.32 | 0 pins over, worst slew 0.257 ns against 0.32 |
+| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 35.9 ps at SS, 24.4 ps at FF | 40.0 ps at SS, 29.5 ps at FF |
 | outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | 206.82 x 103.41 um die |
 | outline goal | die area at most 25,232 um2 (release 1.0), 21,447 um2 (compact) | 25,232 um2 | 21,387 um2 |
 | utilization at the start | 48% (the compact outline raises it) | 47.69% at the floorplan | 60.36% at the floorplan |
 | pin sides | packet north, vector south, control west | as required, checked in CI | as required, checked in CI |
 | layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | no signal above M7 |
 | SLVT share | at most 32% of cells | 3.0% of the routed cells | 4.7% of the routed cells |
-| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | 1.79%, the worse rail (estimate, typical-only macro views) |
-| spare cells | about 2%, a cluster within 15 um | 1.73% of 63,720 in 55 clusters, 13.85 um (spare check, r16) | 1.75% of 63,258 in 41 clusters, 14.69 um |
+| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | 1.90% VDD, 1.61% VSS (estimate, typical-only macro views) |
+| spare cells | about 2%, a cluster within 15 um | 1.73% of 63,720 in 55 clusters, 13.85 um (spare check, r19) | 1.74% of 63,496 in 41 clusters, 14.69 um |
 | line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | 3.000 |
 | line rate, 128-byte packets of six states | at most 6.27 | 6.000 | 6.000 |
 | line rate, the two alternating | at most 4.91 | 4.500 | 4.500 |
 | latency, cycles over 2H + 7 | at most 0 | -2 | -2 |
-| cells | about 50,000 | 50,445 at synthesis, 63,720 placed | 50,445 at synthesis, 63,258 placed |
+| cells | about 50,000 | 50,445 at synthesis, 63,720 placed | 50,445 at synthesis, 63,496 placed |
 | B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | 8 |
 | B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | 20 |
 | B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | as in A0, by the ECO's check and sign-off's frozen check |
 | B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | M2 to M7 and V1 to V6 only |
-| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | A0 +134.7 ps, B0 +31.4 ps (r18), by the router's extraction |
+| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +136.4 ps, B0 +66.7 ps, by the router's extraction | A0 +164.3 ps, B0 +61.8 ps, by the router's extraction |
 
 ## What is closed and what is open
 
 Release 1.0 is signed off (run r12) and rebuilds unchanged: its final A0 and
-B0 DEFs at this commit are identical to run r12's.
+B0 DEFs at this commit are identical to run r12's, and run r19 signed them
+off again.
 
-Release 1.1 adds the compact outline. Its release run r17, from a clean
-clone of commit ffc00a0 under the release bars, gave SIGNOFF PASS for
-release 1.0's A0 and B0 and for the compact A0, and SIGNOFF FAIL for the
-compact B0, whose ECO had taken a wrong net on the compact layout. The ECO
-was fixed, and run r18, from a clean clone of commit 1ce7603 under the
-release bars, gave the compact B0 SIGNOFF PASS. The fix changes no other
-configuration's build. So every configuration has a SIGNOFF PASS under the
-release bars, but not all four in one run: a single release run of commit
-1ce7603, about three hours, is still to be made.
+Release 1.1 is commit 6f6e4f1. It adds the compact outline, and its release
+run r19, from a clean clone of that commit with an empty build folder and
+under the release bars, gave SIGNOFF PASS for all four configurations:
+release 1.0's A0 and B0 and the compact A0 and B0. The project's own checks
+passed on each, and [tb/pending](tb/pending) lists no open item.
 
-Two own checks fail and stand in [tb/pending](tb/pending), one on each
-compact revision's hand-off views:
-
-* The compact slow timing model (`make views OUTLINE=compact`) asks up to
-  9.1 ps less hold and 10.3 ps more setup than the routed block at 21
-  figures of `s_axil_wdata` and `s_axil_wstrb`, against the check's 1.0 ps
-  and 10.0 ps. Those ports drive about 20 fF of wire to input buffers that
-  the layout placed far from their pins (under 4 fF on release 1.0), at up
-  to 136 ps of slew, and there the model and the timer part. Every other
-  port lies within 1.2 ps, and the written SDCs read back within tolerance.
-  A trial that held the input buffers at their pins cut that wire under
-  3 fF but moved the written SDCs 4.7 ps off at three interfaces (run r16).
-  The integration notes say how to time those inputs meanwhile.
+Two earlier runs of release 1.1 found faults that are now fixed. Run r17
+found that the compact B0's ECO had taken a wrong net on the compact layout
+(fixed in commit 6de4613, compact B0 signed off in run r18). Runs r16 to r18
+found that the compact slow timing model asked up to 9.1 ps less hold than
+the block at `s_axil_wdata` and `s_axil_wstrb`, whose pins drove about
+20 fF of wire to input buffers placed far into the core. The compact layout
+now holds every input buffer at its pin, and the hand-off SDCs now choose
+their reference registers from arrivals measured a corner a session; in
+run r19 every views check passed.
 
 * The RTL is complete at full size (two contexts, six extractors a context,
   48 containers, four table SRAMs and four register files) and frozen at
@@ -124,7 +117,7 @@ compact revision's hand-off views:
 
 ### Checks that sign-off did not apply
 
-In runs r17 and r18 the sign-off command ran every one of its checks on each
+In run r19 the sign-off command ran every one of its checks on each
 configuration and gave these as not applicable, with the reasons that it
 printed:
 
@@ -134,13 +127,12 @@ printed:
 | levels | all four | no macro is a hardened block with a gds and no netlist | the block is flat; its macros are the kit's SRAM and register-file abstracts, not blocks of this project |
 | frozen | both A0s | the configuration freezes nothing | an A0 is the first layout and has no earlier database to match; each B0's configuration freezes its A0, and those frozen checks passed |
 | rebuilt | both A0s | no [[rebuilt]] view is listed | the repository commits no built view of an A0 (GDS, LEF, Liberty and netlists are built, not committed); each B0's configuration compares the committed spare list and XOR result |
-| lock | the compact A0 in r17 | the folder of locked files was not found | the clone stood where the locked files were not reachable when that run began; the lock check ran and passed in the three later configurations of r17, in r18, and afterwards on the compact A0 in the same clone |
 
 ### Faults planted on every whole run
 
 Each whole sign-off run plants these faults in a copy of the project and its
-build, and passes only if the project's own check fails on each (run r17:
-5 of 5 caught on each A0; each B0's one fault in runs r17 and r18).
+build, and passes only if the project's own check fails on each (run r19:
+5 of 5 caught on each A0, and each B0's one fault).
 
 | fault | what is planted | the check that must fail |
 | --- | --- | --- |
@@ -172,9 +164,10 @@ top of their Liberty power (3 mW for each 256x128 SRAM and 2 mW for each
 64x64 register file), so the power and the static drop are estimates too.
 On release 1.0 the drop of VDD, 2.86% against 3%, leaves the thinnest
 margin of all targets; the compact outline's denser grid over the register
-files brings it to 1.79%. On the compact outline the thinnest margins are
-the clock skew (38.8 ps at SS against 40 ps), the spare reach (14.69 um
-against 15 um) and hold at FF in shift mode (+8.7 ps).
+files brings it to 1.90%. On the compact outline the thinnest margins are
+the clock skew (40.0 ps at SS, at the limit of 40 ps, where the sign-off
+command measures 39.6 ps), the spare reach (14.69 um against 15 um) and hold
+at FF (+9.2 ps).
 
 ## Building and testing
 
@@ -188,9 +181,10 @@ early sign-off of the placed design, the floorplan and scan check and the
 equivalence check of the placed netlist against the RTL, then the scan shift
 and reset simulations of release 1.0's placed netlist, and the reset
 simulation and the bench runs with unknown macro read data on the RTL. CI
-took 459 s on a clean clone of commit 345af05 on this machine (532 s on
-88a1c66 with other runs beside it), within the 20 minutes that the
-requirements aim at. It stops
+took 529 s on a clean clone of commit 32b1e20 on this machine, with two
+partial sign-off runs and a views build beside it (459 s on 345af05),
+within the 20 minutes
+that the requirements aim at. It stops
 at placement: the compact outline's routed layout, its B0 and their views
 are built and judged by `make signoff`.
 
