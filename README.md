@@ -181,9 +181,9 @@ early sign-off of the placed design, the floorplan and scan check and the
 equivalence check of the placed netlist against the RTL, then the scan shift
 and reset simulations of release 1.0's placed netlist, and the reset
 simulation and the bench runs with unknown macro read data on the RTL. CI
-took 529 s on a clean clone of commit 32b1e20 on this machine, with two
-partial sign-off runs and a views build beside it (459 s on 345af05),
-within the 20 minutes
+took 462 s on a clean clone of commit ad8a409 on this machine (529 s on
+32b1e20 with two partial sign-off runs and a views build beside it), within
+the 20 minutes
 that the requirements aim at. It stops
 at placement: the compact outline's routed layout, its B0 and their views
 are built and judged by `make signoff`.
