@@ -26,9 +26,13 @@ mkdir -p "$work/in"
 cp -r "$hints" "$work/in/hints"
 
 # Write the reference without the scan outputs, which the RTL ties low
-echo "equivalence: writing the reference from ${#@} RTL files"
+echo "equivalence: writing the reference from ${#@} RTL files${RTL_DEFINES:+, defines $RTL_DEFINES}"
+defines=()
+for name in ${RTL_DEFINES:-}; do
+    defines+=(-D "$name")
+done
 gatesyn ref --top $top --threads 3 --remove-port scan_out \
-    $(printf -- '--lib %s ' "${libs[@]}") -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
+    $(printf -- '--lib %s ' "${libs[@]}") -o "$work/in/ref.v" "${defines[@]}" "$@" > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; echo "equivalence: reference failed"; exit 1; }
 
 # Take the scan outputs off a copy of the netlist

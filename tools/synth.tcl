@@ -40,7 +40,12 @@ set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # Read design and constraints
-read_rtl -top $top {*}$sources
+# A derivative's design description names defines that select its RTL, passed in RTL_DEFINES.
+set define_options {}
+foreach name [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+    lappend define_options -define $name
+}
+read_rtl -top $top {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # The clock tree clocks the table SRAMs 50 ps early, and the B0 change needs 60 ps more on the next-state paths, so
