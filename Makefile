@@ -16,7 +16,6 @@ export BUILD
 
 include tools/tools.mk
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth eq early ci signoff signoff-outline clean FORCE
@@ -57,17 +56,25 @@ ifneq ($(LAYOUT_STAMPS),$(STAMPS))
 $(eval $(call stamp_rule,$(LAYOUT_STAMPS)))
 endif
 
+# Design description
+# A derivative whose RTL differs has design_OUTLINE.json, whose defines select that RTL, and a synthesis of its own.
+DESIGN := $(if $(and $(OUTLINE),$(wildcard design_$(OUTLINE).json)),design_$(OUTLINE).json,design.json)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+export RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
+export DESIGN
+
 # Synthesis
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(if $(filter design.json,$(DESIGN)),$(BUILD)/synth,$(OUTLINE_BUILD)/synth)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_HINTS := $(SYNTH_DIR)/out/hints
-STAMP_synth := design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/gate_test_pins.py scripts/cell_mix.py
-STAMP_synth_NOTE := $(SYNTH_VERSION)
+STAMP_synth := $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl tools/gate_test_pins.py scripts/cell_mix.py
+STAMP_synth_NOTE := $(SYNTH_VERSION)$(if $(RTL_DEFINES), defines $(RTL_DEFINES))
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+SYNTH_STAMPS := $(if $(filter design.json,$(DESIGN)),$(STAMPS),$(LAYOUT_STAMPS))
+$(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth.sha
 	@echo "synth: $(words $(RTL)) RTL files, log in $(SYNTH_DIR)/synth.log"
 	@mkdir -p $(SYNTH_DIR)
 	@$(SYNTH) $(SYNTH_DIR)/out constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -87,11 +94,12 @@ $(SYNTH_SDC): $(STAMPS)/sdc.sha
 export LAYOUT_DIR := $(OUTLINE_BUILD)/layout
 -include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 # Equivalence of the last netlist of the flow with the RTL
 EQ_NETLIST ?= $(PLACED_NETLIST)
 EQ_DIR := $(OUTLINE_BUILD)/eq
-STAMP_eq := design.json $(RTL) $(EQ_NETLIST) $(SYNTH_HINTS)/hints.lec tools/equivalence.sh scripts/remove_port.py
+STAMP_eq := $(DESIGN) $(RTL) $(EQ_NETLIST) $(SYNTH_HINTS)/hints.lec tools/equivalence.sh scripts/remove_port.py
 STAMP_eq_NOTE := $(EQ_VERSION)
 
 eq: $(EQ_DIR)/pass

@@ -1,6 +1,6 @@
 # Revision B0, the metal-only stepping
 
-B0_DIR := $(BUILD)/b0
+B0_DIR := $(if $(filter design.json,$(DESIGN)),$(BUILD)/b0,$(OUTLINE_BUILD)/b0)
 B0_RTL := $(patsubst rtl/%,$(B0_DIR)/rtl/%,$(RTL))
 B0_DESIGN := $(B0_DIR)/design.json
 B0_SYNTH_DIR := $(B0_DIR)/synth
@@ -19,12 +19,12 @@ ASAP7_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layer
 # Patch a copy of the RTL, and describe it with a bench that runs as B0
 rtl-b0: $(B0_DESIGN)
 
-$(B0_DESIGN): design.json $(RTL) eco/b0.patch eco/b0_design.py
+$(B0_DESIGN): $(DESIGN) $(RTL) eco/b0.patch eco/b0_design.py
 	@rm -rf $(B0_DIR)/rtl
 	@mkdir -p $(B0_DIR)
 	@cp -r rtl $(B0_DIR)/rtl
 	@patch -p1 -s -d $(B0_DIR) < eco/b0.patch
-	@python3 eco/b0_design.py design.json $(B0_DIR)/rtl > $@
+	@python3 eco/b0_design.py $(DESIGN) $(B0_DIR)/rtl > $@
 	@echo "rtl-b0: patched RTL in $(B0_DIR)/rtl, described in $@"
 
 # Synthesize the patched RTL, for sign-off's netlist comparison and the equivalence hints

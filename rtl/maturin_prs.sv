@@ -330,6 +330,9 @@ module maturin_prs
   prs_header_buffer u_header_buffer (
     .clk          (clk),
     .rst          (core_rst),
+`ifdef PRS_RF_CLOCK_GATES
+    .scan_en      (scan_en),
+`endif
     .write_enable (beat_valid),
     .write_slot   (beat_slot),
     .write_beat   (beat_index),

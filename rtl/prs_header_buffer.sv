@@ -3,6 +3,9 @@
 module prs_header_buffer (
   input  logic         clk,
   input  logic         rst,
+`ifdef PRS_RF_CLOCK_GATES
+  input  logic         scan_en,
+`endif
   input  logic         write_enable,
   input  logic [2:0]   write_slot,
   input  logic [2:0]   write_beat,
@@ -19,6 +22,9 @@ module prs_header_buffer (
   // Four banks of 64 beat bits
   prs_rf_64x64 u_bank [3:0] (
     .clk           (clk),
+`ifdef PRS_RF_CLOCK_GATES
+    .scan_en       (scan_en),
+`endif
     .write_enable  (write_enable),
     .write_address ({write_slot, write_beat}),
     .write_data    (write_data),

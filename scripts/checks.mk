@@ -13,7 +13,7 @@ scan-check: $(CHECK_NETLIST)
 
 # Reset the RTL from an unknown state
 xcheck:
-	SIMULATE="$(SIMULATE)" python3 scripts/reset_x/reset_x.py --work $(CHECK_DIR)/reset_x
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_x/reset_x.py --design $(DESIGN) --work $(CHECK_DIR)/reset_x
 
 # Reset the netlist from an unknown state
 xcheck-netlist: $(CHECK_NETLIST)
@@ -23,10 +23,10 @@ xcheck-netlist: $(CHECK_NETLIST)
 
 # Run the bench with unknown macro read data outside enabled reads
 xmacro:
-	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --work $(CHECK_DIR)/macro_x
+	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(DESIGN) --work $(CHECK_DIR)/macro_x
 
 # Run the bench on the netlist in the same way
-XMACRO_DESIGN ?= design.json
+XMACRO_DESIGN ?= $(DESIGN)
 xmacro-netlist: $(CHECK_NETLIST)
 	@test -n "$(CHECK_NETLIST)" || { echo "xmacro-netlist: no netlist, set CHECK_NETLIST"; exit 1; }
 	SIMULATE="$(SIMULATE)" python3 scripts/macro_x/macro_x.py --design $(XMACRO_DESIGN) --netlist $(CHECK_NETLIST) \

@@ -28,10 +28,10 @@ def run_name(plusargs):
     return re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_")
 
 
-def write_list(path, macro_dir, design_files, bench_files, checker):
+def write_list(path, macro_dir, design_files, bench_files, checker, defines):
     """Write the file list of one set of macro models and return the files that are missing."""
     files = [str(macro_dir / f"{macro}.sv") for macro in MACROS] + design_files + bench_files + [str(checker)]
-    path.write_text("\n".join(files) + "\n")
+    path.write_text("".join(f"+define+{name}\n" for name in defines) + "\n".join(files) + "\n")
     return [name for name in files if not Path(name).is_file()]
 
 
@@ -120,12 +120,15 @@ def main():
         design_files = [str(MODEL_DIR / "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
         design_files += [str(root / name) for name in design["files"]]
         source = f"RTL of {design_path}"
+        if design.get("defines"):
+            source += f", defines {' '.join(design['defines'])}"
     bench_files = [str(root / name) for name in bench["files"]]
     checker = models / "output_x_check.sv"
     holding_list = work / "files_holding.f"
     unknown_list = work / "files.f"
-    missing = write_list(holding_list, root / "macros", design_files, bench_files, checker)
-    missing += write_list(unknown_list, models, design_files, bench_files, checker)
+    defines = [] if args.netlist else design.get("defines", [])
+    missing = write_list(holding_list, root / "macros", design_files, bench_files, checker, defines)
+    missing += write_list(unknown_list, models, design_files, bench_files, checker, defines)
     if missing:
         print(f"xmacro: missing {', '.join(sorted(set(missing)))}")
         print("XMACRO FAIL")

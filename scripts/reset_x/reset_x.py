@@ -39,6 +39,7 @@ def simulate(work, gates, files, phase, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".", help="tree that holds design.json and the RTL")
+    parser.add_argument("--design", help="design description, with paths from the root (default ROOT/design.json)")
     parser.add_argument("--netlist", help="simulate this netlist instead of the RTL")
     parser.add_argument("--work", default="build/vs/reset_x")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
@@ -66,20 +67,25 @@ def main():
         files = model_paths() + [str(work / "delayed_cells.v")] + macros + [str(work / "netlist.v")]
         print(f"reset_x: netlist {args.netlist}, {len(netlist.instances)} instances")
     else:
-        if not (root / "design.json").is_file():
-            print(f"reset_x: {root / 'design.json'} is missing")
+        design_path = Path(args.design) if args.design else root / "design.json"
+        if not design_path.is_file():
+            print(f"reset_x: {design_path} is missing")
             print("XCHECK FAIL")
             return 1
-        design = json.loads((root / "design.json").read_text())
+        design = json.loads(design_path.read_text())
         files = [str(MODEL_DIR / "asap7sc7p5t_SEQ_RVT_TT_220101.v")] + macros
         files += [str(root / name) for name in design["files"]]
-        print(f"reset_x: RTL of {root / 'design.json'}, {len(design['files'])} files")
+        defines = design.get("defines", [])
+        print(f"reset_x: RTL of {design_path}, {len(design['files'])} files"
+              + (f", defines {' '.join(defines)}" if defines else ""))
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         print(f"reset_x: missing {', '.join(missing)}")
         print("XCHECK FAIL")
         return 1
     files.append(str(here / "reset_x_tb.sv"))
+    if not args.netlist:
+        files = [f"+define+{name}" for name in defines] + files
 
     # Reset with each phase of the control clock
     passed = True
