@@ -14,10 +14,27 @@ set dbu [$block getDbUnitsPerMicron]
 # Price clock wires as M5
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Return the clock gate that drives a macro clock pin
+proc clock_gate_driver {iterm} {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set gate [$driver getInst]
+      if {![string match ICG* [[$gate getMaster] getName]] || [[$driver getMTerm] getName] ne "GCLK"} {
+        error "clock tree: $pin_name is driven by [$gate getName], not by a clock gate"
+      }
+      if {[[$gate findITerm CLK] getNet] eq "NULL"} { error "clock tree: the gate of $pin_name has no clock" }
+      return $gate
+    }
+  }
+  error "clock tree: $pin_name has no driver"
+}
+
 # Take the macro clock pins off the clock net
 # The tree builder would put the macros on a tree of their own. They are hung on the flops' tree afterwards, each
 # group at its own offset from the mean flop arrival.
 set macro_groups {}
+set regfile_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $sram_master} {
@@ -30,8 +47,19 @@ foreach inst [$block getInsts] {
   foreach {pin offset} $offsets {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] eq "NULL"} { error "clock tree: [$inst getName]/$pin is not on a clock net" }
+
+    # Take a gated register file pin's gate off the tree instead, and keep the gate's net to the pin
+    # The planned arrival holds at the pin, or at the gate's clock pin where the plan says so.
+    set measured "[$inst getName]/$pin"
+    if {$master eq $regfile_master && $regfile_clock_gates} {
+      set gate [clock_gate_driver $iterm]
+      $gate swapMaster [$db findMaster $regfile_gate_cell]
+      set iterm [$gate findITerm CLK]
+      lappend regfile_gates $gate
+      if {[dict get $regfile_gate_reference $pin] eq "gate"} { set measured "[$gate getName]/CLK" }
+    }
     $iterm disconnect
-    dict lappend macro_groups "${master}_$pin" $iterm
+    dict lappend macro_groups "${master}_$pin" [list $iterm $inst $pin $measured]
     dict set macro_offsets "${master}_$pin" $offset
   }
 }
@@ -41,7 +69,8 @@ puts "clock tree: [dict size $macro_groups] groups of macro clock pins taken off
 # Without a skew limit the branches below the clock gates from synthesis, which hold most flops, are balanced
 # against the rest only coarsely.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+set tree_skew [expr {$clock_tree_skew ne "" ? $clock_tree_skew : $clock_skew_limit}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $tree_skew
 
 # Re-read the constraints, so that port budgets count from the mean flop arrival
 set ::clock_tree_built 1
@@ -80,12 +109,12 @@ puts [format "clock tree: %d nets in the ungated tree, mean flop arrival %.1f ps
 # Give each macro clock pin a buffer of its own, just outside the macro's halo in front of the pin
 set hung {}
 set clearance [expr {round(($macro_halo + 0.5) * $dbu)}]
-dict for {group iterms} $macro_groups {
+dict for {group entries} $macro_groups {
   set index 0
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    lassign [$iterm getAvgXY] found x y
+  foreach entry $entries {
+    lassign $entry iterm macro_inst pin measured
+    set box [$macro_inst getBBox]
+    lassign [[$macro_inst findITerm $pin] getAvgXY] found x y
     set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $clearance : [$box xMax] + $clearance}]
     set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${group}_buffer_$index]
     set net [odb::dbNet_create $block ${group}_clock_$index]
@@ -94,7 +123,13 @@ dict for {group iterms} $macro_groups {
     $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend hung [list $group $buffer "[$inst getName]/[[$iterm getMTerm] getName]"]
+
+    # Put a pin's clock gate in front of the pin too, beside its buffer
+    if {[$iterm getInst] ne $macro_inst} {
+      [$iterm getInst] setLocation $x $y
+      [$iterm getInst] setPlacementStatus PLACED
+    }
+    lappend hung [list $group $buffer $measured]
     incr index
   }
 }
@@ -161,6 +196,12 @@ foreach item $hung {
   set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
   puts [format "clock tree: %s on %s through %s, arrival %.1f ps for a target of %.1f ps" \
     $pin_name [[lindex $best 0] getName] [$best_master getName] [lindex $best 1] $target]
+}
+
+# Keep repair off the register file clock gates and their nets to the pins
+foreach gate $regfile_gates {
+  set_dont_touch [get_cells [$gate getName]]
+  set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
 
 # Legalize the tree and the macro clock buffers

@@ -10,6 +10,22 @@ read_constraints $::env(SYNTH_SDC)
 # Keep the nets that the metal-only change reconnects whole through placement and repair
 set_dont_touch [get_nets $eco_nets]
 
+# Keep the inverter and mux in front of each flop whose input the metal-only change rewires, where the outline asks
+foreach pattern $eco_flop_inputs {
+  set flop [get_cells $pattern]
+  if {[llength $flop] != 1} { error "floorplan: [llength $flop] cells match $pattern, not one" }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $flop]/D]] \
+    -filter "direction == output"]]
+  if {![string match INV* [get_property $driver ref_name]]} {
+    error "floorplan: [get_full_name $flop]/D is driven by [get_property $driver ref_name], not an inverter"
+  }
+  set mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $driver]/A]] \
+    -filter "direction == output"]]
+  set_dont_touch [list $driver $mux]
+  puts "floorplan: [get_full_name $driver] and [get_full_name $mux] ([get_property $mux ref_name]) kept for\
+    [get_full_name $flop]"
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -73,6 +73,12 @@ $(LAYOUT_DIR)/7_placed.odb: $(LAYOUT_STAMPS)/detail_place.sha
 	$(call layout_stage,detail_place)
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_placed.odb
 
+# Timing of the register file clock gates and of the paths through the register file pins, after timing repair or
+# at the stage that GATE_REPORT_STAGE names
+.PHONY: gate-report
+gate-report: $(LAYOUT_DIR)/9_repaired.odb
+	$(call layout_stage,report_regfile_gates)
+
 # Timing, threshold voltages and congestion of the placed design
 place-report: $(LAYOUT_DIR)/7_placed.odb
 	$(call layout_stage,report_placed)

@@ -70,14 +70,29 @@ set macro_clock_trim {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BU
 
 # Skew limit between flops of a domain, for the tree and its check, and a macro pin's distance from its plan, in ps
 set clock_skew_limit 40
+
+# Skew that the tree builder aims at, in ps; empty for the limit itself
+set clock_tree_skew {}
 set macro_clock_tolerance 15
 
 # Macro clock pins and their arrival against the mean flop, in ps at the slow corner
 set sram_clock_pins {clk -50}
 set regfile_clock_pins {wclk -50 rclk 0}
 
+# Register file clock gates of a derivative, which the tree hangs in place of the register file clock pins, their
+# cell, and whether each pin's planned arrival holds at the pin or at its gate's clock pin
+set regfile_clock_gates 0
+set regfile_gate_cell {}
+set regfile_gate_reference {wclk pin rclk pin}
+
 # Nets kept whole for the metal-only change
 set eco_nets {u_engine.key_hit* u_engine.take_default u_regs.error_clear*}
+
+# Flops whose input mux the metal-only change rewires, kept with their inverter and mux where an outline names them
+set eco_flop_inputs {}
+
+# Whether the metal-only change parts the load of a spare inverter whose estimated slew is high
+set eco_slew_check 0
 
 # Timing repair
 # Paths into the table SRAMs are repaired to a further 60 ps, which the B0 change may spend on the next-state select.
@@ -114,6 +129,7 @@ set slvt_share_limit 0.32
 
 # Spare cells
 set spare_share 0.02
+set spare_growth 1.0
 set spare_pitch 21.0
 set spare_reach 15.0
 set spare_vt L

@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
 }
 set weight 0
 foreach {cell count} $spare_mix { incr weight $count }
-set per_cluster [expr {int(round($spare_share * $instances / [llength $centres]))}]
+set per_cluster [expr {int(round($spare_share * $spare_growth * $instances / [llength $centres]))}]
 
 # Share the cells out by weight, largest remainders first
 set mix {}

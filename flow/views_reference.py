@@ -24,11 +24,13 @@ for entry in args.offsets:
         distances[clock][pin][corner] = float(distance)
 corners = [entry.split("=", 1)[0] for entry in args.offsets]
 
-# Pick the register nearest the mean at every corner, ties by name, as the helper does in one session
+# Pick the functional register nearest the mean at every corner, ties by name, as the helper does in one session
+# Spare flops are left out, since a metal-only change may take one over.
 def choose(clock):
     if clock not in distances:
         sys.exit(f"views: no register arrivals for clock {clock}")
-    ranked = sorted((max(found.values()), pin) for pin, found in distances[clock].items() if len(found) == len(corners))
+    ranked = sorted((max(found.values()), pin) for pin, found in distances[clock].items()
+                    if len(found) == len(corners) and not pin.startswith("spare_"))
     if not ranked:
         sys.exit(f"views: no register of clock {clock} was measured at every corner")
     return ranked[0][1]

@@ -64,6 +64,19 @@ proc gated {net} {
   return $result
 }
 
+# Keep the earliest and the latest sink of each domain
+set earliest {}
+set latest {}
+proc note_sink {domain time pin} {
+  global earliest latest
+  if {![dict exists $earliest $domain] || $time < [lindex [dict get $earliest $domain] 0]} {
+    dict set earliest $domain [list $time [get_full_name $pin]]
+  }
+  if {![dict exists $latest $domain] || $time > [lindex [dict get $latest $domain] 0]} {
+    dict set latest $domain [list $time [get_full_name $pin]]
+  }
+}
+
 # Sort the flops by domain and by branch, leaving out clock gates and macros
 set flops [dict create clk {} ctl_clk {}]
 set branches [dict create ungated {} gated {} control {}]
@@ -74,11 +87,13 @@ foreach pin [all_registers -clock_pins] {
   if {[set time [arrival $pin ctl_clk]] ne ""} {
     dict lappend flops ctl_clk $time
     dict lappend branches control $time
+    note_sink ctl_clk $time $pin
     continue
   }
   set time [arrival $pin clk]
   if {$time eq ""} { error "clock check: no clock arrival at [get_full_name $pin] at the $corner corner" }
   dict lappend flops clk $time
+  note_sink clk $time $pin
   set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
   dict lappend branches [expr {[gated $net] ? "gated" : "ungated"}] $time
 }
@@ -90,7 +105,18 @@ foreach {master pins} [list $sram_master $sram_clock_pins $regfile_master $regfi
   foreach {pin offset} $pins {
     dict set plans "$master/$pin" $offset
     foreach inst [get_cells -filter "ref_name == $master"] {
-      dict lappend macro_pins "$master/$pin" [get_pins [get_full_name $inst]/$pin]
+      set macro_pin [get_pins [get_full_name $inst]/$pin]
+
+      # Measure a gated register file pin at its gate's clock pin where the plan holds there
+      if {$master eq $regfile_master && $regfile_clock_gates && [dict get $regfile_gate_reference $pin] eq "gate"} {
+        set driver [get_pins -of_objects [get_nets -of_objects $macro_pin] -filter "direction == output"]
+        set gate [get_cells -of_objects $driver]
+        if {[llength $gate] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+          error "clock check: [get_full_name $macro_pin] is not driven by a clock gate"
+        }
+        set macro_pin [get_pins [get_full_name $gate]/CLK]
+      }
+      dict lappend macro_pins "$master/$pin" $macro_pin
     }
   }
 }
@@ -135,6 +161,9 @@ foreach domain {clk ctl_clk} {
   set message [format "%s: %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d flops" \
     $corner $domain $low $high $mean [expr {$high - $low}] [llength $times]]
   if {$high - $low > $clock_skew_limit} { fail "$message, over $clock_skew_limit" } else { pass $message }
+  puts [format "info %s: %s earliest sink %s at %.1f ps, latest %s at %.1f ps" $corner $domain \
+    [lindex [dict get $earliest $domain] 1] [lindex [dict get $earliest $domain] 0] \
+    [lindex [dict get $latest $domain] 1] [lindex [dict get $latest $domain] 0]]
 }
 puts [format "info %s: ctl_clk mean arrival %+.1f ps from the clk mean" $corner \
   [expr {[dict get $means ctl_clk] - [dict get $means clk]}]]

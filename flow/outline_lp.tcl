@@ -1,0 +1,32 @@
+# Low-power outline
+
+# The compact outline's die, grid, placement and repair settings
+source [file join [file dirname [info script]] outline_compact.tcl]
+
+# Clock tree
+# Each register file clock pin has a clock gate in front of it. The tree hangs the gate's clock pin, so that the
+# pin behind it arrives at the planned time, and keeps the net from the gate to the pin.
+set regfile_clock_gates 1
+
+# The wrapper's gate, an ICGx1, took 180 to 200 ps at the slow corner from its clock to the 25 fF pin on the first
+# trial. An ICGx5 takes about 56 ps.
+set regfile_gate_cell ICGx5_ASAP7_75t_L
+
+# The tree builder met the 40 ps limit only coarsely on release 1.1's compact tree (40.0 ps at SS, between gated
+# flops), and on the derivative's placement its tree came to 53.6 ps. Aimed at 20 ps, it gave 33.1 ps.
+set clock_tree_skew 20
+
+# Spare cells
+# The share is counted at global placement, and the compact layout then grew from 55,211 instances at that stage to
+# 63,496 routed, which left 1.74 % spares. The derivative sizes its clusters for the routed count.
+set spare_growth 1.15
+
+# Metal-only change
+# On the derivative's second layout, repair remapped the inverter and the mux in front of u_regs.read_data_q[7], whose
+# read value change 2 of B0 rewires, and the ECO found no mux. They are kept as synthesis built them.
+set eco_flop_inputs {u_regs.read_data_q\[7\]*}
+
+# Synthesis of the gated RTL gave u_engine.key_hit[0] 18 loads over 95 um, where the released layouts have at most
+# four within 9 um, and the spare INVx1 that drives it in B0 reached 397 ps of slew once routed. The ECO parts such
+# a load behind a spare buffer.
+set eco_slew_check 1
