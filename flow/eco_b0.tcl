@@ -152,6 +152,7 @@ foreach inst [$block getInsts] {
 }
 set used_spares {}
 set dont_touch_nets {}
+set dont_touch_insts {}
 set touched_nets {}
 
 # Take the free spare of a kind nearest to a point
@@ -176,11 +177,16 @@ proc take_spare {kind point change function} {
 }
 
 # Move a pin onto a net, and mark its old and new net for rerouting
-# The nets of the B0 hooks are dont_touch, which forbids the move, so the mark is lifted here and put back at the end.
+# The nets and cells of the B0 hooks are dont_touch, which forbids the move, so the mark is lifted here and put back
+# at the end.
 proc connect_pin {inst pin net} {
-  global touched_nets dont_touch_nets
+  global touched_nets dont_touch_nets dont_touch_insts
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+  if {[$inst isDoNotTouch]} {
+    lappend dont_touch_insts $inst
+    $inst setDoNotTouch 0
+  }
   set old [$iterm getNet]
   foreach changed [list $old $net] {
     if {$changed eq "NULL"} { continue }
@@ -261,11 +267,21 @@ foreach bit {0 1 2 3} {
 # Change 2: a sticky STACK_OVERFLOW in ERROR[7]
 # Synthesis merged each context's overflow pulse into its hv_error term, so the pulse is rebuilt next to the context
 # from the overflow bits of the six fields being selected and from the select, which A0 has active low.
-proc select_n {context} {
+
+# Find a context's select, active low
+# Where synthesis folded the reset and the select into one complex gate, no net holds the select alone. The flop's D
+# is then the select while the core is out of reset, and the register that the pulse sets is reset with the core, so
+# a spare inverter of D gives the select, active low.
+proc select_n {context point} {
   global reset_polarity
   set stage [find_inst "u_context\[$context\].stage_valid_q*"]
   set inverter [driver [[$stage findITerm D] getNet]]
-  expect_master $inverter INV* "the driver of [$stage getName]/D"
+  if {![string match INV* [[$inverter getMaster] getName]]} {
+    set select [new_net b0_context${context}_select_n]
+    add_gate 2 "context $context select, active low, from [string map {\\ {}} [$stage getName]]/D" INVx1 $point \
+      [list A [[$stage findITerm D] getNet]] $select
+    return $select
+  }
   set gate [driver [[$inverter findITerm A] getNet]]
   expect_master $gate OR2* "the reset gate of [$stage getName]"
   set inputs {}
@@ -300,13 +316,14 @@ foreach context {0 1} {
   set clear_high [new_net b0_context${context}_clear_high]
   add_gate 2 "context $context no overflow in fields 4 and 5" INVx1 $point [list A [lindex $overflow 2]] $clear_high
   set event [new_net b0_context${context}_stack_overflow]
-  set select [select_n $context]
+  set select [select_n $context $point]
   add_gate 2 "context $context overflow pulse (ev_stack_overflow)" AOI22x1 $point \
     [list A1 $select A2 $select B1 $clear_low B2 $clear_high] $event
   lappend events $event
 }
 
 # Find the ERROR read select, active low, as the one net that gates every ERROR bit into the read data
+# A bit is gated either in an OR-AND gate, by a net of its OR group, or in a NOR2 beside it.
 set error_select {}
 foreach bit {0 1 2 3 4} {
   set states [same_nets [[[find_inst "u_regs.error_q\[$bit\]*"] findITerm QN] getNet]]
@@ -314,6 +331,13 @@ foreach bit {0 1 2 3 4} {
   foreach state $states {
     foreach iterm [$state getITerms] {
       set gate [$iterm getInst]
+      if {[string match NOR2* [[$gate getMaster] getName]]} {
+        foreach other {A B} {
+          set net [[$gate findITerm $other] getNet]
+          if {$net ni $states} { lappend nets $net }
+        }
+        continue
+      }
       if {![string match OA* [[$gate getMaster] getName]]} { continue }
       set group [string index [[$iterm getMTerm] getName] 0]
       foreach other [$gate getITerms] {
@@ -401,6 +425,86 @@ foreach change {1 2} {
   if {$count > $gate_limit} { error "eco: change $change uses $count spare cells, over $gate_limit" }
 }
 
+# Part loads, given as {distance inst pin}, in two groups around the nearest and the farthest, and return the far one
+proc far_group {loads} {
+  set sorted [lsort -real -index 0 $loads]
+  set near_centre [location [lindex $sorted 0 1]]
+  set far_centre [location [lindex $sorted end 1]]
+  for {set round 0} {$round < 10} {incr round} {
+    set near {}
+    set far {}
+    foreach load $sorted {
+      lassign [location [lindex $load 1]] x y
+      set to_near [expr {hypot($x - [lindex $near_centre 0], $y - [lindex $near_centre 1])}]
+      set to_far [expr {hypot($x - [lindex $far_centre 0], $y - [lindex $far_centre 1])}]
+      if {$to_far < $to_near} { lappend far $load } else { lappend near $load }
+    }
+    if {[llength $near] == 0 || [llength $far] == 0} { error "eco: the loads do not part in two groups" }
+    set near_centre [centre [lmap load $near { lindex $load 1 }]]
+    set far_centre [centre [lmap load $far { lindex $load 1 }]]
+  }
+  return $far
+}
+
+# Relieve a spare inverter that may break the slew limit once routed
+# A spare INVx1 cannot be resized in a metal-only change. Where the placement estimate puts a load pin of a spare
+# inverter over 60 % of the limit, the loads are parted in two groups by place, and a spare buffer beside the group
+# farther from the inverter drives that group. On the derivative the routed INVx1 of u_engine.key_hit[0] reached
+# 397 ps, over the limit of 320 ps. The estimate moves the routes that the router lays, so it runs only where the
+# outline asks, and the released B0 layouts are rebuilt as they were released.
+set split_nets {}
+if {$eco_slew_check} {
+  estimate_parasitics -placement
+  tee -quiet -variable text [list report_check_types -max_slew -verbose]
+  if {![regexp {max slew\s+([0-9.]+)} $text -> slew_limit]} { error "eco: no max slew limit reported" }
+  set overloaded {}
+  set estimated {0.0 none}
+  foreach entry $used_spares {
+    set inst [lindex $entry 0]
+    if {![string match INV* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm Y] getNet]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > [lindex $estimated 0]} { set estimated [list $worst [string map {\\ {}} [$net getName]]] }
+    if {$worst > 0.6 * $slew_limit} {
+      puts [format "eco: [string map {\\ {}} [$net getName]] estimated at %.1f ps of slew, over 60 %% of %.1f ps" \
+        $worst $slew_limit]
+      lappend overloaded $net
+    }
+  }
+  puts [format "eco: spare inverters' outputs estimated at up to %.1f ps of slew (%s)" {*}$estimated]
+  if {[llength $overloaded] > 0} {
+    foreach net $overloaded {
+      set source [driver $net]
+      lassign [location $source] source_x source_y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        lassign [location [$iterm getInst]] x y
+        lappend loads [list [expr {hypot($x - $source_x, $y - $source_y)}] [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+      set far [far_group $loads]
+      set half [new_net b0_load_split_[llength $split_nets]]
+      set change [lindex [lsearch -index 0 -inline $used_spares $source] 1]
+      set net_name [string map {\\ {}} [$net getName]]
+      add_gate $change "drives [llength $far] far loads of $net_name" BUFx2 \
+        [centre [lmap load $far { lindex $load 1 }]] [list A $net] $half
+      foreach load $far {
+        connect_pin [lindex $load 1] [lindex $load 2] $half
+      }
+      lappend split_nets $half
+      puts "eco: $net_name split, [llength $far] of its [llength $loads] loads behind a spare buffer"
+    }
+    foreach change {1 2} {
+      set count [llength [lsearch -all -index 1 $used_spares $change]]
+      puts "eco: change $change uses $count spare cells after the split"
+      if {$count > $gate_limit} { error "eco: change $change uses $count spare cells, over $gate_limit" }
+    }
+  }
+}
+
 # Reroute the changed nets alone
 # Their old wires are removed, and the router lays new ones on the incremental global routes, moving neighbours where
 # it must. The spare cells' tie nets are among them, since they lose the pins that now carry signals.
@@ -417,9 +521,12 @@ detailed_route -output_drc $reports/eco_b0_drc.rpt \
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations left by the router"
 
-# Put the dont_touch marks back on the hook nets
+# Put the dont_touch marks back on the hook nets and cells
 foreach net [lsort -unique $dont_touch_nets] {
   $net setDoNotTouch 1
+}
+foreach inst [lsort -unique $dont_touch_insts] {
+  $inst setDoNotTouch 1
 }
 
 # Fill the gaps in the rows, of which the ECO leaves none
@@ -500,6 +607,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/final.spef
 }
 report_figures "eco: B0 extracted"
+set hit_nets [concat $hit_nets [get_nets -quiet [lmap net $split_nets { $net getName }]]]
 set b0_next_state [worst_setup -through $hit_nets -to $sram_inputs]
 puts [format "eco: B0 next-state paths through the hit nets, setup slack at SS %.1f ps (A0 %.1f ps)" \
   $b0_next_state $a0_next_state]
