@@ -37,3 +37,9 @@ SPARE_DEF ?= $(LAYOUT_DIR)/final.def
 SPARE_USED ?=
 check-spares: $(SPARE_DEF)
 	SPARE_DEF=$(SPARE_DEF) SPARE_USED=$(SPARE_USED) $(OPENROAD) -exit scripts/check_spares.tcl 2>&1 | grep -v "^\[INFO ODB"
+
+# Register file clock pins of a derivative with gated register file clocks, each behind its own gate
+.PHONY: check-regfile-gates
+GATES_NETLIST ?= $(FINAL_NETLIST)
+check-regfile-gates: $(GATES_NETLIST)
+	python3 scripts/check_regfile_gates.py $(GATES_NETLIST)

@@ -93,15 +93,24 @@ start_background early "place" make early EARLY_THREADS="$early_threads"
 # between the two early runs so that they overlap
 step place-compact "synth" make place OUTLINE=compact
 start_background early-compact "place-compact" make early OUTLINE=compact EARLY_THREADS="$early_threads"
+
+# The low-power derivative, whose RTL differs by a define, goes through synthesis, placement and equivalence, and its
+# placed register file clock pins must each sit behind their own gate
+step synth-lp "tools" make synth OUTLINE=lp
+step place-lp "synth-lp" make place OUTLINE=lp
+step regfile-gates-lp "place-lp" make check-regfile-gates OUTLINE=lp GATES_NETLIST=build/lp/layout/placed.v
 step scan-reset "place" make scan-check xcheck-netlist
 step equivalence "place" make eq
 step floorplan "place" make check-floorplan
 step floorplan-compact "place-compact" make check-floorplan OUTLINE=compact
 step equivalence-compact "place-compact" make eq OUTLINE=compact
+step equivalence-lp "place-lp" make eq OUTLINE=lp
 
 # The RTL simulations need no layout, so they wait here instead of delaying synthesis
 step reset-rtl "tools" make xcheck
 step macro-x "tools" make xmacro
+step bench-lp "tools" signoff run signoff/maturin_prs_lp.toml --only design,bench --out build/signoff/ci_lp -j 4
+step reset-rtl-lp "tools" make xcheck OUTLINE=lp
 finish_background
 
 # Summarize

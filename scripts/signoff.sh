@@ -10,6 +10,15 @@ layout=${LAYOUT_DIR:-$build/layout}
 layout_b0=${LAYOUT_B0_DIR:-$build/layout_b0}
 threads=${THREADS:-3}
 
+# A derivative with RTL of its own has its own design description and B0 build
+design=design.json
+b0_dir=build/b0
+if [ -n "$outline" ] && [ -f "design_$outline.json" ]; then
+    design=design_$outline.json
+    b0_dir=$build/b0
+fi
+regfile_gates=$(python3 -c 'import json, sys; print(int("PRS_RF_CLOCK_GATES" in json.load(open(sys.argv[1])).get("defines", [])))' "$design")
+
 # Write the figures of each run into runs/signoff.csv when RECORD is set
 options=()
 [ -z "${RECORD:-}" ] || options=(--record)
@@ -43,6 +52,7 @@ own_a0() {
     check macro-x make xmacro xmacro-netlist CHECK_NETLIST="$layout/final.v"
     check scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout/final.v"
     check clock-final make check-clock-final
+    [ "$regfile_gates" = 0 ] || check regfile-gates python3 scripts/check_regfile_gates.py "$layout/final.v"
     check vt-share python3 scripts/cell_mix.py "$layout/final.v"
     check spares make check-spares SPARE_DEF="$layout/final.def"
     check views make views LAYOUT_DIR="$layout"
@@ -54,11 +64,12 @@ own_b0() {
     check b0-equivalence make eq-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
     check b0-xor make xor-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
     check b0-vt-share python3 scripts/cell_mix.py "$layout_b0/final.v"
+    [ "$regfile_gates" = 0 ] || check b0-regfile-gates python3 scripts/check_regfile_gates.py "$layout_b0/final.v"
     check b0-spares make check-spares SPARE_DEF="$layout_b0/final.def"
     check b0-views make views-b0 B0_START_DIR="$layout" LAYOUT_B0_DIR="$layout_b0"
     check b0-scan-final make scan-check xcheck-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR="$build/b0_vs"
     check b0-macro-x make xmacro-b0 xmacro-netlist CHECK_NETLIST="$layout_b0/final.v" CHECK_DIR="$build/b0_vs" \
-        XMACRO_DESIGN=build/b0/design.json
+        XMACRO_DESIGN="$b0_dir/design.json"
 }
 
 # Run a revision's own checks beside its sign-off run, or before it when OWN_BESIDE is 0
