@@ -10,8 +10,10 @@ read_constraints $::env(SYNTH_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
-if {[string match *routed* $stage] || $stage eq "final"} {
-  estimate_parasitics -global_routing
+if {$stage eq "final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/final.spef
+  }
 } else {
   estimate_parasitics -placement
 }
