@@ -95,6 +95,7 @@ export LAYOUT_DIR := $(OUTLINE_BUILD)/layout
 -include flow/layout.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/power_idle.mk
 -include scripts/release.mk
 
 # Equivalence of the last netlist of the flow with the RTL
