@@ -119,7 +119,7 @@ def run_simulation(args, work, netlist, root, here):
         design = json.loads((root / "design.json").read_text())
         files += [str(root / name) for name in design["bench"]["files"]] + [str(here / "workload_dump.sv")]
         command += ["--verdict", "BENCH", design["bench"]["top"], str(work / "files.f"), "--top",
-                    "maturin_prs_workload_dump", "+test=workload", f"+vcd={vcd}"]
+                    "maturin_prs_workload_dump", "+test=workload", *shlex.split(args.plusargs), f"+vcd={vcd}"]
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         raise PowerError(f"missing {', '.join(missing)}")
@@ -268,6 +268,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=WORKLOAD_CYCLES, help="cycles after the setup")
     parser.add_argument("--dump-cycles", type=int, default=2000, help="cycles of activity, the last of the run")
     parser.add_argument("--period-ns", type=float, default=0.943)
+    parser.add_argument("--plusargs", default="", help="further plusargs of the workload run, as +revision=b0")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each step")
     args = parser.parse_args()
