@@ -13,19 +13,22 @@ PINS = {"wclk": ("u_write_gate", "wen_in"), "rclk": ("u_read_gate", "ren_in")}
 
 
 def source_net(net, netlist, drivers):
-    """Follow buffers back from a net and return the first net that no buffer drives, with the buffers passed."""
-    buffers = []
+    """Follow buffers and inverters back from a net, and return the first net that neither drives, the cells passed
+    and the number of inverters among them."""
+    cells = []
+    inversions = 0
     for _ in range(64):
         net = netlist.assigns.get(net, net)
         if net not in drivers:
-            return net, buffers
+            return net, cells, inversions
         name, _ = drivers[net]
         cell, connections = netlist.instances[name]
-        if not cell.startswith(("BUF", "HB")):
-            return net, buffers
-        buffers.append(name)
+        if not cell.startswith(("BUF", "HB", "INV")):
+            return net, cells, inversions
+        cells.append(name)
+        inversions += cell.startswith("INV")
         net = connections.get("A")
-    return None, buffers
+    return None, cells, inversions
 
 
 def main():
@@ -72,20 +75,23 @@ def main():
                 continue
 
             # Check the gate's clock, enable and test enable
-            clock, clock_buffers = source_net(gate_pins.get("CLK"), netlist, drivers)
-            if clock != args.clock:
-                failures.append(f"{label}: the clock of {driver} comes from {clock}, not from {args.clock} through buffers")
+            clock, clock_cells, clock_inversions = source_net(gate_pins.get("CLK"), netlist, drivers)
+            if clock != args.clock or clock_inversions % 2:
+                failures.append(f"{label}: the clock of {driver} comes from {clock} through {clock_inversions} "
+                                f"inverters, not from {args.clock} in phase")
                 continue
-            enable, _ = source_net(gate_pins.get("ENA"), netlist, drivers)
-            request, _ = source_net(macro_pins.get(enable_pin), netlist, drivers)
-            if enable is None or enable != request:
-                failures.append(f"{label}: {driver}/ENA comes from {enable}, not from {request}, which drives {enable_pin}")
+            enable, _, enable_inversions = source_net(gate_pins.get("ENA"), netlist, drivers)
+            request, _, request_inversions = source_net(macro_pins.get(enable_pin), netlist, drivers)
+            if enable is None or enable != request or enable_inversions % 2 != request_inversions % 2:
+                failures.append(f"{label}: {driver}/ENA comes from {enable} through {enable_inversions} inverters, "
+                                f"{enable_pin} from {request} through {request_inversions}")
                 continue
-            test_enable, _ = source_net(gate_pins.get("SE"), netlist, drivers)
-            if test_enable != args.scan_enable:
-                failures.append(f"{label}: {driver}/SE comes from {test_enable}, not from {args.scan_enable}")
+            test_enable, _, test_inversions = source_net(gate_pins.get("SE"), netlist, drivers)
+            if test_enable != args.scan_enable or test_inversions % 2:
+                failures.append(f"{label}: {driver}/SE comes from {test_enable} through {test_inversions} inverters, "
+                                f"not from {args.scan_enable} in phase")
                 continue
-            print(f"regfile gates: {label} from {driver} ({gate_cell}), {len(clock_buffers)} buffers from "
+            print(f"regfile gates: {label} from {driver} ({gate_cell}), {len(clock_cells)} buffers from "
                   f"{args.clock}, enable {enable}")
 
     for failure in failures:
