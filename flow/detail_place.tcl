@@ -11,6 +11,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Put a buffer between each port and its logic
 buffer_ports
 
+# Keep each input pin's net to its buffer alone, where the outline asks, so that later repair hangs no buffer of its
+# own on the pin's wire
+if {$hold_port_nets} {
+  set held 0
+  foreach port [all_inputs -no_clocks] {
+    set_dont_touch [get_nets -of_objects $port]
+    incr held
+  }
+  puts "detailed placement: the nets of $held input pins held"
+}
+
 # Repair slew and load, the scan enable among them
 estimate_parasitics -placement
 repair_design

@@ -21,6 +21,12 @@ set clock_tree_skew 20
 # 63,496 routed, which left 1.74 % spares. The derivative sizes its clusters for the routed count.
 set spare_growth 1.15
 
+# Input pins
+# On the derivative's layout, repair hung a buffer of its own on the pins of s_axil_wstrb[0] and [3] and
+# s_axil_wdata[21], [23] and [29], up to 104 um into the core, and the slow timing model then asked up to 9.0 ps less
+# hold than the block at those pins. The pins' nets are held once their buffers are in.
+set hold_port_nets 1
+
 # Metal-only change
 # On the derivative's second layout, repair remapped the inverter and the mux in front of u_regs.read_data_q[7], whose
 # read value change 2 of B0 rewires, and the ECO found no mux. They are kept as synthesis built them.

@@ -107,6 +107,7 @@ set net_setup_reserve {}
 set repair_area_for_speed {}
 set repair_effort {}
 set input_buffers_at_pins 0
+set hold_port_nets 0
 
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15
