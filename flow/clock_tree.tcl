@@ -129,17 +129,35 @@ dict for {group entries} $macro_groups {
       [$iterm getInst] setLocation $x $y
       [$iterm getInst] setPlacementStatus PLACED
     }
-    lappend hung [list $group $buffer $measured]
+    lappend hung [list $group $buffer $measured [expr {[$iterm getInst] ne $macro_inst}]]
     incr index
   }
 }
 detailed_placement
 
+# Put a register file gate's buffer beside the driver of a tree net, where the outline asks
+# A buffer that stands at its macro adds the wire from the tree net's driver to that net, and the flops below the net
+# come later. Beside the driver, it adds one pin, and drives the long wire to the gate itself. A buffer in front of a
+# macro pin stays at its macro: the placement estimate takes the net from a buffer to a macro's clock pin for a signal
+# net (it follows the signal wire setting, not the clock one), and with the buffer beside its driver it gave the table
+# SRAMs' long wires up to 52 ps more than the router's extraction.
+proc place_at_driver {buffer net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      return
+    }
+  }
+  error "clock tree: [$net getName] has no driver"
+}
+
 # Hang each buffer on the tree net that gives its pin the planned arrival
 # The tree nets whose drivers come closest to the target, less the buffer's own delay and a little for distance,
 # are tried in turn, and the best measured is kept.
 foreach item $hung {
-  lassign $item group buffer pin_name
+  lassign $item group buffer pin_name gated
+  set at_source [expr {$gate_buffer_at_source && $gated}]
   set target [expr {$mean + [dict get $macro_offsets $group]}]
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
 
@@ -167,6 +185,7 @@ foreach item $hung {
     foreach candidate [lrange $order 0 3] {
       lassign $candidate score net source distance
       if {[dict exists $tried_nets $net]} { continue }
+      if {$at_source} { place_at_driver $buffer $net }
       [$buffer findITerm A] connect $net
       estimate_parasitics -placement
       set arrival [clock_arrival $pin_name]
@@ -178,6 +197,7 @@ foreach item $hung {
       [$buffer findITerm A] disconnect
     }
   }
+  if {$at_source} { place_at_driver $buffer [lindex $best 0] }
   [$buffer findITerm A] connect [lindex $best 0]
 
   # Trim the arrival with the buffer's size, then keep repair off the buffer and its net

@@ -16,6 +16,12 @@ set regfile_gate_cell ICGx5_ASAP7_75t_L
 # flops), and on the derivative's placement its tree came to 53.6 ps. Aimed at 20 ps, it gave 33.1 ps.
 set clock_tree_skew 20
 
+# Behind its gate a register file pin needs its buffer about 85 ps ahead of the pin, so the derivative hangs those
+# buffers high in the tree, three of them on one net two levels below the root. Standing at the macros, the buffers
+# added their long wires to those nets, the mean flop came 13 ps later and the tree 59.5 ps wide. The buffers stand
+# beside the drivers that they hang on.
+set gate_buffer_at_source 1
+
 # Spare cells
 # The share is counted at global placement, and the compact layout then grew from 55,211 instances at that stage to
 # 63,496 routed, which left 1.74 % spares. The derivative sizes its clusters for the routed count.

@@ -73,6 +73,10 @@ set clock_skew_limit 40
 
 # Skew that the tree builder aims at, in ps; empty for the limit itself
 set clock_tree_skew {}
+
+# Whether the buffer in front of each register file gate stands beside the tree driver that it hangs on, rather than
+# at its macro
+set gate_buffer_at_source 0
 set macro_clock_tolerance 15
 
 # Macro clock pins and their arrival against the mean flop, in ps at the slow corner
