@@ -115,6 +115,42 @@ proc same_nets {net} {
   return $found
 }
 
+# Return the net in front of a net's chain of buffers
+proc buffer_root {net} {
+  while 1 {
+    set source {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} { return $net }
+    set net [[$source findITerm A] getNet]
+  }
+}
+
+# Return a key of the logic that drives a net, through its buffers: the driving gate's function and its input nets,
+# in any order where the gate is an AND, OR, NAND or NOR. Nets of equal keys carry equal values.
+proc logic_key {net} {
+  set net [buffer_root $net]
+  set source {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set source $iterm }
+  }
+  if {$source eq ""} { return [$net getName] }
+  set gate [$source getInst]
+  set function [regsub {_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] ""]
+  regsub {x[0-9p]+$} $function "" function
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    }
+  }
+  if {[regexp {^N?(AND|OR)[0-9]+$} $function]} {
+    set inputs [lsort [lmap pair $inputs {lindex $pair 1}]]
+  }
+  return [list $function {*}$inputs]
+}
+
 proc expect_master {inst pattern what} {
   set master [[$inst getMaster] getName]
   if {![string match $pattern $master]} { error "eco: $what is [$inst getName] ($master), not $pattern" }
@@ -325,6 +361,7 @@ foreach context {0 1} {
 # Find the ERROR read select, active low, as the one net that gates every ERROR bit into the read data
 # A bit is gated either in an OR-AND gate, by a net of its OR group, or in a NOR2 beside it.
 set error_select {}
+set bit_selects {}
 foreach bit {0 1 2 3 4} {
   set states [same_nets [[[find_inst "u_regs.error_q\[$bit\]*"] findITerm QN] getNet]]
   set nets {}
@@ -348,13 +385,42 @@ foreach bit {0 1 2 3 4} {
       }
     }
   }
+  dict set bit_selects $bit $nets
   if {$bit == 0} {
     set error_select $nets
   } else {
     set error_select [lmap net $error_select { if {$net ni $nets} continue; set net }]
   }
 }
-if {[llength [lsort -unique $error_select]] != 1} { error "eco: no single ERROR read select" }
+# Repair may have buffered or cloned the select for some bits only, so where no one net gates them all, the nets are
+# compared by their logic: the gate in front of their buffers and its input nets. The first bit's net is taken, and the
+# equivalence check of B0 proves the choice.
+if {[llength [lsort -unique $error_select]] != 1} {
+  set keys {}
+  set key_nets {}
+  foreach bit {0 1 2 3 4} {
+    set bit_roots {}
+    foreach net [dict get $bit_selects $bit] {
+      set key [logic_key $net]
+      lappend bit_roots $key
+      if {![dict exists $key_nets $key]} { dict set key_nets $key $net }
+    }
+    set bit_roots [lsort -unique $bit_roots]
+    if {$bit == 0} {
+      set roots $bit_roots
+    } else {
+      set roots [lmap net $roots { if {$net ni $bit_roots} continue; set net }]
+    }
+  }
+  if {[llength $roots] != 1} {
+    set seen [lmap bit {0 1 2 3 4} {
+      format "bit %d: %s" $bit [join [lmap net [dict get $bit_selects $bit] {$net getName}] " "]
+    }]
+    error "eco: no single ERROR read select ([join $seen {; }])"
+  }
+  set error_select [list [dict get $key_nets [lindex $roots 0]]]
+  puts "eco: the ERROR read select is [[lindex $error_select 0] getName], one of the copies that repair made"
+}
 set error_select [lindex $error_select 0]
 
 # Find the read data input of bit 7, active low, on the mux in front of its flop
