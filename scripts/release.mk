@@ -38,3 +38,50 @@ released-identity:
 	    done; \
 	done; \
 	exit $$status
+
+# Release run
+# Signs off the outlines of RELEASE_OUTLINES under the release bars, with their own checks, while the released
+# layouts are built at this commit and at the reference commit beside it, each with RELEASED_THREADS threads. The
+# released layouts are then compared, and an outline whose layouts differ from the reference is signed off again
+# under the release bars in the same run. Logs are in build/release.
+RELEASE_OUTLINES ?= lp
+RELEASE_THREADS ?= 10
+RELEASED_THREADS ?= 2
+
+.PHONY: release
+
+release:
+	@rm -rf $(BUILD)/release
+	@mkdir -p $(BUILD)/release
+	@echo "release: started at $$(date +%T), logs in $(BUILD)/release"
+	@for part in released reference; do \
+	    ( $(MAKE) --no-print-directory $$part-layouts THREADS=$(RELEASED_THREADS) > $(BUILD)/release/$$part.log 2>&1; \
+	      echo $$? > $(BUILD)/release/$$part.exit ) & \
+	done; \
+	RELEASE=1 $(MAKE) --no-print-directory signoff OUTLINES="$(RELEASE_OUTLINES)" THREADS=$(RELEASE_THREADS); \
+	status=$$?; \
+	wait; \
+	echo "release: sign-off of $(RELEASE_OUTLINES) ended at $$(date +%T) with exit $$status"; \
+	for part in released reference; do \
+	    code=$$(cat $(BUILD)/release/$$part.exit 2> /dev/null || echo missing); \
+	    echo "release: $$part layouts exit $$code at $$(date +%T)"; \
+	    [ "$$code" = 0 ] || { tail -20 $(BUILD)/release/$$part.log; status=1; }; \
+	done; \
+	resign=; \
+	for outline in $(RELEASED_OUTLINES); do \
+	    folder=$$( [ "$$outline" = default ] && echo . || echo $$outline ); \
+	    same=1; \
+	    for revision in layout layout_b0; do \
+	        python3 scripts/compare_layouts.py $(REFERENCE_DIR)/build/$$folder/$$revision $(BUILD)/$$folder/$$revision \
+	            || same=0; \
+	    done; \
+	    [ $$same = 1 ] || resign="$$resign $$outline"; \
+	done; \
+	if [ -n "$$resign" ]; then \
+	    echo "release: the layouts of$$resign differ from the reference and are signed off again"; \
+	    RELEASE=1 $(MAKE) --no-print-directory signoff OUTLINES="$$resign" THREADS=$(RELEASE_THREADS) || status=1; \
+	else \
+	    echo "release: the released layouts equal the reference"; \
+	fi; \
+	echo "release: ended at $$(date +%T) with exit $$status"; \
+	exit $$status
