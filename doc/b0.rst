@@ -135,3 +135,50 @@ below, and the compact B0's sign-off compares them with its own run's.
 .. include:: b0_compact_spares.rst
 
 .. include:: b0_compact_xor.rst
+
+B0 on the low-power derivative
+------------------------------
+
+The derivative's B0 is built by the same ECO stage from its A0 database
+(``make layout-b0 OUTLINE=lp``, in ``build/lp/layout_b0``) and signed off
+with ``signoff/maturin_prs_lp_b0.toml``. Its patched RTL is B0's patch on the
+gated RTL, so the derivative's B0 design description keeps the define
+``PRS_RF_CLOCK_GATES``, and the equivalence check proves the B0 netlist
+against the patched gated RTL.
+
+Synthesis of the gated RTL built three hooks differently from release 1.1,
+and repair changed a fourth, and the ECO finds each:
+
+* Where synthesis folded the core reset and a context's select into one gate
+  in front of the stage flop, no net holds the select alone. A spare inverter
+  of the flop's D then gives the select, active low. D equals the select
+  while the core is out of reset, and the sticky flop is reset with the core.
+* The ERROR read select gates bit 3 in a NOR2 rather than in an OR-AND gate,
+  so the ECO also looks through NOR2 gates for the net that gates all five
+  ERROR bits.
+* ``u_engine.key_hit[0]`` drives 18 loads over 95 um. A spare INVx1 cannot be
+  resized in a metal-only change, and the first derivative B0 reached 397 ps
+  of slew there, over the limit of 320 ps. With ``eco_slew_check`` set, the
+  ECO estimates each spare inverter's slew before routing, and where a load
+  pin passes 60% of the limit it parts the loads in two groups by place and
+  drives the farther group through a spare buffer. The estimate moves the
+  routes that the router lays, so the released outlines leave it off and
+  their B0 layouts rebuild as released.
+* On the delivered layout repair had cloned the OR4 gate that drives the
+  ERROR read select, and four bits were gated by the copy and one by the
+  original. Where no one net gates all five bits, the ECO compares the
+  candidates by the gate in front of their buffers and its input nets, and
+  takes the first bit's copy; the equivalence check of B0 proves it.
+
+Repair had also remapped the inverter and mux in front of
+``u_regs.read_data_q[7]``, which change 2 rewires, so the derivative keeps
+those two cells as synthesis built them. It used 9 spare cells for change 1
+and 21 for change 2 (run r21, seventh layout). By the router's extraction the
+next-state paths kept +208.5 ps in A0 and +156.8 ps in B0, the sticky bit
++223.2 ps and the read bit +163.7 ps.
+
+``make doc-b0 OUTLINE=lp`` copies the spare list and the XOR result below.
+
+.. include:: b0_lp_spares.rst
+
+.. include:: b0_lp_xor.rst

@@ -429,3 +429,88 @@ section before the release run.
        bits 0 to 4) would bound a different path.
      - The ECO's read bit figure and the B0 sign-off's setup slack (run
        r16).
+
+Power recovery
+--------------
+
+The specification's section on the low-power derivative was reviewed in the
+same way before its RTL was written, with the rest of the plan and the
+implemented compact outline as context: faults at the limits, at mode changes
+and against the section's budgets. Each finding gives the failing case and
+the fix now in the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The tree stage of the released outlines takes every register file
+       ``rclk`` and ``wclk`` pin off its net and hangs it on a buffer of its
+       own on the ungated tree. With a gate in front of the pin, the stage
+       would put the pin back on the ungated tree, the eight gates would
+       drive nothing, the power would stay near 82 mW, and the netlist would
+       no longer match its RTL at the macro clock pins.
+     - serious
+     - The derivative's tree stage takes each gate's clock pin off the tree
+       instead, hangs it so that the pin behind it lands on its planned
+       arrival, and keeps the net from the gate to the pin. The released
+       outlines keep the old path.
+     - The own check ``scripts/check_regfile_gates.py`` on each routed
+       derivative netlist (and its planted fault ``ungated_regfile_clock``),
+       equivalence of the routed netlists with the gated RTL, and the
+       sign-off power check (run r21).
+   * - P2
+     - The read gate's enable comes from the logic that sets the block's
+       worst path (+49.9 ps at SS in run r19). A gate clocked early takes its
+       own delay out of the enable's cycle. Registering the request a cycle
+       early is not possible, since it follows the base computed in L2. Read
+       gating alone saves about 7.5 mW against 8.2 mW needed.
+     - serious
+     - Both choices were timed on the derivative's placement before its
+       first layout: the early gate kept the read enable +116.3 ps after
+       repair, and the late read pin cost the read address 85 ps through hold
+       buffers. The gates are clocked early and sized to an ICGx5, whose delay
+       is about 56 ps against 198 ps for the wrapper's ICGx1. Both gates are
+       used.
+     - Run r20, and setup at SS and hold at FF in sign-off (run r21).
+   * - P3
+     - An RTL parameter, off by default to keep the released outlines
+       unchanged, cannot be set per configuration, because the bench may not
+       override parameters. The derivative's bench, gate simulation,
+       coverage, mutants, equivalence and B0 netlist would elaborate the
+       ungated RTL.
+     - serious
+     - The gates are switched by the define ``PRS_RF_CLOCK_GATES``, which
+       the derivative's design description ``design_lp.json`` names. B0's
+       patched copy keeps it, and synthesis, equivalence and the own
+       simulations take it.
+     - Every function and logic check of ``maturin_prs_lp`` and
+       ``maturin_prs_lp_b0``, and the released outlines' layouts rebuilt
+       identical (``scripts/compare_layouts.py``).
+   * - P4
+     - The goal was on ``power_mw`` alone, while the run and the window that
+       give it are set in the unlocked configuration. A window over an idle
+       stretch, the register run, or a slower design would pass it without
+       saving energy.
+     - serious
+     - The derivative's limits fix the power run to ``test=workload`` and add
+       goals on ``workload_energy_nj`` and ``workload_ns``.
+     - The sign-off command's power check and goals (run r21).
+   * - P5
+     - Idle turns read the table's start state, so table SRAM gating saves
+       nothing with the packet input idle either. The spare flops would look
+       like banks clocked without need, but B0's sticky bit needs one on an
+       ungated leaf. An enable check is empty where the enable is the
+       request itself.
+     - minor
+     - The idle power is reported with no target. Spare flops stay on
+       ungated leaves. Both gates are enabled by the request itself, so no
+       enable assertion is added.
+     - The spare and clock checks (``make check-spares``,
+       ``make check-clock-final``) on the derivative (run r21).
+

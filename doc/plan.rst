@@ -1172,6 +1172,258 @@ timing model, which holds only the port's pin capacitance, asked up to
 pins the ports drive under 3 fF, the long wire is driven by a buffer, and the
 model lies within 1 ps of the block (run r19).
 
+Low-power derivative
+--------------------
+
+The switch carries 64 copies of the block, so its power is paid 64 times:
+5.26 W for release 1.1's compact outline. The low-power derivative keeps the
+compact outline, the function, the bench and every target, and draws at least
+10% less on the same workload run. ``make layout OUTLINE=lp`` builds it in
+``build/lp`` from ``flow/outline_lp.tcl``, which sources the compact
+outline's settings and adds what differs. Its RTL is the frozen RTL with the
+define ``PRS_RF_CLOCK_GATES``, which its design description
+``design_lp.json`` names, so that every check of its configurations
+``signoff/maturin_prs_lp.toml`` (A0) and ``signoff/maturin_prs_lp_b0.toml``
+(B0) elaborates the gated RTL, and the released configurations the frozen
+RTL. A bench may not override parameters, so a parameter default could not
+serve. Its limits fix the power run to ``test=workload`` and bound
+``power_mw`` (at most 73.9), ``workload_energy_nj`` (at most 1,133.2) and
+``workload_ns`` (15,301 to 15,362), so the saving must be energy and not a
+shorter window or a slower design.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of release 1.1's compact A0 (run r19, TT, the whole
+workload run of 15,332 ns) gives 82.1 mW and 1,259 nJ. Its per-instance
+report, split by ``make power-breakdown`` (``scripts/power/breakdown.py``,
+which traces the clock tree from ``clk`` through the netlist), reads:
+
+==========================  =======  ======  =============================================
+part                        cells    mW      note
+==========================  =======  ======  =============================================
+register files              4        23.57   22.82 of it at ``rclk`` and ``wclk``
+table SRAMs                 4        12.54   11.41 of it at ``clk``
+clock-tree buffers          1,322    7.94    1,310 from the tree builder, 12 macro clock
+                                             buffers
+clock gates                 1,342    1.85
+flip-flops                  10,357   7.65    mostly clock-pin power
+other logic                 49,327   8.31
+spare cells                 1,148    0.28    205 spare flip-flops
+macro power of the limits   8        20.00   3 mW a table SRAM, 2 mW a register file
+total                                82.13   leakage 1.10 mW in all
+==========================  =======  ======  =============================================
+
+The register files' Liberty charges 1.345 pJ for each edge at each clock pin,
+whatever the enables, so each bank draws 5.7 mW at its two clock pins at
+0.943 ns.
+
+Clock enables on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make enable-duty`` (``scripts/power/enable_duty.py``) runs the bench's
+workload on a gate netlist with a monitor that counts, at each rising edge of
+``clk`` after reset, every clock gate's enable, the macros' enables, and
+whether any flip-flop behind a gate changes. On release 1.1's compact A0
+(16,241 cycles):
+
+=================================  =========  ====================================================
+clock pin or gate                  duty       cycles clocked that change nothing
+=================================  =========  ====================================================
+register file ``rclk`` (4)         100%       66.0% (``ren_in`` high 33.97%), 1.88 mW a bank
+register file ``wclk`` (4)         100%       40.8% (``wen_in`` high 59.23%), 1.16 mW a bank
+table SRAM ``clk`` (4)             100%       none (``ce_in`` high 100%)
+1,342 clock gates, 8,755 flops     33.7%      60.7% of the clocked cycles
+=================================  =========  ====================================================
+
+The banks clocked most often while they hold their value are the register
+files, then ``u_egress.head_data_q`` (128 gates, 894 flops, enabled in every
+cycle, 13.1% of them useful, about 2.1 mW at the flops' clock pins and in the
+gated tree), ``u_ingress.entry_beat_q`` (about 0.8 mW behind gates and
+0.43 mW ungated) and the 580 ungated flops of ``u_regs`` (0.71 mW), which
+change in 0.03% of cycles. The table SRAMs are enabled in every cycle,
+because the engine reads a row in every turn, idle turns included, and idle
+turns read the start state, so gating their clocks saves nothing at full load
+or idle. The spare flops look like banks clocked without need, but B0's
+sticky bit needs one on an ungated leaf, so they stay there.
+
+Measures
+~~~~~~~~
+
+The goal needs 8.2 mW.
+
+======================================  ==========  ==================================  ========
+measure                                 estimate    timing cost                         taken
+======================================  ==========  ==================================  ========
+a gate on each ``rclk``, by the read    7.5 mW      the gate's delay off the read       yes
+request                                             enable's cycle
+a gate on each ``wclk``, by the write   4.7 mW      the gate's delay off the write      yes
+request                                             enable's cycle, which has several
+                                                    hundred ps
+``head_data_q`` loaded only with a      2.1 mW      the head's source select on 128     no
+new vector                                          gate enables
+gates on ``u_regs``' ungated            0.7 mW      new gates on the register block     no
+registers
+table SRAM clock gates                  0           none                                no
+======================================  ==========  ==================================  ========
+
+Both register file gates are needed, since read gating alone falls short of
+8.2 mW. Each uses the project's clock-gate wrapper, with ``scan_en`` on its
+test enable, so that both gates are open in scan shift. Each is enabled by
+the request that drives ``ren_in`` or ``wen_in`` itself, so no assertion is
+needed on its enable. The other measures were left out, because the gates
+alone meet the goal with a margin of 3.5 mW (run r21) and each would
+change the logic of a unit beyond the header buffer.
+
+Sign-off's power check of the delivered derivative A0 (run r21, seventh
+layout, split by ``make power-breakdown OUTLINE=lp``) measures the saving:
+
+==========================  ===============  ===============  ==========
+part, mW at TT              release 1.1      derivative       change
+==========================  ===============  ===============  ==========
+register files              23.57            11.37            -12.20
+table SRAMs                 12.54            12.53            -0.01
+clock-tree buffers          7.94 (1,322)     8.99 (1,569)     +1.05
+clock gates                 1.85 (1,342)     1.77 (1,350)     -0.08
+flip-flops                  7.65             7.70             +0.05
+other logic                 8.31             7.69             -0.62
+spare cells                 0.28             0.40             +0.12
+macro power of the limits   20.00            20.00
+total                       82.13            70.45            -11.68
+==========================  ===============  ===============  ==========
+
+The two register file gates saved 12.20 mW against the 12.2 mW estimated
+(7.5 and 4.7). The tree that the builder built for 20 ps of skew has 247
+more buffers and draws 1.05 mW more, and the spares sized for the routed
+count draw 0.12 mW more. In all the block draws 14.2% less: 70.45 mW and
+1,080.1 nJ on the workload of 15,331.8 ns, against the goals of 73.9 mW and
+1,133.2 nJ.
+
+Gate timing
+~~~~~~~~~~~
+
+The read request comes from the logic that sets the block's worst path
+(ingress beat count to the read address, +49.9 ps at SS in run r19), and it
+cannot be taken a cycle earlier, since it follows the base that L2 computes.
+A gate clocked early takes its own delay from the enable's cycle. A pin
+clocked a gate delay late gives that delay to the read address and enable,
+and takes it from the read data and from the hold of ``ren_in`` and
+``raddr_in``. Both choices were timed on the derivative's placement (run
+r20). With the read pins late, hold repair put buffers on the shared read
+address, whose last buffer drives all four banks, and the address ended
+85 ps worse than with the early gate. Every gate is therefore clocked early,
+and the pins keep their plan: ``wclk`` 50 ps before the mean flop, ``rclk``
+on it.
+
+The wrapper's gate is an ICGx1, which took about 200 ps at SS from its clock
+to the 25 fF pin. The tree stage swaps each register file gate to an ICGx5
+(about 56 ps). An ICGx8DC was faster still but asked 31 ps more setup of its
+enable.
+
+Clock tree
+~~~~~~~~~~
+
+The released outlines' tree stage takes each macro clock pin off its net and
+hangs it on a buffer of its own on the ungated tree. For the derivative the
+stage takes each register file gate's clock pin off the net instead, hangs it
+on a buffer at the arrival that puts the pin behind the gate on its plan, and
+keeps the net from the gate to the pin. The gate and its net are kept out of
+repair. ``make check-regfile-gates`` checks in a routed netlist that each
+register file clock pin is driven by its own gate, whose clock comes from
+``clk`` through buffers, whose enable comes from the net that drives the
+port's request and whose test enable comes from ``scan_en``.
+
+Release 1.1's compact tree met the 40 ps limit with nothing to spare: 40.0 ps
+at SS between ``u_context[0].containers_q[111]`` (226.0 ps) and
+``u_egress.head_data_q[892]`` (266.0 ps), both behind clock gates from
+synthesis. The tree builder balances gated branches against each other only
+coarsely. Given the limit of 40 ps as its aim, it built the derivative's tree
+with 53.6 ps at SS. The derivative aims it at 20 ps, and the tree then came
+to 33.1 ps at the trial.
+
+Each register file pin must come about 85 ps after its gate's clock pin, so
+the buffers in front of the gates hang high in the tree, some on nets two
+levels below the root. Standing at their macros, as the released outlines'
+macro buffers do, they added their long wires to those nets, and one layout's
+tree came to 59.5 ps. The derivative stands each gate's buffer beside the
+driver of the net that it hangs on, so that the buffer drives the long wire
+itself. The table SRAMs' buffers stay at their macros: the placement
+estimate takes a buffer's net to an SRAM clock pin for a signal net, and
+with the buffer at its driver it put the SRAM pins up to 52 ps later than
+the router's extraction did. The delivered layout's tree is 29.7 ps at SS
+and 18.5 ps at FF, set by ``u_egress.head_data_q[865]`` (253.7 ps) and
+``u_context[0].error_q`` (283.4 ps) at SS (run r21, seventh layout). The
+register file gates are not flops, so they do not count in the skew.
+
+Spares and B0
+~~~~~~~~~~~~~
+
+The spare stage sized the compact outline's clusters at 2% of the instances
+counted at global placement, and the routed layout then held 1.74%, since
+the instances grew from 55,211 to 63,496. The derivative sizes them for the
+routed count (``spare_growth`` 1.15), and its routed layout holds 2.02%
+(1,290 of 63,725 standard cells, every row point within 14.66 um of a
+cluster, run r21).
+
+B0 is built on the derivative's A0 database by the same ECO stage and keeps
+the compact outline's reserves for both changes. Synthesis of the gated RTL
+built three of the ECO's hooks differently and repair changed a fourth, and
+the ECO now finds each:
+
+* a context's select comes from a spare inverter of its stage flop's D, where
+  synthesis folded the core reset and the select into one gate;
+* the ERROR read select gates bit 3 in a NOR2 rather than in an OR-AND gate;
+* repair cloned the OR4 gate of the ERROR read select on the delivered
+  layout and gated four bits by the copy, so where no one net gates all
+  five bits, the ECO compares the candidates by their logic;
+* ``u_engine.key_hit[0]`` drives 18 loads over 95 um, where the released
+  layouts have at most four within 9 um, and the spare INVx1 that drives it
+  in B0 reached 397 ps of slew once routed, over the limit of 320 ps. The ECO
+  therefore estimates each spare inverter's slew before routing, and puts a
+  spare buffer in front of the farther group of loads where the estimate
+  passes 60% of the limit. The estimate moves the routes that the router
+  lays, so it runs only where the outline asks, and the released B0 layouts
+  rebuild as released.
+
+Repair had also remapped the inverter and mux in front of
+``u_regs.read_data_q[7]``, which change 2 rewires, so the derivative keeps
+those two cells as synthesis built them.
+
+Power with the packet input idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make idle-power`` measures the block with the packet input idle, in the
+same way on both outlines: a small bench (``scripts/power/idle_tb.sv``)
+resets the block, sets ``CONTROL.ENABLE`` over AXI4-Lite, and then holds
+``pkt_valid`` low and ``hv_ready`` high. The activity of the last 2,000 of
+16,258 cycles is read with the flow's extracted parasitics and the typical
+Liberty, and the macro power of the limits is added. The figure has no
+target. Run on the workload instead, the same method gives 81.7 mW on
+release 1.1's compact A0, against sign-off's 82.1 mW.
+
+==============================  ==================  ==================
+part, mW at TT                  release 1.1         derivative
+==============================  ==================  ==================
+register files                  22.82               0.00
+table SRAMs                     11.41               11.41
+clock tree and clock gates      9.32                10.23
+flip-flops                      5.69                5.87
+other logic and leakage         1.21                1.21
+macro power of the limits       20.00               20.00
+total, enabled                  70.44               48.72
+total, ``CONTROL.ENABLE`` 0     69.67               47.95
+==============================  ==================  ==================
+
+With no beats the register file gates never open, so the derivative's idle
+block saves the whole 22.8 mW of the register file clocks. The table SRAMs
+draw the same idle as on the workload, since the engine reads the start
+state in every idle turn. The table is unwritten in this run, so its read
+data are unknown in the simulation. The power step counts a net that stays
+unknown as quiet, and a net that moves between a known value and unknown at
+half the power of a full toggle. Release 1.1's figures come from its
+layout of run r19, the derivative's from its delivered layout (run r21,
+seventh layout).
+
 Verification
 ------------
 

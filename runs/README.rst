@@ -188,6 +188,24 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 10,014.9, 9,995.8
+   * - r20
+     - e5ff72c with PRS_RF_CLOCK_GATES, low-power derivative
+     - trial placements through repair after the tree: the register file gates clocked early and the read pins clocked late, timed with the gate enables
+     - +114.0 (early gates, placement estimates)
+     - 0
+     -
+     -
+     -
+     -
+   * - r21
+     - e5ff72c with PRS_RF_CLOCK_GATES, and B0 with its patch, low-power derivative
+     - seven layouts to GDS and B0; on the seventh, sign-off's bench, size, placement, routing, power, slack, constrained and exceptions checks with --record
+     - +113.1 (SS, sign-off), +100.0 (router's extraction)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,997.6
 
 The records:
 
@@ -227,10 +245,17 @@ The records:
   configurations signed off, with the compact input buffers held at their
   pins and the hand-off SDCs' reference registers measured a corner a
   session.
+* r20_lp_gate_timing.rst: the power reading of release 1.1's compact A0,
+  and the register file gates clocked early or late on trial placements of
+  the low-power derivative.
+* r21_lp_layout.rst: the derivative's seven layouts, each fault found and its
+  cause, the delivered layout's figures, its B0 and the recorded sign-off
+  figures.
 
 ``signoff.csv`` holds the main figures of every configuration, written by
 the sign-off command with ``--record``: release 1.0's of run r09, with the
 slack, cell area and wire length renewed on the layout of run r11 before run
 r12, which found every figure within 2% of them, and the compact outline's
 of run r16, renewed on the compact layout with input buffers at the pins
-before run r19.
+before run r19, and the low-power derivative's of run r21, on its delivered
+layout.

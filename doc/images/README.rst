@@ -17,3 +17,7 @@ instantiated cells, so an unnamed logic cell or inferred clock gate takes the
 unit that most of its nearest wired neighbours have. The script prints the
 cells and area of each unit, and how many of them got their unit from their
 wiring.
+
+``floorplan_compact.png`` and ``floorplan_lp.png`` are drawn the same way
+from the routed A0 layouts of the compact outline and of the low-power
+derivative (``make picture-floorplan OUTLINE=compact``, ``OUTLINE=lp``).
