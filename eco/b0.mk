@@ -95,10 +95,14 @@ doc-b0: $(B0_ODB) $(B0_XOR)
 	cp $(B0_XOR) $(B0_DOC)_xor.rst
 
 # Build B0 with the full sign-off, whose script judges both revisions
-# The outlines share the patched RTL and its synthesis, which are built before they start.
+# The released outlines share the patched RTL and its synthesis, which are built before they start. A derivative
+# with RTL of its own builds its own, so a sign-off of it alone leaves the shared builds to the released layouts,
+# which the release run builds beside it.
 # The layer XOR is made first as well, since B0's sign-off compares it while its own checks run beside it.
 signoff-outline: $(B0_ODB) $(B0_VIEWS) $(B0_GDS) $(B0_SYNTH_NETLIST) $(B0_XOR)
+ifneq ($(filter default compact,$(OUTLINES)),)
 signoff: $(B0_SYNTH_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SDC)
+endif
 
 # Run B0's bench with unknown macro read data
 .PHONY: xmacro-b0
