@@ -463,7 +463,7 @@ the fix now in the section.
      - The own check ``scripts/check_regfile_gates.py`` on each routed
        derivative netlist (and its planted fault ``ungated_regfile_clock``),
        equivalence of the routed netlists with the gated RTL, and the
-       sign-off power check (run r21).
+       sign-off power check (runs r21 and r22).
    * - P2
      - The read gate's enable comes from the logic that sets the block's
        worst path (+49.9 ps at SS in run r19). A gate clocked early takes its
@@ -477,7 +477,7 @@ the fix now in the section.
        buffers. The gates are clocked early and sized to an ICGx5, whose delay
        is about 56 ps against 198 ps for the wrapper's ICGx1. Both gates are
        used.
-     - Run r20, and setup at SS and hold at FF in sign-off (run r21).
+     - Run r20, and setup at SS and hold at FF in sign-off (runs r21 and r22).
    * - P3
      - An RTL parameter, off by default to keep the released outlines
        unchanged, cannot be set per configuration, because the bench may not
@@ -491,7 +491,7 @@ the fix now in the section.
        simulations take it.
      - Every function and logic check of ``maturin_prs_lp`` and
        ``maturin_prs_lp_b0``, and the released outlines' layouts rebuilt
-       identical (``scripts/compare_layouts.py``).
+       identical (``scripts/compare_layouts.py``, run r22).
    * - P4
      - The goal was on ``power_mw`` alone, while the run and the window that
        give it are set in the unlocked configuration. A window over an idle
@@ -500,7 +500,7 @@ the fix now in the section.
      - serious
      - The derivative's limits fix the power run to ``test=workload`` and add
        goals on ``workload_energy_nj`` and ``workload_ns``.
-     - The sign-off command's power check and goals (run r21).
+     - The sign-off command's power check and goals on A0 (runs r21 and r22); on B0 they cannot start, and the items stand in ``tb/pending``.
    * - P5
      - Idle turns read the table's start state, so table SRAM gating saves
        nothing with the packet input idle either. The spare flops would look
@@ -512,5 +512,6 @@ the fix now in the section.
        ungated leaves. Both gates are enabled by the request itself, so no
        enable assertion is added.
      - The spare and clock checks (``make check-spares``,
-       ``make check-clock-final``) on the derivative (run r21).
+       ``make check-clock-final``) on the derivative (runs r21 and r22), and
+       the idle measurement ``make idle-power`` (run r21).
 

@@ -426,3 +426,60 @@ reference registers are ``u_ingress.entry_beat_q[526]$_DFF_P_`` for
 ``clk`` and ``u_axil_slave.w_data_q[23]$_DFFE_PP_`` for ``ctl_clk`` in
 the functional mode, and ``u_engine.key_mask_q[6]$_DFF_P_`` in the shift
 mode.
+
+Low-power derivative
+--------------------
+
+Release 1.2 adds a derivative of the compact outline that draws less power
+on the same workload: the same die (206.82 x 103.41 um), ports, pin places,
+clocks, modes, budgets, registers and function, in A0 and B0. Its RTL is
+the frozen RTL built with the define ``PRS_RF_CLOCK_GATES``, which puts a
+clock gate in front of each of the eight register file clock pins. A read
+port's gate passes an edge only in a cycle that reads, a write port's gate
+only in a cycle that writes.
+
+=====================================  ==========================================
+item                                   low-power derivative
+=====================================  ==========================================
+views of A0                            ``make views OUTLINE=lp``, in
+                                       ``build/lp/layout/views/``
+views of B0                            ``make views-b0 OUTLINE=lp``, in
+                                       ``build/lp/layout_b0/views/``
+sign-off configurations                ``signoff/maturin_prs_lp.toml`` and
+                                       ``signoff/maturin_prs_lp_b0.toml``
+design description                     ``design_lp.json`` (RTL files and the
+                                       define)
+die                                    206.82 x 103.41 um, core inset 1.08 um
+scan chains                            16, of 666 or 667 flip-flops
+=====================================  ==========================================
+
+The register file clocks are gated inside the block, so nothing changes at
+the ports. Each gate takes ``scan_en`` on its test enable, so all eight gates
+are open in the shift mode and the register files see every shift clock, as
+in the released outlines. The gates hang on the ungated clock tree and are
+not flip-flops, so they do not count in the block's clock skew. The timing
+views and SDCs are built and checked the same way as the compact outline's,
+and the LEF is the compact LEF.
+
+On the same workload run of 15,331.8 ns the derivative draws 70.45 mW at
+TT, 14.2% less than the compact outline (run r21, sign-off's power check of
+the delivered A0). For 64 copies:
+
+=======================  ====================  ====================  ====================
+figure, 64 blocks        release 1.0           release 1.1, compact  release 1.2, derivative
+=======================  ====================  ====================  ====================
+die area                 1.615 mm2             1.369 mm2             1.369 mm2
+standard cells placed    4,078,080             4,063,744             4,078,400
+power at TT, workload    5.29 W (82.6 mW)      5.26 W (82.1 mW)      4.51 W (70.45 mW)
+energy of the workload   81.0 uJ (1,266 nJ)    80.6 uJ (1,259 nJ)    69.1 uJ (1,080.1 nJ)
+=======================  ====================  ====================  ====================
+
+Release 1.0's and 1.1's power is sign-off's of run r19; release 1.0's
+energy is that power times the run's length, and release 1.1's is sign-off's
+figure of run r19. With the packet input idle, the derivative draws 48.7 mW
+(47.9 mW with ``CONTROL.ENABLE`` low), against 70.4 mW for release 1.1's
+compact block, by the project's idle measurement (``make idle-power``; the
+specification's section on the low-power derivative gives the table). The
+figures rest on the macro power that the requirements state, as the other
+outlines' do. The derivative's static drop is 1.26% on VDD (8.8 mV) and
+1.05% on VSS (run r22), on the compact outline's grid and bumps.

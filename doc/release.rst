@@ -5,6 +5,107 @@ Each release is named by the commit of this repository that its release run
 built from a clean clone. A clone carries no tags, so check out the commit to
 rebuild a release.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the low-power derivative of the compact outline: the same
+die (206.82 x 103.41 um), ports, pin places, clocks, modes, budgets,
+registers, bench and function in A0 and B0, with a clock gate in front of
+each of the eight register file clock pins, switched by the request of its
+port. Its RTL is the frozen RTL (commit e5ff72c) built with the define
+``PRS_RF_CLOCK_GATES``, which its design description ``design_lp.json``
+names. On the workload it draws 70.45 mW at TT and 1,080.1 nJ, 14.2% less
+than release 1.1's compact outline. Releases 1.0 and 1.1 are unchanged: their
+configurations elaborate the frozen RTL, and their four final layouts rebuild
+identical to those of release 1.1's commit.
+
+The release is commit e83e8ec. Its release run r22, from a clean clone of
+that commit with an empty build folder, built and judged both derivative
+configurations under the release bars, and rebuilt release 1.0's and 1.1's
+four layouts beside them and compared them with those that a clone of
+release 1.1's commit 6f6e4f1 built in the same run. The commits after
+e83e8ec add the run's record and these documents, and change nothing that
+is built.
+
+Building
+~~~~~~~~
+
+``OUTLINE=lp`` selects the derivative, whose builds go to ``build/lp``:
+
+=========================================  ==========================================
+command                                    result
+=========================================  ==========================================
+``make layout OUTLINE=lp``                 derivative A0 from the gated RTL to GDS in
+                                           ``build/lp/layout``
+``make layout-b0 OUTLINE=lp``              derivative B0 in ``build/lp/layout_b0``
+``make views OUTLINE=lp``,                 the hand-off views of each derivative
+``make views-b0 OUTLINE=lp``               revision
+``make check-regfile-gates OUTLINE=lp``    every register file clock pin behind its
+                                           own gate, in the routed netlist
+``make release``                           the release run: the derivative signed off
+                                           under the release bars, and the released
+                                           layouts rebuilt and compared
+=========================================  ==========================================
+
+Configurations
+~~~~~~~~~~~~~~
+
+==========================================  ==========================================
+configuration                               revision
+==========================================  ==========================================
+``signoff/maturin_prs_lp.toml``             the derivative's A0, with the locked limits
+                                            of ``signoff/maturin_prs_lp.limits.toml``
+``signoff/maturin_prs_lp_b0.toml``          the derivative's B0, frozen on its A0
+==========================================  ==========================================
+
+Sign-off
+~~~~~~~~
+
+=====================================  ======  ===========================================
+configuration                          run     verdict
+=====================================  ======  ===========================================
+the derivative's A0                    r22     SIGNOFF PASS, 29 checks passed; lock,
+                                               frozen, antenna, rebuilt and levels not
+                                               applicable
+the derivative's B0                    r22     SIGNOFF FAIL: 28 checks passed; power,
+                                               ir and goals failed on the open items
+                                               below; lock, antenna and levels not
+                                               applicable
+=====================================  ======  ===========================================
+
+The lock check was not applicable in the run because its clone stood where
+no locked copy of the limits lay beside it; the same commit cloned beside
+the locked copy passed ``signoff lock`` and the lock check of both
+configurations. The project's own checks passed on both revisions, 18 of
+18, the register file gate check, B0's equivalence and layer XOR and the
+hand-off views of both revisions among them. Release 1.0's and 1.1's four
+layouts rebuilt at e83e8ec equal those that commit 6f6e4f1 built in the same
+run (final DEF byte for byte, GDS record for record but for the writer's
+timestamps). The run took 138 minutes on this machine.
+
+Figures
+~~~~~~~
+
+The derivative's A0 draws 70.45 mW and 1,080.1 nJ at TT on the workload of
+15,331.8 ns (goals 73.9 mW, 1,133.2 nJ and 15,301 to 15,362 ns), with setup
++113.1 ps at SS, hold +11.0 ps at FF, 28.6 ps of clock skew by sign-off and
+a static drop of 1.26% on VDD. B0 keeps setup +114.2 ps and hold +11.0 ps.
+The README's table gives every target.
+
+Open items
+~~~~~~~~~~
+
+``tb/pending`` lists five items of the derivative's B0: its power, its
+static drop and its three power goals. The locked limits name the power run
+``test=workload``, which is A0's workload run; B0's bench runs every line
+with ``+revision=b0``, so its workload run is ``test=workload,revision=b0``
+and the power check cannot start on B0. The limit misstates B0's run. The
+project's own measurement on B0's routed netlist and workload stands in:
+69.96 mW and 1,072.6 nJ, where the same method gives A0 69.96 mW against
+sign-off's 70.45 mW. B0's grid, cells and places are A0's, whose drop
+sign-off measured. Under the release bars these open items fail B0's
+verdict, so release 1.2 delivers B0 with that verdict and this reason.
+
 Release 1.1
 -----------
 

@@ -206,6 +206,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,997.6
+   * - r22
+     - e5ff72c with PRS_RF_CLOCK_GATES, and B0 with its patch, low-power derivative; the released layouts
+     - release run: clean checkout of e83e8ec to GDS, views, whole sign-off of both derivative revisions under the release bars (A0 SIGNOFF PASS, B0 SIGNOFF FAIL on its pending power items), own checks all pass, released layouts identical to 6f6e4f1's
+     - +113.1 (SS, A0), +114.2 (SS, B0)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 9,997.6
 
 The records:
 
@@ -251,6 +260,9 @@ The records:
 * r21_lp_layout.rst: the derivative's seven layouts, each fault found and its
   cause, the delivered layout's figures, its B0 and the recorded sign-off
   figures.
+* r22_release_signoff.rst: the release run of release 1.2, the derivative's
+  two revisions judged under the release bars and the released layouts
+  rebuilt and compared.
 
 ``signoff.csv`` holds the main figures of every configuration, written by
 the sign-off command with ``--record``: release 1.0's of run r09, with the
