@@ -103,9 +103,9 @@ revisions, 18 of 18 (nine a revision).
   routed netlist and workload stands in: 69.96 mW, 1,072.6 nJ over the
   16,258 cycles (A0 by the same method: 69.96 mW against sign-off's
   70.45 mW).Under the release
-  bars an open item fails, so the derivative's B0 is not signed off. The
-  sign-off command's message says that the power run may also be given as
-  plusargs; a B0 configuration naming its run so was not tried.
+  bars an open item fails, so the derivative's B0 is not signed off. B0's
+  configuration cannot name another run, since the sign-off command lets no
+  file override what an included file sets.
 * Releases 1.0 and 1.1 stay as released: their configurations elaborate
   the frozen RTL, and run r22 rebuilt their four layouts at e83e8ec and at
   release 1.1's commit 6f6e4f1 and found each final DEF identical byte for
