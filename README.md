@@ -230,8 +230,8 @@ simulation and the bench runs with unknown macro read data on the RTL. For
 the low-power derivative it adds the synthesis of the gated RTL, its
 placement, the register file gate check of the placed netlist, its
 equivalence with the gated RTL, the bench on the gated RTL and its reset
-simulation. CI took 1,038 s (20 steps) on a clean clone of commit b70545b on
-this machine, with an empty build folder and an empty HOME, within the 20
+simulation. CI took 922 s (20 steps) on a clean clone of commit 0b742ee on
+this machine, alone, with an empty build folder and an empty HOME, within the 20
 minutes that the requirements aim at. It stops at placement: the routed
 layouts, their B0s and their views are built and judged by `make signoff`
 and `make release`.
