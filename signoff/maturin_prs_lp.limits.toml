@@ -12,9 +12,9 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# macro power for static drop; power is judged over the whole workload run
+# macro power for static drop; power is judged over the whole workload run, which sign-off takes as the run
+# named *workload* of each revision (A0 test=workload, B0 test=workload,revision=b0, each with its own plusargs)
 [power]
-workload = "test=workload"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0
 
