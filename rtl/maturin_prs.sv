@@ -204,6 +204,7 @@ module maturin_prs
     .ctl_clk        (ctl_clk),
     .ctl_rst        (ctl_rst),
     .ctl_rst_early  (ctl_rst_early),
+    .core_rst       (core_rst),
     .core_rst_early (core_rst_early),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

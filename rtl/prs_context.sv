@@ -507,7 +507,7 @@ module prs_context
   assign base = {8{l1_slot}} & state_base;
   assign key_room = {6{l1_slot}} & room_to_end;
   assign buffer_room = {6{l1_slot}} & room_to_buffer_end;
-  assign limit_hit = l1_slot & (state_number + 5'd1 == limit);
+  assign limit_hit = l1_slot & ({1'b0, state_number} + 6'd1 >= {1'b0, limit});
 
   // Select the length byte in L1 and add it to the base in L2
   assign length_window = 8'(key_source >> {length_start, 3'd0});

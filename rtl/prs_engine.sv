@@ -177,8 +177,9 @@ module prs_engine
   assign valid_set = valid_set_q;
   assign stack_advance = stack_advance_q;
 
-  // Give a table command the next slot
-  assign table_take = tbl_req & ~table_take_q;
+  // Give a table command the next slot, but not in a cycle whose edge the core reset acts on: the
+  // reset drops the command's answer, so the command must not reach the table either
+  assign table_take = tbl_req & ~table_take_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
