@@ -68,7 +68,8 @@ SYNTH_DIR := $(if $(filter design.json,$(DESIGN)),$(BUILD)/synth,$(OUTLINE_BUILD
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_HINTS := $(SYNTH_DIR)/out/hints
-STAMP_synth := $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl tools/gate_test_pins.py scripts/cell_mix.py
+# The design description's RTL files and defines are stamped, not the file, whose bench lines synthesis never reads.
+STAMP_synth := $(RTL) constraints/func.sdc tools/synth.tcl tools/gate_test_pins.py scripts/cell_mix.py
 STAMP_synth_NOTE := $(SYNTH_VERSION)$(if $(RTL_DEFINES), defines $(RTL_DEFINES))
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
@@ -101,8 +102,8 @@ export LAYOUT_DIR := $(OUTLINE_BUILD)/layout
 # Equivalence of the last netlist of the flow with the RTL
 EQ_NETLIST ?= $(PLACED_NETLIST)
 EQ_DIR := $(OUTLINE_BUILD)/eq
-STAMP_eq := $(DESIGN) $(RTL) $(EQ_NETLIST) $(SYNTH_HINTS)/hints.lec tools/equivalence.sh scripts/remove_port.py
-STAMP_eq_NOTE := $(EQ_VERSION)
+STAMP_eq := $(RTL) $(EQ_NETLIST) $(SYNTH_HINTS)/hints.lec tools/equivalence.sh scripts/remove_port.py
+STAMP_eq_NOTE := $(EQ_VERSION)$(if $(RTL_DEFINES), defines $(RTL_DEFINES))
 
 eq: $(EQ_DIR)/pass
 
