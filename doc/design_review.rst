@@ -150,7 +150,8 @@ are named by their stage, and their records are in ``runs/``.
      - minor
      - The first beat reaches a free context's lead beat straight from the
        input register. The specification counts the latency cycle by cycle,
-       and the worst case is ``2H+6``.
+       and the worst case is ``2H+7``, when the first two states each
+       advance the base by exactly 32 bytes.
      - ``latency_over_bound`` from ``+test=latency``, at most 0 (sign-off
        goal).
    * - R12
@@ -176,7 +177,8 @@ are named by their stage, and their records are in ``runs/``.
      - serious
      - The interface specification now reports a packet cut short by
        ``pkt_sop`` in ``ERROR.SOP_IN_PACKET`` alone, and a vector leaves as
-       soon as it is complete. It waits only for bytes that the parse reads.
+       soon as it is complete. Each state waits only for the two beats of
+       its window, or for the packet's end.
      - ``latency_over_bound`` from ``+test=latency``, whose packets are up
        to 600 bytes long.
    * - R14

@@ -181,7 +181,8 @@ state reads a key from the packet, compares it with up to four values, and
 takes the next state from the first that matches, or its default next state.
 It also extracts up to twelve fields, sets validity bits, advances a header
 stack and moves the header base by its header length. The next state 255
-(END) ends the parse.
+(END) ends the parse. A ``START_STATE`` of 255 starts the parse in row 255,
+which is END only as a next state.
 
 In the rules below, ``B`` is the header base of the state (a byte address in
 the packet) and ``P[n]`` is byte ``n`` of the packet. Bit ``k`` of a byte
@@ -277,6 +278,8 @@ Each 23-bit descriptor holds:
      - ``stack``
      - header stack whose count is added to ``dest``, 1 to 3, or 0 for none
 
+A disabled descriptor does nothing.
+
 The block is built with ``EXTRACTORS`` extractors per context, and a state
 extracts ``2*EXTRACTORS`` fields. Descriptors ``2*EXTRACTORS`` to 11 are then
 ignored, and you should write them with ``dest`` 63. This build has
@@ -318,8 +321,8 @@ Window
 Header stacks
    There are three header stacks (1 to 3), each with a count that starts at 0
    for every packet. Every descriptor of a state sees the counts as they were
-   before the state. If a descriptor's ``stack`` count has reached its limit in
-   ``STACK_LIMIT``, the descriptor writes nothing and the packet's
+   before the state. If the ``stack`` count of a descriptor with ``dest`` below 48
+   has reached its limit in ``STACK_LIMIT``, the descriptor writes nothing and the packet's
    ``hv_error`` is set. After its fields, a state with ``stack_advance`` not 0
    adds one to that count, which stops at 3.
 
@@ -364,7 +367,7 @@ Each of these also sets ``hv_error``, without ending the parse:
   or more (the descriptor writes nothing, ``ERROR.BEYOND_BUFFER`` is set),
   also when its stack is full or its container would be 48 or more; a
   constant descriptor reads no packet byte and never counts as beyond;
-* a descriptor whose stack is full (``ERROR`` has no bit for this in this
+* a descriptor with ``dest`` below 48 whose stack is full (``ERROR`` has no bit for this in this
   revision).
 
 A key whose first byte lies at or past the packet's length (and below 256)
@@ -378,21 +381,28 @@ Throughput and latency
 The engine completes one state per cycle across the two contexts. A packet of
 ``H`` states whose headers advance the base by at most 32 bytes a state takes
 ``H`` cycles of the engine, so a stream of such packets runs at ``H`` cycles a
-packet, plus one engine slot for each table access by software. Without
+packet, and 2 for packets of one state, plus one engine slot for each table access by software. Without
 contention, and with the packet's beats offered back to back, the vector's
 transfer comes at most ``2H + 7`` cycles after the transfer of the packet's
-first beat, when ``hv_ready`` is high, however long the packet is. A vector does not wait for the packet's last beat unless the
-parse reads bytes that have not arrived. A state that
+first beat, when ``hv_ready`` is high, however long the packet is. Each state waits until both beats of
+its window have arrived or the packet has ended, and never for a beat after
+the eighth, so the bound assumes beats that arrive at line rate. A state that
 advances the base by more than 32 bytes can delay its context by one turn for
 each further beat.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Reads of addresses that
+The registers are 32 bits wide at word addresses. Bits 1:0 of ``awaddr`` and
+``araddr`` are ignored. Reads of addresses that
 hold no register return 0, and writes to them are ignored. Both always give
 the response OKAY, except as noted under Resets. ``awprot`` and ``arprot`` are
 ignored. A write applies only the bytes whose ``wstrb`` bit is set.
+
+The slave holds one write and one read. ``awready`` is low from an AW
+handshake, and ``wready`` from a W handshake, until that write's response is
+taken, and ``arready`` is low from an AR handshake until the read's response
+is taken.
 
 .. list-table::
    :header-rows: 1
@@ -477,16 +487,25 @@ STATE_LIMIT counts states per packet; a value of 0 acts as 1. A STACK_LIMIT of
 0 makes every extraction on that stack overflow. ``CONTROL.ENABLE`` at 0
 closes ``pkt_ready``; packets already taken are still parsed and sent.
 
+A packet in flight sees a new ``CONTROL`` or ``STACK_LIMIT`` from one of its
+states on, each state using the values that stand when its row is read. A
+packet whose first beat is taken after the write is answered uses the new
+values throughout.
+
+A read includes every event of a beat or vector transfer made at or before
+its address handshake, and a packet's parse errors are in ``ERROR`` before
+its vector is offered. No beat is taken after a write that clears
+``CONTROL.ENABLE`` has been answered.
+
 Table access
 ~~~~~~~~~~~~
 
 To write a row, write its 16 words to ``ROW_DATA``, its number to
 ``TABLE_ADDR``, and 1 to ``TABLE_CMD``. To read one, write its number to
-``TABLE_ADDR`` and 2 to ``TABLE_CMD``, wait for TABLE_BUSY to clear, and read
-``ROW_DATA``. TABLE_BUSY is set from the write to ``TABLE_CMD`` until the
-command is done, which takes a few core cycles whatever the traffic. While it
-is set, writes to ``TABLE_CMD``, ``TABLE_ADDR`` and ``ROW_DATA`` are ignored.
-A write of 3 to ``TABLE_CMD`` does nothing.
+``TABLE_ADDR`` and 2 to ``TABLE_CMD``, and read ``ROW_DATA`` once that write
+is answered. TABLE_BUSY is set from the write to ``TABLE_CMD`` until the
+command is done. The command is done before its write is answered, whatever
+the traffic. A write of 3 to ``TABLE_CMD`` does nothing.
 
 The table's contents are unknown after power-up, and a core reset keeps
 them. Write every row that a parse can reach before you set
@@ -552,8 +571,9 @@ with ``clk`` running.
 Each reset passes a synchronizer of three flip-flops on its own domain's
 clock (``clk`` for the core, the control clock for the control domain). It
 acts on the fourth rising edge of that clock after its input falls, and stops
-acting on the fourth after its input rises. While either reset is in effect,
-no port takes a transfer. ``pkt_ready`` is low from the third rising edge of
+acting on the fourth after its input rises. No port takes a transfer while the
+logic behind it is in reset: the packet and vector ports during a core reset,
+the AXI4-Lite ports during either reset. ``pkt_ready`` is low from the third rising edge of
 ``clk`` after ``core_rst_n`` falls until the core reset ends. ``awready``,
 ``wready`` and ``arready`` are low from the first control edge at or after
 the third rising edge of ``clk`` after ``core_rst_n`` falls until the core
@@ -567,7 +587,8 @@ the readies close for a core reset completes either with OKAY, having taken
 effect before the reset acted, or with SLVERR (``rdata`` 0), having had no
 effect. Which of the two it gets depends on how far the request had gone
 when the reset acted. The readies are high again from the first control edge
-after the core reset ends, and a transfer taken there is served normally.
+after the core reset ends, unless a transfer still waits for its response to
+be taken, and a transfer taken there is served normally.
 After a core reset, the block drops beats until the next
 ``pkt_sop``, so the stage that takes the vectors must be reset with this
 block's core.
@@ -581,8 +602,8 @@ else.
 * A state whose key's first byte lies at or past the packet's length (and
   below 256) takes ``default_next``, whatever the entries hold.
   ``ERROR.KEY_PAST_END`` is still set.
-* ``ERROR[7]`` becomes STACK_OVERFLOW. It is set by every descriptor that
-  finds its stack full, and it is cleared by writing 1, like the other bits.
+* ``ERROR[7]`` becomes STACK_OVERFLOW. It is set by every descriptor with
+  ``dest`` below 48 that finds its stack full, and it is cleared by writing 1, like the other bits.
 
 ``ID`` is the same in both revisions.
 

@@ -225,7 +225,9 @@ The four entry hits and the default select are the nets ``key_hit[3:0]`` and
 ``take_default`` in ``prs_engine``. They are kept through synthesis for the B0
 stepping.
 
-A state whose bytes are not yet in the window is not committed in its L2.
+A state is not committed in its L2 until both beats of its window have
+arrived or the packet has ended, and it never waits for a beat after the
+eighth.
 The context then issues the same state again, and the table reads the row
 once more in the context's next turn.
 
@@ -438,7 +440,7 @@ packets            wire bytes     time (ns)    cycles     states allowed
 =================  =============  ===========  =========  ================
 
 The engine completes one state a cycle across both contexts, so a packet of
-``H`` states costs ``H`` cycles. Three states at 64 bytes take 3 cycles, six
+``H`` states costs ``H`` cycles, and 2 for packets of one state. Three states at 64 bytes take 3 cycles, six
 states at 128 bytes take 6, and the mixed stream takes 4.5 a packet on
 average, all within the figures above. Beats take 2 and 4 cycles at the
 input, which is never the limit. One table command from software costs one
@@ -477,13 +479,15 @@ edge           event
 ``2H+5+w``     transfer
 =============  ==============================================================
 
-The worst case is ``2H+6`` cycles, one cycle inside the bound. It holds only
+The worst case is ``2H+7`` cycles, with no cycle to spare. It comes when the
+first two states each advance the base by exactly 32 bytes, since the third
+state then loses one turn. It holds only
 because the first beat reaches the lead pool straight from the ingress.
 Reading it back from the header buffer would cost two more cycles. The count
-does not depend on the packet's length, because the vector does not wait for
-the packet's last beat. The latency run (``+test=latency``, same commit)
-measured at most ``2H+5`` over its 81 packets, so ``latency_over_bound`` was
--2.
+does not depend on the packet's length, because a state waits only for the
+two beats of its window. The latency run (``+test=latency``, same commit)
+measured at most ``2H+5`` over its 81 packets (``latency_over_bound`` -2), and
+the worst case above gives 0.
 
 Clocks
 ------
@@ -1558,7 +1562,7 @@ L1 / L2 slack                260 / 320 ps       -14 / +41 ps       r02
 64-byte stream               3 cycles           3.000              workload
 128-byte stream              6 cycles           6.000              workload
 mixed stream                 4.5 cycles         4.500              workload
-latency over ``2H+7``        -1                 -2                 latency
+latency over ``2H+7``        -1                 -2, worst case 0   latency
 power at typical             50 mW                                 not run
 ===========================  =================  =================  ======
 

@@ -66,7 +66,7 @@ under the release bars. A cell names another run where it differs. The records a
 | line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | 3.000 | 3.000 |
 | line rate, 128-byte packets of six states | at most 6.27 | 6.000 | 6.000 | 6.000 |
 | line rate, the two alternating | at most 4.91 | 4.500 | 4.500 | 4.500 |
-| latency, cycles over 2H + 7 | at most 0 | -2 | -2 | -2 |
+| latency, cycles over 2H + 7 | at most 0 | 0 at worst, -2 in the latency run | 0 at worst, -2 in the latency run | 0 at worst, -2 in the latency run |
 | cells | about 50,000 | 50,445 at synthesis, 63,720 placed | 50,445 at synthesis, 63,496 placed | 50,189 at synthesis, 63,725 placed |
 | B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | 8 | 9 (one a buffer for the slew) |
 | B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 20 | 20 | 21 |
