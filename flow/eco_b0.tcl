@@ -423,28 +423,49 @@ if {[llength [lsort -unique $error_select]] != 1} {
 }
 set error_select [lindex $error_select 0]
 
-# Find the read data input of bit 7, active low, on the mux in front of its flop
+# Find how the read data of bit 7 reaches its flop
+# Synthesis gives either a mux (OA33) whose output an inverter drives to D, with the read value active low on a B
+# input of its own, or one OAI22 whose B inputs are the flop's QN and the load enable and whose A inputs hold the
+# read value and the enable, active low, so that D is ~((A1 | A2) & (QN | load)).
 set read_flop [find_inst u_regs.read_data_q\[7\]*]
-set inverter [driver [[$read_flop findITerm D] getNet]]
-expect_master $inverter INV* "the driver of [$read_flop getName]/D"
-set read_mux [driver [[$inverter findITerm A] getNet]]
-expect_master $read_mux OA33* "the read mux of [$read_flop getName]"
-set hold_nets [lmap pin {A1 A2 A3} {[$read_mux findITerm $pin] getNet}]
-if {[[$read_flop findITerm QN] getNet] ni $hold_nets} {
-  error "eco: [$read_mux getName] does not hold [$read_flop getName] on its A inputs"
-}
+set read_driver [driver [[$read_flop findITerm D] getNet]]
+if {[string match OAI22* [[$read_driver getMaster] getName]]} {
+  set read_mux $read_driver
+  set read_loads {}
+  foreach pin {B1 B2} {
+    set net [[$read_mux findITerm $pin] getNet]
+    if {$net ne [[$read_flop findITerm QN] getNet]} { lappend read_loads $net }
+  }
+  if {[llength $read_loads] != 1} {
+    error "eco: [$read_mux getName] does not hold [$read_flop getName] on exactly one B input"
+  }
+  set read_load [lindex $read_loads 0]
+  set read_pin {}
+  puts "eco: read value of bit 7 on [$read_mux getName]/A1 and A2, load enable on [$read_load getName]"
+} else {
+  set inverter $read_driver
+  expect_master $inverter INV* "the driver of [$read_flop getName]/D"
+  set read_mux [driver [[$inverter findITerm A] getNet]]
+  expect_master $read_mux OA33* "the read mux of [$read_flop getName]"
+  set hold_nets [lmap pin {A1 A2 A3} {[$read_mux findITerm $pin] getNet}]
+  if {[[$read_flop findITerm QN] getNet] ni $hold_nets} {
+    error "eco: [$read_mux getName] does not hold [$read_flop getName] on its A inputs"
+  }
 
-# Take as the read value the one B input that feeds nothing else, since the other two are read controls that every
-# bit shares. Timing repair may swap the mux's B pins: on the compact layout the value came on B3.
-set read_pins {}
-foreach pin {B1 B2 B3} {
-  set net [[$read_mux findITerm $pin] getNet]
-  if {[llength [$net getITerms]] == 2} { lappend read_pins $pin }
+  # Take as the read value the one B input that feeds nothing else, since the other two are read controls that every
+  # bit shares. Timing repair may swap the mux's B pins: on the compact layout the value came on B3.
+  set read_pins {}
+  foreach pin {B1 B2 B3} {
+    set net [[$read_mux findITerm $pin] getNet]
+    if {[llength [$net getITerms]] == 2} { lappend read_pins $pin }
+  }
+  if {[llength $read_pins] != 1} {
+    error "eco: [$read_mux getName] has [llength $read_pins] B inputs of its own, not one"
+  }
+  set read_pin [lindex $read_pins 0]
+  set read_value_n [[$read_mux findITerm $read_pin] getNet]
+  puts "eco: read value of bit 7 on [$read_mux getName]/$read_pin"
 }
-if {[llength $read_pins] != 1} { error "eco: [$read_mux getName] has [llength $read_pins] B inputs of its own, not one" }
-set read_pin [lindex $read_pins 0]
-set read_value_n [[$read_mux findITerm $read_pin] getNet]
-puts "eco: read value of bit 7 on [$read_mux getName]/$read_pin"
 
 # Build the sticky bit on a spare flop beside the clear strobe
 # The flop stores the bit and gives it inverted on QN, which also carries on the scan chain it already sits on.
@@ -475,14 +496,27 @@ connect_pin $sticky D $sticky_next
 
 # Read the sticky bit in ERROR[7]
 set point [location $read_mux]
-set read_value [new_net b0_read_value_7]
-add_gate 2 "read data bit 7 before STACK_OVERFLOW" INVx1 $point [list A $read_value_n] $read_value
 set error_read [new_net b0_stack_overflow_read]
 add_gate 2 "STACK_OVERFLOW on an ERROR read" NOR2x1 $point [list A $error_select B $sticky_n] $error_read
-set read_value_n_b0 [new_net b0_read_value_7_n]
-add_gate 2 "read data bit 7 with STACK_OVERFLOW, active low" NOR2x1 $point [list A $read_value B $error_read] \
-  $read_value_n_b0
-connect_pin $read_mux $read_pin $read_value_n_b0
+if {$read_pin eq ""} {
+  # The OAI22's A inputs become one net, the read value and the enable active low with STACK_OVERFLOW ORed into
+  # the value on a load
+  set read_value [new_net b0_read_value_7]
+  add_gate 2 "read data bit 7 before STACK_OVERFLOW, on a load" NOR2x1 $point \
+    [list A [[$read_mux findITerm A1] getNet] B [[$read_mux findITerm A2] getNet]] $read_value
+  set read_value_n_b0 [new_net b0_read_value_7_n]
+  add_gate 2 "read data bit 7 with STACK_OVERFLOW, and the enable, active low" AOI22x1 $point \
+    [list A1 $read_value A2 $read_value B1 $read_load B2 $error_read] $read_value_n_b0
+  connect_pin $read_mux A1 $read_value_n_b0
+  connect_pin $read_mux A2 $read_value_n_b0
+} else {
+  set read_value [new_net b0_read_value_7]
+  add_gate 2 "read data bit 7 before STACK_OVERFLOW" INVx1 $point [list A $read_value_n] $read_value
+  set read_value_n_b0 [new_net b0_read_value_7_n]
+  add_gate 2 "read data bit 7 with STACK_OVERFLOW, active low" NOR2x1 $point [list A $read_value B $error_read] \
+    $read_value_n_b0
+  connect_pin $read_mux $read_pin $read_value_n_b0
+}
 
 # Hold each change to the gate limit
 foreach change {1 2} {

@@ -10,14 +10,20 @@ read_constraints $::env(SYNTH_SDC)
 # Keep the nets that the metal-only change reconnects whole through placement and repair
 set_dont_touch [get_nets $eco_nets]
 
-# Keep the inverter and mux in front of each flop whose input the metal-only change rewires, where the outline asks
+# Keep the gates in front of each flop whose input the metal-only change rewires, where the outline asks: an inverter
+# and the mux behind it, or one OAI22 that is mux and inverter in one
 foreach pattern $eco_flop_inputs {
   set flop [get_cells $pattern]
   if {[llength $flop] != 1} { error "floorplan: [llength $flop] cells match $pattern, not one" }
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $flop]/D]] \
     -filter "direction == output"]]
+  if {[string match OAI22* [get_property $driver ref_name]]} {
+    set_dont_touch $driver
+    puts "floorplan: [get_full_name $driver] ([get_property $driver ref_name]) kept for [get_full_name $flop]"
+    continue
+  }
   if {![string match INV* [get_property $driver ref_name]]} {
-    error "floorplan: [get_full_name $flop]/D is driven by [get_property $driver ref_name], not an inverter"
+    error "floorplan: [get_full_name $flop]/D is driven by [get_property $driver ref_name], not an inverter or an OAI22"
   }
   set mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $driver]/A]] \
     -filter "direction == output"]]
