@@ -259,7 +259,7 @@ package prs_model_pkg;
         // End the parse on the first condition that holds
         if (next == int'(END_STATE))
           break;
-        if (result.states == limit) begin
+        if (result.states >= limit) begin
           result.state_limit = 1'b1;
           result.error = 1'b1;
           break;

@@ -270,6 +270,7 @@ module maturin_prs_tb;
   bit          b_pending;
   bit          r_pending;
   int          w_wait;
+  int          aw_wait;
   bit          axi_random_ready = 0;
   bit          b_last_valid = 0;
   bit          b_last_taken = 0;
@@ -512,12 +513,16 @@ module maturin_prs_tb;
       ar_pending = axi_current.read;
       r_pending = axi_current.read;
       w_wait = axi_current.w_delay;
+      aw_wait = axi_current.aw_delay;
     end else if (axi_current != null && !aw_pending && w_wait > 0) begin
       w_wait--;
+    end else if (axi_current != null && aw_pending && aw_wait > 0) begin
+      aw_wait--;
     end
 
     // Drive the channels, a late W following its AW by w_delay control cycles
-    next_awvalid = axi_current != null && aw_pending;
+    // and a late AW following the start by aw_delay
+    next_awvalid = axi_current != null && aw_pending && aw_wait == 0;
     next_wvalid = axi_current != null && w_pending && w_wait == 0;
     next_arvalid = axi_current != null && ar_pending;
     next_awaddr = next_awvalid ? axi_current.address : 16'(random32());
@@ -2134,6 +2139,407 @@ module maturin_prs_tb;
       end
     endtask
 
+    // Cross a register access with a core reset
+
+    function automatic row_t random_row();
+      row_t bits;
+      for (int w = 0; w < 16; w++)
+        bits[32*w +: 32] = random32();
+      return bits;
+    endfunction
+
+    // Hand an access to the idle master at a control edge, which puts its first
+    // handshakes four edges later, and drop core_rst_n for hold cycles after
+    // fall_after edges. Edges are counted from the fall, the reset acting from edge 4.
+    task automatic reset_around(axi_request request, int fall_after, int hold, output longint fall_cycle);
+      @(posedge clk);
+      while (!control_edge || axi_current != null || axi_queue.size() > 0)
+        @(posedge clk);
+      axi_queue.push_back(request);
+      wait_cycles(fall_after);
+      fall_cycle = cycle;
+      next_core_rst_n = 0;
+      wait_cycles(hold);
+      next_core_rst_n = 1;
+    endtask
+
+    // Wait for the access's response and for the end of the core reset
+    task automatic finish_around(axi_request request, longint fall_cycle, string name);
+      longint start;
+      start = cycle;
+      while (!(request.done && core_exit_cycle > fall_cycle) && cycle - start < 400)
+        @(posedge clk);
+      if (!request.done)
+        fail($sformatf("%s across a core reset never answered", name));
+      else if (core_exit_cycle <= fall_cycle)
+        fail("the core reset never ended");
+    endtask
+
+    function automatic string response_name(logic [1:0] response);
+      case (response)
+        OKAY: return "OKAY";
+        SLVERR: return "SLVERR";
+        default: return $sformatf("%b", response);
+      endcase
+    endfunction
+
+    task automatic run_reset_split();
+      localparam logic [7:0] SPLIT_ROW = 8'h9E;
+      localparam logic [31:0] CONTROL_VALUE = 32'h0007_1101;
+
+      // Take one half of a write on the edge before core_rst_n falls and the
+      // other half after the reset
+      for (int split = 0; split < 4; split++) begin
+        axi_request request;
+        longint fall_cycle;
+        bit table_command;
+        bit aw_first;
+        string name;
+        string order;
+        int first_edge;
+        int second_edge;
+        int exit_edge;
+
+        table_command = split < 2;
+        aw_first = split % 2 == 1;
+        name = table_command ? "TABLE_CMD" : "CONTROL";
+        order = aw_first ? "AW first" : "W first";
+        $display("reset split: write of %s split by a core reset, %s", name, order);
+        if (table_command) begin
+          write_row(8'h00, random_row());
+          write_row(SPLIT_ROW, random_row());
+          stage_row(random_row());
+          axi_write(A_TABLE_ADDR, {24'h0, SPLIT_ROW});
+          request = new(1, 0, A_TABLE_CMD, 32'h1);
+        end else begin
+          request = new(1, 0, A_CONTROL, CONTROL_VALUE);
+        end
+        if (aw_first)
+          request.w_delay = 12;
+        else
+          request.aw_delay = 12;
+        reset_around(request, 4, 10, fall_cycle);
+
+        // Leave pkt_ready unchecked until CONTROL has been read
+        if (!table_command)
+          enable_certain = 0;
+        finish_around(request, fall_cycle, {"split write of ", name});
+
+        // Check the split, the response and that nothing was written
+        first_edge = int'((aw_first ? request.aw_edge : request.w_edge) - fall_cycle);
+        second_edge = int'((aw_first ? request.w_edge : request.aw_edge) - fall_cycle);
+        exit_edge = int'(core_exit_cycle - fall_cycle);
+        $display("reset split: %0s at edge %0d, %0s at edge %0d, reset acting from edge 4 to %0d, answered %s",
+                 aw_first ? "AW" : "W", first_edge, aw_first ? "W" : "AW", second_edge, exit_edge,
+                 response_name(request.bresp));
+        if (first_edge != 0 || second_edge < exit_edge)
+          fail($sformatf("split write of %s taken at edges %0d and %0d, want 0 and %0d or later",
+                         name, first_edge, second_edge, exit_edge));
+        if (request.bresp != SLVERR)
+          fail($sformatf("write of %s split by a core reset answered %s, want SLVERR",
+                         name, response_name(request.bresp)));
+        if (table_command) begin
+          check_row(8'h00);
+          check_row(SPLIT_ROW);
+        end else begin
+          read_check(A_CONTROL, CONTROL_RESET, "CONTROL after a write split by a core reset");
+          axi_write(A_CONTROL, CONTROL_RESET);
+        end
+      end
+
+      // Take a read and a write together on the last edge before the readies
+      // close, which is the edge the reset acts on when core_rst_n falls after a
+      // control edge
+      $display("reset split: a read and a write taken as the readies close");
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int hold = 8; hold <= 11; hold++) begin
+          axi_request request;
+          longint fall_cycle;
+          int want_edge;
+          int aw_edge;
+          int w_edge;
+          int ar_edge;
+
+          axi_write(A_STACK_LIMIT, 32'h0000_0015);
+          request = new(1, 1, A_TABLE_ADDR, 32'h0000_0033);
+          request.read_address = A_STACK_LIMIT;
+          reset_around(request, phase, hold, fall_cycle);
+          finish_around(request, fall_cycle, "read and write");
+
+          want_edge = 4 - phase;
+          aw_edge = int'(request.aw_edge - fall_cycle);
+          w_edge = int'(request.w_edge - fall_cycle);
+          ar_edge = int'(request.ar_edge - fall_cycle);
+          $display("reset split: core_rst_n low %0d cycles, taken at edge %0d, read answered %s with %h, write %s",
+                   hold, ar_edge, response_name(request.rresp), request.rdata, response_name(request.bresp));
+          if (aw_edge != want_edge || w_edge != want_edge || ar_edge != want_edge)
+            fail($sformatf("read and write taken at edges %0d (AW), %0d (W) and %0d (AR), want all at %0d",
+                           aw_edge, w_edge, ar_edge, want_edge));
+          if (request.rresp == OKAY && request.rdata !== 32'h0000_0015)
+            fail($sformatf("read of STACK_LIMIT taken at edge %0d answered OKAY with %h, want %s",
+                           ar_edge, request.rdata, "the value before the reset 00000015"));
+          else if (request.rresp == SLVERR && request.rdata !== 0)
+            fail($sformatf("read of STACK_LIMIT taken at edge %0d answered SLVERR with %h, want 0",
+                           ar_edge, request.rdata));
+          else if (request.rresp != OKAY && request.rresp != SLVERR)
+            fail($sformatf("read of STACK_LIMIT taken at edge %0d answered %b", ar_edge, request.rresp));
+          if (request.bresp != OKAY && request.bresp != SLVERR)
+            fail($sformatf("write of TABLE_ADDR taken at edge %0d answered %b", aw_edge, request.bresp));
+          read_check(A_STACK_LIMIT, STACK_LIMIT_RESET, "STACK_LIMIT after the core reset");
+          read_check(A_TABLE_ADDR, 32'h0, "TABLE_ADDR after the core reset");
+        end
+      end
+    endtask
+
+    // Sweep the core reset across a row write, and check that the row changed
+    // exactly when the write was answered OKAY
+    task automatic run_reset_table();
+      localparam logic [7:0] FIRST_ROW = 8'h30;
+      localparam logic [7:0] SECOND_ROW = 8'h31;
+      localparam logic [7:0] SWEPT_ROW = 8'h6B;
+      row_builder row;
+
+      $display("reset table: rows");
+      row = new();
+      row.otherwise(SECOND_ROW);
+      row.fixed_length(14);
+      row.valid(32'h0000_0001);
+      row.field(0, 0, 16, 16);
+      row.field(1, 12, 16, 17);
+      write_row(FIRST_ROW, row.bits);
+      row = new();
+      row.otherwise(END_STATE);
+      row.fixed_length(20);
+      row.valid(32'h0000_0002);
+      row.field(0, 0, 32, 32);
+      row.field(1, 8, 8, 3);
+      write_row(SECOND_ROW, row.bits);
+      write_row(SWEPT_ROW, random_row());
+
+      // The idle sweep holds core_rst_n low for an even number of cycles and the
+      // traffic sweep for an odd one, so that the contexts' turns meet the
+      // control edges in the other phase.
+      for (int traffic = 0; traffic < 2; traffic++) begin
+        string line;
+        int written;
+        int kept;
+        line = "";
+        written = 0;
+        kept = 0;
+        $display("reset table: TABLE_CMD with the core reset acting 0 to 9 edges after it, %s",
+                 traffic ? "in traffic" : "idle");
+        if (traffic)
+          configure(1, FIRST_ROW, 16, 6'h2A);
+        for (int offset = -4; offset <= 5; offset++) begin
+          axi_request request;
+          longint fall_cycle;
+          row_t old_row;
+          row_t new_row;
+          row_t want_row;
+          int changed [4];
+          logic [31:0] got [4];
+          int command_edge;
+          int acting_edge;
+          bit is_new;
+          bit is_old;
+          string words;
+          string want_words;
+
+          // Change one word in each quarter of the row
+          old_row = current_model().rows[SWEPT_ROW];
+          new_row = old_row;
+          foreach (changed[q]) begin
+            changed[q] = 4 * q + (offset + 4 + q) % 4;
+            new_row[32*changed[q] +: 32] ^= random32() | 32'h1;
+          end
+          stage_row(new_row);
+          if (traffic)
+            for (int p = 0; p < 20; p++)
+              queue_stack(plain_stack(0, 0, 0, 3, random_range(64, 96)));
+          axi_write(A_TABLE_ADDR, {24'h0, SWEPT_ROW});
+
+          request = new(1, 0, A_TABLE_CMD, 32'h1);
+          reset_around(request, 4 + offset, traffic ? 11 : 10, fall_cycle);
+          finish_around(request, fall_cycle, "TABLE_CMD");
+          command_edge = int'(request.aw_edge - fall_cycle);
+          acting_edge = 4 - command_edge;
+          if (request.aw_edge != request.w_edge || command_edge != -offset)
+            fail($sformatf("TABLE_CMD taken at edges %0d (AW) and %0d (W) from the fall, want %0d",
+                           command_edge, int'(request.w_edge - fall_cycle), -offset));
+          if (traffic) begin
+            configure(1, FIRST_ROW, 16, 6'h2A);
+            drain();
+          end
+
+          // Read the changed words back by a table read command
+          axi_write(A_TABLE_ADDR, {24'h0, SWEPT_ROW});
+          axi_write(A_TABLE_CMD, 32'h2);
+          wait_table_idle();
+          for (int w = 0; w < 16; w++)
+            staging[w] = old_row[32*w +: 32];
+          want_row = (request.bresp == OKAY) ? new_row : old_row;
+          is_new = 1;
+          is_old = 1;
+          words = "";
+          want_words = "";
+          foreach (changed[q]) begin
+            axi_read(A_ROW_DATA + 16'(4 * changed[q]), got[q]);
+            staging[changed[q]] = got[q];
+            is_new &= got[q] === new_row[32*changed[q] +: 32];
+            is_old &= got[q] === old_row[32*changed[q] +: 32];
+            words = {words, $sformatf(" %0d:%h", changed[q], got[q])};
+            want_words = {want_words, $sformatf(" %0d:%h", changed[q], want_row[32*changed[q] +: 32])};
+          end
+
+          // Check that the answer and the row agree
+          line = {line, $sformatf(" %0d%0s", acting_edge, request.bresp == SLVERR ? "E" : "")};
+          if (request.bresp == OKAY) begin
+            written++;
+            if (!is_new)
+              fail($sformatf("TABLE_CMD answered OKAY with the core reset acting %0d edges after it, %s%0s, %s%0s",
+                             acting_edge, $sformatf("but row %h reads", SWEPT_ROW), words, "want the new words",
+                             want_words));
+          end else if (request.bresp == SLVERR) begin
+            kept++;
+            if (!is_old)
+              fail($sformatf("TABLE_CMD answered SLVERR with the core reset acting %0d edges after it, %s%0s, %s%0s",
+                             acting_edge, $sformatf("but row %h reads", SWEPT_ROW), words, "want the old words",
+                             want_words));
+          end else begin
+            fail($sformatf("TABLE_CMD with the core reset acting %0d edges after it answered %b",
+                           acting_edge, request.bresp));
+          end
+
+          // Follow what the row holds, so that the next step changes it again
+          if (!is_old) begin
+            prs_model next_model;
+            next_model = new current_model();
+            foreach (changed[q])
+              next_model.rows[SWEPT_ROW][32*changed[q] +: 32] = got[q];
+            push_snapshot(next_model);
+            epoch_settled = snapshots.size() - 1;
+          end
+        end
+        $display("reset table: %s, reset acting on edges%0s after the command (E: SLVERR)",
+                 traffic ? "in traffic" : "idle", line);
+        if (written == 0 || kept == 0)
+          fail($sformatf("the sweep gave %0d OKAY and %0d SLVERR, want both", written, kept));
+        check_row(SWEPT_ROW);
+      end
+      drain();
+      check_counters("reset table");
+    endtask
+
+    // Lower CONTROL.STATE_LIMIT while a packet loops through one state
+    // Container 0 holds the byte at the state's base, which is the number of
+    // states before it. A lone packet takes a state every two cycles, so the
+    // parse must end within a few states of the write, far below the old limit.
+    task automatic run_limit_lowered();
+      localparam logic [7:0] LOOP_ROW = 8'h5C;
+      int delays [] = '{4, 9, 14, 20, 27, 34, 41, 48};
+      row_builder row;
+      logic [7:0] bytes [];
+      string line;
+
+      $display("limit lowered: one state that loops on itself");
+      row = new();
+      row.otherwise(LOOP_ROW);
+      row.fixed_length(1);
+      row.field(0, 0, 8, 0);
+      write_row(LOOP_ROW, row.bits);
+      bytes = new[256];
+      foreach (bytes[n])
+        bytes[n] = 8'(n);
+      line = "";
+
+      foreach (delays[d]) begin
+        packet_record packet;
+        axi_request request;
+        prs_model next_model;
+        longint start;
+        int lowest;
+        int highest;
+        int write_delay;
+        int states;
+        bit vector_seen;
+        bit vector_error;
+        logic [31:0] error_bits;
+
+        // Let the model end the parse at any state of the allowed range
+        // The write is taken at the first control edge from the planned delay on.
+        configure(1, LOOP_ROW, 31, 6'h2A);
+        lowest = (delays[d] / 2 - 3 > 2) ? delays[d] / 2 - 3 : 2;
+        highest = (delays[d] + 1) / 2 + 6;
+        for (int limit = highest; limit >= lowest; limit--) begin
+          next_model = new current_model();
+          next_model.state_limit = 5'(limit);
+          push_snapshot(next_model);
+          if (limit == highest)
+            epoch_settled = snapshots.size() - 1;
+        end
+
+        // Send the packet and lower the limit while it is parsed
+        packet = make_packet(bytes, 256);
+        packet.first_edge = -1;
+        queue_packet(packet);
+        start = cycle;
+        while (packet.first_edge < 0 && cycle - start < 100)
+          @(posedge clk);
+        while ((cycle - packet.first_edge < delays[d] - 4 || !control_edge) && cycle - start < 200)
+          @(posedge clk);
+        request = new(1, 0, A_CONTROL, {11'h0, 5'd2, LOOP_ROW, 7'h0, 1'b1});
+        axi_queue.push_back(request);
+
+        // Take the vector and the write's response
+        vector_seen = 0;
+        vector_error = 0;
+        states = 0;
+        start = cycle;
+        while (!(vector_seen && request.done) && cycle - start < 300) begin
+          @(negedge clk);
+          if (hv_valid && hv_ready && !vector_seen) begin
+            vector_seen = 1;
+            states = int'(hv_data[7:0]) + 1;
+            vector_error = hv_error;
+          end
+        end
+        drain();
+
+        // Check the end of the parse against the write
+        write_delay = int'(request.aw_edge - packet.first_edge);
+        lowest = (write_delay / 2 - 3 > 2) ? write_delay / 2 - 3 : 2;
+        highest = write_delay / 2 + 6;
+        $display("limit lowered: CONTROL written %0d cycles after the first beat, parse ended after %0d states",
+                 write_delay, states);
+        line = {line, $sformatf(" %0d:%0d", write_delay, states)};
+        if (!vector_seen || !request.done) begin
+          fail("no vector for the packet, or no response to the write of CONTROL");
+        end else begin
+          if (request.bresp != OKAY || request.aw_edge != request.w_edge
+              || write_delay < delays[d] || write_delay > delays[d] + 1)
+            fail($sformatf("write of CONTROL taken %0d (AW) and %0d (W) cycles after the first beat, answered %s, %s",
+                           write_delay, int'(request.w_edge - packet.first_edge), response_name(request.bresp),
+                           $sformatf("want %0d or %0d and OKAY", delays[d], delays[d] + 1)));
+          if (states < lowest || states > highest)
+            fail($sformatf("CONTROL.STATE_LIMIT lowered to 2 at %0d cycles ended the parse after %0d states, %s",
+                           write_delay, states, $sformatf("want %0d to %0d", lowest, highest)));
+          if (!vector_error)
+            fail("vector of the packet ended by the lowered limit has hv_error clear");
+        end
+        axi_read(A_ERROR, error_bits);
+        if (!error_bits[3])
+          fail($sformatf("ERROR %h lacks STATE_LIMIT after the lowered limit ended a parse", error_bits));
+
+        next_model = new current_model();
+        next_model.state_limit = 5'd2;
+        push_snapshot(next_model);
+        epoch_settled = snapshots.size() - 1;
+        check_counters("limit lowered");
+        clear_errors();
+      end
+      $display("limit lowered: cycles from the first beat to the write, and states parsed:%0s", line);
+    endtask
+
   endclass
 
   bench_steps steps = new();
@@ -2176,6 +2582,8 @@ module maturin_prs_tb;
     if (test_name == "core_reset") begin
       test_known = 1;
       steps.run_core_reset();
+      steps.run_reset_split();
+      steps.run_reset_table();
       -> test_done;
     end
   end
@@ -2212,6 +2620,7 @@ module maturin_prs_tb;
     if (test_name == "limits") begin
       test_known = 1;
       steps.run_limits();
+      steps.run_limit_lowered();
       -> test_done;
     end
   end
