@@ -25,13 +25,27 @@ proc extract_routes {} {
 extract_routes
 report_figures "repair routed: before"
 
-# Repair on the extracted wires and reroute what changed, in two rounds
-# A buffer that repair adds has no route yet and is priced by placement, so the second round repairs the slews of
-# the new wires, which can run long around the register files.
+# Count the pins over their slew or load limit
+proc electrical_misses {} {
+  set misses 0
+  foreach check {-max_slew -max_capacitance} {
+    tee -quiet -variable text [list report_check_types $check -violators]
+    incr misses [regexp -all -line {VIOLATED} $text]
+  }
+  return $misses
+}
+
+# Repair on the extracted wires and reroute what changed, in two rounds or more
+# A buffer that repair adds has no route yet and is priced by placement, so the later rounds repair the slews of
+# the new wires, which can run long around the register files. On release 1.0's outline the second round's buffers
+# left one output path with a 45 fF wire and 365 ps of slew, so rounds go on while pins are over their limits.
 reserve_sram_setup
 reserve_register_setup
-foreach round {1 2} {
-  if {$round > 1} { extract_routes }
+for {set round 1} {$round <= 4} {incr round} {
+  if {$round > 1} {
+    extract_routes
+    if {$round > 2 && [electrical_misses] == 0} { break }
+  }
   global_route -start_incremental
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   if {$round == 1} {
