@@ -302,14 +302,19 @@ scratch copy of the RTL with the fault put in.
        The slave is not reset, and either never answers or answers OKAY for
        a lost write.
      - serious
-     - Already so in the design: the slave answers SLVERR (``rdata`` 0) for
-       a request that the core dropped. The interface specification now
-       states that every taken transfer gets a response, OKAY with effect or
-       SLVERR without, and when the readies open again.
+     - The slave answers SLVERR (``rdata`` 0) for a request that the core
+       dropped, and for every request that it holds whole or in part, and
+       has not sent, when the core reset acts; it never sends such a
+       request. No table command takes the table in a cycle whose edge the
+       reset acts on. The interface specification states that every taken
+       transfer gets a response, OKAY with effect or SLVERR without, and
+       when the readies open again.
      - ``+test=core_reset``: one write and one read swept from six cycles
        before to six after ``core_rst_n`` falls, in both control phases,
-       each checked for a response and its effect, and an access at the
-       first control edge after the reset.
+       each checked for a response and its effect, an access at the first
+       control edge after the reset, writes split by a reset, a read and a
+       write taken on the edge on which the reset acts, and a table write
+       swept across a reset, each answer checked against the row.
    * - R22
      - A 64-byte packet whose state keys at bytes 64 and 65. The plan gave
        no value to bytes past the end, so hardware could compare a beat

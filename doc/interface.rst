@@ -351,7 +351,9 @@ table decides, so a state that goes to END never sets an error here.
    * - the next state is 255 (END)
      - no change
      -
-   * - the state is the ``CONTROL.STATE_LIMIT``-th of the packet
+   * - the state's number in the packet, the first being 1, is
+       ``CONTROL.STATE_LIMIT`` or more, the limit taken as it stands when
+       the state's row is read
      - set
      - ``STATE_LIMIT``
    * - the next state's base is 256 or more
@@ -586,7 +588,9 @@ core reset does meanwhile. A transfer taken in the few control cycles before
 the readies close for a core reset completes either with OKAY, having taken
 effect before the reset acted, or with SLVERR (``rdata`` 0), having had no
 effect. Which of the two it gets depends on how far the request had gone
-when the reset acted. The readies are high again from the first control edge
+when the reset acted. A request that the slave holds whole or in part, and
+has not passed to the registers, when the core reset acts gets SLVERR once it
+is whole. The readies are high again from the first control edge
 after the core reset ends, unless a transfer still waits for its response to
 be taken, and a transfer taken there is served normally.
 After a core reset, the block drops beats until the next

@@ -528,14 +528,23 @@ a synchronizer of three flip-flops on its own domain's clock
 (``u_core_reset`` and ``u_ctl_reset``). Every flip-flop behind them has a
 synchronous reset or none, since no ASAP7 scan flip-flop has an asynchronous
 reset. Each synchronizer gives ``rst``, the reset in effect, and
-``rst_early``, one clock earlier. The readies are closed from ``rst_early``,
-so that no port takes a transfer in the cycle in which the reset takes effect.
-The AXI4-Lite readies close for a reset of either domain.
+``rst_early``, one clock earlier. ``pkt_ready`` is closed from the core's
+``rst_early``, so that no beat is taken in the cycle in which the core reset
+takes effect. The AXI4-Lite readies close for a reset of either domain, at the
+first control edge after ``rst_early``, which can be the edge on which the
+core reset acts. The slave therefore marks every request that it holds whole
+or in part, and has not sent to the registers, at a control edge where the
+core reset acts. It never sends such a request, and answers it with SLVERR
+once it is whole, since the registers that it would reach have been reset.
+A core reset lasts at least four control periods, so the slave sees it at a
+control edge.
 
 A core reset alone clears the ingress, both contexts, the egress and the
 registers, and drops every packet and vector in flight. The table macros have
 no reset and keep their rows. A table command whose slot has not come is
-dropped with the staging register. Once the reset ends, the ingress drops
+dropped with the staging register, and no command takes the slot in a cycle
+whose edge the reset acts on, since the same edge clears the command's
+answer. Once the reset ends, the ingress drops
 beats until the next ``pkt_sop``. An AXI4-Lite transfer to the registers that
 is in flight when the core enters reset is answered with SLVERR.
 
@@ -1466,7 +1475,10 @@ run                         what it drives and checks
                             cycle, table rows, ERROR and the counters
 ``+test=core_reset``        core resets in mid-traffic, the pairing of packets
                             and vectors after each, an access in the first
-                            cycle after it
+                            cycle after it, a write split by a reset, a read
+                            and a write taken on the edge on which the reset
+                            acts, and a table write swept across a reset, each
+                            answer checked against its effect
 ``+test=control_reset``     control resets with an access in flight, traffic
                             going on
 ``+test=backpressure``      random and long stalls on ``hv_ready``, and
@@ -1474,7 +1486,8 @@ run                         what it drives and checks
 ``+test=stream_errors``     the stream faults, mixed and back to back
 ``+test=limits``            stack overflow, the state limit, long headers and
                             the end of the buffer, a start state inside the
-                            stack
+                            stack, and a state limit lowered while a looping
+                            packet is parsed
 ``+test=table_update``      rows rewritten during traffic
 ``+test=random +seed=N``    random tables and packets against the model,
                             with seeds 1, 2 and 3
