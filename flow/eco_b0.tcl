@@ -425,8 +425,8 @@ set error_select [lindex $error_select 0]
 
 # Find how the read data of bit 7 reaches its flop
 # Synthesis gives either a mux (OA33) whose output an inverter drives to D, with the read value active low on a B
-# input of its own, or one OAI22 whose B inputs are the flop's QN and the load enable and whose A inputs hold the
-# read value and the enable, active low, so that D is ~((A1 | A2) & (QN | load)).
+# input of its own, or one OAI22 whose B inputs are the flop's QN and the load enable (a read or the core reset)
+# and whose A inputs hold the read value and the enable, active low, so that D is ~((A1 | A2) & (QN | load)).
 set read_flop [find_inst u_regs.read_data_q\[7\]*]
 set read_driver [driver [[$read_flop findITerm D] getNet]]
 if {[string match OAI22* [[$read_driver getMaster] getName]]} {
@@ -500,13 +500,19 @@ set error_read [new_net b0_stack_overflow_read]
 add_gate 2 "STACK_OVERFLOW on an ERROR read" NOR2x1 $point [list A $error_select B $sticky_n] $error_read
 if {$read_pin eq ""} {
   # The OAI22's A inputs become one net, the read value and the enable active low with STACK_OVERFLOW ORed into
-  # the value on a load
+  # the value on a load. Synthesis folds the core reset into the load enable, which then loads 0, so the new term
+  # is also held off in reset.
+  set error_read_n [new_net b0_stack_overflow_read_n]
+  add_gate 2 "STACK_OVERFLOW on an ERROR read, inverted" INVx1 $point [list A $error_read] $error_read_n
+  set error_load [new_net b0_stack_overflow_load]
+  add_gate 2 "STACK_OVERFLOW on an ERROR read out of reset" NOR2x1 $point \
+    [list A $error_read_n B [reset_near $point]] $error_load
   set read_value [new_net b0_read_value_7]
   add_gate 2 "read data bit 7 before STACK_OVERFLOW, on a load" NOR2x1 $point \
     [list A [[$read_mux findITerm A1] getNet] B [[$read_mux findITerm A2] getNet]] $read_value
   set read_value_n_b0 [new_net b0_read_value_7_n]
   add_gate 2 "read data bit 7 with STACK_OVERFLOW, and the enable, active low" AOI22x1 $point \
-    [list A1 $read_value A2 $read_value B1 $read_load B2 $error_read] $read_value_n_b0
+    [list A1 $read_value A2 $read_value B1 $read_load B2 $error_load] $read_value_n_b0
   connect_pin $read_mux A1 $read_value_n_b0
   connect_pin $read_mux A2 $read_value_n_b0
 } else {
