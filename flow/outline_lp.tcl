@@ -3,6 +3,10 @@
 # The compact outline's die, grid, placement and repair settings
 source [file join [file dirname [info script]] outline_compact.tcl]
 
+# Power grid
+# The derivative routes with the M7 straps over the banks every 4.32 um, which keep its drop at the banks lower.
+set regfile_upper_straps {M7 0.544 4.32 1.08}
+
 # Clock tree
 # Each register file clock pin has a clock gate in front of it. The tree hangs the gate's clock pin, so that the
 # pin behind it arrives at the planned time, and keeps the net from the gate to the pin.

@@ -110,8 +110,13 @@ set net_setup_reserve {}
 # router's defaults
 set repair_area_for_speed {}
 set repair_effort {}
-set input_buffers_at_pins 0
 set hold_port_nets 0
+
+# Input buffers
+# On release 1.0's outline relaid with the mended RTL, repair moved the buffer of s_axil_wdata[16] 49 um into the
+# core, and the slow timing model then asked up to 2.0 ps less hold than the block at the AXI4-Lite write ports.
+# Every input's buffer is held at its pin.
+set input_buffers_at_pins 1
 
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEW_OUT)
 puts "views: wrote $::env(VIEW_OUT)"
 
-# Print each register's distance from its clock's mean arrival at this corner
+# Print each register's signed distance from its clock's mean arrival at this corner
 # One file must name one register for both corners, and a session of two corners gives the control clock the slow
 # latency up to its gate at the fast corner too. Each corner is therefore measured in a session of its own, through
 # the helper's own measure of the arrivals, and views_reference.py picks the register from both.
@@ -27,7 +27,7 @@ foreach clock [all_clocks] {
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $rising $name]} { continue }
     set time [lindex [dict values [dict get $rising $name]] 0]
-    puts $offsets [format "%s %s %.6f" $name [get_full_name $pin] [sta::time_sta_ui [expr {abs($time - $mean)}]]]
+    puts $offsets [format "%s %s %.6f" $name [get_full_name $pin] [sta::time_sta_ui [expr {$time - $mean}]]]
   }
 }
 close $offsets
