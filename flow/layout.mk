@@ -11,7 +11,11 @@ FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_SPEF := $(LAYOUT_DIR)/final.spef
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP) OUTLINE=$(OUTLINE) PNR_HOOK=$(PNR_HOOK)
+# The router's results depend on its thread count (the compact outline's second routing call left 77 violations on
+# five threads and 78 on eight), so every layout step runs on the same count, whatever THREADS the caller gives.
+LAYOUT_THREADS := 5
+LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) TOP=$(TOP) OUTLINE=$(OUTLINE) PNR_HOOK=$(PNR_HOOK) \
+	THREADS=$(LAYOUT_THREADS)
 
 .PHONY: place place-report check-floorplan picture cts route layout layout-report views check-clock check-clock-final picture-routed \
 	picture-floorplan
