@@ -81,34 +81,35 @@ maturin_prs_lp,bench_cycles_per_packet_mix_1_1_6,3.333
 maturin_prs_lp,bench_cycles_per_packet_mix_6_3_2,4
 maturin_prs_lp,bench_cycles_per_packet_mixed,4.5
 maturin_prs_lp,bench_latency_over_bound,-2
-maturin_prs_lp,cell_area_um2,9997.61
+maturin_prs_lp,cell_area_um2,10155
 maturin_prs_lp,core_area_um2,20721.8
 maturin_prs_lp,die_area_um2,21387.3
 maturin_prs_lp,excepted_endpoints,8
 maturin_prs_lp,exceptions,6
-maturin_prs_lp,hold_slack_ns,0.011003
+maturin_prs_lp,hold_slack_ns,0.010141
 maturin_prs_lp,max_delays_ns,10.943
 maturin_prs_lp,period_ns,0.943
-maturin_prs_lp,power_mw,70.4454
-maturin_prs_lp,setup_slack_ns,0.113146
-maturin_prs_lp,synth_cells,50189
-maturin_prs_lp,timed_endpoints,48412
-maturin_prs_lp,wire_length_um,652010
+maturin_prs_lp,power_mw,70.7622
+maturin_prs_lp,setup_slack_ns,0.124918
+maturin_prs_lp,synth_cells,50829
+maturin_prs_lp,timed_endpoints,48554
+maturin_prs_lp,wire_length_um,649710
 maturin_prs_lp_b0,bench_cycles_per_packet_128b,6
 maturin_prs_lp_b0,bench_cycles_per_packet_64b,3
 maturin_prs_lp_b0,bench_cycles_per_packet_mix_1_1_6,3.333
 maturin_prs_lp_b0,bench_cycles_per_packet_mix_6_3_2,4
 maturin_prs_lp_b0,bench_cycles_per_packet_mixed,4.5
 maturin_prs_lp_b0,bench_latency_over_bound,-2
-maturin_prs_lp_b0,cell_area_um2,9997.61
+maturin_prs_lp_b0,cell_area_um2,10155
 maturin_prs_lp_b0,core_area_um2,20721.8
 maturin_prs_lp_b0,die_area_um2,21387.3
 maturin_prs_lp_b0,excepted_endpoints,8
 maturin_prs_lp_b0,exceptions,6
-maturin_prs_lp_b0,hold_slack_ns,0.011003
+maturin_prs_lp_b0,hold_slack_ns,0.009909
 maturin_prs_lp_b0,max_delays_ns,10.943
 maturin_prs_lp_b0,period_ns,0.943
-maturin_prs_lp_b0,setup_slack_ns,0.114239
-maturin_prs_lp_b0,synth_cells,52145
-maturin_prs_lp_b0,timed_endpoints,48414
-maturin_prs_lp_b0,wire_length_um,652589
+maturin_prs_lp_b0,power_mw,70.7654
+maturin_prs_lp_b0,setup_slack_ns,0.124919
+maturin_prs_lp_b0,synth_cells,50685
+maturin_prs_lp_b0,timed_endpoints,48556
+maturin_prs_lp_b0,wire_length_um,650317
