@@ -8,6 +8,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 # Place and route
 PNR_CMD = laypnr
 PNR_HOOK = tools/router_options.tcl
+MODEL_HOOK = tools/model_options.tcl
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
 
 # Simulation: [--gates] [--verdict WORD]... TOP FILELIST [+PLUSARGS]
