@@ -180,10 +180,12 @@ view_files = $(addprefix $(1)/views/$(TOP),$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES
     $(1)/views/checks/pass
 
 define view_rules
-$(1)/views/$(TOP)_%.lib: $(1)/final.odb $(1)/final.spef flow/views.tcl constraints/func.sdc
+$(1)/views/$(TOP)_%.lib: $(1)/final.odb $(1)/final.spef flow/views.tcl constraints/func.sdc flow/read_design.tcl \
+    $(PNR_HOOK) $(MODEL_HOOK)
 	@mkdir -p $$(@D)
 	@echo "views: $$* corner of $(1), log in $$(@D)/views_$$*.log"
-	@VIEW_CORNER=$$* VIEW_SDC=constraints/func.sdc LAYOUT_DIR=$(1) $(LAYOUT_ENV) $(PNR_CMD) -exit flow/views.tcl \
+	@VIEW_CORNER=$$* VIEW_SDC=constraints/func.sdc LAYOUT_DIR=$(1) MODEL_HOOK=$(MODEL_HOOK) $(LAYOUT_ENV) \
+	    $(PNR_CMD) -exit flow/views.tcl \
 	    > $$(@D)/views_$$*.log 2>&1 || { tail -20 $$(@D)/views_$$*.log; echo "views: $$* FAIL"; exit 1; }
 	@grep -h "^views: " $$(@D)/views_$$*.log
 

@@ -24,6 +24,12 @@ read_constraints $views/model_constraints_$corner.sdc
 set_propagated_clock [all_clocks]
 report_figures "views: $corner"
 
+# Set the model writer's own options, which the tools folder keeps
+if {[info exists ::env(MODEL_HOOK)] && $::env(MODEL_HOOK) ne ""} {
+  source $::env(MODEL_HOOK)
+  model_options
+}
+
 # Write the timing model of this corner
 write_timing_model -corner $corner -library_name maturin_prs_$corner $views/maturin_prs_$corner.lib
 puts "views: wrote $views/maturin_prs_$corner.lib"
