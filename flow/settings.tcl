@@ -72,10 +72,7 @@ set macro_clock_trim {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BU
 set clock_skew_limit 40
 
 # Skew that the tree builder aims at, in ps; empty for the limit itself
-# The builder meets its aim only coarsely where gated and ungated branches meet: aimed at the 40 ps limit, the trees
-# of release 1.0's and the compact outline relaid with the mended RTL came to 43.1 and 45.5 ps at SS between gated
-# flops, as the derivative's had (53.6 ps). Aimed at 20 ps, the derivative's tree gave 35.5 ps.
-set clock_tree_skew 20
+set clock_tree_skew {}
 
 # Whether the buffer in front of each register file gate stands beside the tree driver that it hangs on, rather than
 # at its macro
