@@ -110,13 +110,15 @@ set net_setup_reserve {}
 # router's defaults
 set repair_area_for_speed {}
 set repair_effort {}
-set hold_port_nets 0
 
 # Input buffers
 # On release 1.0's outline relaid with the mended RTL, repair moved the buffer of s_axil_wdata[16] 49 um into the
 # core, and the slow timing model then asked up to 2.0 ps less hold than the block at the AXI4-Lite write ports.
-# Every input's buffer is held at its pin.
+# Holding the port buffers at their pins left repair free to hang buffers of its own on the pins' nets, 49 um in on
+# release 1.0's outline and 92 um on the compact one, and the model still asked up to 2.4 ps less hold there. Every
+# outline now puts each input pin's buffer beside its pin and holds the pin's net, as the derivative did first.
 set input_buffers_at_pins 1
+set hold_port_nets 1
 
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15
