@@ -5,38 +5,38 @@ maturin_prs,bench_cycles_per_packet_mix_1_1_6,3.333
 maturin_prs,bench_cycles_per_packet_mix_6_3_2,4
 maturin_prs,bench_cycles_per_packet_mixed,4.5
 maturin_prs,bench_latency_over_bound,-2
-maturin_prs,cell_area_um2,10014.9
+maturin_prs,cell_area_um2,10074.4
 maturin_prs,core_area_um2,24508.4
 maturin_prs,die_area_um2,25231.6
 maturin_prs,excepted_endpoints,8
 maturin_prs,exceptions,6
-maturin_prs,hold_slack_ns,0.012201
+maturin_prs,hold_slack_ns,0.011804
 maturin_prs,max_delays_ns,10.943
 maturin_prs,period_ns,0.943
-maturin_prs,power_mw,82.5859
-maturin_prs,setup_slack_ns,0.058192
-maturin_prs,synth_cells,50445
-maturin_prs,timed_endpoints,48344
-maturin_prs,wire_length_um,695574
+maturin_prs,power_mw,82.1739
+maturin_prs,setup_slack_ns,0.045012
+maturin_prs,synth_cells,51589
+maturin_prs,timed_endpoints,48500
+maturin_prs,wire_length_um,695339
 maturin_prs_b0,bench_cycles_per_packet_128b,6
 maturin_prs_b0,bench_cycles_per_packet_64b,3
 maturin_prs_b0,bench_cycles_per_packet_mix_1_1_6,3.333
 maturin_prs_b0,bench_cycles_per_packet_mix_6_3_2,4
 maturin_prs_b0,bench_cycles_per_packet_mixed,4.5
 maturin_prs_b0,bench_latency_over_bound,-2
-maturin_prs_b0,cell_area_um2,10014.9
+maturin_prs_b0,cell_area_um2,10074.4
 maturin_prs_b0,core_area_um2,24508.4
 maturin_prs_b0,die_area_um2,25231.6
 maturin_prs_b0,excepted_endpoints,8
 maturin_prs_b0,exceptions,6
-maturin_prs_b0,hold_slack_ns,0.012201
+maturin_prs_b0,hold_slack_ns,0.01159
 maturin_prs_b0,max_delays_ns,10.943
 maturin_prs_b0,period_ns,0.943
-maturin_prs_b0,power_mw,82.5879
-maturin_prs_b0,setup_slack_ns,0.047312
-maturin_prs_b0,synth_cells,52309
-maturin_prs_b0,timed_endpoints,48346
-maturin_prs_b0,wire_length_um,696003
+maturin_prs_b0,power_mw,82.1763
+maturin_prs_b0,setup_slack_ns,0.028285
+maturin_prs_b0,synth_cells,51242
+maturin_prs_b0,timed_endpoints,48502
+maturin_prs_b0,wire_length_um,695894
 maturin_prs_compact,bench_cycles_per_packet_128b,6
 maturin_prs_compact,bench_cycles_per_packet_64b,3
 maturin_prs_compact,bench_cycles_per_packet_mix_1_1_6,3.333
