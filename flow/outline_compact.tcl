@@ -14,12 +14,8 @@ set die_area_goal 21447
 # the estimated drop at the banks from 3.2 % to about 2.1 %. M7 straps every 2.16 um gained 0.1 % more but left
 # too few M7 tracks over the banks for the router. A pitch of 5.4 um leaves 1.1 um between the 1.6 um M8 straps of
 # the two nets, and M8 wants 1.0 um beside wires that wide.
-# With the mended RTL the router left 77 violations after three calls at the pin edges of the register files, most
-# over u_header_buffer.u_bank[3], shorts on M6 and cut spacing on V6 where the M7 straps take the tracks and their
-# via arrays crowd M6. The M7 straps over the banks stand every 8.64 um, which the trials put between 2.10 % and
-# 2.56 % of estimated drop.
 set strap_pitch_m8 5.4
-set regfile_upper_straps {M7 0.544 8.64 1.08}
+set regfile_upper_straps {M7 0.544 4.32 1.08}
 
 # Spare cells
 # On this core, legalization after the clock tree and repair moved spare cells up to 22 um from their cluster and
