@@ -43,38 +43,38 @@ maturin_prs_compact,bench_cycles_per_packet_mix_1_1_6,3.333
 maturin_prs_compact,bench_cycles_per_packet_mix_6_3_2,4
 maturin_prs_compact,bench_cycles_per_packet_mixed,4.5
 maturin_prs_compact,bench_latency_over_bound,-2
-maturin_prs_compact,cell_area_um2,9995.83
+maturin_prs_compact,cell_area_um2,10043.6
 maturin_prs_compact,core_area_um2,20721.8
 maturin_prs_compact,die_area_um2,21387.3
 maturin_prs_compact,excepted_endpoints,8
 maturin_prs_compact,exceptions,6
-maturin_prs_compact,hold_slack_ns,0.009191
+maturin_prs_compact,hold_slack_ns,0.010414
 maturin_prs_compact,max_delays_ns,10.943
 maturin_prs_compact,period_ns,0.943
-maturin_prs_compact,power_mw,82.1259
-maturin_prs_compact,setup_slack_ns,0.049871
-maturin_prs_compact,synth_cells,50445
-maturin_prs_compact,timed_endpoints,48204
-maturin_prs_compact,wire_length_um,701277
+maturin_prs_compact,power_mw,82.5908
+maturin_prs_compact,setup_slack_ns,0.086265
+maturin_prs_compact,synth_cells,51589
+maturin_prs_compact,timed_endpoints,48370
+maturin_prs_compact,wire_length_um,682012
 maturin_prs_compact_b0,bench_cycles_per_packet_128b,6
 maturin_prs_compact_b0,bench_cycles_per_packet_64b,3
 maturin_prs_compact_b0,bench_cycles_per_packet_mix_1_1_6,3.333
 maturin_prs_compact_b0,bench_cycles_per_packet_mix_6_3_2,4
 maturin_prs_compact_b0,bench_cycles_per_packet_mixed,4.5
 maturin_prs_compact_b0,bench_latency_over_bound,-2
-maturin_prs_compact_b0,cell_area_um2,9995.83
+maturin_prs_compact_b0,cell_area_um2,10043.6
 maturin_prs_compact_b0,core_area_um2,20721.8
 maturin_prs_compact_b0,die_area_um2,21387.3
 maturin_prs_compact_b0,excepted_endpoints,8
 maturin_prs_compact_b0,exceptions,6
-maturin_prs_compact_b0,hold_slack_ns,0.009191
+maturin_prs_compact_b0,hold_slack_ns,0.010414
 maturin_prs_compact_b0,max_delays_ns,10.943
 maturin_prs_compact_b0,period_ns,0.943
-maturin_prs_compact_b0,power_mw,82.1284
-maturin_prs_compact_b0,setup_slack_ns,0.049866
-maturin_prs_compact_b0,synth_cells,52309
-maturin_prs_compact_b0,timed_endpoints,48206
-maturin_prs_compact_b0,wire_length_um,701794
+maturin_prs_compact_b0,power_mw,82.5939
+maturin_prs_compact_b0,setup_slack_ns,0.081926
+maturin_prs_compact_b0,synth_cells,51242
+maturin_prs_compact_b0,timed_endpoints,48372
+maturin_prs_compact_b0,wire_length_um,682615
 maturin_prs_lp,bench_cycles_per_packet_128b,6
 maturin_prs_lp,bench_cycles_per_packet_64b,3
 maturin_prs_lp,bench_cycles_per_packet_mix_1_1_6,3.333
