@@ -128,7 +128,7 @@ ci:
 # The project's own checks and the sign-off command all run, and a failure of one does not stop the others.
 # OUTLINES names the outlines to sign off, and "default" stands for release 1.0's. With OUTLINES_TOGETHER=1 the
 # outlines run side by side, each with half the threads and its output in build/signoff/NAME.log.
-OUTLINES ?= default compact
+OUTLINES ?= default compact lp
 OUTLINES_TOGETHER ?= 0
 
 signoff:
