@@ -215,6 +215,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 9,997.6
+   * - r23
+     - 72d0297 (mended), all three outlines, each with B0 and its patch
+     - relaid to GDS from synthesis; whole sign-off of all six configurations with --record (five SIGNOFF PASS, the compact A0 SIGNOFF FAIL on its planted spare fault alone); own checks open on release 1.0's skew and views and the compact outline's spares and views
+     - +45.0 / +86.3 / +124.9 (SS, A0, release 1.0 / compact / derivative)
+     - 0
+     - +11.8 / +10.4 / +10.4 (FF)
+     - 0
+     - 0
+     - 10,074 / 10,044 / 10,155
 
 The records:
 
@@ -263,6 +272,9 @@ The records:
 * r22_release_signoff.rst: the release run of release 1.2, the derivative's
   two revisions judged under the release bars and the released layouts
   rebuilt and compared.
+* r23_mended_relayout.rst: release 1.3, the three outlines laid out again
+  from the mended RTL, each fault of the flow found on the way and its fix,
+  the clock skew attempts, and the sign-off of all six configurations.
 
 ``signoff.csv`` holds the main figures of every configuration, written by
 the sign-off command with ``--record``: release 1.0's of run r09, with the
@@ -270,4 +282,5 @@ slack, cell area and wire length renewed on the layout of run r11 before run
 r12, which found every figure within 2% of them, and the compact outline's
 of run r16, renewed on the compact layout with input buffers at the pins
 before run r19, and the low-power derivative's of run r21, on its delivered
-layout.
+layout. Run r23 renewed the figures of all six configurations on the relaid
+layouts of release 1.3.
