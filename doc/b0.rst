@@ -38,7 +38,7 @@ RTL register, so that the equivalence checks pair the two.
 change     spare cells  cells
 =========  ===========  ============================================
 1          8            4 NAND2, 4 inverters
-2          20           6 NAND2, 6 NOR2, 4 inverters, 3 AOI22,
+2          22           6 NAND2, 6 NOR2, 6 inverters, 3 AOI22,
                         1 scan flip-flop
 =========  ===========  ============================================
 
@@ -80,10 +80,10 @@ Timing
 ------
 
 Change 1 lies on the next-state paths of L2, for which A0 keeps 60 ps of
-setup slack at SS. By the router's extraction in run r12 those paths keep
-+136.4 ps in A0 and +66.7 ps in B0, and the sign-off command gave B0 a setup
-slack of +47.3 ps at SS and a hold slack of +12.2 ps at FF over the whole
-block.
+setup slack at SS. By the router's extraction in run r23 those paths keep
++139.2 ps in A0 and +83.3 ps in B0, the sticky bit +120.1 ps and the read bit
++57.0 ps, and the sign-off command gave B0 a setup slack of +28.3 ps
+at SS and a hold slack of +11.6 ps at FF over the whole block.
 
 Spare cells used
 ----------------
@@ -117,17 +117,17 @@ nets and hooks, following buffers and pairs of inverters that repair put on
 them, and takes the read value of ERROR bit 7 as the one input of its read
 mux that feeds nothing else, since repair may swap the mux's inputs (on the
 compact layout it had, and the first compact B0 read STACK_OVERFLOW as 0,
-run r17). It used 8 spare cells for change 1 and 20 for change 2, moved no
+run r17). It used 8 spare cells for change 1 and 22 for change 2, moved no
 instance and left every clock net as in A0, and the router left no
-violation on the 57 nets it rerouted.
+violation on the 59 nets it rerouted (run r23).
 
 The compact A0 keeps 60 ps of further setup slack on every register behind
 the hit nets and on the read path of ERROR bit 7, as the specification's
 section on the compact outline explains. By the router's extraction the
-next-state paths through the hit nets kept +164.3 ps in A0 and +61.8 ps in
-B0, and the read bit paths +57.5 ps in B0. The sign-off command gave B0 a
-setup slack of +49.9 ps at SS and a hold slack of +9.2 ps at FF under the
-release bars (run r19).
+next-state paths through the hit nets kept +145.4 ps in A0 and +80.7 ps in
+B0, and the read bit paths +123.2 ps in B0. The sign-off command gave B0 a
+setup slack of +81.9 ps at SS and a hold slack of +10.4 ps at
+FF (run r23).
 
 ``make doc-b0 OUTLINE=compact`` copies the spare list and the XOR result
 below, and the compact B0's sign-off compares them with its own run's.
@@ -146,8 +146,8 @@ gated RTL, so the derivative's B0 design description keeps the define
 ``PRS_RF_CLOCK_GATES``, and the equivalence check proves the B0 netlist
 against the patched gated RTL.
 
-Synthesis of the gated RTL built three hooks differently from release 1.1,
-and repair changed a fourth, and the ECO finds each:
+Synthesis of the gated RTL builds some hooks differently from the other
+outlines, and the ECO finds each:
 
 * Where synthesis folded the core reset and a context's select into one gate
   in front of the stage flop, no net holds the select alone. A spare inverter
@@ -164,18 +164,22 @@ and repair changed a fourth, and the ECO finds each:
   drives the farther group through a spare buffer. The estimate moves the
   routes that the router lays, so the released outlines leave it off and
   their B0 layouts rebuild as released.
-* On the delivered layout repair had cloned the OR4 gate that drives the
-  ERROR read select, and four bits were gated by the copy and one by the
-  original. Where no one net gates all five bits, the ECO compares the
-  candidates by the gate in front of their buffers and its input nets, and
-  takes the first bit's copy; the equivalence check of B0 proves it.
+* Where repair clones the OR4 gate that drives the ERROR read select, so
+  that no one net gates all five bits, the ECO compares the candidates by
+  the gate in front of their buffers and its input nets, and takes the first
+  bit's copy; the equivalence check of B0 proves it.
+* Synthesis of the mended gated RTL drives ``u_regs.read_data_q[7]`` from one
+  OAI22 instead of an inverter and a mux. Its B inputs are the flop's QN and
+  the load enable, which is high on an ERROR read and in the core reset, and
+  its A inputs hold the read value and the enable, active low. The ECO joins
+  the two A inputs into one net, a spare AOI22 of their NOR with the load
+  enable ANDed with STACK_OVERFLOW on an ERROR read out of reset, so that a
+  read loads the bit, a hold keeps the flop, and the reset still loads 0.
+  The floorplan keeps that OAI22 from repair.
 
-Repair had also remapped the inverter and mux in front of
-``u_regs.read_data_q[7]``, which change 2 rewires, so the derivative keeps
-those two cells as synthesis built them. It used 9 spare cells for change 1
-and 21 for change 2 (run r21, seventh layout). By the router's extraction the
-next-state paths kept +208.5 ps in A0 and +156.8 ps in B0, the sticky bit
-+223.2 ps and the read bit +163.7 ps.
+It used 8 spare cells for change 1 and 23 for change 2 (run r23). By the
+router's extraction the next-state paths kept +195.4 ps in A0 and +148.0 ps
+in B0, the sticky bit +132.5 ps and the read bit +164.8 ps.
 
 ``make doc-b0 OUTLINE=lp`` copies the spare list and the XOR result below.
 

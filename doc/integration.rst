@@ -4,11 +4,16 @@ Maturin-PRS integration notes
 Maturin-PRS is the header parser of one 200GbE ingress port, and the switch
 carries 64 copies of it, one for each port. It is delivered as a hardened
 block in ASAP7 of 224.64 x 112.32 um (25,232 um2) with its own power grid up
-to M9, and from release 1.1 also in a compact outline of 206.82 x 103.41 um
-(21,387 um2), described at the end of this page. The figures on this page
-come from the release run r12 unless they name another run. This page tells you what the chip must provide around each copy and
-what you get with it. The ports, registers and parse rules are given in the
-interface specification, and the design in the specification.
+to M9, from release 1.1 also in a compact outline of 206.82 x 103.41 um
+(21,387 um2), and from release 1.2 in a low-power derivative of the compact
+outline. The two are described at the end of this page. Release 1.3 mends
+three faults of the RTL, and every delivered layout, A0 and B0 of each of
+the three outlines, was laid out again from the mended RTL and carries the
+mends. The figures on this page come from those layouts in run r23 unless
+they name another run. This page tells you what the chip must provide
+around each copy and what you get with it. The ports, registers and parse
+rules are given in the interface specification, and the design in the
+specification.
 
 Hand-off views
 --------------
@@ -37,7 +42,7 @@ file                                   contents
 
 The GDS holds the two macros as empty cells, since the kit gives them as
 abstracts only, and the chip's GDS merge must supply them. The LEF and the
-pins are the same in A0 and B0 (the two LEF files of run r12 are
+pins are the same in A0 and B0 (the two LEF files of run r23 are
 identical), and B0 differs from A0 only on M1 and the layers above it.
 
 Constraints
@@ -57,17 +62,19 @@ sourced file, so any SDC timer reads them. ``set_case_analysis`` holds
 ``scan_en`` at 0 in the functional file and at 1 in the shift file, and both
 set the clocks propagated, as they apply to the routed netlist.
 
-The table gives the reference registers of A0 and their clock arrival, early
-and late, from the ``clk`` pin. The block's own timing counts an input budget
-from the late arrival for setup and from the early one for hold.
+The table gives the reference registers of A0 and, for the functional mode,
+their clock arrival at SS, early and late, from the ``clk`` pin. The block's
+own timing counts an input budget from the late arrival for setup and from
+the early one for hold. The views check reports the arrivals of the
+functional mode's registers at SS only.
 
-=======  ===========  ==========================================  ===============  ===============
-mode     clock        reference register                          SS (ps)          FF (ps)
-=======  ===========  ==========================================  ===============  ===============
-func     ``clk``      ``u_egress.parked_data_q[424]$_DFFE_PP_``   229.7 to 279.3   138.4 to 165.1
-func     ``ctl_clk``  ``u_axil_slave.w_data_q[31]$_DFFE_PP_``     231.7 to 276.8   139.6 to 163.7
-shift    ``clk``      ``spare_48_SDFHx1_0``                        242.6 to 287.8   147.9 to 172.5
-=======  ===========  ==========================================  ===============  ===============
+=======  ===========  ==========================================  ===============
+mode     clock        reference register                          SS (ps)
+=======  ===========  ==========================================  ===============
+func     ``clk``      ``u_context[1].fields_q[48]$_DFFE_PP_``     216.3 to 262.5
+func     ``ctl_clk``  ``u_axil_slave.rresp_q[0]$_DFFE_PP_``       228.6 to 275.6
+shift    ``clk``      ``u_regs.row_data_q[6][13]$_DFFE_PP_``      not reported
+=======  ===========  ==========================================  ===============
 
 ``make views`` reads each written SDC back on the routed netlist, one corner
 to a session, beside the project's SDC read the way sign-off reads it, and
@@ -75,36 +82,35 @@ compares the worst setup and hold slack, the total negative slack and the
 worst setup and hold path of each interface. The two readings must agree
 within 3.5 ps. They differ at all only because sign-off takes the register
 nearest the mean at each corner alone, while one file must name one register
-for both. On A0 (run r19) the largest differences were these:
+for both. On A0 the largest differences were these:
 
-=======  ========  ===================  =========================================
+=======  ========  ===================  ==============================================
 mode     corner    largest difference   where
-=======  ========  ===================  =========================================
-func     SS        0.9 ps               AXI4-Lite setup, the other ports 0.3 ps
-func     FF        1.5 ps               AXI4-Lite setup, the other ports 0.6 ps
-shift    SS        0.9 ps               worst setup, at a port
-shift    FF        0.1 ps               worst setup, at a port
-=======  ========  ===================  =========================================
+=======  ========  ===================  ==============================================
+func     SS        0.8 ps               AXI4-Lite hold, the other ports 0.3 ps
+func     FF        0.1 ps               the ports of ``clk``, AXI4-Lite 0.0 ps
+shift    SS        0.5 ps               worst setup, at a port
+shift    FF        0.4 ps               worst setup, at a port
+=======  ========  ===================  ==============================================
 
-On B0 the largest differences were the same in the functional mode, 0.9 ps
-at SS and 1.5 ps at FF, and at most 0.2 ps in the shift mode, whose reference
-register is ``u_engine.key_mask_q[34]$_DFF_P_`` there.
+On B0 the functional mode's reference register for ``clk`` is
+``u_ingress.entry_beat_q[877]$_DFF_P_``, and the largest differences in that
+mode were 1.7 ps at SS and 0.4 ps at FF, at the ports of ``clk`` (AXI4-Lite
+0.8 ps at SS). In the shift mode, whose reference register is that of A0,
+they were at most 0.5 ps.
 
-Read on the parasitics that sign-off extracts itself (``signoff run
-signoff/maturin_prs.toml --only slack`` on the same A0 layout), the
-functional SDC written in run r12, whose reference register for ``clk`` was
-``u_egress.parked_data_q[576]$_DFFE_PP_``, gave sign-off's own figures: setup +58.2 ps and hold +33.5 ps
-at SS, and hold +12.2 ps at FF. Setup at FF came out 1.1 ps below sign-off's
-+311.9 ps, where sign-off's reference register for that corner differs.
+The written SDCs of run r23 were not read on the parasitics that sign-off
+extracts itself, so they have been compared with the project's own
+constraints on the router's parasitics only.
 
 In the shift mode a plain OpenROAD session gives no clock to the registers
-behind clock gates, because ``scan_en`` holds the gates' test enables, and
-none of the 16 ``scan_in`` ports reached a timed register there. The check
-therefore compares what that reading times. Sign-off times them all, so its
-shift setup slack at SS (+5,424.2 ps) is lower than what a plain session
-reads from either SDC (+5,581.6 ps on sign-off's parasitics), while the hold
-figures agree. Time the shift mode with a timer that passes a clock gate
-whose test enable is held at 1.
+behind clock gates, because ``scan_en`` holds the gates' test enables. The
+check therefore compares what that reading times. Sign-off times them all,
+so on A0 its shift setup slack at SS (+5,489.5 ps, at ``s_axil_rdata[4]``,
+whose register sits behind the control clock gate) is lower than what a
+plain session reads from either SDC on the router's parasitics (+5,545.6 ps
+from the project's SDC and +5,545.1 ps from the written one). Time the shift
+mode with a timer that passes a clock gate whose test enable is held at 1.
 
 Times in the written files are in ps and loads in fF, the units of the ASAP7
 libraries, as in the project's own constraints. Sign-off also times a typical
@@ -129,8 +135,8 @@ The setup and hold arcs include the block's derates (5%, and 10% on the
 memory macros). The ``clk`` to output arcs are nominal delays. Put your cell
 delay derate on the model instance, as on every cell, and no check derate
 (``-cell_check``). With the block's own 5% on cell delays, the model matches
-the block as the check below shows. Without it, ``hv_data[861]`` arrived
-28.6 ps early in the model on an earlier layout of the same RTL.
+the block as the check below shows. Without it, the model gives the outputs
+earlier than the block does.
 
 ``make views`` checks the slow model against the routed block at SS. A
 wrapper netlist holds the block once, as a cell of the model, and reads the
@@ -150,14 +156,19 @@ your driver sees the port's net as one capacitance. The resets are left out,
 since their bound ends at the first synchronizer stage, which the model does
 not show.
 
-On A0 the slow model was at most 0.7 ps optimistic (``s_axil_wdata[23]``,
-hold) and at most 5.9 ps pessimistic (``s_axil_rready``, setup), and on B0
-the same to within 0.01 ps. The check was seen to fail on a copy of the model
-with the ``clk`` to ``hv_data[861]`` arc scaled by 0.9, which made that port
-56.4 ps optimistic. The fast model is not compared.
+On A0 the slow model was at most 1.4 ps optimistic (``s_axil_wdata[30]``,
+hold) and at most 1.6 ps pessimistic (``s_axil_wdata[30]``, setup), and on
+B0 the same to within 0.01 ps. The optimism at ``s_axil_wdata[30]`` is over
+the 1 ps that the check allows, so the views check of both revisions fails
+at that port in run r23, and every other port is within the bounds. Its
+buffer stands 39.5 um from the pin, where legalization left it, and the
+model lumps that wire at the pin. Give ``s_axil_wdata[30]`` 1.4 ps of hold
+margin at your driver, or time it with the block's routed netlist. The
+check was seen to fail on a copy of the model with the ``clk`` to
+``hv_data[861]`` arc scaled by 0.9. The fast model is not compared.
 
 The worst path of each interface, with the budgets restated as above, reads
-as follows at SS. The block's AXI4-Lite figures include a credit of 24.3 ps
+as follows at SS. The block's AXI4-Lite figures include a credit of 23.2 ps
 for the clock path that the reference register and the register at the other
 end share below the control clock gate. The model cannot hold that credit,
 and your registers do not share that path, so its AXI4-Lite input figures
@@ -168,16 +179,16 @@ same amount, so block and model agree there.
 =================  =======  ============  ===========  ============
 interface          check    block (ps)    credit (ps)  model (ps)
 =================  =======  ============  ===========  ============
-packet input       setup    204.8         0            204.8
-packet input       hold     70.5          0            70.6
-header vector      setup    170.5         0            170.1
-header vector      hold     124.1         0            123.9
-AXI4-Lite input    setup    285.4         24.3         260.7
-AXI4-Lite input    hold     99.6          24.3         75.3
-AXI4-Lite output   setup    326.5         24.3         326.1
-AXI4-Lite output   hold     136.6         24.3         136.5
-``ctl_clk_en``     setup    158.4         0            158.3
-``ctl_clk_en``     hold     120.8         0            120.8
+packet input       setup    217.6         0            217.6
+packet input       hold     42.8          0            42.7
+header vector      setup    141.1         0            140.5
+header vector      hold     119.7         0            119.5
+AXI4-Lite input    setup    358.4         23.2         334.9
+AXI4-Lite input    hold     92.4          23.2         69.1
+AXI4-Lite output   setup    332.9         23.2         332.2
+AXI4-Lite output   hold     139.7         23.2         139.6
+``ctl_clk_en``     setup    191.0         0            191.0
+``ctl_clk_en``     hold     112.2         0            112.0
 =================  =======  ============  ===========  ============
 
 AXI4-Lite against the model
@@ -207,9 +218,9 @@ the outputs only on the edges that the gate passes, one control period
   ``clk``, but they change only on a control edge and are taken on the next.
 * If you time the ports by their budgets instead, put the input delays on
   ``clk`` at 1,040 ps plus the reference register's late arrival
-  (1,316.8 ps at SS) for setup and at its early arrival (231.7 ps) for hold,
-  and the output delays at 1,040 ps less the late arrival (763.2 ps) and at
-  the negative early arrival (-231.7 ps), with the same multicycles. The
+  (1,315.6 ps at SS) for setup and at its early arrival (228.6 ps) for hold,
+  and the output delays at 1,040 ps less the late arrival (764.4 ps) and at
+  the negative early arrival (-228.6 ps), with the same multicycles. The
   check does exactly this.
 
 Counted from the ``clk`` edge on which a transfer is launched, the model
@@ -218,11 +229,11 @@ asks this of the AXI4-Lite ports at SS, uncertainty included:
 ==================  ==================================================  ============  ==============
 ports               figure                                              model (ps)    block (ps)
 ==================  ==================================================  ============  ==============
-inputs              latest arrival for setup at the next control edge   1,577.5       1,577.9
-                    (``s_axil_wdata[24]``)
-inputs              earliest arrival for hold (``s_axil_awaddr[7]``)    156.4         156.3
-outputs             latest arrival (``s_axil_rdata[11]``)               766.7         766.3
-outputs             earliest arrival (``s_axil_bresp[0]``)              376.1         376.3
+inputs              latest arrival for setup at the next control edge   1,650.5       1,650.7
+                    (``s_axil_wdata[11]``)
+inputs              earliest arrival for hold (``s_axil_wdata[2]``)     159.5         159.4
+outputs             latest arrival (``s_axil_rdata[4]``)                759.4         758.7
+outputs             earliest arrival (``s_axil_rresp[0]``)              376.2         376.3
 ==================  ==================================================  ============  ==============
 
 Clocks
@@ -329,13 +340,14 @@ The static drop limit of 3% of the supply on each rail is the block's share.
 It counts from the pads on M9 to the cells' rails, with each 256x128 SRAM at
 3 mW and each 64x64 register file at 2 mW. The drop in the package, the bumps
 and the chip's own wiring down to those pads adds to it, so your chip's total
-static budget must hold its own share on top of the block's 3%. In run r12
-the drop was 2.86% on VDD (20.0 mV, at the header buffer's register files) and 2.54% on VSS.
+static budget must hold its own share on top of the block's 3%. In run r23
+the drop was 2.86% on VDD (20.0 mV, at the header buffer's register files)
+and 2.54% on VSS, on A0 and B0 alike.
 
 Power and area of the switch
 ----------------------------
 
-The block draws 82.4 mW at the typical corner and 0.943 ns on the sign-off
+The block draws 82.2 mW at the typical corner and 0.943 ns on the sign-off
 workload (``+test=workload``, back-to-back packets), of which the eight
 macros take 56.1 mW at the power that the requirements give them and the
 clock tree 10.4 mW. The macro figures are estimates, so the totals are too.
@@ -345,8 +357,8 @@ The switch's 64 copies come to these figures:
 figure                   one block            64 blocks
 =======================  ===================  ======================
 die area                 25,232 um2           1.615 mm2
-standard cells           63,720 placed        4,078,080
-power at TT, workload    82.4 mW              5.28 W
+standard cells           64,806 placed        4,147,584
+power at TT, workload    82.2 mW              5.26 W
 =======================  ===================  ======================
 
 The 64 blocks' power assumes every port at line rate with the workload's
@@ -371,10 +383,10 @@ Compact outline
 
 Release 1.1 adds the same block on a die 15% smaller, for a switch that
 pays for 64 copies: 206.82 x 103.41 um (21,387 um2), again twice as wide as
-tall, in A0 and B0. Its ports, pin edges and pin order, clocks, resets,
-modes, budgets, registers and scan chains are those above, and this section
-gives only what differs. The specification's section on the compact outline
-derives its outline, grid and reserves.
+tall, in A0 and B0. Its ports, pin edges, clocks, resets, modes, budgets,
+registers and scan chains are those above, and this section gives only what
+differs. The specification's section on the compact outline derives its
+outline, grid and reserves.
 
 =====================================  ==========================================
 item                                   compact outline
@@ -399,9 +411,9 @@ on the core, VDD 10 um below and left of the centre and VSS 10 um above and
 right of it. On the compact core that puts 15 bumps of each rail over the
 block, VDD columns at x 13.41 to 173.41 um and rows at y 1.71, 41.71 and
 81.71 um (die coordinates), and 65 feed points on each rail's M9 straps.
-In run r19 the compact block drew 82.1 mW on the same workload, of which the
-macros took 56.1 mW and the clock tree 9.8 mW, and its static drop was
-1.90% on VDD (13.3 mV) and 1.61% on VSS, against the same 3% share. The
+The compact block draws 82.6 mW on the same workload, of which the macros
+take 56.1 mW and the clock tree 10.3 mW, and its static drop is 1.83% on
+VDD (12.8 mV) and 1.93% on VSS (13.5 mV), against the same 3% share. The
 grid over the register files is denser than release 1.0's (see the
 specification), so the drop is lower despite the smaller area.
 
@@ -409,34 +421,42 @@ specification), so the drop is lower despite the smaller area.
 figure                   release 1.0, 64 blocks        compact, 64 blocks
 =======================  ============================  ============================
 die area                 25,232 um2, 1.615 mm2         21,387 um2, 1.369 mm2
-standard cells placed    63,720, 4,078,080             63,496, 4,063,744
-power at TT, workload    82.4 mW, 5.28 W               82.1 mW, 5.26 W
+standard cells placed    64,806, 4,147,584             64,200, 4,108,800
+power at TT, workload    82.2 mW, 5.26 W               82.6 mW, 5.29 W
 =======================  ============================  ============================
 
 The compact outline saves 0.246 mm2 of the switch, 15.2% of the blocks'
-area, at the same power. Its timing at the ports is that of release 1.0's
-budgets, and its views are built and checked the same way. Every input's
-buffer stands at its pin in the compact layout, so that each port drives
-its pin capacitance and a short wire, as the timing model assumes. In run
-r19 the written SDCs of both compact revisions read back within 2.8 ps of
-the project's own at both corners, and their slow timing models lie at
-most 0.7 ps optimistic (``pkt_data[129]``, hold) and 5.4 ps pessimistic
-(``s_axil_rready``, setup) of the routed block at every port. The
-reference registers are ``u_ingress.entry_beat_q[526]$_DFF_P_`` for
-``clk`` and ``u_axil_slave.w_data_q[23]$_DFFE_PP_`` for ``ctl_clk`` in
-the functional mode, and ``u_engine.key_mask_q[6]$_DFF_P_`` in the shift
-mode.
+area. Its timing at the ports is that of release 1.0's budgets, and its
+views are built and checked the same way. Each input pin's buffer stands
+beside its pin where the rows allow, so that each port drives its pin
+capacitance and a short wire, as the timing model assumes. The written SDC
+of A0 reads back within 1.6 ps of the project's own at both corners. The
+reference registers are ``u_context[0].valid_bits_q[26]$_DFFE_PP_`` for
+``clk`` and ``u_axil_slave.aw_addr_q[4]$_DFFE_PP_`` for ``ctl_clk`` in the
+functional mode, and ``u_engine.key_mask_q[64]$_DFF_P_`` in the shift mode.
+
+The compact slow timing model does not meet the check's bound at two input
+pins. ``pkt_data[150]`` and ``pkt_data[158]`` stand on the north edge above
+the register files, so their buffers stand beyond the files, 12 to 22 um
+along the edge, and the wire from the pin to the buffer is part of the
+block. The model lumps that wire at the pin and asks up to 18.2 ps less hold
+than the block at ``pkt_data[150]`` (and over 1 ps at ``pkt_data[158]``),
+while it is 20.4 ps pessimistic for setup there. At every other port it
+lies within 1 ps optimistic. Until a later layout mends it, time these two
+pins with the routed netlist and parasitics of the block, or give them
+18.2 ps of hold margin at the driver. The figures are those of A0 in
+run r23.
 
 Low-power derivative
 --------------------
 
 Release 1.2 adds a derivative of the compact outline that draws less power
-on the same workload: the same die (206.82 x 103.41 um), ports, pin places,
+on the same workload: the same die (206.82 x 103.41 um), ports, pin edges,
 clocks, modes, budgets, registers and function, in A0 and B0. Its RTL is
-the frozen RTL built with the define ``PRS_RF_CLOCK_GATES``, which puts a
-clock gate in front of each of the eight register file clock pins. A read
-port's gate passes an edge only in a cycle that reads, a write port's gate
-only in a cycle that writes.
+that of the other outlines built with the define ``PRS_RF_CLOCK_GATES``,
+which puts a clock gate in front of each of the eight register file clock
+pins. A read port's gate passes an edge only in a cycle that reads, a write
+port's gate only in a cycle that writes.
 
 =====================================  ==========================================
 item                                   low-power derivative
@@ -450,7 +470,7 @@ sign-off configurations                ``signoff/maturin_prs_lp.toml`` and
 design description                     ``design_lp.json`` (RTL files and the
                                        define)
 die                                    206.82 x 103.41 um, core inset 1.08 um
-scan chains                            16, of 666 or 667 flip-flops
+scan chains                            16, of 665 or 666 flip-flops
 =====================================  ==========================================
 
 The register file clocks are gated inside the block, so nothing changes at
@@ -458,28 +478,26 @@ the ports. Each gate takes ``scan_en`` on its test enable, so all eight gates
 are open in the shift mode and the register files see every shift clock, as
 in the released outlines. The gates hang on the ungated clock tree and are
 not flip-flops, so they do not count in the block's clock skew. The timing
-views and SDCs are built and checked the same way as the compact outline's,
-and the LEF is the compact LEF.
+views and SDCs are built and checked the same way as the compact outline's.
+The LEF has the compact outline's size and pin edges, but its pins stand in
+places of their own, so use the derivative's LEF (the A0 and B0 files are
+identical).
 
-On the same workload run of 15,331.8 ns the derivative draws 70.45 mW at
-TT, 14.2% less than the compact outline (run r21, sign-off's power check of
-the delivered A0). For 64 copies:
+On the same workload run of 15,331.8 ns the derivative draws 70.76 mW at TT
+by sign-off's power check of A0, and B0 draws the same to within 0.01 mW.
+That is 14.3% less than the compact outline (82.6 mW). For 64 copies:
 
 =======================  ====================  ====================  ====================
-figure, 64 blocks        release 1.0           release 1.1, compact  release 1.2, derivative
+figure, 64 blocks        release 1.0           compact               derivative
 =======================  ====================  ====================  ====================
 die area                 1.615 mm2             1.369 mm2             1.369 mm2
-standard cells placed    4,078,080             4,063,744             4,078,400
-power at TT, workload    5.29 W (82.6 mW)      5.26 W (82.1 mW)      4.51 W (70.45 mW)
-energy of the workload   81.0 uJ (1,266 nJ)    80.6 uJ (1,259 nJ)    69.1 uJ (1,080.1 nJ)
+standard cells placed    4,147,584             4,108,800             4,112,896
+power at TT, workload    5.26 W (82.2 mW)      5.29 W (82.6 mW)      4.53 W (70.76 mW)
+energy of the workload   80.6 uJ (1,259.9 nJ)  81.0 uJ (1,266.3 nJ)  69.4 uJ (1,084.9 nJ)
 =======================  ====================  ====================  ====================
 
-Release 1.0's and 1.1's power is sign-off's of run r19; release 1.0's
-energy is that power times the run's length, and release 1.1's is sign-off's
-figure of run r19. With the packet input idle, the derivative draws 48.7 mW
-(47.9 mW with ``CONTROL.ENABLE`` low), against 70.4 mW for release 1.1's
-compact block, by the project's idle measurement (``make idle-power``; the
-specification's section on the low-power derivative gives the table). The
-figures rest on the macro power that the requirements state, as the other
-outlines' do. The derivative's static drop is 1.26% on VDD (8.8 mV) and
-1.05% on VSS (run r22), on the compact outline's grid and bumps.
+The power and energy are sign-off's figures of run r23. The project's idle measurement (``make idle-power``) was not run on
+the layouts of run r23, so no idle power is given for them. The figures rest
+on the macro power that the requirements state, as the other outlines' do.
+The derivative's static drop is 1.22% on VDD (8.6 mV) and 1.08% on VSS, on
+the compact outline's grid and bumps.

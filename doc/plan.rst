@@ -1183,7 +1183,14 @@ ports then drove about 20 fF of wire at up to 136 ps of slew, and the slow
 timing model, which holds only the port's pin capacitance, asked up to
 9.1 ps less hold than the block (runs r16 and r17). With the buffers at the
 pins the ports drive under 3 fF, the long wire is driven by a buffer, and the
-model lies within 1 ps of the block (run r19).
+model lay within 1 ps of the block (run r19). Holding the port buffers alone
+left repair free to hang buffers of its own on the pins' nets, so every
+outline now puts each input pin's buffer beside its pin and holds the pin's
+net (run r23). Legalization still leaves some buffers up to 40 um from their
+pins, and where a pin stands above the register files its buffer stands
+beyond them: on the relaid compact layout the model asks 18.2 ps less hold
+than the block at ``pkt_data[150]``, and on release 1.0's outline 1.38 ps at
+``s_axil_wdata[30]``, both open (run r23).
 
 Low-power derivative
 --------------------

@@ -5,6 +5,82 @@ Each release is named by the commit of this repository that its release run
 built from a clean clone. A clone carries no tags, so check out the commit to
 rebuild a release.
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of the RTL that every delivered configuration
+elaborated, and carries the mends into all six layouts: release 1.0's
+outline, the compact outline and the low-power derivative, each in A0 and
+B0. An AXI4-Lite request that the slave holds whole or in part, and has not
+passed to the registers, when the core reset acts is now answered with
+SLVERR once whole and has no effect. No table command takes the table in a
+cycle whose edge the core reset acts on, so a row write answered SLVERR has
+never written the row. A state now ends the parse when its number in the
+packet is ``CONTROL.STATE_LIMIT`` or more, so a limit lowered during a parse
+ends it at the next state. The bench's core reset and limits runs test the
+three mends.
+
+The mends change every netlist, so each outline was laid out again from
+synthesis, with its die, floorplan, pins, grid and bumps as before, and B0
+was built on each new A0 by the same ECO stage. The compact outline's M7
+straps over the register files now stand every 8.64 um, and release 1.0's
+outline now holds its input buffers at their pins, as the compact outline
+does. The RTL, flow and bench are those of commit ebcba79, and run r23 signed off
+all six configurations from its build, with ``RECORD=1 make signoff``. No
+release run from a clean clone under the release bars has been made yet.
+
+Sign-off
+~~~~~~~~
+
+=====================================  ======  ===========================================
+configuration                          run     verdict
+=====================================  ======  ===========================================
+release 1.0's outline, A0              r23     SIGNOFF PASS, 29 checks passed; frozen,
+                                               antenna, rebuilt, levels and record not
+                                               applicable
+release 1.0's outline, B0              r23     SIGNOFF PASS, 31 checks passed; antenna,
+                                               levels and record not applicable
+the compact outline, A0                r23     SIGNOFF FAIL, 28 checks passed; faults
+                                               failed on ``moved_spare_cluster`` alone,
+                                               which cannot be judged while the spare
+                                               check fails without it; frozen, antenna,
+                                               rebuilt, levels and record not applicable
+the compact outline, B0                r23     SIGNOFF PASS, 31 checks passed; antenna,
+                                               levels and record not applicable
+the derivative's A0                    r23     SIGNOFF PASS, 29 checks passed; frozen,
+                                               antenna, rebuilt, levels and record not
+                                               applicable
+the derivative's B0                    r23     SIGNOFF PASS, 31 checks passed; antenna,
+                                               levels and record not applicable
+=====================================  ======  ===========================================
+
+The record check is not applicable in a run that writes the record. The
+derivative's B0 power, static drop and power goals, which release 1.2 left
+open, are judged now, since the locked limits take each revision's run named
+workload.
+
+Open items
+~~~~~~~~~~
+
+``tb/pending`` lists what the project's own checks found open on these
+layouts, each with its figure and cause:
+
+* Release 1.0's clock tree comes to 42.2 ps of skew at SS against the plan's
+  40 ps, after three attempts. Sign-off's timing on the propagated clocks
+  passes at every corner.
+* Release 1.0's slow timing model is 1.38 ps optimistic for hold at
+  ``s_axil_wdata[30]``, and the compact outline's 18.2 ps at
+  ``pkt_data[150]`` (over 1 ps at ``pkt_data[158]`` too), in A0 and B0,
+  against the check's 1 ps. The integration notes tell the chip team how to
+  time those pins.
+* The compact outline's spare reach is 15.16 um at one row point against
+  15 um, so the compact A0's planted spare-cluster fault cannot be judged,
+  and its verdict is SIGNOFF FAIL on that item alone.
+
+The derivative's views passed both revisions' checks after its sign-off run,
+once the timing models were written one arc at a time, on the same
+layouts.
+
 Release 1.2
 -----------
 
