@@ -18,7 +18,9 @@ gate in front of each register file clock pin. Release 1.3 mends three
 faults of the RTL that every configuration had (register accesses held
 across a core reset, a row write in the reset's cycle, a lowered state
 limit), and all six layouts were laid out again from the mended RTL and
-signed off in run r23, from the build of commit ebcba79.
+judged by the sign-off command in run r23, from the build of commit ebcba79:
+five of the six are SIGNOFF PASS, and the compact A0 fails on one open item
+below.
 
 ![Floorplan of the routed low-power derivative A0 layout](doc/images/floorplan_lp.png)
 
@@ -75,7 +77,7 @@ command's unless the cell names the project's own check. The records are in
 
 ## What is closed and what is open
 
-Release 1.3 is commit ebcba79, signed off in run r23.
+Release 1.3 is commit ebcba79, judged by the sign-off command in run r23.
 
 * Closed: the three faults of the RTL are mended in every configuration,
   and the bench's core reset and limits runs, which fail on the RTL before
