@@ -200,7 +200,9 @@ simulation and the bench runs with unknown macro read data on the RTL. For
 the low-power derivative it adds the synthesis of the gated RTL, its
 placement, the register file gate check of the placed netlist, its
 equivalence with the gated RTL, the bench on the gated RTL and its reset
-simulation. CI took 483 s (20 steps) on a clean clone of commit ac77909 on this machine, with an empty build folder and an empty HOME, while layout runs of run r23 shared the machine, within the 20 minutes that the requirements aim at. It stops at placement: the routed
+simulation. CI took 299 s (20 steps) on a clean clone of commit 1964773 on this
+machine, alone, with an empty build folder and an empty HOME, within the 20
+minutes that the requirements aim at. It stops at placement: the routed
 layouts, their B0s and their views are built and judged by `make signoff`
 and `make release`.
 
