@@ -47,7 +47,8 @@ OUTLINE_SETTINGS :=
 CONFIG := $(TOP)
 else
 OUTLINE_BUILD := $(BUILD)/$(OUTLINE)
-OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+# The derivative's settings start from the compact outline's
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl $(if $(filter lp,$(OUTLINE)),flow/outline_compact.tcl)
 CONFIG := $(TOP)_$(OUTLINE)
 endif
 export OUTLINE

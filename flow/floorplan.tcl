@@ -230,7 +230,18 @@ foreach {edge patterns} $pin_groups {
   set_io_pin_constraint -pin_names $names -region $region
   puts "floorplan: [llength $names] pins on $region"
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
+
+# Keep the north edge above the register files free of pins, where the settings ask for it
+# A pin there has no row beneath it, so its input buffer stands beyond the files and the pin's net carries their
+# width of wire, which a timing model lumps at the pin.
+set pin_exclusions {}
+if {$top_pins_clear_of_regfiles} {
+  set lx [expr {[tcl::mathfunc::min {*}[lmap inst $regfiles { [$inst getBBox] xMin }]] / double($dbu) - $macro_halo}]
+  set ux [expr {[tcl::mathfunc::max {*}[lmap inst $regfiles { [$inst getBBox] xMax }]] / double($dbu) + $macro_halo}]
+  lappend pin_exclusions -exclude [format "top:%.3f-%.3f" $lx $ux]
+  puts [format "floorplan: no pins on the north edge from x %.3f to %.3f, above the register files" $lx $ux]
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 {*}$pin_exclusions
 
 check_macros
 write_db $layout_dir/1_floorplan.odb

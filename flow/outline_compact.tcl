@@ -22,6 +22,11 @@ set regfile_upper_straps {M7 0.544 4.32 1.08}
 # left row points 28 um from the nearest cluster, so the clusters are held once placed.
 set spare_firm 1
 
+# At the plan's largest pitch, 21 um, this die takes a grid of 10 x 5, whose cell corners lie 14.4 um from the nearest
+# cluster, 0.6 um inside the reach, and on run r23's layout a row point beside the register files ended 15.16 um from
+# the cells of its cluster. At 20 um the grid is 11 x 6 and its cell corners lie 12.7 um away.
+set spare_pitch 20.0
+
 # Timing repair
 # Change 2 of B0 puts two spare gates in front of the read mux of ERROR bit 7, about 40 ps, and the compact layout
 # left that path 21 ps of slack, so A0 keeps 60 ps more on it, as it does on the next-state paths for change 1.
@@ -50,3 +55,9 @@ set input_buffers_at_pins 1
 # A target density just above the utilization spreads the crossbars evenly, which leaves fewer crowded gcells than
 # a target of 0.70.
 set place_density 0.63
+
+# Metal-only change
+# On the compact layout with its pins clear of the register files, repair remapped the inverter in front of
+# u_regs.read_data_q[7], whose read value change 2 of B0 rewires, into an AOI21, and the ECO found no inverter. It is
+# kept with its mux as synthesis built them, as on the derivative.
+set eco_flop_inputs {u_regs.read_data_q\[7\]*}

@@ -46,3 +46,12 @@ set eco_flop_inputs {u_regs.read_data_q\[7\]*}
 # four within 9 um, and the spare INVx1 that drives it in B0 reached 397 ps of slew once routed. The ECO parts such
 # a load behind a spare buffer.
 set eco_slew_check 1
+
+# Input pins and spare cells as laid out in run r23
+# The derivative's layout of run r23 passes its view and spare checks with its pins' buffers legalized with the
+# logic, pins above the register files and clusters on a 21 um grid aimed at the reach itself. It keeps those
+# settings, and with them the layout that was signed off there.
+set port_buffers_on_sites 0
+set top_pins_clear_of_regfiles 0
+set spare_reach_margin 0.0
+set spare_pitch 21.0

@@ -120,6 +120,16 @@ set repair_effort {}
 set input_buffers_at_pins 1
 set hold_port_nets 1
 
+# The held buffers were then legalized with the logic, which pushed those of close pins up to 40 um into the core
+# (s_axil_wdata[30] on release 1.0's layout of run r23, whose slow timing model asked 1.38 ps less hold than the
+# block there). Each is now put on the free sites nearest its pin before the logic is legalized.
+set port_buffers_on_sites 1
+
+# A pin on the north edge above the register files has no row beneath it, and its buffer stood 12 to 25 um away on
+# run r23's layouts (the compact slow timing model asked 18.2 ps less hold than the block at pkt_data[150]). That
+# stretch of the edge is kept free of pins.
+set top_pins_clear_of_regfiles 1
+
 # Share of the slew and load limits, in percent, that repair on global routes keeps for detailed routing
 set electrical_margin 15
 
@@ -144,6 +154,10 @@ set spare_share 0.02
 set spare_growth 1.0
 set spare_pitch 21.0
 set spare_reach 15.0
+# The spare stage puts a cluster's cells on one point and legalization spreads them round it; the reach is judged
+# from the mean of the legalized cells, which on run r23's compact layout stood far enough off for a row point
+# measured at 14.81 um at the stage to lie 15.16 um from the cells. The stage aims this much inside the reach.
+set spare_reach_margin 1.0
 set spare_vt L
 set spare_mix {NAND2x1 2 NOR2x1 2 INVx1 3 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 2 SDFHx1 4}
 set spare_tie TIELOx1

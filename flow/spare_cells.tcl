@@ -120,8 +120,10 @@ proc farthest_row_point {} {
 # Add a cluster at the farthest row point until every row point is within reach
 # Grid sites that fall on the macros merge where they move off, and on a core barely taller than the SRAMs that
 # leaves holes beside them, so each hole gets a cluster of its own.
+# The clusters aim the settings' margin inside the reach, for the spread of their cells once legalized.
+set reach_aim [expr {$spare_reach - $spare_reach_margin}]
 lassign [farthest_row_point] farthest worst
-while {$farthest > $spare_reach} {
+while {$farthest > $reach_aim} {
   lappend centres [nearest_row_point {*}$worst]
   puts [format "spare cells: cluster added at %.2f %.2f, %.2f um from the nearest" {*}[lindex $centres end] $farthest]
   lassign [farthest_row_point] farthest worst
