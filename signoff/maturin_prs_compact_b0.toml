@@ -16,7 +16,7 @@ gds = "$layout/final.gds"
 start = "$start/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_39_SDFHx1_4", "u_regs.stack_overflow_q$_DFF_P_"]
+except = ["spare_44_SDFHx1_2", "u_regs.stack_overflow_q$_DFF_P_"]
 reason = "B0 rewires spare cells on M1 to M7 and moves no cell, so the cells, their places, the clock tree, the pins, the outline and the grid above M7 stay as in A0; the spare flop that holds STACK_OVERFLOW keeps its place and clock leaf but takes its RTL register's name, so that the equivalence checks pair the two"
 
 # bump feed points on the M9 straps, the same as A0's, as the power grid stage writes them to build/compact/layout/power_sources.toml
