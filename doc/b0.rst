@@ -80,10 +80,10 @@ Timing
 ------
 
 Change 1 lies on the next-state paths of L2, for which A0 keeps 60 ps of
-setup slack at SS. By the router's extraction in run r23 those paths keep
-+139.2 ps in A0 and +83.3 ps in B0, the sticky bit +120.1 ps and the read bit
-+57.0 ps, and the sign-off command gave B0 a setup slack of +28.3 ps
-at SS and a hold slack of +11.6 ps at FF over the whole block.
+setup slack at SS. By the router's extraction in run r24 those paths keep
++142.8 ps in A0 and +80.2 ps in B0, the sticky bit +178.3 ps and the read bit
++50.9 ps, and the sign-off command gave B0 a setup slack of +44.3 ps
+at SS and a hold slack of +4.5 ps at FF over the whole block.
 
 Spare cells used
 ----------------
@@ -119,15 +119,15 @@ mux that feeds nothing else, since repair may swap the mux's inputs (on the
 compact layout it had, and the first compact B0 read STACK_OVERFLOW as 0,
 run r17). It used 8 spare cells for change 1 and 22 for change 2, moved no
 instance and left every clock net as in A0, and the router left no
-violation on the 59 nets it rerouted (run r23).
+violation on the 59 nets it rerouted (run r24).
 
 The compact A0 keeps 60 ps of further setup slack on every register behind
 the hit nets and on the read path of ERROR bit 7, as the specification's
 section on the compact outline explains. By the router's extraction the
-next-state paths through the hit nets kept +145.4 ps in A0 and +80.7 ps in
-B0, and the read bit paths +123.2 ps in B0. The sign-off command gave B0 a
-setup slack of +81.9 ps at SS and a hold slack of +10.4 ps at
-FF (run r23).
+next-state paths through the hit nets kept +90.0 ps in A0 and +16.0 ps in
+B0, the sticky bit +100.5 ps and the read bit paths +65.8 ps in B0. The
+sign-off command gave B0 a setup slack of +30.8 ps at SS and a hold slack of
++9.0 ps at FF (run r24).
 
 ``make doc-b0 OUTLINE=compact`` copies the spare list and the XOR result
 below, and the compact B0's sign-off compares them with its own run's.

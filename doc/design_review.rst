@@ -407,16 +407,20 @@ section before the release run.
      - Two spare grid sites fall on the register files' channels, not four,
        so 18 sites move off the macros.
      - minor
-     - Corrected.
-     - The spare stage's log and ``make check-spares`` (run r16).
+     - Corrected. Since run r24 the compact outline uses a 20 um grid, and
+       the section gives its count of sites and clusters instead.
+     - The spare stage's log and ``make check-spares`` (runs r16 and r24).
    * - C5
      - The 14.8 um reach was measured at the spare stage, before later
        legalization, which on this core moved spare cells up to 22 um and
        left row points 28 um from a cluster.
      - minor
      - The spare cells are held once the placed design is legalized, and
-       the section says so and gives the reach of the routed layout.
-     - ``make check-spares`` on the routed compact A0 and B0 (run r16).
+       the section says so and gives the reach of the routed layout. Since
+       run r24 the spare stage also aims 1 um inside the reach, for the
+       spread of each cluster's cells at legalization.
+     - ``make check-spares`` on the routed compact A0 and B0 (runs r16 and
+       r24; 12.80 um in run r24).
    * - C6
      - The tap rule of 14 um was read as a least height of the strip above
        the SRAMs. It is the least width of a row piece, and the strip's

@@ -9,8 +9,12 @@ to M9, from release 1.1 also in a compact outline of 206.82 x 103.41 um
 outline. The two are described at the end of this page. Release 1.3 mends
 three faults of the RTL, and every delivered layout, A0 and B0 of each of
 the three outlines, was laid out again from the mended RTL and carries the
-mends. The figures on this page come from those layouts in run r23 unless
-they name another run. This page tells you what the chip must provide
+mends. Release 1.0's outline and the compact outline were laid out once
+more in run r24, with each input pin's buffer beside its pin and no pins
+above the register files; the derivative's layouts are those of run r23.
+The figures on this page come from run r24 for release 1.0's and the
+compact outline, and from run r23 for the derivative, unless they name
+another run. This page tells you what the chip must provide
 around each copy and what you get with it. The ports, registers and parse
 rules are given in the interface specification, and the design in the
 specification.
@@ -42,7 +46,7 @@ file                                   contents
 
 The GDS holds the two macros as empty cells, since the kit gives them as
 abstracts only, and the chip's GDS merge must supply them. The LEF and the
-pins are the same in A0 and B0 (the two LEF files of run r23 are
+pins are the same in A0 and B0 (the two LEF files of run r24 are
 identical), and B0 differs from A0 only on M1 and the layers above it.
 
 Constraints
@@ -71,9 +75,9 @@ functional mode's registers at SS only.
 =======  ===========  ==========================================  ===============
 mode     clock        reference register                          SS (ps)
 =======  ===========  ==========================================  ===============
-func     ``clk``      ``u_context[1].fields_q[48]$_DFFE_PP_``     216.3 to 262.5
-func     ``ctl_clk``  ``u_axil_slave.rresp_q[0]$_DFFE_PP_``       228.6 to 275.6
-shift    ``clk``      ``u_regs.row_data_q[6][13]$_DFFE_PP_``      not reported
+func     ``clk``      ``u_ingress.entry_beat_q[591]$_DFF_P_``     217.6 to 263.0
+func     ``ctl_clk``  ``u_axil_slave.ar_addr_q[7]$_DFFE_PP_``     232.3 to 276.2
+shift    ``clk``      ``u_engine.key_bytes_q[13]$_DFF_P_``        not reported
 =======  ===========  ==========================================  ===============
 
 ``make views`` reads each written SDC back on the routed netlist, one corner
@@ -87,29 +91,27 @@ for both. On A0 the largest differences were these:
 =======  ========  ===================  ==============================================
 mode     corner    largest difference   where
 =======  ========  ===================  ==============================================
-func     SS        0.8 ps               AXI4-Lite hold, the other ports 0.3 ps
-func     FF        0.1 ps               the ports of ``clk``, AXI4-Lite 0.0 ps
-shift    SS        0.5 ps               worst setup, at a port
-shift    FF        0.4 ps               worst setup, at a port
+func     SS        0.6 ps               the ports of ``clk``, AXI4-Lite 0.1 ps
+func     FF        0.5 ps               worst hold, at a port of ``clk``
+shift    SS        1.2 ps               hold at the ports, 1.1 ps setup
+shift    FF        0.3 ps               worst setup, at a port
 =======  ========  ===================  ==============================================
 
 On B0 the functional mode's reference register for ``clk`` is
-``u_ingress.entry_beat_q[877]$_DFF_P_``, and the largest differences in that
-mode were 1.7 ps at SS and 0.4 ps at FF, at the ports of ``clk`` (AXI4-Lite
-0.8 ps at SS). In the shift mode, whose reference register is that of A0,
-they were at most 0.5 ps.
+``u_ingress.entry_beat_q[591]$_DFF_P_``, and the read-back of both modes
+passed the views check's tolerance of 3.5 ps (run r24).
 
-The written SDCs of run r23 were not read on the parasitics that sign-off
+The written SDCs of run r24 were not read on the parasitics that sign-off
 extracts itself, so they have been compared with the project's own
 constraints on the router's parasitics only.
 
 In the shift mode a plain OpenROAD session gives no clock to the registers
 behind clock gates, because ``scan_en`` holds the gates' test enables. The
 check therefore compares what that reading times. Sign-off times them all,
-so on A0 its shift setup slack at SS (+5,489.5 ps, at ``s_axil_rdata[4]``,
+so on A0 its shift setup slack at SS (+5,488.9 ps, at ``s_axil_rdata[6]``,
 whose register sits behind the control clock gate) is lower than what a
-plain session reads from either SDC on the router's parasitics (+5,545.6 ps
-from the project's SDC and +5,545.1 ps from the written one). Time the shift
+plain session reads from either SDC on the router's parasitics (+5,544.6 ps
+from the project's SDC and +5,545.7 ps from the written one). Time the shift
 mode with a timer that passes a clock gate whose test enable is held at 1.
 
 Times in the written files are in ps and loads in fF, the units of the ASAP7
@@ -156,19 +158,15 @@ your driver sees the port's net as one capacitance. The resets are left out,
 since their bound ends at the first synchronizer stage, which the model does
 not show.
 
-On A0 the slow model was at most 1.4 ps optimistic (``s_axil_wdata[30]``,
-hold) and at most 1.6 ps pessimistic (``s_axil_wdata[30]``, setup), and on
-B0 the same to within 0.01 ps. The optimism at ``s_axil_wdata[30]`` is over
-the 1 ps that the check allows, so the views check of both revisions fails
-at that port in run r23, and every other port is within the bounds. Its
-buffer stands 39.5 um from the pin, where legalization left it, and the
-model lumps that wire at the pin. Give ``s_axil_wdata[30]`` 1.4 ps of hold
-margin at your driver, or time it with the block's routed netlist. The
-check was seen to fail on a copy of the model with the ``clk`` to
+On A0 the slow model was at most 0.33 ps optimistic (``s_axil_wdata[3]``,
+hold) and at most 0.75 ps pessimistic (``s_axil_rdata[6]``, setup), and on
+B0 at most 0.33 ps optimistic (``s_axil_wdata[3]``, hold) and 0.74 ps pessimistic (``s_axil_rdata[6]``, setup), by the views check of run r24. Each input pin's buffer stands on the free sites nearest its
+pin, within 5 um of it, so the model's lumped pin capacitance holds little
+wire. The check was seen to fail on a copy of the model with the ``clk`` to
 ``hv_data[861]`` arc scaled by 0.9. The fast model is not compared.
 
 The worst path of each interface, with the budgets restated as above, reads
-as follows at SS. The block's AXI4-Lite figures include a credit of 23.2 ps
+as follows at SS. The block's AXI4-Lite figures include a credit of 24.2 ps
 for the clock path that the reference register and the register at the other
 end share below the control clock gate. The model cannot hold that credit,
 and your registers do not share that path, so its AXI4-Lite input figures
@@ -179,16 +177,16 @@ same amount, so block and model agree there.
 =================  =======  ============  ===========  ============
 interface          check    block (ps)    credit (ps)  model (ps)
 =================  =======  ============  ===========  ============
-packet input       setup    217.6         0            217.6
-packet input       hold     42.8          0            42.7
-header vector      setup    141.1         0            140.5
-header vector      hold     119.7         0            119.5
-AXI4-Lite input    setup    358.4         23.2         334.9
-AXI4-Lite input    hold     92.4          23.2         69.1
-AXI4-Lite output   setup    332.9         23.2         332.2
-AXI4-Lite output   hold     139.7         23.2         139.6
-``ctl_clk_en``     setup    191.0         0            191.0
-``ctl_clk_en``     hold     112.2         0            112.0
+packet input       setup    247.2         0            247.1
+packet input       hold     27.8          0            27.9
+header vector      setup    145.2         0            144.8
+header vector      hold     142.8         0            142.5
+AXI4-Lite input    setup    426.3         24.2         401.9
+AXI4-Lite input    hold     75.4          24.2         51.1
+AXI4-Lite output   setup    328.2         24.2         327.4
+AXI4-Lite output   hold     135.6         24.2         135.4
+``ctl_clk_en``     setup    217.2         0            217.2
+``ctl_clk_en``     hold     49.4          0            49.5
 =================  =======  ============  ===========  ============
 
 AXI4-Lite against the model
@@ -218,9 +216,9 @@ the outputs only on the edges that the gate passes, one control period
   ``clk``, but they change only on a control edge and are taken on the next.
 * If you time the ports by their budgets instead, put the input delays on
   ``clk`` at 1,040 ps plus the reference register's late arrival
-  (1,315.6 ps at SS) for setup and at its early arrival (228.6 ps) for hold,
-  and the output delays at 1,040 ps less the late arrival (764.4 ps) and at
-  the negative early arrival (-228.6 ps), with the same multicycles. The
+  (1,316.2 ps at SS) for setup and at its early arrival (232.3 ps) for hold,
+  and the output delays at 1,040 ps less the late arrival (763.8 ps) and at
+  the negative early arrival (-232.3 ps), with the same multicycles. The
   check does exactly this.
 
 Counted from the ``clk`` edge on which a transfer is launched, the model
@@ -229,11 +227,11 @@ asks this of the AXI4-Lite ports at SS, uncertainty included:
 ==================  ==================================================  ============  ==============
 ports               figure                                              model (ps)    block (ps)
 ==================  ==================================================  ============  ==============
-inputs              latest arrival for setup at the next control edge   1,650.5       1,650.7
-                    (``s_axil_wdata[11]``)
-inputs              earliest arrival for hold (``s_axil_wdata[2]``)     159.5         159.4
-outputs             latest arrival (``s_axil_rdata[4]``)                759.4         758.7
-outputs             earliest arrival (``s_axil_rresp[0]``)              376.2         376.3
+inputs              latest arrival for setup at the next control edge   1,718.1       1,718.3
+                    (``s_axil_wvalid``)
+inputs              earliest arrival for hold (``s_axil_wdata[14]``)    181.2         181.2
+outputs             latest arrival (``s_axil_rdata[6]``)                764.7         764.0
+outputs             earliest arrival (``s_axil_rresp[1]``)              375.7         376.0
 ==================  ==================================================  ============  ==============
 
 Clocks
@@ -340,25 +338,25 @@ The static drop limit of 3% of the supply on each rail is the block's share.
 It counts from the pads on M9 to the cells' rails, with each 256x128 SRAM at
 3 mW and each 64x64 register file at 2 mW. The drop in the package, the bumps
 and the chip's own wiring down to those pads adds to it, so your chip's total
-static budget must hold its own share on top of the block's 3%. In run r23
-the drop was 2.86% on VDD (20.0 mV, at the header buffer's register files)
-and 2.54% on VSS, on A0 and B0 alike.
+static budget must hold its own share on top of the block's 3%. In run r24
+the drop was 2.85% on VDD (20.0 mV, at the header buffer's register files)
+and 2.53% on VSS, on A0 and B0 alike.
 
 Power and area of the switch
 ----------------------------
 
-The block draws 82.2 mW at the typical corner and 0.943 ns on the sign-off
+The block draws 82.0 mW at the typical corner and 0.943 ns on the sign-off
 workload (``+test=workload``, back-to-back packets), of which the eight
 macros take 56.1 mW at the power that the requirements give them and the
-clock tree 10.4 mW. The macro figures are estimates, so the totals are too.
+clock tree 10.3 mW. The macro figures are estimates, so the totals are too.
 The switch's 64 copies come to these figures:
 
 =======================  ===================  ======================
 figure                   one block            64 blocks
 =======================  ===================  ======================
 die area                 25,232 um2           1.615 mm2
-standard cells           64,806 placed        4,147,584
-power at TT, workload    82.2 mW              5.26 W
+standard cells           64,553 placed        4,131,392
+power at TT, workload    82.0 mW              5.25 W
 =======================  ===================  ======================
 
 The 64 blocks' power assumes every port at line rate with the workload's
@@ -398,7 +396,7 @@ views of B0                            ``make views-b0 OUTLINE=compact``, in
 sign-off configurations                ``signoff/maturin_prs_compact.toml`` and
                                        ``signoff/maturin_prs_compact_b0.toml``
 die                                    206.82 x 103.41 um, core inset 1.08 um
-scan chains                            16, of 660 or 661 flip-flops
+scan chains                            16, of 663 or 664 flip-flops
 =====================================  ==========================================
 
 The view files have the same names as release 1.0's, since the top module
@@ -411,9 +409,10 @@ on the core, VDD 10 um below and left of the centre and VSS 10 um above and
 right of it. On the compact core that puts 15 bumps of each rail over the
 block, VDD columns at x 13.41 to 173.41 um and rows at y 1.71, 41.71 and
 81.71 um (die coordinates), and 65 feed points on each rail's M9 straps.
-The compact block draws 82.6 mW on the same workload, of which the macros
-take 56.1 mW and the clock tree 10.3 mW, and its static drop is 1.83% on
-VDD (12.8 mV) and 1.93% on VSS (13.5 mV), against the same 3% share. The
+The compact block draws 82.5 mW on the same workload, of which the macros
+take 56.1 mW and the clock tree 10.3 mW, and its static drop is 1.70% on
+VDD (11.9 mV) and 1.65% on VSS (11.6 mV), against the same 3% share (run
+r24). The
 grid over the register files is denser than release 1.0's (see the
 specification), so the drop is lower despite the smaller area.
 
@@ -421,31 +420,25 @@ specification), so the drop is lower despite the smaller area.
 figure                   release 1.0, 64 blocks        compact, 64 blocks
 =======================  ============================  ============================
 die area                 25,232 um2, 1.615 mm2         21,387 um2, 1.369 mm2
-standard cells placed    64,806, 4,147,584             64,200, 4,108,800
-power at TT, workload    82.2 mW, 5.26 W               82.6 mW, 5.29 W
+standard cells placed    64,553, 4,131,392             63,832, 4,085,248
+power at TT, workload    82.0 mW, 5.25 W               82.5 mW, 5.28 W
 =======================  ============================  ============================
 
 The compact outline saves 0.246 mm2 of the switch, 15.2% of the blocks'
 area. Its timing at the ports is that of release 1.0's budgets, and its
-views are built and checked the same way. Each input pin's buffer stands
-beside its pin where the rows allow, so that each port drives its pin
-capacitance and a short wire, as the timing model assumes. The written SDC
-of A0 reads back within 1.6 ps of the project's own at both corners. The
-reference registers are ``u_context[0].valid_bits_q[26]$_DFFE_PP_`` for
-``clk`` and ``u_axil_slave.aw_addr_q[4]$_DFFE_PP_`` for ``ctl_clk`` in the
-functional mode, and ``u_engine.key_mask_q[64]$_DFF_P_`` in the shift mode.
+views are built and checked the same way. The written SDC of A0 reads back
+within 2.2 ps of the project's own at both corners, and B0's too. The
+reference registers are ``u_context[0].fields_q[50]$_DFFE_PP_`` for ``clk``
+and ``u_axil_slave.rdata_q[23]$_DFFE_PP_`` for ``ctl_clk`` in the functional
+mode, and ``u_engine.key_value_q[28]$_DFF_P_`` in the shift mode.
 
-The compact slow timing model does not meet the check's bound at two input
-pins. ``pkt_data[150]`` and ``pkt_data[158]`` stand on the north edge above
-the register files, so their buffers stand beyond the files, 12 to 22 um
-along the edge, and the wire from the pin to the buffer is part of the
-block. The model lumps that wire at the pin and asks up to 18.2 ps less hold
-than the block at ``pkt_data[150]`` (and over 1 ps at ``pkt_data[158]``),
-while it is 20.4 ps pessimistic for setup there. At every other port it
-lies within 1 ps optimistic. Until a later layout mends it, time these two
-pins with the routed netlist and parasitics of the block, or give them
-18.2 ps of hold margin at the driver. The figures are those of A0 in
-run r23.
+The north edge above the compact register files carries no pins, and each
+input pin's buffer stands on the free sites nearest its pin, within 5 um of
+it, so each port drives its pin capacitance and a short wire. The compact
+slow timing model of A0 was at most 0.38 ps optimistic (``s_axil_wdata[30]``,
+hold) and at most 0.85 ps pessimistic (``s_axil_rdata[22]``, setup), and
+B0's within 0.01 ps of those figures; both views checks pass. The figures
+are those of run r24.
 
 Low-power derivative
 --------------------
@@ -485,19 +478,21 @@ identical).
 
 On the same workload run of 15,331.8 ns the derivative draws 70.76 mW at TT
 by sign-off's power check of A0, and B0 draws the same to within 0.01 mW.
-That is 14.3% less than the compact outline (82.6 mW). For 64 copies:
+That is 14.2% less than the compact outline (82.5 mW, run r24). For 64 copies:
 
 =======================  ====================  ====================  ====================
 figure, 64 blocks        release 1.0           compact               derivative
 =======================  ====================  ====================  ====================
 die area                 1.615 mm2             1.369 mm2             1.369 mm2
-standard cells placed    4,147,584             4,108,800             4,112,896
-power at TT, workload    5.26 W (82.2 mW)      5.29 W (82.6 mW)      4.53 W (70.76 mW)
-energy of the workload   80.6 uJ (1,259.9 nJ)  81.0 uJ (1,266.3 nJ)  69.4 uJ (1,084.9 nJ)
+standard cells placed    4,131,392             4,085,248             4,112,896
+power at TT, workload    5.25 W (82.0 mW)      5.28 W (82.5 mW)      4.53 W (70.76 mW)
+energy of the workload   80.5 uJ (1,257.9 nJ)  80.9 uJ (1,264.2 nJ)  69.4 uJ (1,084.9 nJ)
 =======================  ====================  ====================  ====================
 
-The power and energy are sign-off's figures of run r23. The project's idle measurement (``make idle-power``) was not run on
-the layouts of run r23, so no idle power is given for them. The figures rest
+The power and energy are sign-off's figures of run r23 for the derivative
+and of run r24 for the other two outlines. The project's idle measurement
+(``make idle-power``) was not run on these layouts, so no idle power is
+given for them. The figures rest
 on the macro power that the requirements state, as the other outlines' do.
 The derivative's static drop is 1.22% on VDD (8.6 mV) and 1.08% on VSS, on
 the compact outline's grid and bumps.

@@ -756,7 +756,11 @@ along the 132.9 um of the south edge west of the table, over the egress
 strip, about 0.14 um apart on average. Alternating between M5 (0.048 um
 tracks) and M7 (0.064 um tracks), each layer carries about 466 pins, 0.29 um
 apart, against 1,384 and 1,038 places at two tracks a pin. The packet pins spread
-along the north edge, and the west pins are about 0.6 um apart.
+along the north edge, outside the stretch above the register files and their
+halos (x 49.7 to 94.0 um on release 1.0's die, 40.8 to 85.1 um on the compact
+one), which stays free of pins: a pin there has no row beneath it, so its
+input buffer would stand beyond the files. The west pins are about 0.6 um
+apart.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -778,7 +782,9 @@ one place and merge, which leaves 49 grid clusters. Two more clusters stand
 beside the engine and beside the error register of ``prs_regs``, where the B0
 changes need them, 51 in all. The rule is applied to every point where a
 standard cell can be placed, and that run put every such point within 13.3 um
-of a cluster.
+of a cluster. The spare stage aims 1 um inside the reach: it puts a cluster's
+cells on one point, legalization spreads them round it, and the spare check
+measures the reach from the mean place of the legalized cells.
 
 Each cluster holds the same mix: two NAND2, two NOR2, four inverters, two
 AOI22, two OAI22, two XOR2, two buffers and five scan flip-flops, 21 cells.
@@ -1107,16 +1113,20 @@ Spare cells
 ~~~~~~~~~~~
 
 The spare clusters are laid as in release 1.0, on a grid of at most 21 um
-pitch, here 10 columns by 5 rows at 20.47 x 20.25 um. Of the 50 grid sites,
-16 fall on the table and 2 on the register files' channels, and those moved
-off the macros merge, which leaves 37 clusters, with two more beside the
-engine and the error register for B0. On this core the merged sites left row
-points up to 18.4 um from a cluster, under the north edge, so the spare stage
-now adds a cluster at the farthest row point until every row point is within
-15 um. In the layout of run r16 that adds two, 41 clusters in all, with every
-row point within 14.8 um at the spare stage. Each cluster holds the mix of
-release 1.0, sized to 2% of the instances at that stage (1,107 cells, 2.01%
-of 55,211).
+pitch. At 21 um this core takes 10 columns by 5 rows at 20.47 x 20.25 um,
+whose cell corners lie 14.4 um from the nearest cluster, and the merged sites
+left row points up to 18.4 um from a cluster under the north edge; on the
+routed layout of run r23 one row point beside the register files lay
+15.16 um from the cells of its cluster. The compact outline therefore uses a
+pitch of 20 um: 11 columns by 6 rows at 18.61 x 16.88 um, whose cell corners
+lie 12.7 um away. Of its 66 grid sites, those on the table and the register
+files' channels move off the macros and merge, which leaves 49 clusters, with
+two more beside the engine and the error register for B0, 51 in all. The
+spare stage adds a cluster at the farthest row point while any row point
+lies more than 14 um (the reach less the 1 um margin) from a cluster; on the
+layout of run r24 it added none, and every row point lay within 12.56 um at
+the spare stage. Each cluster holds the mix of release 1.0, sized to 2% of
+the instances at that stage (1,122 cells, 1.99% of 56,247).
 
 The clusters are held in place once the placed design is legalized. Without
 that, the legalization after the clock tree and after repair moved spare
@@ -1186,11 +1196,16 @@ pins the ports drive under 3 fF, the long wire is driven by a buffer, and the
 model lay within 1 ps of the block (run r19). Holding the port buffers alone
 left repair free to hang buffers of its own on the pins' nets, so every
 outline now puts each input pin's buffer beside its pin and holds the pin's
-net (run r23). Legalization still leaves some buffers up to 40 um from their
-pins, and where a pin stands above the register files its buffer stands
-beyond them: on the relaid compact layout the model asks 18.2 ps less hold
-than the block at ``pkt_data[150]``, and on release 1.0's outline 1.38 ps at
-``s_axil_wdata[30]``, both open (run r23).
+net (run r23). Legalized together with the logic, the buffers of close pins
+were still pushed up to 40 um into the core, and a pin above the register
+files had its buffer beyond them: on the layouts of run r23 the model asked
+18.2 ps less hold than the block at ``pkt_data[150]`` on the compact outline
+and 1.38 ps at ``s_axil_wdata[30]`` on release 1.0's. Each held buffer is now
+put on the free row sites nearest its pin before the logic is legalized, and
+the north edge above the register files carries no pins (see Pins). On the
+layouts of run r24 every input pin's buffer stands within 5 um of its pin.
+The derivative keeps its layout of run r23, laid out before these two
+steps.
 
 Low-power derivative
 --------------------

@@ -21,13 +21,23 @@ ends it at the next state. The bench's core reset and limits runs test the
 three mends.
 
 The mends change every netlist, so each outline was laid out again from
-synthesis, with its die, floorplan, pins, grid and bumps as before, and B0
-was built on each new A0 by the same ECO stage. The compact outline's M7
-straps over the register files now stand every 8.64 um, and release 1.0's
-outline now holds its input buffers at their pins, as the compact outline
-does. The RTL, flow and bench are those of commit ebcba79, and run r23 signed off
-all six configurations from its build, with ``RECORD=1 make signoff``. No
-release run from a clean clone under the release bars has been made yet.
+synthesis in run r23, with its die, floorplan, pins, grid and bumps as
+before, and B0 was built on each new A0 by the same ECO stage, from the RTL,
+flow and bench of commit ebcba79. Run r23 signed off the derivative's A0 and
+B0, and those are its delivered layouts. On release 1.0's outline and the
+compact outline it left three of the project's own checks open (both slow
+timing models optimistic for hold at a few input pins, and the compact
+spare reach over 15 um at one row point). Commit 0fd1c93 changed the flow
+for those two outlines: each input pin's buffer is put on the free row
+sites nearest its pin before the logic is legalized, no pin stands on the
+north edge above the register files, and the spare stage aims 1 um inside
+the reach, with the compact outline's spare pitch at 20 um. Run r24 laid
+out both outlines again from the same netlists, built each B0 by the same
+ECO stage, and signed off the four configurations, each with
+``RECORD=1 make signoff``. The derivative's layouts are those of run r23;
+rebuilt with the new flow, whose new settings it turns off, its A0 and B0
+DEF files were identical to run r23's. No release run from a clean clone
+under the release bars has been made.
 
 Sign-off
 ~~~~~~~~
@@ -35,51 +45,40 @@ Sign-off
 =====================================  ======  ===========================================
 configuration                          run     verdict
 =====================================  ======  ===========================================
-release 1.0's outline, A0              r23     SIGNOFF PASS, 29 checks passed; frozen,
-                                               antenna, rebuilt, levels and record not
-                                               applicable
-release 1.0's outline, B0              r23     SIGNOFF PASS, 31 checks passed; antenna,
-                                               levels and record not applicable
-the compact outline, A0                r23     SIGNOFF FAIL, 28 checks passed; faults
-                                               failed on ``moved_spare_cluster`` alone,
-                                               which cannot be judged while the spare
-                                               check fails without it; frozen, antenna,
-                                               rebuilt, levels and record not applicable
-the compact outline, B0                r23     SIGNOFF PASS, 31 checks passed; antenna,
-                                               levels and record not applicable
-the derivative's A0                    r23     SIGNOFF PASS, 29 checks passed; frozen,
-                                               antenna, rebuilt, levels and record not
-                                               applicable
-the derivative's B0                    r23     SIGNOFF PASS, 31 checks passed; antenna,
-                                               levels and record not applicable
+release 1.0's outline, A0              r24     SIGNOFF PASS, 29 checks passed
+release 1.0's outline, B0              r24     SIGNOFF PASS, 31 checks passed
+the compact outline, A0                r24     SIGNOFF PASS, 29 checks passed
+the compact outline, B0                r24     SIGNOFF PASS, 31 checks passed
+the derivative's A0                    r23     SIGNOFF PASS, 29 checks passed
+the derivative's B0                    r23     SIGNOFF PASS, 31 checks passed
 =====================================  ======  ===========================================
 
-The record check is not applicable in a run that writes the record. The
-derivative's B0 power, static drop and power goals, which release 1.2 left
-open, are judged now, since the locked limits take each revision's run named
-workload.
+In each A0 the checks frozen, antenna, rebuilt, levels and record were not
+applicable, and in each B0 antenna, levels and record, for the reasons that
+the README gives. The record check is not applicable in a run that writes
+the record. The derivative's B0 power, static drop and power goals, which
+release 1.2 left open, are judged now, since the locked limits take each
+revision's run named workload.
 
 Open items
 ~~~~~~~~~~
 
 ``tb/pending`` lists what the project's own checks found open on these
-layouts, each with its figure and cause:
+layouts, with its figure and cause:
 
-* Release 1.0's clock tree comes to 42.2 ps of skew at SS against the plan's
-  40 ps, after three attempts. Sign-off's timing on the propagated clocks
+* Release 1.0's clock tree comes to 45.9 ps of skew at SS by the project's
+  clock check (run r24; 42.2 ps on run r23's layout), against the plan's
+  40 ps, after five attempts. Sign-off's timing on the propagated clocks
   passes at every corner.
-* Release 1.0's slow timing model is 1.38 ps optimistic for hold at
-  ``s_axil_wdata[30]``, and the compact outline's 18.2 ps at
-  ``pkt_data[150]`` (over 1 ps at ``pkt_data[158]`` too), in A0 and B0,
-  against the check's 1 ps. The integration notes tell the chip team how to
-  time those pins.
-* The compact outline's spare reach is 15.16 um at one row point against
-  15 um, so the compact A0's planted spare-cluster fault cannot be judged,
-  and its verdict is SIGNOFF FAIL on that item alone.
 
-The derivative's views passed both revisions' checks after its sign-off run,
-once the timing models were written one arc at a time, on the same
-layouts.
+Closed in run r24: the slow timing models of release 1.0's outline and the
+compact outline are within 1 ps of the block's own timing at every port, in
+A0 and B0 (at most 0.33 ps and 0.38 ps optimistic, against 1.38 ps at
+``s_axil_wdata[30]`` and 18.2 ps at ``pkt_data[150]`` in run r23); the
+compact spare reach is 12.80 um, and the compact A0's planted spare-cluster
+fault is caught. The derivative's views passed both revisions' checks after
+its sign-off run of run r23, once the timing models were written one arc at
+a time, on the same layouts.
 
 Release 1.2
 -----------

@@ -224,6 +224,15 @@ the clock tree, clocks are ideal. Area is standard cells without fill.
      - 0
      - 0
      - 10,074 / 10,044 / 10,155
+   * - r24
+     - 0fd1c93 (input buffers on sites, pins clear of the register files, spares inside their reach), release 1.0's and the compact outline, each with B0 and its patch
+     - relaid to GDS from the same netlists; whole sign-off of the four configurations with --record (all four SIGNOFF PASS); own checks open on release 1.0's clock skew alone
+     - +47.9 / +42.3 (SS, A0, release 1.0 / compact)
+     - 0
+     - +4.5 / +9.0 (FF)
+     - 0
+     - 0
+     - 10,045 / 9,997
 
 The records:
 
@@ -275,6 +284,10 @@ The records:
 * r23_mended_relayout.rst: release 1.3, the three outlines laid out again
   from the mended RTL, each fault of the flow found on the way and its fix,
   the clock skew attempts, and the sign-off of all six configurations.
+* r24_pins_spares_relayout.rst: release 1.0's and the compact outline laid
+  out again with input buffers on sites beside their pins, no pins above the
+  register files and spares aimed inside their reach; the clock skew trials
+  and the sign-off of the four configurations.
 
 ``signoff.csv`` holds the main figures of every configuration, written by
 the sign-off command with ``--record``: release 1.0's of run r09, with the
@@ -283,4 +296,5 @@ r12, which found every figure within 2% of them, and the compact outline's
 of run r16, renewed on the compact layout with input buffers at the pins
 before run r19, and the low-power derivative's of run r21, on its delivered
 layout. Run r23 renewed the figures of all six configurations on the relaid
-layouts of release 1.3.
+layouts of release 1.3, and run r24 those of release 1.0's and the compact
+outline's four on their new layouts.

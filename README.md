@@ -17,10 +17,13 @@ derivative of the compact outline, the same die and function with a clock
 gate in front of each register file clock pin. Release 1.3 mends three
 faults of the RTL that every configuration had (register accesses held
 across a core reset, a row write in the reset's cycle, a lowered state
-limit), and all six layouts were laid out again from the mended RTL and
-judged by the sign-off command in run r23, from the build of commit ebcba79:
-five of the six are SIGNOFF PASS, and the compact A0 fails on one open item
-below.
+limit). All six layouts were laid out again from the mended RTL in run r23;
+release 1.0's outline and the compact outline were laid out once more in
+run r24, with each input pin's buffer on the sites beside its pin, no pins
+above the register files and the spare clusters aimed inside their reach.
+All six configurations are SIGNOFF PASS: the derivative's in run r23, from
+the build of commit ebcba79, and the other four in run r24, from the build
+of commit 0fd1c93. One target of the plan stays open, below.
 
 ![Floorplan of the routed low-power derivative A0 layout](doc/images/floorplan_lp.png)
 
@@ -36,64 +39,82 @@ in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Every figure comes from run r23, which laid out the three outlines from the
-mended RTL and judged each of the six configurations with `RECORD=1 make
-signoff`, the sign-off command with the project's own checks, from the
-build of commit ebcba79. Slack, power, drop and skew are the sign-off
-command's unless the cell names the project's own check. The records are in
-[runs/](runs/README.rst).
+Every figure comes from the sign-off runs with `RECORD=1 make signoff`, the
+sign-off command with the project's own checks: run r24 for release 1.0's
+outline and the compact outline, from the build of commit 0fd1c93, and run
+r23 for the low-power derivative, from the build of commit ebcba79, whose
+layouts later commits leave as they were. Slack, power, drop and skew are
+the sign-off command's unless the cell names the project's own check. The
+records are in [runs/](runs/README.rst).
 
 | target | limit | release 1.0's outline | compact outline | low-power derivative |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +45.0 ps, B0 +28.3 ps, TNS 0 | A0 +86.3 ps, B0 +81.9 ps, TNS 0 | A0 +124.9 ps, B0 +124.9 ps, TNS 0 |
-| setup at TT and FF | slack at least 0 | A0 +223.8 ps and +297.4 ps | A0 +254.3 ps and +309.2 ps | A0 +267.7 ps and +328.1 ps |
-| hold at FF (and SS) | slack at least 0 | A0 +11.8 ps (+30.5 ps), B0 +11.6 ps (+30.5 ps) | A0 +10.4 ps (+28.6 ps), B0 +10.4 ps (+28.6 ps) | A0 +10.4 ps (+26.9 ps), B0 +9.9 ps (+26.9 ps) |
+| core clock at SS, 0.63 V, 100 C | 0.943 ns, setup slack at least 0 | A0 +47.9 ps, B0 +44.3 ps, TNS 0 | A0 +42.3 ps, B0 +30.8 ps, TNS 0 | A0 +124.9 ps, B0 +124.9 ps, TNS 0 |
+| setup at TT and FF | slack at least 0 | A0 +233.0 ps and +306.4 ps | A0 +230.3 ps and +317.8 ps | A0 +267.7 ps and +328.1 ps |
+| hold at FF (and SS) | slack at least 0 | A0 +4.5 ps (+26.0 ps), B0 +4.5 ps | A0 +9.0 ps (+30.4 ps), B0 +9.0 ps (+30.4 ps) | A0 +10.4 ps (+26.9 ps), B0 +9.9 ps (+26.9 ps) |
 | control clock, 530 MHz, divided from core | setup and hold met | met, in the functional mode | met, in the functional mode | met, in the functional mode |
-| scan shift at 100 MHz | setup and hold met | +5,489.5 ps, +12.2 ps | +5,382.1 ps, +10.4 ps | +5,437.4 ps, +10.1 ps |
+| scan shift at 100 MHz | setup and hold met | +5,488.9 ps, +4.6 ps | +5,376.4 ps, +9.0 ps | +5,437.4 ps, +10.1 ps |
 | uncertainty, derates, port budgets | 30 ps setup, 8 ps hold, 5% OCV; 425, 375 and 1,040 ps | sign-off's sdc check passes | sign-off's sdc check passes | sign-off's sdc check passes |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.245 ns against 0.32 | 0 pins over, worst slew 0.261 ns against 0.32 | 0 pins over, worst slew 0.250 ns against 0.32 |
-| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 42.2 ps at SS, over the limit, and 31.6 ps at FF (own check); 43.1 ps by sign-off | 39.0 ps at SS, 25.6 ps at FF (own check); 39.2 ps by sign-off | 35.5 ps at SS, 22.6 ps at FF (own check); 34.2 ps by sign-off |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over, worst slew 0.253 ns against 0.32 | 0 pins over, worst slew 0.263 ns against 0.32 | 0 pins over, worst slew 0.250 ns against 0.32 |
+| clock skew within a domain | 40 ps at SS and FF (the plan's derivation) | 45.9 ps at SS, over the limit, and 31.1 ps at FF (own check); 46.4 ps by sign-off | 38.2 ps at SS, 28.3 ps at FF (own check); 39.1 ps by sign-off | 35.5 ps at SS, 22.6 ps at FF (own check); 34.2 ps by sign-off |
 | outline | rectangle twice as wide as tall | 224.64 x 112.32 um die | 206.82 x 103.41 um die | 206.82 x 103.41 um die |
 | outline goal | die area at most 25,232 um2 (release 1.0), 21,447 um2 (compact) | 25,232 um2 | 21,387 um2 | 21,387 um2 |
 | utilization at the start | 48% (the compact outline raises it) | 48.15% at the floorplan | 60.94% at the floorplan | 60.65% at the floorplan |
 | pin sides | packet north, vector south, control west | as required, checked in CI | as required, checked in CI | as required, checked in CI |
 | layers | signals M1 to M7, grid on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 |
-| SLVT share | at most 32% of cells | 3.4% of the routed cells | 6.0% of the routed cells | 8.2% of the routed cells |
-| static IR drop | at most 3% a rail | 2.86% VDD, 2.54% VSS (estimate, typical-only macro views) | 1.83% VDD, 1.93% VSS (estimate, typical-only macro views) | 1.22% VDD, 1.08% VSS (estimate, typical-only macro views) |
-| spare cells | about 2%, a cluster within 15 um | 1.78% of 64,806 in 55 clusters, 13.74 um | 1.77% of 64,200 in 42 clusters, 15.16 um at one row point, over the reach | 2.03% of 64,264 in 42 clusters, 14.84 um |
+| SLVT share | at most 32% of cells | 2.9% of the routed cells | 3.8% of the routed cells | 8.2% of the routed cells |
+| static IR drop | at most 3% a rail | 2.85% VDD, 2.53% VSS (estimate, typical-only macro views) | 1.70% VDD, 1.65% VSS (estimate, typical-only macro views) | 1.22% VDD, 1.08% VSS (estimate, typical-only macro views) |
+| spare cells | about 2%, a cluster within 15 um | 1.79% of 64,553 in 55 clusters, 13.77 um | 1.76% of 63,832 in 51 clusters, 12.80 um | 2.03% of 64,264 in 42 clusters, 14.84 um |
 | line rate, 64-byte packets of three states | at most 3.56 cycles a packet | 3.000 | 3.000 | 3.000 |
 | line rate, 128-byte packets of six states | at most 6.27 | 6.000 | 6.000 | 6.000 |
 | line rate, the two alternating | at most 4.91 | 4.500 | 4.500 | 4.500 |
 | latency, cycles over 2H + 7 | at most 0 | 0 at worst, -2 in the latency run | 0 at worst, -2 in the latency run | 0 at worst, -2 in the latency run |
-| cells | about 50,000 | 51,589 at synthesis, 64,806 placed | 51,589 at synthesis, 64,200 placed | 50,829 at synthesis, 64,264 placed |
+| cells | about 50,000 | 51,589 at synthesis, 64,553 placed | 51,589 at synthesis, 63,832 placed | 50,829 at synthesis, 64,264 placed |
 | B0 change 1, key past the end takes the default | at most 30 spare gates | 8 | 8 | 8 |
 | B0 change 2, sticky STACK_OVERFLOW in ERROR[7] | at most 30 spare gates | 22 | 22 | 23 |
 | B0 placement and clock tree | every instance and clock pin as in A0 | as in A0, by the ECO's check and sign-off's frozen check | as in A0, by the ECO's check and sign-off's frozen check | as in A0, by the ECO's check and sign-off's frozen check |
 | B0 layer XOR | differences on M1 and above only | M2 to M7 and V1 to V6 only | M2 to M7 and V1 to V6 only | M2 to M7 and V1 to V6 only |
-| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +139.2 ps, B0 +83.3 ps, by the router's extraction | A0 +145.4 ps, B0 +80.7 ps, by the router's extraction | A0 +195.4 ps, B0 +148.0 ps, by the router's extraction |
-| power at TT on the workload | at most 73.9 mW (the derivative's goal) | 82.17 mW (B0 82.18 mW) | 82.59 mW (B0 82.59 mW) | 70.76 mW (B0 70.77 mW), 14.3% under the compact outline |
-| energy of the workload run | at most 1,133.2 nJ (the derivative's goal) | 1,259.9 nJ | 1,266.3 nJ | 1,084.9 nJ |
+| B0 next-state paths | A0 keeps 60 ps of setup slack for change 1 | A0 +142.8 ps, B0 +80.2 ps, by the router's extraction | A0 +90.0 ps, B0 +16.0 ps, by the router's extraction | A0 +195.4 ps, B0 +148.0 ps, by the router's extraction |
+| power at TT on the workload | at most 73.9 mW (the derivative's goal) | 82.04 mW (B0 82.05 mW) | 82.46 mW (B0 82.46 mW) | 70.76 mW (B0 70.77 mW), 14.2% under the compact outline |
+| energy of the workload run | at most 1,133.2 nJ (the derivative's goal) | 1,257.9 nJ | 1,264.2 nJ | 1,084.9 nJ |
 | length of the workload run | 15,301 to 15,362 ns (the derivative's goal) | 15,331.8 ns | 15,331.8 ns | 15,331.8 ns |
 
 ## What is closed and what is open
 
-Release 1.3 is commit ebcba79, judged by the sign-off command in run r23.
+Release 1.3 is made of the layouts of release 1.0's outline and the compact
+outline of run r24 (built from commit 0fd1c93) and the derivative's of run
+r23 (built from commit ebcba79), each judged by the sign-off command. The
+figures in this README come from those two runs.
 
 * Closed: the three faults of the RTL are mended in every configuration,
   and the bench's core reset and limits runs, which fail on the RTL before
   the mends, pass on the RTL and on the synthesized and routed netlists of
-  all six configurations. Five of the six configurations gave SIGNOFF PASS in run r23 (29 checks passed on each passing A0 and 31 on each B0). The compact A0 gave SIGNOFF FAIL on one item alone, the planted fault `moved_spare_cluster`, which sign-off cannot judge while the project's spare check fails on that layout without the fault (see below); its other 28 checks passed.
+  all six configurations.
+* Closed: all six configurations are SIGNOFF PASS, each A0 with 29 checks
+  passed and each B0 with 31: release 1.0's outline and the compact outline
+  in run r24, the derivative in run r23. The project's own checks pass
+  on all six configurations but for one, release 1.0's clock skew, below;
+  the derivative's views checks passed after its sign-off run r23, on the
+  same layouts, once its timing models were written one arc at a time.
+* Closed in run r24: the hand-off timing models of release 1.0's outline and
+  the compact outline, which were optimistic for hold at a few input pins in
+  run r23 (1.38 ps at `s_axil_wdata[30]` and 18.2 ps at `pkt_data[150]`),
+  are now within the project's bound of 1 ps at every port, in A0 and B0
+  (at most 0.33 ps and 0.38 ps optimistic): each input pin's buffer stands
+  on the free sites nearest its pin, and no pin stands above the register
+  files. The compact spare reach, 15.16 um at one row point in run r23, is
+  12.80 um, and the compact A0's planted fault `moved_spare_cluster` is
+  caught.
 * Closed: the derivative's B0 power, static drop and power goals, which
   release 1.2 left open because the locked limits named A0's power run,
   were judged in run r23 under the new lock, which takes each revision's run
   named workload: 70.77 mW and 1,085.0 nJ on the workload of 15,331.8 ns, within the goals of 73.9 mW and 1,133.2 nJ, with the static drop that A0 shares.
-* Open: release 1.0's outline's clock tree comes to 42.2 ps of skew at SS by the project's clock check, over the plan's 40 ps, after three attempts (run r23, [tb/pending](tb/pending)). The compact outline (39.0 ps) and the derivative (35.5 ps) meet it, and sign-off's timing on the propagated clocks passes on all six configurations.
-* Open: two hand-off timing models are optimistic for hold at a few input pins, against the project's bound of 1 ps: the compact outline's by up to 18.2 ps at `pkt_data[150]` (and over 1 ps at `pkt_data[158]`), whose pins stand above the register files with their buffers beyond them, and release 1.0's outline's by 1.38 ps at `s_axil_wdata[30]`, A0 and B0 alike. The integration notes give these pins to the chip team. The derivative's views passed both revisions' checks once the models were written one arc at a time (`make views views-b0 OUTLINE=lp`, after its sign-off run of run r23, on the same layouts).
-* Open: the compact outline's spare reach is 15.16 um against 15 um at one row point beside the register files, by the project's spare check on the routed A0 (B0 keeps A0's spares), after one attempt; with it the planted fault `moved_spare_cluster` cannot be judged, and the compact A0 is SIGNOFF FAIL on that item. Its share (1.77%), mix, clock leaves and scan chains pass.
+* Open: release 1.0's outline's clock tree comes to 45.9 ps of skew at SS by the project's clock check (31.1 ps at FF), over the plan's 40 ps, after five attempts over runs r23 and r24 ([tb/pending](tb/pending)); run r23's layout had 42.2 ps. The spread comes from the clock gates: the tree holds their clock pins close but not the delay behind them, which is longest behind two gates whose six flops each lie 70 to 80 um apart. The compact outline (38.2 ps) and the derivative (35.5 ps) meet the limit, and sign-off's timing on the propagated clocks passes on all six configurations.
 * Not run: a release run from a clean clone under the release bars, which
-  also compares the figures with `runs/signoff.csv` (`make release`). Run
-  r23 recorded those figures; the record check is not applicable in a run
-  that writes them.
+  also compares the figures with `runs/signoff.csv` (`make release`). Runs
+  r23 and r24 recorded those figures; the record check is not applicable in
+  a run that writes them, and with the clock skew open the release bars,
+  under which nothing may be open, would not pass.
 
 Releases 1.0, 1.1 and 1.2 (commits 00a2774, 6f6e4f1 and e83e8ec, release
 runs r12, r19 and r22) are superseded: their layouts carry the faults that
@@ -130,7 +151,8 @@ release 1.3 mends. Their records stay in [runs/](runs/README.rst) and
 
 In run r23 the sign-off command ran every one of its checks on each of the
 six configurations and gave these as not applicable, with the reasons that
-it printed:
+it printed. In run r24 it passed the same number of checks on each of the
+four configurations that it signed off (29 on each A0, 31 on each B0):
 
 | check | configurations | the command's reason | in plain words |
 | --- | --- | --- | --- | --- |
@@ -138,7 +160,7 @@ it printed:
 | levels | all six | no macro is a hardened block with a gds and no netlist | the block is flat; its macros are the kit's SRAM and register-file abstracts, not blocks of this project |
 | frozen | the three A0s | the configuration freezes nothing | an A0 is the first layout and has no earlier database to match; each B0's configuration freezes its A0, and those frozen checks passed |
 | rebuilt | the three A0s | no [[rebuilt]] view is listed | the repository commits no built view of an A0 (GDS, LEF, Liberty and netlists are built, not committed); each B0's configuration compares the committed spare list and XOR result |
-| record | all six | the figures were written to runs/signoff.csv, not compared | run r23 recorded the figures of the new layouts; a release run compares them |
+| record | all six | the figures were written to runs/signoff.csv, not compared | runs r23 and r24 recorded the figures of the new layouts; a release run compares them |
 
 ### Faults planted on every whole run
 
@@ -147,7 +169,8 @@ build, and passes only if the project's own check fails on each. In run r23
 every fault was caught on release 1.0's A0 (five) and the derivative's A0
 (six), and each B0's one fault. On the compact A0 four of five were caught,
 and `moved_spare_cluster` could not be judged, because the spare check
-already fails on that layout without it.
+already failed on that layout without it. In run r24 all five were caught on
+the compact A0.
 
 | fault | what is planted | the check that must fail |
 | --- | --- | --- |
@@ -180,10 +203,11 @@ The macros have typical-only timing views, so paths that touch them carry a
 10% derate and are estimates. Their power is what the requirements give on
 top of their Liberty power (3 mW for each 256x128 SRAM and 2 mW for each
 64x64 register file), so the power and the static drop are estimates too.
-The thinnest margins are release 1.0's static drop on VDD (2.86% against
-3%), hold at FF (+10.4 ps on the compact B0, +9.9 ps on the derivative's
-B0), the compact outline's clock skew (39.0 ps at SS against 40 ps) and the
-derivative's spare reach (14.84 um against 15 um).
+The thinnest margins are hold at FF on release 1.0's outline (+4.5 ps in A0
+and B0), release 1.0's static drop on VDD (2.85% against 3%), the compact
+outline's clock skew (38.2 ps at SS against 40 ps by the project's check,
+39.1 ps by sign-off's) and the derivative's spare reach (14.84 um against
+15 um).
 
 ## Building and testing
 
